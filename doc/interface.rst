@@ -1,0 +1,686 @@
+Kasama-GMT interface
+====================
+
+Kasama-GMT takes one calorimeter map and up to twenty muons per event and
+returns the best eight muons, each marked isolated or not. This page gives
+everything that can be seen at the ports and registers of the top level
+(``kasama_gmt``) and of the hardened partition (``iso_partition``). The
+number of isolation lanes in each partition is ``L = 5``. Widths that depend
+on it are written with ``L``.
+
+Cycle numbers on this page count periods of ``clk``. A port or register
+value "in cycle n" is the value that it holds from rising edge n to rising
+edge n+1. Cycle 0 of an event is the cycle in which the last beat of the
+event is on the muon port that finishes last.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south-west corner
+     - core clock, 112.5 MHz (8.889 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south-west corner
+     - core reset, active low
+   * - ``calo_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - a calorimeter beat is on ``calo_data``
+   * - ``calo_first``
+     - in
+     - 1
+     - clk
+     - west
+     - the beat is beat 0 of a map
+   * - ``calo_data``
+     - in
+     - 320
+     - clk
+     - west
+     - 64 sums of 5 bits
+   * - ``mu0_valid`` .. ``mu3_valid``
+     - in
+     - 1 each
+     - clk
+     - south
+     - a muon beat is on the port
+   * - ``mu0_data`` .. ``mu3_data``
+     - in
+     - 64 each
+     - clk
+     - south
+     - one muon word; port p feeds partition p, placed west to east
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - high for one cycle per event
+   * - ``out_data``
+     - out
+     - 512
+     - clk
+     - east
+     - eight output words, place 0 (best) in bits 63:0
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 50 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - fabric reset, active low
+   * - ``ahb_sel``
+     - in
+     - 1
+     - hclk
+     - north
+     - HSEL
+   * - ``ahb_addr``
+     - in
+     - 12
+     - hclk
+     - north
+     - HADDR, byte address
+   * - ``ahb_trans``
+     - in
+     - 2
+     - hclk
+     - north
+     - HTRANS
+   * - ``ahb_write``
+     - in
+     - 1
+     - hclk
+     - north
+     - HWRITE
+   * - ``ahb_size``
+     - in
+     - 3
+     - hclk
+     - north
+     - HSIZE
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - hclk
+     - north
+     - HWDATA
+   * - ``ahb_ready``
+     - in
+     - 1
+     - hclk
+     - north
+     - HREADY of the bus
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - hclk
+     - north
+     - HRDATA
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - hclk
+     - north
+     - HREADYOUT
+   * - ``ahb_resp``
+     - out
+     - 1
+     - hclk
+     - north
+     - HRESP (1 is ERROR)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 21
+     - clk, hclk
+     - north
+     - chains 0 to 15 run through partitions 0 to 3 (four each), 16 to 19
+       are the top's ``clk`` chains, 20 is the ``hclk`` chain
+   * - ``scan_out``
+     - out
+     - 21
+     - clk, hclk
+     - north
+     - chain outputs, numbered as ``scan_in``
+
+Partition ports
+---------------
+
+Every partition port is driven by, or drives, a register next to it. The
+top ties ``part_id`` to the instance number (``u_part0`` to ``u_part3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - north
+     - core clock and the synchronized core reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - north
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - north
+     - the partition's four chains
+   * - ``part_id``
+     - in
+     - 2
+     - north
+     - partition number, static
+   * - ``bc_valid``
+     - in
+     - 1
+     - north
+     - a broadcast slot is on the bus
+   * - ``bc_slot``
+     - in
+     - 4
+     - north
+     - local word number ``k`` of the slot, 0 to 13
+   * - ``bc_map_good``
+     - in
+     - 1
+     - north
+     - map-good bit of the event, valid with slot 13
+   * - ``bc_data``
+     - in
+     - 384
+     - north
+     - bank ``b`` in bits ``32b+31:32b``
+   * - ``need_valid``
+     - out
+     - 1
+     - north
+     - high for one cycle per event, with the mask
+   * - ``need_mask``
+     - out
+     - 168
+     - north
+     - bit ``14*bank + local`` is set if a lane needs that word
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1
+     - north
+     - configuration access, one-cycle request
+   * - ``cfg_addr``
+     - in
+     - 10
+     - north
+     - word address (AHB-Lite ``ahb_addr[11:2]``)
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - north
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - north
+     - read data, valid with ``cfg_ready``
+   * - ``cfg_ready``
+     - out
+     - 1
+     - north
+     - the access addressed to this partition is done
+   * - ``mu_valid``, ``mu_data``
+     - in
+     - 1, 64
+     - south
+     - muon port of this partition
+   * - ``sort_valid``
+     - out
+     - 1
+     - south
+     - high for one cycle per event
+   * - ``sort_data``
+     - out
+     - 64*L
+     - south
+     - the partition's L output words in rank order, best in bits 63:0
+   * - ``ring_up_out_valid``, ``ring_up_out_first``, ``ring_up_out_data``
+     - out
+     - 1, 1, 32
+     - east
+     - summary of each own muon, to partition p+1
+   * - ``ring_up_in_valid``, ``ring_up_in_first``, ``ring_up_in_data``
+     - in
+     - 1, 1, 32
+     - east
+     - summaries of partition p+1
+   * - ``ring_dn_out_valid``, ``ring_dn_out_first``, ``ring_dn_out_data``
+     - out
+     - 1, 1, 32
+     - west
+     - summary of each own muon, to partition p-1
+   * - ``ring_dn_in_valid``, ``ring_dn_in_first``, ``ring_dn_in_data``
+     - in
+     - 1, 1, 32
+     - west
+     - summaries of partition p-1
+
+Partition numbers on the ring count modulo 4, so partition 3's ``ring_up``
+ports connect to partition 0's ``ring_dn`` ports.
+
+Calorimeter map
+---------------
+
+A map has 28 eta rows (``r``, 0 to 27) and 36 phi columns (``c``, 0 to 35)
+of 5-bit transverse-energy sums. Sum ``i = 36*r + c`` travels in beat
+``i / 64`` at bits ``5*(i % 64)+4 : 5*(i % 64)``. A map is 16 beats, and
+beat 15 carries 48 sums (its bits 319:240 are not read). ``calo_first`` is
+high with beat 0 only. Beats of one map are normally consecutive, and maps
+start at least 16 cycles apart.
+
+Beats are counted from ``calo_first``. A beat with ``calo_valid`` high and
+``calo_first`` low is beat ``n+1`` of the open map. The map is closed after
+beat 15. The following are calorimeter framing errors. Each counts once in
+``CALO_ERRORS``.
+
+* A beat with ``calo_first`` high while a map is open. The open map is
+  abandoned (its slot stays incomplete), and the beat starts a new map.
+* A beat with ``calo_first`` low while no map is open. The beat is dropped.
+
+Muon input
+----------
+
+Each muon port carries a burst of 1 to L consecutive beats per event, one
+muon word per beat. Empty places in the burst are words with quality 0. The
+first beat with ``muN_valid`` high after a cycle with it low starts a burst,
+which ends after beat L-1 or at the first cycle with ``muN_valid`` low. A
+valid beat that follows beat L-1 without a low cycle between is dropped and
+counted in the partition's ``DROPPED_BEATS``. Beat ``j`` of the burst is
+muon ``j`` of the partition and goes to lane ``j``.
+
+The four bursts of one event may end up to 2 cycles apart. The port that
+finishes last must finish at least 16 cycles after it finished the previous
+event (a fixed skew between the links satisfies both rules). A burst that
+ends more than 2 cycles after the first burst of its event is outside this
+interface: that event and the next one may be wrong, later events are not
+affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
+event gives L empty entries for it.
+
+.. list-table:: Muon word (input)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 8:0
+     - ``pt``
+     - transverse momentum, 0.5 GeV units
+   * - 17:9
+     - ``eta``
+     - signed, 16 units per calorimeter row; row ``(eta + 224) / 16``
+   * - 27:18
+     - ``phi``
+     - 0 to 575, 16 units per calorimeter column
+   * - 28
+     - ``charge_sign``
+     - 1 for negative charge
+   * - 29
+     - ``charge_valid``
+     - the charge is measured
+   * - 33:30
+     - ``quality``
+     - 0 means no muon
+   * - 63:34
+     - track-finder address
+     - not read; the output word has no room for it and readout takes it
+       from the track finder
+
+A ``phi`` of 576 or more is reduced by 576 on arrival. Every later use of
+``phi`` (the ring summary, the extrapolation and the output word) takes the
+reduced value.
+
+Extrapolation
+-------------
+
+Each muon is moved to the calorimeter surface with two tables of the
+partition (see the register map).
+
+* ``aeta_bin = min(|eta| / 32, 7)``
+* ``pt_bin = 0`` for ``pt < 4``, else ``floor(log2(pt)) - 1``
+  (``pt`` 4 to 7 gives 1, 256 to 511 gives 7)
+* ``deflection = PHI_TABLE[8*aeta_bin + pt_bin]`` (signed 8 bits), used with
+  the sign ``+1`` if ``charge_sign`` is 0 and ``-1`` if it is 1, and as 0 if
+  ``charge_valid`` is 0
+* ``phi_calo = (phi + sign*deflection) mod 576``
+* ``offset = ETA_TABLE[aeta_bin]`` (signed 8 bits)
+* ``eta_calo = eta + offset`` for ``eta >= 0`` and ``eta - offset`` for
+  ``eta < 0``, then clamped to -224 to 223
+
+The window centre is row ``rc = (eta_calo + 224) / 16`` and column
+``cc = phi_calo / 16``.
+
+Isolation
+---------
+
+The window is rows ``rc-2`` to ``rc+2`` and columns ``cc-2`` to ``cc+2``
+modulo 36. Rows outside 0 to 27 count as sums of 0.
+
+* ``S``: the sum of the 25 window sums (10 bits)
+* ``Q``: the sum of the 9 sums of rows ``rc-1`` to ``rc+1`` and columns
+  ``cc-1`` to ``cc+1`` (9 bits)
+* ``iso_abs = (S <= ABS_THRESHOLD)``
+* ``iso_rel = (16*S <= pt * REL_WEIGHT)``
+* ``quiet = (Q <= QUIET_THRESHOLD)``
+* ``rank = pt + (iso_abs and iso_rel ? BONUS_ISO : 0) + (quiet ? BONUS_QUIET : 0)``
+  (10 bits, it cannot overflow)
+
+If the event's map is not good (see ring delay), ``S`` and ``Q`` are taken
+as 0 for the output word, ``iso_abs``, ``iso_rel``, ``quiet`` and
+``map_valid`` are 0, and the rank is ``pt``. The thresholds and bonuses are
+those in force at the event's first beat on the partition's port.
+
+Duplicate cancel
+----------------
+
+Each partition compares each of its muons ``a`` with each muon ``b`` of
+its two phi neighbours (partitions ``p-1`` and ``p+1`` modulo 4) in the
+same event. Both must have a quality above 0. They are duplicates if
+``|eta_a - eta_b| <= 8`` and their phi distance, ``min(d, 576 - d)`` with
+``d = |phi_a - phi_b|``, is at most 8. Muon ``a`` is cancelled if some
+duplicate ``b`` has a greater ``{quality, pt}`` (compared as one 13-bit
+number), or an equal one and comes from partition ``p-1``. So of two equal
+duplicates the one in the higher partition is cancelled, and between
+partitions 3 and 0 the one in partition 0 is cancelled. The fields compared
+are those of the input words, before extrapolation. A cancelled muon leaves
+an empty entry.
+
+Output word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33:0
+     - muon fields as received (``phi`` reduced)
+   * - 34
+     - ``iso_abs``
+   * - 35
+     - ``iso_rel``
+   * - 36
+     - ``quiet``
+   * - 37
+     - ``map_valid``
+   * - 47:38
+     - window sum ``S``
+   * - 49:48
+     - partition
+   * - 52:50
+     - lane (beat number in the burst)
+   * - 62:53
+     - ``rank``
+   * - 63
+     - 0
+
+An entry is empty, and all of its 64 bits are 0, if its muon has quality 0,
+is cancelled or was not received. Entries are ordered by the sort key
+``{1, rank, 3 - partition, 7 - lane}`` for a non-empty entry and 0 for an
+empty one, greatest first, so ties in rank go to the lower partition and
+then to the lower lane. The partition's ``sort_data`` holds its L entries in
+that order. ``out_data`` holds the eight greatest entries of all 4L.
+
+Ring delay and map pairing
+--------------------------
+
+The twelve SRAMs hold 16 map slots. Each map that starts with
+``calo_first`` goes into the next slot in turn (slot 0 first after a core
+reset), and the slot records the cycle of its beat 0. A map is complete
+from the fourth cycle after its beat 15.
+
+An event is paired with the map whose beat 0 was in a cycle ``t`` with
+``-(RING_DELAY + 7) <= t <= -RING_DELAY``, counted in the event's own cycle
+numbers. The event's map is good if such a map exists, is complete in cycle
+5, and no new map starts in its slot (``calo_first`` on the port) in
+cycles 4 to 19. Otherwise the event
+goes out with ``map_valid`` at 0, and ``MAP_MISSES`` counts it. A map is
+complete in cycle 5 only if ``RING_DELAY`` is at least 14 when its beats
+are consecutive. A slot keeps its map for 16 maps, so on a stream of maps
+every 16 or 17 cycles the largest useful ``RING_DELAY`` is about 250.
+
+Timing of an event
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - -L+1 to 0
+     - muon beats on the ports (the latest port)
+   * - 4
+     - ``need_valid`` and ``need_mask`` at every partition's port
+   * - 5
+     - the scheduler holds the four masks and pairs the map
+   * - 6 to 19
+     - slot ``k`` is read in cycle ``6+k``
+   * - 9 to 22
+     - slot ``k`` on the broadcast ports, ``bc_slot = k``
+   * - 28
+     - ``sort_valid`` and ``sort_data`` at every partition's port
+   * - 30
+     - ``out_valid`` and ``out_data``
+
+The latency from cycle 0 to ``out_valid`` is 30 cycles for every event,
+whatever the maps and muons hold. With events 16 cycles apart one event goes
+out every 16 cycles. ``out_data``, ``sort_data`` and ``need_mask`` keep
+their values between events, and are 0 after a core reset.
+
+Register map
+------------
+
+Only 32-bit transfers (``ahb_size`` 2) to word-aligned addresses are taken.
+Bits that a register does not define read as 0 and are ignored on write.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4B470005
+     - bits 7:0 are L
+   * - 0x004
+     - ``RING_DELAY``
+     - RW
+     - 0
+     - bits 8:0, the ring delay in core cycles
+   * - 0x008
+     - ``MAP_MISSES``
+     - RO, write clears
+     - 0
+     - bits 15:0, events without a good map, saturating
+   * - 0x00C
+     - ``CALO_ERRORS``
+     - RO, write clears
+     - 0
+     - bits 15:0, calorimeter framing errors, saturating
+   * - 0x010
+     - ``PORT_MISSES``
+     - RO, write clears
+     - 0
+     - bits 15:0, events that started without all four masks, saturating
+   * - 0x014
+     - ``EVENTS``
+     - RO, write clears
+     - 0
+     - bits 15:0, events sent out, wrapping
+
+Partition ``p`` (0 to 3) has its registers at ``0x200 * (p + 1)`` plus the
+offsets below. Writes to ``0xA00`` plus an offset reach all four
+partitions. Reads there, and every access to 0x018 to 0x1FF and to 0xC00
+to 0xFFF, end with ERROR.
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000 to 0x0FC
+     - ``PHI_TABLE[0..63]``
+     - RW
+     - 0
+     - bits 7:0, signed phi deflection
+   * - 0x100 to 0x11C
+     - ``ETA_TABLE[0..7]``
+     - RW
+     - 0
+     - bits 7:0, signed eta offset
+   * - 0x120
+     - ``ABS_THRESHOLD``
+     - RW
+     - 0x3FF
+     - bits 9:0
+   * - 0x124
+     - ``REL_WEIGHT``
+     - RW
+     - 0xFF
+     - bits 7:0, sixteenths
+   * - 0x128
+     - ``QUIET_THRESHOLD``
+     - RW
+     - 0x1FF
+     - bits 8:0
+   * - 0x12C
+     - ``BONUS``
+     - RW
+     - 0
+     - bits 7:0 ``BONUS_ISO``, bits 15:8 ``BONUS_QUIET``
+   * - 0x130
+     - ``DROPPED_BEATS``
+     - RO, write clears
+     - 0
+     - bits 15:0, dropped muon beats, saturating
+
+Offsets 0x134 to 0x1FC end with ERROR. A write to ``ID`` ends with ERROR.
+
+AHB-Lite transfers
+------------------
+
+An address phase is taken when ``ahb_sel``, ``ahb_ready`` and
+``ahb_trans[1]`` are high at a rising edge of ``hclk``. IDLE and BUSY
+transfers get a zero-wait OKAY. A taken transfer is answered as follows.
+
+* ``ahb_size`` other than 2, ``ahb_addr[1:0]`` not 0, an unmapped address,
+  a read of the write alias, a write to ``ID``, or a core in reset: a
+  two-cycle ERROR (``ahb_readyout`` low with ``ahb_resp`` high, then both
+  high). No register changes.
+* Otherwise the bridge passes the access to the core clock and holds
+  ``ahb_readyout`` low until it is done, then gives one cycle of OKAY with
+  the read data. A transfer takes about 4 ``hclk`` cycles plus 6 ``clk``
+  cycles.
+
+The write data is taken in the data phase. Transfers are done one at a
+time and in order.
+
+Accesses that meet
+------------------
+
+* A register write and an event that reads the register: thresholds,
+  bonuses and both tables take effect for the events whose first beat on
+  the partition port comes at least 2 cycles after the write ends on the
+  core side. An event already in the partition keeps the values sampled at
+  its first beat (tables are read once for each muon, in cycle ``a+1`` of
+  its beat ``a``). The bus cannot tell the core-side cycle, so to the bus
+  the order of a write and an event in flight is free.
+* ``RING_DELAY`` takes effect for the events paired after the write ends,
+  so the order against an event in flight is free too.
+* A counter that is written in the cycle in which it counts reads 0 after
+  the write (the clear wins).
+* The SRAM write port and the read port never meet on one address of a
+  good map: if the writer starts a map in the slot that is being read, the
+  event's map is not good.
+* A write alias access and a read of one partition cannot meet, since the
+  bridge does one transfer at a time.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 2 ``clk`` cycles
+     - every register on ``clk``, at the top and in the partitions, SRAM
+       slot records, counters, tables and ``RING_DELAY``; not the SRAM
+       contents
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - the fabric side of the bridge only
+
+Both resets assert asynchronously and are released through two-stage
+synchronizers in their own domain. The core takes beats, and the bridge's
+core side takes a request, from the third rising edge of ``clk`` at which
+``rst_n`` is high. The fabric side takes an address phase from the third
+rising edge of ``hclk`` at which ``hresetn`` is high. During a core reset
+``out_valid`` is low and every calorimeter and muon beat is dropped.
+
+A core reset alone ends any transfer in flight with ERROR, and the fabric
+side answers ERROR until the core side is out of reset. A write that
+reached the core side before the reset may or may not have taken effect,
+but the reset clears it either way. A fabric reset alone drops the
+transfer in flight. A write in that transfer may still take effect on the
+core side. After either reset alone the next transfer is answered
+correctly: each side acts on the other side's handshake line only after it
+has seen that line low.
+
+When ``test_mode`` is high both synchronizers are bypassed, and
+``scan_en`` opens every clock gate.

@@ -1,0 +1,323 @@
+Kasama-GMT specification
+========================
+
+Kasama-GMT is the calorimeter-isolated muon sorter of the Level-1 global
+muon trigger. Per event it stores one calorimeter map, extrapolates each of
+up to 20 muons to the calorimeter, sums the 5x5 window of transverse energy
+around it, marks it isolated or not, removes duplicates between
+neighbouring sectors and sends out the best eight. Six chips run in time
+multiplex, so an event arrives at most every 16 cycles of the 112.5 MHz core
+clock.
+
+The block is one top level (``kasama_gmt``) with twelve SRAMs and four
+copies of one hardened partition (``iso_partition``, instances ``u_part0``
+to ``u_part3``). Each partition holds L = 5 isolation lanes. The ports,
+formats, register map and the outcome of every event are given in the
+interface page. This page gives the structure and its timing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``map_writer``
+     - top
+     - Cuts calorimeter beats into map words, queues them per bank, writes
+       SRAM port 0, keeps the 16 slot records
+   * - ``sram_bank``
+     - top
+     - Wrapper of one ``sky130_sram_1kbyte_1rw1r_32x256_8``
+   * - ``read_scheduler``
+     - top
+     - Collects the four need masks, pairs the map, runs the 14-slot
+       sweep, holds the read-side and broadcast registers
+   * - ``merge_sort``
+     - top
+     - Best eight of 4L sorted entries in two stages, output register
+   * - ``ahb_bridge``
+     - top
+     - AHB-Lite slave on ``hclk``, four-phase handshake to ``clk``,
+       register access on ``clk``
+   * - ``top_regs``
+     - top
+     - ``RING_DELAY``, counters, ``ID``
+   * - ``muon_input``
+     - partition
+     - Port register, burst framing, lane dispatch, threshold sampling
+   * - ``extrapolator``
+     - partition
+     - Table lookup and window origin, one muon per cycle
+   * - ``ring_link``
+     - partition
+     - Sends each own summary to both neighbours, stores theirs
+   * - ``cancel_unit``
+     - partition
+     - Compares own muons with the neighbours' and gives the cancel flags
+   * - ``iso_lane``
+     - partition
+     - Window capture and alignment, 25-input adder tree, inner 3x3 sum,
+       isolation tests, rank
+   * - ``local_sort``
+     - partition
+     - Orders the L entries, with cancelled and empty entries as 0
+   * - ``part_regs``
+     - partition
+     - Tables, thresholds and bonuses on the configuration bus
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``sram_bank``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), ``sync_2ff``
+and ``reset_sync``.
+
+Map storage
+-----------
+
+A map word holds six phi-adjacent sums of one row. Word ``(r, w)`` with row
+``r`` (0 to 27) and phi word ``w`` (0 to 5) holds columns ``6w`` to
+``6w+5``, sum ``k`` in bits ``5k+4:5k``. Bits 31:30 are written as 0. The
+word goes to bank ``3*(r % 4) + (w % 3)`` at local word
+``2*(r / 4) + (w / 3)``, so each bank holds 14 words of a map. The SRAM
+address is ``{slot, local}``, and 16 slots fill the 256 words.
+
+Word ``g = 6r + w`` is made of sums ``6g`` to ``6g+5``, so a beat of 64
+sums completes 10 or 11 words and a word can straddle two beats. The writer
+keeps the first part of a straddling word until the next beat. Two words of
+one bank in a beat are always ``(r, w)`` and ``(r, w+3)``, so a bank gets
+at most two words in a beat and at most one in the next. A queue of two
+words per bank absorbs that at one write per cycle.
+
+.. list-table:: Writer timing, beat in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - beat on the port
+   * - t+1
+     - beat in the port register, words cut and queued
+   * - t+2
+     - first queued word on SRAM port 0, written by the macro after the
+       falling edge of t+3
+   * - t+3
+     - second word of the bank, if any
+   * - t+4
+     - after beat 15: the slot record is complete
+
+The write port and the read port never touch one address while the map is
+good, so the macro's same-address read and write never matters.
+
+Pairing and slot records
+------------------------
+
+Each slot record has the cycle of its beat 0 (12 bits of a free-running
+cycle counter), a valid bit and a complete bit. ``calo_first`` writes the
+record of slot ``C % 16`` (``C`` counts maps since the core reset) with the
+current time, clears complete and sets valid. The record becomes complete
+once beat 15 has been written. A record more than 2,048 cycles old is
+cleared, so the 12-bit time can never match an old map after it wraps.
+
+The scheduler pairs in cycle 5 of an event. A slot matches if its record is
+valid and ``(now - time - RING_DELAY - 5) mod 4096`` lies in 0 to 7, which
+is the interface's window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``. Two
+complete maps cannot both match, since their starts are at least 16 cycles
+apart. The map is good if a complete slot matches, and it stays good unless ``calo_first``
+starts a map in the active slot in cycles 4 to 19. Cycle 4 counts because
+that beat reaches the slot record only after the pairing, and cycle 19
+is the cycle of the last read. Cycle numbers here are those of the beats
+on the port, and the writer records its slot times in the same terms. The scheduler sends the map-good bit with
+broadcast slot 13, and every lane applies it to the whole event. Because
+the decision is taken at the top from the writer's own state, a word that
+the writer replaces during a read is never trusted.
+
+The pairing works in cycles, not in event numbers. An event number counted
+from a reset depends on where in the traffic the reset ended, while the
+cycle distance between a map and its muons is fixed by the links.
+
+Read sweep and broadcast
+------------------------
+
+Every event takes the same 14 slots. In slot ``k`` each bank whose bit
+``14*bank + k`` is set in the merged mask reads local word ``k`` of the
+active slot (``csb1`` low), and the other banks idle. The SRAM takes the
+address at a rising edge and drives ``dout1`` after the next falling edge,
+and the macro's model sets ``dout1`` unknown shortly after the following
+rising edge. The read-side register therefore captures ``dout1`` at that
+rising edge, at the end of the low phase, which gives each read half a
+cycle. The register sits beside the macro's read edge. The broadcast
+register follows it and drives all four partitions in the next cycle. Both
+are clock-gated per bank and load only after a read of their bank.
+
+The scheduler opens a collection window with the first ``need_valid`` of
+an event. It starts the sweep in the cycle in which the fourth mask
+arrives, or two cycles after the first, whichever is earlier. Partition
+timing is taken from broadcast slot 0, not from the muon ports, so the
+partitions need no common timing of their own.
+
+Partition pipeline
+------------------
+
+Muon beat ``a`` of a burst is in cycle ``a`` on the port. Each cycle below
+is the one in which the register holds the result. The steps before
+the sweep run once for every muon. The steps from the capture on run once
+for every event, counted from the event's cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - a+1
+     - port register; reduced ``phi``; table indices
+   * - a+2
+     - table entries and the muon's fields
+   * - a+3
+     - window origin in the lane's arrival register; the shared need
+       decoder ORs the muon's mask into the partition's mask
+   * - 4
+     - ``need_valid`` with the mask of the whole burst
+   * - 10 to 23
+     - slot ``k`` in the broadcast port register in cycle ``10+k``
+   * - 11 to 24
+     - lane capture registers hold the words of slot ``k`` from cycle
+       ``11+k``; at slot 0 the lane also loads its event context
+   * - 25
+     - window aligned, five row sums and the inner partial sums
+   * - 26
+     - window sum ``S`` and inner sum ``Q``
+   * - 27
+     - isolation bits and rank
+   * - 28
+     - local sort in the ``sort_data`` port register
+   * - 29
+     - merge stage A (partitions 0 and 1, and 2 and 3)
+   * - 30
+     - merge stage B in the output register
+
+This is 30 cycles from the last muon to ``out_valid``, one inside the
+limit of 31.
+
+Event contexts
+--------------
+
+Events can be 16 cycles apart while one event spends 30 cycles in the
+pipeline, so every item that lives longer than an event interval has one
+register for each stage in which it is alive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Written
+     - Last read
+     - Held in
+   * - Muon fields and window origin
+     - a+3
+     - cycle 10 (slot 0)
+     - lane arrival register
+   * - Thresholds and bonuses
+     - first beat (a+2)
+     - cycle 10
+     - partition arrival context
+   * - Neighbour summaries
+     - a+3 of the neighbour's beat
+     - cycle 9
+     - ``ring_link`` buffers
+   * - Cancel flags
+     - every cycle
+     - cycle 10
+     - ``cancel_unit`` register
+   * - Origin, fields, thresholds, cancel flags
+     - cycle 10 (slot 0)
+     - cycle 23 (origin), 27 (the rest)
+     - lane capture context, then the sum and isolation stage registers
+   * - Map-good bit
+     - cycle 22 (slot 13)
+     - cycle 27
+     - lane stage registers
+   * - Merged mask, slot, map-good
+     - cycle 5
+     - cycle 19
+     - scheduler's active register
+
+The next event's first beat on a port can come in cycle 11 (L = 6 with
+events 16 cycles apart), or in cycle 9 on a port that ends its bursts two
+cycles early. Its thresholds are then held from cycle 11 and its fields
+from cycle 12, while the current event copies both at the end of cycle 10.
+The arrival registers are marked
+empty when slot 0 takes them, so a port without a burst gives empty
+entries. The capture context is written again at the next event's slot 0,
+in cycle 26 at the earliest, after the last read of the origin in cycle 23.
+The stage registers carry the rest to the sort.
+
+Window capture
+--------------
+
+A lane's window covers rows ``rc-2`` to ``rc+2`` and the two phi words
+``wa = ((cc-2) mod 36) / 6`` and ``wb = (wa + 1) mod 6``. The lane keeps
+ten capture words (five rows, two words), and the need mask holds all ten
+words of rows inside the map, even where the window lies in one word. Word
+``(r, w)`` arrives in slot ``2*(r/4) + (w/3)`` from bank
+``3*(r%4) + (w%3)``. Of the twelve words that a row gives, the window is
+the five starting at offset ``((cc-2) mod 36) mod 6`` of word ``wa``.
+Since ``wb`` differs from ``wa`` by one word modulo 6, the phi wrap needs
+no special case. The inner sum takes window columns 1 to 3 of rows 1 to 3.
+
+Sort and merge
+--------------
+
+Each entry's key is ``{1, rank, 3 - partition, 7 - lane}`` (16 bits) and
+0 for an empty entry, so non-empty keys are all different. The local sort
+and both merge stages place each entry by counting the entries that beat it,
+which takes one comparison level and one multiplexer, in place of a network
+of L levels. Stage A merges the two sorted lists of partitions 0 and 1, and
+those of 2 and 3, into the best eight each. Stage B merges the two lists of
+eight into the output word. Stage B lies beside stage A(2/3) in the south
+band, so no cut there carries two 512-bit bundles.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``clk``
+     - ``clk``, south-west corner
+     - 8.889 ns
+     - core, H-tree
+   * - ``hclk``
+     - ``hclk``, north edge
+     - 20 ns
+     - fabric side of the AHB-Lite bridge
+   * - scan shift
+     - both ports
+     - 40 ns
+     - mode ``shift``
+
+There are two modes. In ``func`` both clocks run and ``scan_en`` is low.
+In ``shift`` ``scan_en`` and ``test_mode`` are high and both clocks shift
+at 25 MHz. ``test_mode`` bypasses the reset synchronizers, and
+``scan_en`` opens every clock gate through its test enable.
+
+The bridge crosses with one request line from ``hclk`` to ``clk`` and one
+acknowledge line back, each through a two-stage synchronizer. The address,
+write data and direction are held while the request is high, and the read
+data and status while the acknowledge is high, so each is taken as a held
+word behind its synchronizer. The core side's copy of the request and the
+fabric side's copy of the acknowledge reset to 1. A side therefore acts on
+the other's line only after it has seen that line low, which closes the
+case of a new request that completes on an old acknowledge. A third
+synchronizer carries "core out of reset" to ``hclk``. The core reset clears
+it asynchronously, so the fabric side answers ERROR from the moment the
+core reset asserts.
+
+Scan has four chains in each partition and five at the top (four on
+``clk`` and one on ``hclk``). No chain mixes clocks, and no chain ends on
+the first stage of a synchronizer. Every register captures on the rising
+edge.

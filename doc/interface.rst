@@ -315,14 +315,16 @@ beat 15 carries 48 sums (its bits 319:240 are not read). ``calo_first`` is
 high with beat 0 only. Beats of one map are normally consecutive, and maps
 start at least 16 cycles apart.
 
-Beats are counted from ``calo_first``. A beat with ``calo_valid`` high and
+Beats are counted from ``calo_first``, which is read only with
+``calo_valid`` high. A beat with ``calo_valid`` high and
 ``calo_first`` low is beat ``n+1`` of the open map. The map is closed after
 beat 15. The following are calorimeter framing errors. Each counts once in
 ``CALO_ERRORS``.
 
 * A beat with ``calo_first`` high while a map is open. The open map is
   abandoned (its slot stays incomplete), and the beat starts a new map.
-* A beat with ``calo_first`` low while no map is open. The beat is dropped.
+* A beat with ``calo_first`` low while no map is open. The beat is dropped,
+  so a map whose ``calo_first`` is missing counts 16.
 
 Muon input
 ----------
@@ -341,7 +343,9 @@ event (a fixed skew between the links satisfies both rules). A burst that
 ends more than 2 cycles after the first burst of its event is outside this
 interface: that event and the next one may be wrong, later events are not
 affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
-event gives L empty entries for it.
+event gives L empty entries for it, and cycle 0 of that event is then the
+second cycle after the end of the first burst. After a core reset a burst
+can start in the first cycle in which beats are taken.
 
 .. list-table:: Muon word (input)
    :header-rows: 1
@@ -425,10 +429,12 @@ same event. Both must have a quality above 0. They are duplicates if
 ``|eta_a - eta_b| <= 8`` and their phi distance, ``min(d, 576 - d)`` with
 ``d = |phi_a - phi_b|``, is at most 8. Muon ``a`` is cancelled if some
 duplicate ``b`` has a greater ``{quality, pt}`` (compared as one 13-bit
-number), or an equal one and comes from partition ``p-1``. So of two equal
-duplicates the one in the higher partition is cancelled, and between
-partitions 3 and 0 the one in partition 0 is cancelled. The fields compared
-are those of the input words, before extrapolation. A cancelled muon leaves
+number), or an equal one and comes from a lower-numbered partition. So of
+two equal duplicates the one in the higher partition is cancelled, also
+between partitions 3 and 0, and of equal copies in all four partitions the
+one in partition 0 survives. Each comparison uses the other muon as
+received, even if that muon is itself cancelled. The fields compared are
+those of the input words, before extrapolation. A cancelled muon leaves
 an empty entry.
 
 Output word

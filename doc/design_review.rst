@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had only the requirements and
+the plan. Each finding below was worked through a concrete case, and each
+one that held changed the plan before the RTL was written. The last column
+names the testbench run, assertion or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With events 16 cycles apart, the next event's first muon replaced
+       the read slot, the lane origins and the cancel flags while the last
+       event's sweep still ran. A window at row 24 lost local word 12.
+     - serious
+     - Event contexts: every per-event item has a register for each stage
+       in which it lives (specification, event contexts).
+     - bench runs ``workload`` (16 cycles apart, new map and muons in every
+       event), ``spacing`` (17 cycles), ``edges`` (row 24 followed at once
+       by another event)
+   * - R2
+     - A cancelled muon was only sorted last, so with few muons the
+       duplicate reached the output.
+     - serious
+     - A cancelled muon becomes an empty, all-zero entry before the local
+       sort.
+     - bench run ``cancel`` (duplicates across 0/1 and the 3/0 wrap among
+       empty entries)
+   * - R3
+     - Choosing the slot by the count of complete maps paired events with
+       the wrong map when the two streams arrive in 16/17-cycle gaps, and
+       a calorimeter outage left every later event on a stale map.
+     - serious
+     - Superseded by the fix of the second review's case 1: pairing by the
+       cycle distance between map and muons, with a start time and a
+       complete bit in each slot record.
+     - bench runs ``spacing`` and ``outage``
+   * - R4
+     - After a fabric reset alone, a new request could complete on the
+       acknowledge of the old transfer and return old data.
+     - serious
+     - Each side acts on the other side's line only after seeing it low.
+       The copies of the other side's line reset to 1.
+     - bench run ``ahb`` (fabric reset in each cycle of a transfer, then
+       an access in the first cycle after it)
+   * - R5
+     - With merge stage B at the east end, cuts of the south band carried
+       up to 1,410 nets against about 750 tracks.
+     - serious
+     - Stage B stands beside stage A(2/3), so no cut carries two 512-bit
+       bundles. The band width follows the congestion map.
+     - global route of the top, congestion map in the run record
+   * - R6
+     - The ring wrap from partition 3 to partition 0 had a 20 um strip
+       west of partition 0 with 64 tracks for 66 nets.
+     - serious
+     - The partition row starts at x = 50 um.
+     - global route of the top, with the wrap nets and no overflow there
+   * - R7
+     - Sign-off's utilization counts the partitions as macros, which gives
+       about 65% at the top for any outline within 7 mm2.
+     - serious
+     - The project's floorplan check measures the specification's
+       definitions (partition: cells and taps over the core; top: top cells
+       and SRAMs over the core less partitions and channels).
+     - floorplan check in CI
+   * - R8
+     - A half-cycle SRAM read rested on the 25 C typical view. The PDK's
+       only 100 C view of a like macro is 2 to 4 ns too slow for it.
+     - serious
+     - The first fix (capture at the next falling edge) failed the second
+       review (case 2). The read keeps half a cycle, as the requirements
+       state, with a rising-edge capture beside the macro. Its slack is
+       reported apart and marked as an estimate on the typical view.
+     - SRAM read paths in each timing report; every model-driven bench
+       run fails if data is taken after the macro stops driving it
+   * - R9
+     - The latency was miscounted by one cycle.
+     - minor
+     - Recounted register by register: 30 cycles (specification,
+       partition pipeline).
+     - bench run ``workload`` (``latency_cycles``)
+   * - R10
+     - The SRAM stack overran its region by 2.5 um.
+     - minor
+     - The floorplan gives exact row positions.
+     - floorplan check in CI
+   * - R11
+     - The SRAM read port's pins are not all on the read edge.
+     - minor
+     - The scheduler's per-bank address registers are placed by the
+       placer near each macro's own pins.
+     - placed timing of the top
+   * - R12
+     - About 650 pins on the partition's 530 um north edge exceed the
+       slots of one layer.
+     - minor
+     - North and south partition pins use met2 and met4 at one-track
+       spacing.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Pairing by event numbers counted since reset depends on where in the
+       traffic the reset ended. With maps at cycles 0, 17, 34 and 51 and
+       muons 42 cycles later, a reset ending at cycle 36 needs a delay of
+       3 events and one ending at 45 needs 2, so one setting pairs some
+       events with another crossing's map and marks them valid.
+     - serious
+     - ``RING_DELAY`` is a number of core cycles. Each slot records the
+       cycle of its first beat, and an event pairs with the map that
+       started 0 to 7 cycles before its delay.
+     - bench runs ``core_reset`` and ``outage``
+   * - S2
+     - The macro drives ``dout1`` after the falling edge and stops at the
+       next rising edge. A capture at the following falling edge takes
+       data that is gone, which Liberty's falling-edge arc and a model
+       that holds ``dout1`` both hide.
+     - serious
+     - The read-side register captures at the rising edge at the end of
+       the low phase, beside the macro. The broadcast register follows, so
+       the latency is unchanged.
+     - every model-driven bench run (the kit's macro model sets ``dout1``
+       unknown after the rising edge)
+   * - S3
+     - Loaded in cycle 4, the lane's capture register was replaced by the
+       next event in cycle 20 while slots 11 to 13 were still captured.
+     - serious
+     - The lane loads its capture context at broadcast slot 0 (cycle 10)
+       and the later fields go on in the sum and isolation stage registers.
+     - bench runs ``workload`` and ``edges``
+   * - S4
+     - With the output delay referenced to the corner pin, a balanced tree
+       of about 3.5 ns leaves too little of the 4.4 ns budget's cycle for
+       the output path.
+     - none as stated
+     - Port budgets count from the mean clock arrival at the port registers,
+       as sign-off measures them, so insertion does not use up the budget.
+       The output register stands in the east strip beside its pins, and
+       sign-off's port-register check holds its clock near the mean.
+     - sign-off timing, port budgets and clocks
+   * - S5
+     - Nothing defined skew between the four muon ports. With port 3 one
+       cycle late, its mask missed the sweep and its list missed stage A.
+     - serious
+     - The four bursts may end up to 2 cycles apart. The sweep starts when
+       the fourth mask arrives, or two cycles after the first, and the
+       partitions take all later timing from broadcast slot 0.
+     - bench run ``spacing`` (fixed skews of 1 and 2 cycles), ``random``
+       (silent ports)
+   * - S6
+     - No partition port carried the lap bits, a word half overwritten
+       could carry the old lap with new sums, and lanes that read before
+       the overwrite kept map-valid.
+     - serious
+     - The scheduler decides the map-good bit from the writer's own state
+       and sends it with broadcast slot 13, and every lane applies it to
+       the event. The lap bits are gone.
+     - bench run ``outage`` (writer in the active slot in cycles 4 and 19,
+       and just outside)

@@ -1,0 +1,631 @@
+# Kasama-GMT reference model
+
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+LANES = 5
+PARTITIONS = 4
+ROWS = 28
+COLUMNS = 36
+MAP_BEATS = 16
+SLOTS = 16
+PHI_RANGE = 576
+LATENCY = 30
+PLACES = 8
+PORT_SKEW = 2
+EVENT_INTERVAL = 16
+
+TOP_ID = 0x4B470005
+
+
+class InterfaceError(Exception):
+    """The stimulus leaves the interface, so no outcome is defined."""
+
+
+class AccessError(Exception):
+    """A register access that the bus answers with ERROR."""
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# Port values of one cycle
+
+@dataclass
+class Cycle:
+    reset: bool = False
+    calo_valid: bool = False
+    calo_first: bool = False
+    calo_data: int = 0
+    mu_valid: list = field(default_factory=lambda: [False] * PARTITIONS)
+    mu_data: list = field(default_factory=lambda: [0] * PARTITIONS)
+
+
+def encode_cycle(cycle):
+    value = int(cycle.reset) << 582
+    value |= int(cycle.calo_valid) << 581 | int(cycle.calo_first) << 580
+    value |= cycle.calo_data << 260
+    for port in range(PARTITIONS):
+        value |= (int(cycle.mu_valid[port]) << 64 | cycle.mu_data[port]) << (65 * port)
+    return f"{value:0148x}"
+
+
+def decode_cycle(text):
+    value = int(text, 16)
+    cycle = Cycle()
+    cycle.reset = bool(value >> 582 & 1)
+    cycle.calo_valid = bool(value >> 581 & 1)
+    cycle.calo_first = bool(value >> 580 & 1)
+    cycle.calo_data = value >> 260 & ((1 << 320) - 1)
+    for port in range(PARTITIONS):
+        lane = value >> (65 * port)
+        cycle.mu_valid[port] = bool(lane >> 64 & 1)
+        cycle.mu_data[port] = lane & ((1 << 64) - 1)
+    return cycle
+
+
+# Muon word
+
+@dataclass(frozen=True)
+class Muon:
+    pt: int
+    eta: int
+    phi: int
+    charge_sign: int
+    charge_valid: int
+    quality: int
+
+    @property
+    def fields(self):
+        return (self.pt | (self.eta & 0x1FF) << 9 | self.phi << 18
+                | self.charge_sign << 28 | self.charge_valid << 29 | self.quality << 30)
+
+    @property
+    def strength(self):
+        return self.quality << 9 | self.pt
+
+
+def decode_muon(word):
+    phi = word >> 18 & 0x3FF
+    if phi >= PHI_RANGE:
+        phi -= PHI_RANGE
+    return Muon(pt=word & 0x1FF, eta=signed(word >> 9, 9), phi=phi,
+                charge_sign=word >> 28 & 1, charge_valid=word >> 29 & 1,
+                quality=word >> 30 & 0xF)
+
+
+def encode_muon(pt=0, eta=0, phi=0, charge_sign=0, charge_valid=0, quality=0, address=0):
+    return (pt & 0x1FF | (eta & 0x1FF) << 9 | (phi & 0x3FF) << 18 | (charge_sign & 1) << 28
+            | (charge_valid & 1) << 29 | (quality & 0xF) << 30 | (address & (1 << 30) - 1) << 34)
+
+
+# Registers
+
+PHI_TABLE = 0x000
+ETA_TABLE = 0x100
+ABS_THRESHOLD = 0x120
+REL_WEIGHT = 0x124
+QUIET_THRESHOLD = 0x128
+BONUS = 0x12C
+DROPPED_BEATS = 0x130
+
+ID = 0x000
+RING_DELAY = 0x004
+MAP_MISSES = 0x008
+CALO_ERRORS = 0x00C
+PORT_MISSES = 0x010
+EVENTS = 0x014
+
+WRITE_ALIAS = 0xA00
+COUNTERS = {MAP_MISSES: "map_misses", CALO_ERRORS: "calo_errors",
+            PORT_MISSES: "port_misses", EVENTS: "events"}
+
+
+def partition_base(partition):
+    return 0x200 * (partition + 1)
+
+
+class PartitionRegisters:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.phi_table = [0] * 64
+        self.eta_table = [0] * 8
+        self.abs_threshold = 0x3FF
+        self.rel_weight = 0xFF
+        self.quiet_threshold = 0x1FF
+        self.bonus_iso = 0
+        self.bonus_quiet = 0
+        self.dropped_beats = 0
+
+    def write(self, offset, data):
+        if offset < ETA_TABLE:
+            self.phi_table[offset // 4] = data & 0xFF
+        elif offset < ABS_THRESHOLD:
+            self.eta_table[(offset - ETA_TABLE) // 4] = data & 0xFF
+        elif offset == ABS_THRESHOLD:
+            self.abs_threshold = data & 0x3FF
+        elif offset == REL_WEIGHT:
+            self.rel_weight = data & 0xFF
+        elif offset == QUIET_THRESHOLD:
+            self.quiet_threshold = data & 0x1FF
+        elif offset == BONUS:
+            self.bonus_iso = data & 0xFF
+            self.bonus_quiet = data >> 8 & 0xFF
+        elif offset == DROPPED_BEATS:
+            self.dropped_beats = 0
+        else:
+            raise AccessError(f"partition offset {offset:#x}")
+
+    def read(self, offset):
+        if offset < ETA_TABLE:
+            return self.phi_table[offset // 4]
+        if offset < ABS_THRESHOLD:
+            return self.eta_table[(offset - ETA_TABLE) // 4]
+        values = {ABS_THRESHOLD: self.abs_threshold, REL_WEIGHT: self.rel_weight,
+                  QUIET_THRESHOLD: self.quiet_threshold,
+                  BONUS: self.bonus_quiet << 8 | self.bonus_iso,
+                  DROPPED_BEATS: self.dropped_beats}
+        if offset not in values:
+            raise AccessError(f"partition offset {offset:#x}")
+        return values[offset]
+
+    def count_dropped(self):
+        self.dropped_beats = min(self.dropped_beats + 1, 0xFFFF)
+
+
+class Registers:
+    def __init__(self):
+        self.partitions = [PartitionRegisters() for _ in range(PARTITIONS)]
+        self.reset()
+
+    def reset(self):
+        self.ring_delay = 0
+        self.map_misses = 0
+        self.calo_errors = 0
+        self.port_misses = 0
+        self.events = 0
+        for partition in self.partitions:
+            partition.reset()
+
+    def check(self, address):
+        if address & 3 or not 0 <= address <= 0xFFF:
+            raise AccessError(f"address {address:#x}")
+
+    def write(self, address, data):
+        self.check(address)
+        if address == RING_DELAY:
+            self.ring_delay = data & 0x1FF
+        elif address in COUNTERS:
+            setattr(self, COUNTERS[address], 0)
+        elif WRITE_ALIAS <= address < WRITE_ALIAS + 0x134:
+            for partition in self.partitions:
+                partition.write(address - WRITE_ALIAS, data)
+        elif 0x200 <= address < WRITE_ALIAS and address % 0x200 < 0x134:
+            self.partitions[address // 0x200 - 1].write(address % 0x200, data)
+        else:
+            raise AccessError(f"write to {address:#x}")
+
+    def read(self, address):
+        self.check(address)
+        if address == ID:
+            return TOP_ID
+        if address == RING_DELAY:
+            return self.ring_delay
+        if address in COUNTERS:
+            return getattr(self, COUNTERS[address])
+        if 0x200 <= address < WRITE_ALIAS and address % 0x200 < 0x134:
+            return self.partitions[address // 0x200 - 1].read(address % 0x200)
+        raise AccessError(f"read of {address:#x}")
+
+    def count(self, name):
+        limit = 0xFFFF
+        if name == "events":
+            self.events = (self.events + 1) & limit
+        else:
+            setattr(self, name, min(getattr(self, name) + 1, limit))
+
+
+# Extrapolation
+
+def pt_bin(pt):
+    return 0 if pt < 4 else pt.bit_length() - 2
+
+
+def eta_bin(eta):
+    return min(abs(eta) // 32, 7)
+
+
+def extrapolate(muon, registers):
+    """Return the window centre (row, column) of a muon."""
+    index = eta_bin(muon.eta)
+    deflection = signed(registers.phi_table[8 * index + pt_bin(muon.pt)], 8)
+    sign = 0 if not muon.charge_valid else (-1 if muon.charge_sign else 1)
+    phi_calo = (muon.phi + sign * deflection) % PHI_RANGE
+
+    offset = signed(registers.eta_table[index], 8)
+    eta_calo = muon.eta + offset if muon.eta >= 0 else muon.eta - offset
+    eta_calo = max(-224, min(223, eta_calo))
+    return (eta_calo + 224) // 16, phi_calo // 16
+
+
+# Map layout and window
+
+def word_location(row, word):
+    """Return (bank, local word) of map word (row, phi word)."""
+    return 3 * (row % 4) + word % 3, 2 * (row // 4) + word // 3
+
+
+def needed_words(row, column):
+    first = ((column - 2) % COLUMNS) // 6
+    rows = [r for r in range(row - 2, row + 3) if 0 <= r < ROWS]
+    return {word_location(r, w) for r in rows for w in (first, (first + 1) % 6)}
+
+
+def window_sums(sums, row, column):
+    """Return (S, Q) of the window centred on (row, column)."""
+    total = inner = 0
+    for dr in range(-2, 3):
+        r = row + dr
+        if not 0 <= r < ROWS:
+            continue
+        for dc in range(-2, 3):
+            value = sums[COLUMNS * r + (column + dc) % COLUMNS]
+            total += value
+            if abs(dr) <= 1 and abs(dc) <= 1:
+                inner += value
+    return total, inner
+
+
+def pack_map(sums, spare=0):
+    """Cut 1008 sums into 16 beats, with spare in the unread top of beat 15."""
+    beats = []
+    for beat in range(MAP_BEATS):
+        value = 0
+        for k in range(64):
+            index = 64 * beat + k
+            if index < ROWS * COLUMNS:
+                value |= (sums[index] & 31) << (5 * k)
+        beats.append(value)
+    beats[-1] |= (spare & ((1 << 80) - 1)) << 240
+    return beats
+
+
+def unpack_map(beats):
+    return [beats[i // 64] >> (5 * (i % 64)) & 31 for i in range(ROWS * COLUMNS)]
+
+
+# Isolation, cancel and sort
+
+@dataclass
+class Entry:
+    partition: int
+    lane: int
+    muon: Muon
+    window_sum: int = 0
+    iso_abs: int = 0
+    iso_rel: int = 0
+    quiet: int = 0
+    map_valid: int = 0
+    rank: int = 0
+
+    @property
+    def word(self):
+        return (self.muon.fields | self.iso_abs << 34 | self.iso_rel << 35 | self.quiet << 36
+                | self.map_valid << 37 | self.window_sum << 38 | self.partition << 48
+                | self.lane << 50 | self.rank << 53)
+
+    @property
+    def key(self):
+        return 1 << 15 | self.rank << 5 | (3 - self.partition) << 3 | (7 - self.lane)
+
+
+def isolate(entry, registers, sums):
+    """Fill in the isolation fields, with sums None when the map is not good."""
+    muon = entry.muon
+    if sums is None:
+        entry.rank = muon.pt
+        return entry
+    row, column = extrapolate(muon, registers)
+    total, inner = window_sums(sums, row, column)
+    entry.window_sum = total
+    entry.iso_abs = int(total <= registers.abs_threshold)
+    entry.iso_rel = int(16 * total <= muon.pt * registers.rel_weight)
+    entry.quiet = int(inner <= registers.quiet_threshold)
+    entry.map_valid = 1
+    entry.rank = (muon.pt + (registers.bonus_iso if entry.iso_abs and entry.iso_rel else 0)
+                  + (registers.bonus_quiet if entry.quiet else 0))
+    return entry
+
+
+def is_duplicate(a, b):
+    distance = abs(a.phi - b.phi)
+    return abs(a.eta - b.eta) <= 8 and min(distance, PHI_RANGE - distance) <= 8
+
+
+def cancelled(muons):
+    """Return the (partition, lane) pairs cancelled, where muons[p] lists the muons of partition p."""
+    result = set()
+    for p in range(PARTITIONS):
+        for lane, a in enumerate(muons[p]):
+            if a.quality == 0:
+                continue
+            for q in ((p - 1) % PARTITIONS, (p + 1) % PARTITIONS):
+                for b in muons[q]:
+                    if b.quality == 0 or not is_duplicate(a, b):
+                        continue
+                    if b.strength > a.strength or (b.strength == a.strength and q < p):
+                        result.add((p, lane))
+    return result
+
+
+def sort_entries(entries):
+    return sorted(entries, key=lambda entry: entry.key, reverse=True)
+
+
+def pack_output(entries):
+    data = 0
+    for place, entry in enumerate(sort_entries(entries)[:PLACES]):
+        data |= entry.word << (64 * place)
+    return data
+
+
+# Map writer
+
+@dataclass
+class CaloMap:
+    start: int
+    slot: int
+    beats: list
+    complete: int = None
+
+    def sums(self):
+        return unpack_map(self.beats)
+
+
+class MapWriter:
+    def __init__(self, registers):
+        self.registers = registers
+        self.maps = []
+        self.open = None
+
+    def beat(self, cycle, first, data):
+        if first:
+            if self.open is not None:
+                self.registers.count("calo_errors")
+            self.open = CaloMap(cycle, len(self.maps) % SLOTS, [])
+            self.maps.append(self.open)
+        elif self.open is None:
+            self.registers.count("calo_errors")
+            return
+        self.open.beats.append(data)
+        if len(self.open.beats) == MAP_BEATS:
+            self.open.complete = cycle + 4
+            self.open = None
+
+    def paired(self, cycle0, ring_delay):
+        """Return the good map of the event with this cycle 0, or None."""
+        for candidate in self.maps:
+            if not cycle0 - ring_delay - 7 <= candidate.start <= cycle0 - ring_delay:
+                continue
+            if candidate.complete is None or candidate.complete > cycle0 + 5:
+                continue
+            if any(other.slot == candidate.slot and candidate.start < other.start <= cycle0 + 19
+                   for other in self.maps):
+                continue
+            return candidate
+        return None
+
+
+# Muon bursts and events
+
+class BurstFramer:
+    def __init__(self):
+        self.previous = False
+        self.words = None
+
+    def step(self, cycle, valid, data):
+        """Return the burst that ended, as (last beat cycle, words), and whether the beat was dropped."""
+        burst = None
+        dropped = False
+        if valid:
+            if not self.previous:
+                self.words = [data]
+            elif self.words is not None:
+                self.words.append(data)
+            else:
+                dropped = True
+            if self.words is not None and len(self.words) == LANES:
+                burst = (cycle, self.words)
+                self.words = None
+        elif self.words is not None:
+            burst = (cycle - 1, self.words)
+            self.words = None
+        self.previous = valid
+        return burst, dropped
+
+
+@dataclass
+class Event:
+    cycle0: int
+    bursts: dict
+    missed_port: bool
+    map_start: int = None
+    data: int = 0
+    entries: list = field(default_factory=list)
+
+    @property
+    def map_good(self):
+        return self.map_start is not None
+
+
+class EventCollector:
+    def __init__(self):
+        self.ends = []
+        self.last_cycle0 = None
+
+    def add(self, end, port, words):
+        self.ends.append((end, port, words))
+
+    def collect(self, cycle):
+        """Return the events whose collection window has closed by this cycle."""
+        events = []
+        while self.ends:
+            first = min(end for end, _, _ in self.ends)
+            if cycle < first + PORT_SKEW + 1:
+                break
+            group = [item for item in self.ends if item[0] <= first + PORT_SKEW]
+            self.ends = [item for item in self.ends if item[0] > first + PORT_SKEW]
+            ports = [port for _, port, _ in group]
+            if len(set(ports)) != len(ports):
+                raise InterfaceError(f"two bursts on one port near cycle {first}")
+            if len(group) == PARTITIONS:
+                cycle0 = max(end for end, _, _ in group)
+            else:
+                cycle0 = first + PORT_SKEW
+            if self.last_cycle0 is not None and cycle0 - self.last_cycle0 < EVENT_INTERVAL:
+                raise InterfaceError(f"events at cycles {self.last_cycle0} and {cycle0}")
+            self.last_cycle0 = cycle0
+            bursts = {port: words for _, port, words in group}
+            events.append(Event(cycle0, bursts, len(group) < PARTITIONS))
+        return events
+
+
+# Top level
+
+class Model:
+    def __init__(self, config=()):
+        self.registers = Registers()
+        for address, data in config:
+            self.registers.write(address, data)
+        self.outputs = []
+        self.events = []
+        self.clear(0)
+
+    def clear(self, accept_from):
+        self.writer = MapWriter(self.registers)
+        self.framers = [BurstFramer() for _ in range(PARTITIONS)]
+        self.collector = EventCollector()
+        self.pending = []
+        self.accept_from = accept_from
+
+    def core_reset(self, cycle):
+        # Take beats again from the third cycle with rst_n high, because the
+        # reset leaves through a two-stage synchronizer.
+        self.registers.reset()
+        self.clear(cycle + 3)
+
+    def step(self, cycle, line):
+        if line.reset:
+            self.core_reset(cycle)
+            return
+
+        self.emit(cycle)
+        if cycle < self.accept_from:
+            return
+
+        # take calorimeter and muon beats
+        if line.calo_valid:
+            self.writer.beat(cycle, line.calo_first, line.calo_data)
+        for port, framer in enumerate(self.framers):
+            burst, dropped = framer.step(cycle, line.mu_valid[port], line.mu_data[port])
+            if dropped:
+                self.registers.partitions[port].count_dropped()
+            if burst:
+                self.collector.add(burst[0], port, burst[1])
+        self.pending += self.collector.collect(cycle)
+
+    def emit(self, cycle):
+        for event in [e for e in self.pending if e.cycle0 + LATENCY == cycle]:
+            self.pending.remove(event)
+            self.finish_event(event)
+            self.outputs.append((cycle, event.data))
+            self.events.append(event)
+
+    def finish_event(self, event):
+        registers = self.registers
+        found = self.writer.paired(event.cycle0, registers.ring_delay)
+        sums = found.sums() if found else None
+        event.map_start = found.start if found else None
+
+        # cancel, isolate and sort
+        muons = [[decode_muon(word) for word in event.bursts.get(p, [])] for p in range(PARTITIONS)]
+        dropped = cancelled(muons)
+        for p in range(PARTITIONS):
+            for lane, muon in enumerate(muons[p]):
+                if muon.quality and (p, lane) not in dropped:
+                    entry = Entry(p, lane, muon)
+                    event.entries.append(isolate(entry, registers.partitions[p], sums))
+        event.data = pack_output(event.entries)
+
+        # count the event
+        if event.missed_port:
+            registers.count("port_misses")
+        if not found:
+            registers.count("map_misses")
+        registers.count("events")
+
+    def finish(self, cycles):
+        busy = any(f.words is not None for f in self.framers)
+        if self.pending or self.collector.ends or busy:
+            raise InterfaceError(f"events still in flight after cycle {cycles - 1}")
+
+
+def run(stimulus, config=()):
+    """Return (outputs, registers, model) for a list of Cycle and a list of (address, data)."""
+    model = Model(config)
+    for cycle, line in enumerate(stimulus):
+        model.step(cycle, line)
+    model.finish(len(stimulus))
+    return model.outputs, model.registers, model
+
+
+# Case files
+
+def read_hex(path):
+    lines = Path(path).read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.startswith("//")]
+
+
+def read_accesses(path):
+    return [(int(line, 16) >> 32, int(line, 16) & 0xFFFFFFFF) for line in read_hex(path)]
+
+
+def check_case(directory):
+    """Run the model on a case's files and return a list of mismatches."""
+    directory = Path(directory)
+    meta = [int(line, 16) for line in read_hex(directory / "meta.hex")]
+    stimulus = [decode_cycle(line) for line in read_hex(directory / "stim.hex")]
+    config = read_accesses(directory / "config.hex")
+    expect = [(int(line[:8], 16), int(line[8:], 16)) for line in read_hex(directory / "expect.hex")]
+    final = read_accesses(directory / "final.hex")
+
+    problems = []
+    if meta != [len(stimulus), len(expect), len(config), len(final)]:
+        problems.append(f"meta.hex {meta} does not match the files")
+    outputs, registers, _ = run(stimulus, config)
+    if outputs != expect:
+        problems.append(f"{len(outputs)} outputs from the model, {len(expect)} expected")
+        for got, want in zip(outputs, expect):
+            if got != want:
+                problems.append(f"first difference at cycle {want[0]}")
+                break
+    for address, value in final:
+        if registers.read(address) != value:
+            problems.append(f"register {address:#05x} reads {registers.read(address):#x}, not {value:#x}")
+    return problems
+
+
+if __name__ == "__main__":
+    failed = 0
+    for name in sys.argv[1:]:
+        problems = check_case(name)
+        print(f"{name}: {'ok' if not problems else 'FAILED'}")
+        for problem in problems:
+            print(f"  {problem}")
+        failed += bool(problems)
+    sys.exit(1 if failed else 0)

@@ -1,0 +1,409 @@
+# Reference model self-checks
+
+import argparse
+import filecmp
+import shutil
+import sys
+import traceback
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import kasama_model as km
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+SCRATCH = ROOT / "build" / "model" / "regenerated"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--expect-window-sum", type=int, default=31,
+                    help="expected S of the hot-tower window; give a wrong value to see a failure")
+options = parser.parse_args()
+
+checks = []
+
+
+def check(function):
+    checks.append(function)
+    return function
+
+
+def muon(pt=20, eta=0, phi=100, charge_sign=0, charge_valid=0, quality=5):
+    return km.Muon(pt, eta, phi, charge_sign, charge_valid, quality)
+
+
+def expect(got, want, what=""):
+    assert got == want, f"{what} got {got!r}, expected {want!r}"
+
+
+# Extrapolation
+
+@check
+def pt_and_eta_bins():
+    for pt, index in ((0, 0), (3, 0), (4, 1), (7, 1), (8, 2), (255, 6), (256, 7), (511, 7)):
+        expect(km.pt_bin(pt), index, f"pt_bin({pt})")
+    for eta, index in ((0, 0), (31, 0), (-31, 0), (32, 1), (-63, 1), (224, 7), (255, 7), (-256, 7)):
+        expect(km.eta_bin(eta), index, f"eta_bin({eta})")
+
+
+@check
+def phi_reduced_on_arrival():
+    for phi, reduced in ((0, 0), (575, 575), (576, 0), (600, 24), (1023, 447)):
+        expect(km.decode_muon(km.encode_muon(phi=phi, quality=1)).phi, reduced, f"phi {phi}")
+    word = km.encode_muon(pt=9, eta=-5, phi=1000, charge_sign=1, charge_valid=1, quality=3, address=0x3FFFFFFF)
+    expect(km.decode_muon(word).fields, word & ((1 << 34) - 1) & ~(0x3FF << 18) | 424 << 18)
+
+
+@check
+def extrapolation_wraps_and_clamps():
+    registers = km.PartitionRegisters()
+    registers.phi_table[8 * 1 + 2] = 20
+    registers.eta_table[1] = 0xFB
+    registers.eta_table[7] = 40
+    expect(km.extrapolate(muon(pt=10, eta=40, phi=5, charge_sign=1, charge_valid=1), registers), (16, 35))
+    expect(km.extrapolate(muon(pt=10, eta=40, phi=570, charge_valid=1), registers), (16, 0))
+    expect(km.extrapolate(muon(pt=10, eta=40, phi=5, charge_sign=1), registers), (16, 0))
+    expect(km.extrapolate(muon(pt=10, eta=-40, phi=300), registers), (11, 18))
+    expect(km.extrapolate(muon(eta=250), registers), (27, 6))
+    expect(km.extrapolate(muon(eta=-256), registers), (0, 6))
+
+
+# Map and window
+
+@check
+def map_packing():
+    sums = [0] * 1007 + [31]
+    beats = km.pack_map(sums, spare=(1 << 80) - 1)
+    expect(beats[15] & ((1 << 240) - 1), 31 << 235, "sum 1007")
+    expect(km.unpack_map(beats), sums)
+    sums = [(5 * i + 3) % 32 for i in range(1008)]
+    expect(km.unpack_map(km.pack_map(sums)), sums)
+    expect(km.pack_map(sums)[1] & 31, 3, "sum 64")
+
+
+@check
+def bank_layout():
+    locations = [km.word_location(r, w) for r in range(km.ROWS) for w in range(6)]
+    expect(len(set(locations)), 168)
+    for bank in range(12):
+        expect(sorted(local for b, local in locations if b == bank), list(range(14)), f"bank {bank}")
+    expect(km.word_location(27, 5), (11, 13))
+    for row in range(km.ROWS):
+        for column in range(km.COLUMNS):
+            words = km.needed_words(row, column)
+            expect(len(words), 2 * len([r for r in range(row - 2, row + 3) if 0 <= r < km.ROWS]))
+            banks = [bank for bank, _ in words]
+            assert max(banks.count(b) for b in banks) <= 2
+
+
+@check
+def window_sum_of_hand_made_maps():
+    hot = [0] * 1008
+    hot[35] = 31
+    hot[36 * 27] = 17
+    expect(km.window_sums(hot, 1, 0)[0], options.expect_window_sum, "S at row 1, column 0")
+    expect(km.window_sums(hot, 1, 0)[1], 31, "Q at row 1, column 0")
+    expect(km.window_sums(hot, 1, 2), (0, 0))
+    expect(km.window_sums(hot, 26, 34), (17, 0))
+    expect(km.window_sums(hot, 27, 35), (17, 17))
+
+    rows = [r for r in range(km.ROWS) for c in range(km.COLUMNS)]
+    expect(km.window_sums(rows, 13, 20), (325, 117))
+    expect(km.window_sums(rows, 1, 7), (30, 9))
+    expect(km.window_sums(rows, 27, 7), (390, 159))
+    columns = [c % 32 for r in range(km.ROWS) for c in range(km.COLUMNS)]
+    expect(km.window_sums(columns, 10, 0), (40, 12))
+    expect(km.window_sums([1] * 1008, 0, 35), (15, 6))
+
+
+@check
+def window_through_the_banks():
+    # Build the twelve banks from the beats and align the ten captured words,
+    # as the lanes do, to check the direct window sum against the storage.
+    import random
+    rng = random.Random(5)
+    sums = [rng.randint(0, 31) for _ in range(1008)]
+    flat = km.unpack_map(km.pack_map(sums))
+    banks = {}
+    for g in range(168):
+        word = sum(flat[6 * g + k] << (5 * k) for k in range(6))
+        banks[km.word_location(g // 6, g % 6)] = word
+    for row in range(km.ROWS):
+        for column in range(km.COLUMNS):
+            first = ((column - 2) % km.COLUMNS) // 6
+            start = ((column - 2) % km.COLUMNS) % 6
+            window = []
+            for r in range(row - 2, row + 3):
+                if not 0 <= r < km.ROWS:
+                    window.append([0] * 5)
+                    continue
+                pair = banks[km.word_location(r, first)] | banks[km.word_location(r, (first + 1) % 6)] << 30
+                window.append([pair >> (5 * (start + k)) & 31 for k in range(5)])
+            total = sum(map(sum, window))
+            inner = sum(sum(line[1:4]) for line in window[1:4])
+            expect(km.window_sums(sums, row, column), (total, inner), f"window at ({row}, {column})")
+
+
+@check
+def isolation_and_rank():
+    registers = km.PartitionRegisters()
+    registers.abs_threshold = 25
+    registers.rel_weight = 20
+    registers.quiet_threshold = 8
+    registers.bonus_iso = 100
+    registers.bonus_quiet = 7
+    ones = [1] * 1008
+    entry = km.isolate(km.Entry(1, 2, muon(pt=20, eta=0, phi=300)), registers, ones)
+    expect((entry.window_sum, entry.iso_abs, entry.iso_rel, entry.quiet, entry.rank), (25, 1, 1, 0, 120))
+    registers.rel_weight = 19
+    registers.quiet_threshold = 9
+    entry = km.isolate(km.Entry(1, 2, muon(pt=20, eta=0, phi=300)), registers, ones)
+    expect((entry.iso_abs, entry.iso_rel, entry.quiet, entry.rank), (1, 0, 1, 27))
+    entry = km.isolate(km.Entry(1, 2, muon(pt=20)), registers, None)
+    expect((entry.window_sum, entry.iso_abs, entry.iso_rel, entry.quiet, entry.map_valid, entry.rank),
+           (0, 0, 0, 0, 0, 20))
+
+
+# Cancel and sort
+
+def cancel_of(placed):
+    muons = [[muon(quality=0)] * km.LANES for _ in range(4)]
+    for partition, lane, item in placed:
+        muons[partition][lane] = item
+    return km.cancelled(muons)
+
+
+@check
+def cancel_tie_break():
+    a = muon(pt=50, eta=10, phi=200, quality=7)
+    expect(cancel_of([(0, 1, a), (1, 3, a)]), {(1, 3)}, "0/1 tie")
+    expect(cancel_of([(3, 0, a), (0, 4, a)]), {(3, 0)}, "3/0 tie")
+    expect(cancel_of([(0, 0, a), (1, 0, a), (2, 0, a), (3, 0, a)]), {(1, 0), (2, 0), (3, 0)}, "four equal copies")
+    expect(cancel_of([(2, 0, a), (3, 0, a)]), {(3, 0)}, "2/3 tie")
+    expect(cancel_of([(0, 0, a), (2, 0, a)]), set(), "partitions two apart")
+    expect(cancel_of([(1, 0, a), (1, 1, a)]), set(), "one partition")
+    stronger = muon(pt=49, eta=10, phi=200, quality=8)
+    expect(cancel_of([(1, 0, stronger), (2, 0, a)]), {(2, 0)}, "quality first")
+    expect(cancel_of([(1, 0, muon(pt=51, eta=10, phi=200, quality=7)), (0, 0, a)]), {(0, 0)}, "pt next")
+    expect(cancel_of([(0, 0, a), (1, 0, muon(pt=50, eta=10, phi=200, quality=0))]), set(), "quality 0")
+
+
+@check
+def cancel_near_misses():
+    a = muon(eta=100, phi=572)
+    expect(cancel_of([(0, 0, a), (1, 0, muon(eta=108, phi=572))]), {(1, 0)}, "eta 8")
+    expect(cancel_of([(0, 0, a), (1, 0, muon(eta=109, phi=572))]), set(), "eta 9")
+    expect(cancel_of([(0, 0, a), (1, 0, muon(eta=100, phi=4))]), {(1, 0)}, "phi 8 over the wrap")
+    expect(cancel_of([(0, 0, a), (1, 0, muon(eta=100, phi=5))]), set(), "phi 9 over the wrap")
+    expect(cancel_of([(0, 0, muon(eta=-4)), (1, 0, muon(eta=4))]), {(1, 0)}, "eta across zero")
+
+
+@check
+def cancel_chain_of_three():
+    chain = [muon(eta=0), muon(eta=8), muon(eta=16)]
+    expect(cancel_of([(0, 0, chain[0]), (1, 0, chain[1]), (2, 0, chain[2])]), {(1, 0), (2, 0)})
+    expect(cancel_of([(3, 0, chain[0]), (0, 0, chain[1]), (1, 0, chain[2])]), {(3, 0), (1, 0)})
+    rising = [muon(eta=0, pt=10), muon(eta=8, pt=20), muon(eta=16, pt=30)]
+    expect(cancel_of([(0, 0, rising[0]), (1, 0, rising[1]), (2, 0, rising[2])]), {(0, 0), (1, 0)})
+
+
+@check
+def sort_order_and_output_word():
+    entries = [km.Entry(p, lane, muon(pt=30 + (p + lane) % 2, quality=1), rank=30 + (p + lane) % 2)
+               for p in range(4) for lane in range(km.LANES)]
+    order = [(e.partition, e.lane) for e in km.sort_entries(entries)]
+    expect(order[:6], [(0, 1), (0, 3), (1, 0), (1, 2), (1, 4), (2, 1)])
+    expect(order[-1], (3, 3))
+
+    entry = km.Entry(2, 4, muon(pt=0x1AB, eta=-3, phi=575, charge_sign=1, charge_valid=1, quality=9),
+                     window_sum=0x2CD, iso_abs=1, iso_rel=0, quiet=1, map_valid=1, rank=0x3EF)
+    expect(entry.word, 0x1AB | 0x1FD << 9 | 575 << 18 | 1 << 28 | 1 << 29 | 9 << 30
+           | 1 << 34 | 1 << 36 | 1 << 37 | 0x2CD << 38 | 2 << 48 | 4 << 50 | 0x3EF << 53)
+    expect(entry.key, 1 << 15 | 0x3EF << 5 | 1 << 3 | 3)
+    expect(km.pack_output([entry]) >> 64, 0, "empty places")
+    expect(km.pack_output(entries) >> 448 & 0xFFFF_FFFF_FFFF_FFFF, entries[3 * 5 + 0].word, "place 7")
+
+
+# Pairing
+
+def writer_with(starts, gaps=()):
+    writer = km.MapWriter(km.Registers())
+    for start in starts:
+        cycle = start
+        for beat in range(16):
+            writer.beat(cycle, beat == 0, 0)
+            cycle += 2 if beat in gaps else 1
+    return writer
+
+
+@check
+def pairing_window_edges():
+    for start, good in ((-20, True), (-27, True), (-19, False), (-28, False)):
+        expect(writer_with([1000 + start]).paired(1000, 20) is not None, good, f"start {start}")
+    expect(writer_with([986]).paired(1000, 14) is not None, True, "delay 14, just complete")
+    expect(writer_with([987]).paired(1000, 13) is not None, False, "delay 13, just not complete")
+    expect(writer_with([986]).paired(1000, 13) is not None, True, "delay 13, start -14")
+    expect(writer_with([986], gaps=(3,)).paired(1000, 13) is not None, False, "one idle cycle")
+
+
+@check
+def pairing_overwrite_rule():
+    for cycle, good in ((3, False), (4, False), (19, False), (20, True)):
+        writer = writer_with([750] + [766 + 15 * i for i in range(15)] + [1000 + cycle])
+        expect(writer.maps[16].slot, 0)
+        expect(writer.paired(1000, 245) is not None, good, f"overwrite in cycle {cycle}")
+
+
+@check
+def abandon_and_orphan_beats():
+    registers = km.Registers()
+    writer = km.MapWriter(registers)
+    for cycle in range(5):
+        writer.beat(cycle, cycle == 0, 0)
+    for cycle in range(5, 21):
+        writer.beat(cycle, cycle == 5, 0)
+    writer.beat(21, False, 0)
+    expect(registers.calo_errors, 2)
+    expect([(m.slot, m.complete) for m in writer.maps], [(0, None), (1, 24)])
+    expect(writer.paired(40, 38), None, "abandoned map")
+    expect(writer.paired(40, 35).start, 5, "map after the abandon")
+
+
+# Whole model on small stimuli
+
+def stimulus(length):
+    return [km.Cycle() for _ in range(length)]
+
+
+def drive(lines, port, first, words):
+    for index, word in enumerate(words):
+        lines[first + index].mu_valid[port] = True
+        lines[first + index].mu_data[port] = word
+
+
+def words(count, base=10):
+    return [km.encode_muon(pt=base + i, eta=-200 + 80 * i, phi=(7 * i + 3 * base) % 576, quality=1 + i)
+            for i in range(count)]
+
+
+@check
+def bursts_skew_and_dropped_beats():
+    lines = stimulus(80)
+    drive(lines, 0, 10, words(7))
+    drive(lines, 1, 11, words(5, 40))
+    drive(lines, 2, 12, words(3, 60))
+    drive(lines, 3, 14, words(2, 80))
+    outputs, registers, model = km.run(lines)
+    expect([cycle for cycle, _ in outputs], [15 + km.LATENCY])
+    expect(registers.partitions[0].dropped_beats, 2)
+    expect(sorted((e.partition, e.lane) for e in model.events[0].entries),
+           [(0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (1, 0), (1, 1), (1, 2), (1, 3), (1, 4),
+            (2, 0), (2, 1), (2, 2), (3, 0), (3, 1)])
+    expect((registers.port_misses, registers.map_misses, registers.events), (0, 1, 1))
+
+
+@check
+def silent_port_starts_two_cycles_late():
+    lines = stimulus(80)
+    for port in range(3):
+        drive(lines, port, 10, words(5))
+    outputs, registers, _ = km.run(lines)
+    expect([cycle for cycle, _ in outputs], [16 + km.LATENCY])
+    expect(registers.port_misses, 1)
+
+
+@check
+def late_burst_is_refused():
+    lines = stimulus(80)
+    for port in range(3):
+        drive(lines, port, 10, words(5))
+    drive(lines, 3, 13, words(5))
+    try:
+        km.run(lines)
+    except km.InterfaceError:
+        return
+    raise AssertionError("a burst three cycles late was accepted")
+
+
+@check
+def core_reset_drops_beats_and_configuration():
+    config = [(km.RING_DELAY, 30), (km.WRITE_ALIAS + km.BONUS, 0x1234), (km.partition_base(1) + km.REL_WEIGHT, 9)]
+    lines = stimulus(130)
+    for port in range(4):
+        drive(lines, port, 10, words(5, 10 + 10 * port))
+    lines[45].reset = lines[46].reset = True
+    for port in range(4):
+        drive(lines, port, 47, words(5, 100 + 10 * port))
+    for cycle in range(47, 52):
+        lines[cycle].calo_valid = True
+    outputs, registers, model = km.run(lines, config)
+    expect([cycle for cycle, _ in outputs], [14 + km.LATENCY, 51 + km.LATENCY])
+    expect(sorted(e.muon.pt for e in model.events[1].entries),
+           [100 + 10 * port + beat for port in range(4) for beat in (2, 3, 4)])
+    expect((registers.ring_delay, registers.partitions[1].rel_weight, registers.read(0x32C)), (0, 0xFF, 0))
+    expect((registers.calo_errors, registers.events, registers.map_misses), (3, 1, 1))
+
+
+@check
+def register_map():
+    registers = km.Registers()
+    registers.write(km.WRITE_ALIAS + km.PHI_TABLE + 4 * 63, 0xFFFFFF85)
+    registers.write(km.partition_base(2) + km.PHI_TABLE + 4 * 63, 0x17)
+    registers.write(km.RING_DELAY, 0xFFFF)
+    expect([registers.read(km.partition_base(p) + 0xFC) for p in range(4)], [0x85, 0x85, 0x17, 0x85])
+    expect(registers.read(km.RING_DELAY), 0x1FF)
+    expect(registers.read(km.ID), 0x4B470005)
+    expect(registers.read(0x600 + km.ABS_THRESHOLD), 0x3FF)
+    registers.partitions[3].dropped_beats = 5
+    registers.write(0x800 + km.DROPPED_BEATS, 1)
+    expect(registers.read(0x800 + km.DROPPED_BEATS), 0)
+    for address, write in ((0xA00, False), (km.ID, True), (0x018, False), (0x334, False), (0xC00, True), (0x202, False)):
+        try:
+            registers.write(address, 0) if write else registers.read(address)
+        except km.AccessError:
+            continue
+        raise AssertionError(f"access to {address:#x} was taken")
+
+
+# Generated cases
+
+@check
+def case_files_match_the_model():
+    directories = sorted(p for p in CASES.iterdir() if p.is_dir()) if CASES.is_dir() else []
+    assert directories, f"no cases in {CASES}"
+    for directory in directories:
+        problems = km.check_case(directory)
+        assert not problems, f"{directory.name}: {problems}"
+        print(f"  {directory.name} ok")
+
+
+@check
+def cases_regenerate_identically():
+    import gen_cases
+    shutil.rmtree(SCRATCH, ignore_errors=True)
+    for name, generate in gen_cases.CASES.items():
+        generate(SCRATCH)
+    for name in gen_cases.CASES:
+        compare = filecmp.dircmp(SCRATCH / name, CASES / name)
+        assert not (compare.diff_files or compare.left_only or compare.right_only), \
+            f"{name}: {compare.diff_files + compare.left_only + compare.right_only}"
+
+
+def main():
+    passed = failed = 0
+    for function in checks:
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {function.__name__}: {error}")
+            if not isinstance(error, AssertionError):
+                traceback.print_exc()
+        else:
+            passed += 1
+            print(f"PASS {function.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -52,9 +52,14 @@ package kasama_pkg;
   localparam int RANK_BITS = 10;
   localparam int KEY_BITS = 16;
   localparam int OUTPUT_PLACES = 8;
+  localparam int MERGE_PLACES = (2 * LANES < OUTPUT_PLACES) ? 2 * LANES : OUTPUT_PLACES;
 
   // ring summary {quality, pt, eta, phi}
   localparam int SUMMARY_BITS = 32;
+  localparam int SUMMARY_PHI_LSB = 0;
+  localparam int SUMMARY_ETA_LSB = 10;
+  localparam int SUMMARY_PT_LSB = 19;
+  localparam int SUMMARY_QUALITY_LSB = 28;
 
   // cancel windows, eta and phi units
   localparam int CANCEL_ETA = 8;
@@ -79,5 +84,21 @@ package kasama_pkg;
   localparam logic [6:0] BONUS_WORD = 7'h4B;
   localparam logic [6:0] DROPPED_BEATS_WORD = 7'h4C;
   localparam logic [6:0] LAST_PARTITION_WORD = 7'h4C;
+
+  // partition registers
+  localparam int PHI_ENTRIES = 64;
+  localparam int ETA_ENTRIES = 8;
+  localparam int ENTRY_BITS = 8;
+  localparam int ABS_THRESHOLD_BITS = 10;
+  localparam int REL_WEIGHT_BITS = 8;
+  localparam int QUIET_THRESHOLD_BITS = 9;
+  localparam int BONUS_BITS = 8;
+  localparam int DROPPED_BITS = 16;
+  localparam logic [9:0] ABS_THRESHOLD_RESET = 10'h3FF;
+  localparam logic [7:0] REL_WEIGHT_RESET = 8'hFF;
+  localparam logic [8:0] QUIET_THRESHOLD_RESET = 9'h1FF;
+
+  // lane number of a muon in its burst
+  localparam int LANE_BITS = 3;
 
 endpackage

@@ -1,0 +1,261 @@
+// Read scheduler and bank broadcast
+
+module read_scheduler
+  import kasama_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [PARTITIONS-1:0] need_valid,
+  input  logic [PARTITIONS-1:0][NEED_BITS-1:0] need_mask,
+
+  input  logic [TIME_BITS-1:0] now,
+  input  logic [SLOTS-1:0] slot_valid,
+  input  logic [SLOTS-1:0] slot_complete,
+  input  logic [SLOTS-1:0][TIME_BITS-1:0] slot_time,
+  input  logic start_valid,
+  input  logic [3:0] start_slot,
+  input  logic [DELAY_BITS-1:0] ring_delay,
+
+  output logic [BANKS-1:0] read_select_n,
+  output logic [BANKS-1:0][7:0] read_address,
+  input  logic [BANKS-1:0][31:0] read_data,
+
+  output logic bc_valid,
+  output logic [3:0] bc_slot,
+  output logic bc_map_good,
+  output logic [BROADCAST_BITS-1:0] bc_data,
+
+  output logic map_miss,
+  output logic port_miss
+);
+
+  localparam logic [3:0] LAST_LOCAL = 4'(BANK_WORDS - 1);
+
+  // Time stamps are taken one cycle after beat 0 is on the port, so the
+  // pairing window of cycle 5 is 4 to 11 cycles plus the ring delay.
+  localparam logic [TIME_BITS-1:0] PAIRING_OFFSET = 12'd4;
+
+  // collection window
+  logic window_open;
+  logic [1:0] window_age;
+  logic [PARTITIONS-1:0] arrived;
+  logic [NEED_BITS-1:0] collected;
+  logic [NEED_BITS-1:0] incoming;
+  logic sweep_start;
+
+  always_comb begin
+    incoming = '0;
+    for (int part = 0; part < PARTITIONS; part++) begin
+      incoming = incoming | (need_mask[part] & {NEED_BITS{need_valid[part]}});
+    end
+  end
+
+  assign sweep_start = window_open & ((&arrived) | (window_age == 2'd2));
+  assign port_miss = sweep_start & !(&arrived);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+      window_age <= '0;
+      arrived <= '0;
+    end else if (sweep_start || !window_open) begin
+      window_open <= |need_valid;
+      window_age <= '0;
+      arrived <= need_valid;
+    end else begin
+      window_age <= window_age + 1'b1;
+      arrived <= arrived | need_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start || !window_open) begin
+      collected <= incoming;
+    end else begin
+      collected <= collected | incoming;
+    end
+  end
+
+  // pairing window, one cycle ahead
+  logic [TIME_BITS-1:0] earliest;
+  logic [TIME_BITS-4:0] next_block;
+  logic [SLOTS-1:0] slot_match;
+
+  // Register the earliest matching time stamp for the next cycle and the
+  // 8-cycle block after its own, so that each slot needs only compares.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      earliest <= '0;
+      next_block <= '0;
+    end else begin
+      earliest <= now - TIME_BITS'(ring_delay) - (PAIRING_OFFSET + 12'd5);
+      next_block <= 9'((now - TIME_BITS'(ring_delay) + (12'd3 - PAIRING_OFFSET)) >> 3);
+    end
+  end
+
+  // A slot matches if its time stamp lies in the eight cycles from earliest.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
+    logic in_block;
+    logic in_next_block;
+
+    assign in_block = (slot_time[slot][TIME_BITS-1:3] == earliest[TIME_BITS-1:3]) & (slot_time[slot][2:0] >= earliest[2:0]);
+    assign in_next_block = (slot_time[slot][TIME_BITS-1:3] == next_block) & (slot_time[slot][2:0] < earliest[2:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_match[slot] <= 1'b0;
+      end else begin
+        slot_match[slot] <= in_block | in_next_block;
+      end
+    end
+  end
+
+  // pairing
+  logic [SLOTS-1:0] slot_good;
+  logic [SLOTS-1:0] slot_started;
+  logic [3:0] paired_slot;
+  logic paired_good;
+
+  assign slot_good = slot_match & slot_valid & slot_complete;
+  assign slot_started = {SLOTS{start_valid}} & (SLOTS'(1) << start_slot);
+  assign paired_good = |(slot_good & ~slot_started);
+
+  always_comb begin
+    paired_slot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      paired_slot = paired_slot | (slot_good[slot] ? 4'(slot) : 4'd0);
+    end
+  end
+
+  // Two complete maps start at least 16 cycles apart, so at most one matches.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(slot_good));
+  /* verilator lint_on SYNCASYNCNET */
+
+  // sweep
+  logic sweep_valid;
+  logic [3:0] sweep_local;
+  logic [3:0] active_slot;
+  logic map_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_valid <= 1'b0;
+      sweep_local <= '0;
+      active_slot <= '0;
+      map_good <= 1'b0;
+    end else if (sweep_start) begin
+      sweep_valid <= 1'b1;
+      sweep_local <= '0;
+      active_slot <= paired_slot;
+      map_good <= paired_good;
+    end else begin
+      if (sweep_valid) begin
+        sweep_valid <= sweep_local != LAST_LOCAL;
+        sweep_local <= sweep_local + 1'b1;
+      end
+      if (start_valid && start_slot == active_slot) begin
+        map_good <= 1'b0;
+      end
+    end
+  end
+
+  // per-bank read registers
+  logic [BANKS-1:0][BANK_WORDS-2:0] pending;
+  logic [BANKS-1:0] read_taken;
+  logic [BANKS-1:0] read_loaded;
+  logic [7:0] next_address;
+
+  assign next_address = sweep_start ? {paired_slot, 4'd0} : {active_slot, sweep_local + 1'b1};
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic read_clk;
+    logic broadcast_clk;
+    logic [31:0] read_word;
+    logic [31:0] broadcast_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select_n[bank] <= 1'b1;
+        pending[bank] <= '0;
+      end else if (sweep_start) begin
+        read_select_n[bank] <= !collected[BANK_WORDS*bank];
+        pending[bank] <= collected[BANK_WORDS*bank+1 +: BANK_WORDS-1];
+      end else begin
+        read_select_n[bank] <= !pending[bank][0];
+        pending[bank] <= pending[bank] >> 1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_address[bank] <= next_address;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_taken[bank] <= 1'b0;
+        read_loaded[bank] <= 1'b0;
+      end else begin
+        read_taken[bank] <= !read_select_n[bank];
+        read_loaded[bank] <= read_taken[bank];
+      end
+    end
+
+    // Capture at the rising edge that ends the low phase, before the
+    // macro drops its read data.
+    clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_taken[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_word <= read_data[bank];
+    end
+
+    clock_gate u_broadcast_gate (
+      .clk        (clk),
+      .enable     (read_loaded[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
+      broadcast_word <= read_word;
+    end
+
+    assign bc_data[32*bank +: 32] = broadcast_word;
+  end
+
+  // slot number alongside the data
+  logic taken_valid;
+  logic [3:0] taken_local;
+  logic loaded_valid;
+  logic [3:0] loaded_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_local <= '0;
+      loaded_valid <= 1'b0;
+      loaded_local <= '0;
+      bc_valid <= 1'b0;
+      bc_slot <= '0;
+      bc_map_good <= 1'b0;
+    end else begin
+      taken_valid <= sweep_valid;
+      taken_local <= sweep_local;
+      loaded_valid <= taken_valid;
+      loaded_local <= taken_local;
+      bc_valid <= loaded_valid;
+      bc_slot <= loaded_local;
+      bc_map_good <= map_good;
+    end
+  end
+
+  assign map_miss = loaded_valid & (loaded_local == LAST_LOCAL) & !map_good;
+
+endmodule

@@ -344,7 +344,10 @@ ends more than 2 cycles after the first burst of its event is outside this
 interface: that event and the next one may be wrong, later events are not
 affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
 event gives L empty entries for it, and cycle 0 of that event is then the
-second cycle after the end of the first burst. After a core reset a burst
+second cycle after the end of the first burst. This is a link fault, which
+``PORT_MISSES`` reports. The event then goes out 32 cycles after the last
+beat of the other ports, one cycle over the latency limit, which holds for
+events in which every port sends its burst. After a core reset a burst
 can start in the first cycle in which beats are taken.
 
 .. list-table:: Muon word (input)

@@ -119,9 +119,12 @@ current time, clears complete and sets valid. The record becomes complete
 once beat 15 has been written. A record more than 2,048 cycles old is
 cleared, so the 12-bit time can never match an old map after it wraps.
 
-The scheduler pairs in cycle 5 of an event. A slot matches if its record is
-valid and ``(now - time - RING_DELAY - 5) mod 4096`` lies in 0 to 7, which
-is the interface's window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``. Two
+The scheduler pairs in cycle 5 of an event. The writer stamps a record
+when beat 0 is in its port register, one cycle after the beat was on the
+port. A slot therefore matches if its record is valid and
+``(now - time - RING_DELAY - 4) mod 4096`` lies in 0 to 7, which is the
+interface's window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``. The
+comparisons against the window are prepared a cycle ahead. Two
 complete maps cannot both match, since their starts are at least 16 cycles
 apart. The map is good if a complete slot matches, and it stays good unless ``calo_first``
 starts a map in the active slot in cycles 4 to 19. Cycle 4 counts because
@@ -152,7 +155,13 @@ are clock-gated per bank and load only after a read of their bank.
 
 The scheduler opens a collection window with the first ``need_valid`` of
 an event. It starts the sweep in the cycle in which the fourth mask
-arrives, or two cycles after the first, whichever is earlier. Partition
+arrives, or two cycles after the first, whichever is earlier. A mask that
+arrives after the sweep has started opens a new window, which gives a
+sweep of its own, a second ``PORT_MISSES`` count and an extra event at the
+output. A port without a burst delays its event by two cycles, so such an
+event goes out 32 cycles after the last beat of the other ports. That is a
+link fault, which ``PORT_MISSES`` reports, and the latency limit of 31
+applies to events in which every port sends its burst. Partition
 timing is taken from broadcast slot 0, not from the muon ports, so the
 partitions need no common timing of their own.
 
@@ -197,7 +206,14 @@ for every event, counted from the event's cycle 0.
      - merge stage B in the output register
 
 This is 30 cycles from the last muon to ``out_valid``, one inside the
-limit of 31.
+limit of 31. Inside the partition the map-good bit and the end of the
+event are timed from slot 13, so ``sort_valid`` comes 18 cycles after
+slot 0.
+
+A configuration access is answered 2 cycles after ``cfg_valid``.
+``cfg_rdata`` is 0 except in the ready cycle of a read. A partition answers
+an unmapped offset of its own region (reads give 0, writes are ignored),
+although the top never sends one, and does not answer a read of the alias.
 
 Event contexts
 --------------
@@ -222,13 +238,13 @@ register for each stage in which it is alive.
      - cycle 10
      - partition arrival context
    * - Neighbour summaries
-     - a+3 of the neighbour's beat
+     - a+4 of the neighbour's beat
      - cycle 9
-     - ``ring_link`` buffers
+     - ``ring_link`` buffers, cleared at slot 0
    * - Cancel flags
-     - every cycle
+     - every cycle, two cycles after their inputs
      - cycle 10
-     - ``cancel_unit`` register
+     - ``cancel_unit`` pair and flag registers
    * - Origin, fields, thresholds, cancel flags
      - cycle 10 (slot 0)
      - cycle 23 (origin), 27 (the rest)
@@ -256,14 +272,32 @@ Window capture
 --------------
 
 A lane's window covers rows ``rc-2`` to ``rc+2`` and the two phi words
-``wa = ((cc-2) mod 36) / 6`` and ``wb = (wa + 1) mod 6``. The lane keeps
-ten capture words (five rows, two words), and the need mask holds all ten
-words of rows inside the map, even where the window lies in one word. Word
-``(r, w)`` arrives in slot ``2*(r/4) + (w/3)`` from bank
-``3*(r%4) + (w%3)``. Of the twelve words that a row gives, the window is
-the five starting at offset ``((cc-2) mod 36) mod 6`` of word ``wa``.
-Since ``wb`` differs from ``wa`` by one word modulo 6, the phi wrap needs
-no special case. The inner sum takes window columns 1 to 3 of rows 1 to 3.
+``wa = ((cc-2) mod 36) / 6`` and ``wb = (wa + 1) mod 6``. The need mask
+holds all ten words of the rows inside the map, even where the window lies
+in one word. Word ``(r, w)`` arrives in slot ``2*(r/4) + (w/3)`` from bank
+``3*(r%4) + (w%3)``. Of the twelve sums that a row gives, the window takes
+the five starting at offset ``((cc-2) mod 36) mod 6`` of word ``wa``. Since
+``wb`` differs from ``wa`` by one word modulo 6, the phi wrap needs no
+special case. The inner sum takes window columns 1 to 3 of rows 1 to 3.
+
+The lane does not keep whole words. It keeps the 25 window sums, in four
+stores indexed by row modulo 4 and a fifth for the last row, and takes
+each sum from the slot and bank where its word arrives, already shifted
+into its column. Every store is cleared at slot 0, so rows outside the map
+stay 0. Each sum position has its own clock gate.
+
+The arrival register holds the window codes before the clamp and the wrap
+(the row from ``eta_calo`` and the column from ``phi_calo - 32``), and the
+lanes and the need decoder decode them after the register. This keeps the
+table path of cycle a+2 short. The lane's origin context reloads from the
+arrival register in every cycle from cycle 25 up to slot 0, so it holds
+the event's origin at slot 0, and the fields and limits are loaded at slot
+0 itself.
+
+The product ``pt * REL_WEIGHT / 16`` is formed once per partition in a
+three-stage pipeline and written into the lane with its fields. It is
+saturated to 10 bits. The largest ``S`` is 775, so ``S <= limit`` gives
+exactly ``16*S <= pt * REL_WEIGHT``.
 
 Sort and merge
 --------------

@@ -1,0 +1,18 @@
+# Tool commands
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# At most eight threads a run, and two runs side by side
+TOOL_THREADS ?= 8
+
+# Synthesis of one level from the SYNTH_* variables; $(1) is the log
+run_synthesis = $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(1)
+
+# One layout stage; $(1) is the script, $(2) the log
+run_layout = $(LAYOUT) -no_splash -threads $(TOOL_THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Settings that only the layout tool reads, sourced by the stages after their own
+LAYOUT_HOOK := tools/layout_hook.tcl

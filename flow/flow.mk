@@ -1,0 +1,140 @@
+# Synthesis and layout of the partition and the top
+
+FLOW := build/flow
+VIEWS := $(FLOW)/views
+PDK_ROOT ?= /opt/pdk
+CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).lef
+
+# The package first, then the modules
+RTL_FILES ?= rtl/kasama_pkg.sv $(filter-out rtl/kasama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+PART := $(FLOW)/iso_partition
+TOP := $(FLOW)/kasama_gmt
+PART_VIEWS := $(PART)/views
+
+.PHONY: synth-part synth-top floorplan-part place-part views-part floorplan-top place-top
+.PHONY: check-floorplan early-part early-top ci-flow clean-flow
+
+# Run-time views of the SRAM
+$(SRAM_VIEWS) &: scripts/sram_views.py
+	python3 scripts/sram_views.py $(VIEWS)
+
+# Content stamps, so that a level is built again only when its inputs change in content
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D) changed"; fi
+endef
+
+# Synthesis
+synth_env = SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC_DIR=/opt/signoff SYNTH_TECH_LEF=$(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef \
+	SYNTH_DONT_USE="sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*" \
+	SYNTH_LIBS="$(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM).lib" SYNTH_EFFORT=high TEST_PINS_FREE=1
+
+synth-part: $(PART)/synth/iso_partition.v
+synth-top: $(TOP)/synth/kasama_gmt.v
+
+$(PART)/synth/inputs.sha: $(RTL_FILES) constraints/iso_partition.func.sdc tools/synth.tcl flow/flow.mk
+	$(stamp)
+
+$(PART)/synth/iso_partition.v: $(PART)/synth/inputs.sha $(SRAM_VIEWS)
+	$(synth_env) SYNTH_TOP=iso_partition SYNTH_SDC=constraints/iso_partition.func.sdc \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(PART)/synth/reports $(call run_synthesis,$(PART)/synth/synth.log)
+
+$(TOP)/synth/inputs.sha: $(RTL_FILES) constraints/kasama_gmt.func.sdc tools/synth.tcl flow/flow.mk
+	$(stamp)
+
+$(TOP)/synth/kasama_gmt.v: $(TOP)/synth/inputs.sha $(SRAM_VIEWS)
+	$(synth_env) SYNTH_TOP=kasama_gmt SYNTH_BLACKBOX=iso_partition SYNTH_SDC=constraints/kasama_gmt.func.sdc \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/synth/reports $(call run_synthesis,$(TOP)/synth/synth.log)
+
+# Layout stages of the partition
+part_env = LEVEL=iso_partition WORK=$(PART)/layout NETLIST=$(PART)/synth/iso_partition.v \
+	SDC=constraints/iso_partition.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	MACRO_LEFS="" MACRO_LIBS_SLOW="" MACRO_LIBS_TYPICAL="" MACRO_LIBS_FAST=""
+part_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/iso_partition.func.sdc
+
+floorplan-part: $(PART)/layout/1_floorplan.odb
+place-part: $(PART)/layout/5_detail.odb
+
+$(PART)/layout/1_floorplan.odb: $(PART)/synth/iso_partition.v flow/floorplan_partition.tcl flow/pins.tcl $(part_common)
+	@mkdir -p $(@D)
+	$(part_env) $(call run_layout,flow/floorplan_partition.tcl,$(@D)/1_floorplan.log)
+
+$(PART)/layout/2_power.odb: $(PART)/layout/1_floorplan.odb flow/power_partition.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/power_partition.tcl,$(@D)/2_power.log)
+
+$(PART)/layout/3_scan.odb: $(PART)/layout/2_power.odb flow/scan_swap.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/scan_swap.tcl,$(@D)/3_scan.log)
+
+$(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
+
+$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
+
+# Abstract and timing views of the placed partition, one corner a session
+PART_LIBS := $(foreach corner,slow typical fast,$(PART_VIEWS)/iso_partition.$(corner).lib)
+views-part: $(PART_VIEWS)/iso_partition.lef $(PART_LIBS)
+
+$(PART_VIEWS)/iso_partition.lef: $(PART_VIEWS)/iso_partition.slow.lib
+
+$(PART_VIEWS)/iso_partition.%.lib: $(PART)/layout/5_detail.odb flow/views.tcl $(part_common)
+	@mkdir -p $(@D)
+	$(part_env) VIEWS_WITHOUT_DRIVERS=1 CORNER=$* OUT=$(PART_VIEWS) $(call run_layout,flow/views.tcl,$(PART_VIEWS)/$*.log)
+
+# Layout stages of the top, with the partition by its views
+top_env = LEVEL=kasama_gmt WORK=$(TOP)/layout NETLIST=$(TOP)/synth/kasama_gmt.v \
+	SDC=constraints/kasama_gmt.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	MACRO_LEFS="$(VIEWS)/$(SRAM).lef $(PART_VIEWS)/iso_partition.lef" \
+	MACRO_LIBS_SLOW="$(VIEWS)/$(SRAM).lib $(PART_VIEWS)/iso_partition.slow.lib" \
+	MACRO_LIBS_TYPICAL="$(VIEWS)/$(SRAM).lib $(PART_VIEWS)/iso_partition.typical.lib" \
+	MACRO_LIBS_FAST="$(VIEWS)/$(SRAM).lib $(PART_VIEWS)/iso_partition.fast.lib"
+top_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/kasama_gmt.func.sdc
+
+floorplan-top: $(TOP)/layout/1_floorplan.odb
+place-top: $(TOP)/layout/5_detail.odb
+
+$(TOP)/layout/1_floorplan.odb: $(TOP)/synth/kasama_gmt.v $(SRAM_VIEWS) $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) \
+		flow/floorplan_top.tcl flow/pins.tcl $(top_common)
+	@mkdir -p $(@D)
+	$(top_env) $(call run_layout,flow/floorplan_top.tcl,$(@D)/1_floorplan.log)
+
+$(TOP)/layout/2_power.odb: $(TOP)/layout/1_floorplan.odb flow/power_top.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/power_top.tcl,$(@D)/2_power.log)
+
+$(TOP)/layout/3_scan.odb: $(TOP)/layout/2_power.odb flow/scan_swap.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/scan_swap.tcl,$(@D)/3_scan.log)
+
+$(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
+
+$(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
+
+# Floorplan and scan targets of the placed levels
+check-floorplan:
+	python3 scripts/check_floorplan.py --level iso_partition --def $(PART)/layout/5_detail.def
+	python3 scripts/check_floorplan.py --level kasama_gmt --def $(TOP)/layout/5_detail.def \
+		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef
+
+# Constraints and taps of the placed levels, before routing
+early-part:
+	signoff run signoff/iso_partition.toml --early $(PART)/layout/5_detail.def
+
+early-top:
+	signoff run signoff/kasama_gmt.toml --early $(TOP)/layout/5_detail.def
+
+# The flow at full size, as far as it goes
+ci-flow:
+	$(MAKE) place-part
+	$(MAKE) views-part
+	$(MAKE) place-top
+	$(MAKE) check-floorplan
+	$(MAKE) early-part
+	$(MAKE) early-top
+
+clean-flow:
+	rm -rf $(PART) $(TOP)

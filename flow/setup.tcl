@@ -1,0 +1,68 @@
+# Libraries, design and constraints
+
+set level $::env(LEVEL)
+set work $::env(WORK)
+file mkdir $work $work/reports
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+# Routing layers and scan chains of each level, the chains as clock and scan port bits
+if {$level eq "iso_partition"} {
+    set top_layer met4
+    set clock_layers {met3 met4}
+    set chains {clk {0 1 2 3}}
+} else {
+    set top_layer met5
+    set clock_layers {met5 met4}
+    set chains {clk {16 17 18 19} hclk {20}}
+}
+
+# Read the floorplan's start or an earlier stage
+if {[info exists start]} {
+    read_db $work/$start.odb
+} else {
+    read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
+    read_lef $cells/lef/sky130_fd_sc_hd.lef
+    foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+}
+
+# Slow corner for setup and fast corner for hold, or the one corner that CORNER names
+set libraries [dict create \
+    slow [list $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$::env(MACRO_LIBS_SLOW)] \
+    fast [list $cells/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$::env(MACRO_LIBS_FAST)]]
+if {[info exists ::env(CORNER)]} {
+    dict set libraries typical [list $cells/lib/sky130_fd_sc_hd__tt_025C_1v80.lib {*}$::env(MACRO_LIBS_TYPICAL)]
+    set libraries [dict filter $libraries key $::env(CORNER)]
+}
+define_corners {*}[dict keys $libraries]
+dict for {corner files} $libraries {
+    foreach lib $files { read_liberty -corner $corner $lib }
+}
+
+if {![info exists start]} {
+    read_verilog $::env(NETLIST)
+    link_design $level
+}
+
+read_sdc $::env(SDC)
+
+# Keep out the probe cells and the cells of other supplies
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# Estimate wires on the middle layers, clocks on the upper ones
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers $clock_layers
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
+
+# Join the supply pins of every cell and macro
+proc connect_supplies {} {
+    add_global_connection -net VPWR -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net VGND -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    global_connect
+}
+
+# Write the database and a DEF after each stage
+proc save_stage {name} {
+    write_db $::work/$name.odb
+    write_def $::work/$name.def
+    puts "flow: saved $::work/$name"
+}

@@ -1,0 +1,555 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed level"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef",
+                       "sky130_fd_sc_hd.lef")
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+PARTITION = "iso_partition"
+
+# Floorplan and scan targets of each level
+PARTITION_TARGETS = {
+    "utilization": 0.60,
+    "top_layer": "met4",
+    "chains": {"clk": 4},
+    "edges": {
+        "north": ["clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "part_id*", "bc_*", "need_*", "cfg_*"],
+        "south": ["mu_*", "sort_*"],
+        "east": ["ring_up_*"],
+        "west": ["ring_dn_*"],
+    },
+    "layers": {"north": {"met2", "met4"}, "south": {"met2", "met4"}, "east": {"met3"}, "west": {"met3"}},
+}
+TOP_TARGETS = {
+    "utilization": 0.55,
+    "top_layer": "met5",
+    "chains": {"clk": 4, "hclk": 1},
+    "partition_chains": 16,
+    "max_area_mm2": 7.0,
+    "max_aspect": 1.25,
+    "max_channel_um": 30.0,
+    "west_margin_um": 50.0,
+    "halo_um": 5.0,
+    "gap_logic_share": 0.05,
+    "sram_orientations": ["FS", "N", "FS"],
+    "edges": {
+        "north": ["hclk", "hresetn", "ahb_*", "scan_en", "test_mode", "scan_in*", "scan_out*"],
+        "south": ["clk", "rst_n", "mu*_valid", "mu*_data*"],
+        "east": ["out_*"],
+        "west": ["calo_*"],
+    },
+    "layers": {"north": {"met2", "met4"}, "south": {"met2", "met4"}, "east": {"met3", "met5"}, "west": {"met3", "met5"}},
+    "corner_pins": ["clk", "rst_n"],
+    "corner_um": 60.0,
+}
+LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"check: {name}: {'ok' if ok else 'FAIL'}: {detail}", flush=True)
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_lef(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([A-Z]+(?:\s+[A-Z]+)?)\s*;", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            macros[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            }
+    return macros
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\s*$(.*?)^END {name}\s*$", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count = int(match.group(2)), int(match.group(3)), int(match.group(4))
+        rows.append((x / scale, y / scale, (x + count * int(match.group(6))) / scale))
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER|UNPLACED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name] = {
+                "master": master, "status": status, "orient": orient,
+                "x": int(x) / scale if x else None, "y": int(y) / scale if y else None,
+            }
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if name:
+            pins[name.group(1)] = {
+                "layer": layer.group(1) if layer else None,
+                "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", entry)),
+                "x": int(place.group(1)) / scale if place else None,
+                "y": int(place.group(2)) / scale if place else None,
+            }
+    nets = {}
+    for entry in section(text, "NETS").split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            body = entry.split("+", 1)[0]
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+    special_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+\d+", section(text, "SPECIALNETS")))
+    blockages = []
+    for entry in section(text, "BLOCKAGES").split(";"):
+        if "PLACEMENT" in entry and "SOFT" in entry:
+            box = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if box:
+                blockages.append([int(v) / scale for v in box.groups()])
+    return {"scale": scale, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "special_layers": special_layers, "soft_blockages": blockages}
+
+
+def box_of(component, macros):
+    width, height = macros[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def edge_of(pin, die):
+    distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def number_in(name):
+    found = re.findall(r"(\d+)", name.replace("u_sram", ""))
+    return int(found[-1]) if found else -1
+
+
+def flow_top_layer(level):
+    text = open("flow/setup.tcl").read()
+    block = re.search(r'if \{\$level eq "iso_partition"\} \{(.*?)\} else \{(.*?)\}', text, re.S)
+    part = re.search(r"set top_layer (\S+)", block.group(1)).group(1)
+    top = re.search(r"set top_layer (\S+)", block.group(2)).group(1)
+    return part if level == PARTITION else top
+
+
+def check_outline(report, layout, targets, level):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = max(width, height) / min(width, height)
+    if level == PARTITION:
+        report.check("outline", True, f"die {width:.2f} by {height:.2f} um")
+        return
+    area = width * height / 1e6
+    report.check("outline", area <= targets["max_area_mm2"] and aspect <= targets["max_aspect"],
+                 f"die {width:.2f} by {height:.2f} um, {area:.3f} mm2 (at most {targets['max_area_mm2']}), "
+                 f"aspect {aspect:.3f} (at most {targets['max_aspect']})")
+
+
+def check_utilization(report, layout, macros, targets, level):
+    rows = layout["rows"]
+    if not rows:
+        report.check("utilization", False, "the DEF has no rows")
+        return
+    row_height = min(r[1] for r in rows[1:]) - rows[0][1] if len(rows) > 1 else 2.72
+    row_height = 2.72 if row_height <= 0 else row_height
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = 0.0
+    srams = 0.0
+    partitions = []
+    unknown = set()
+    for component in layout["components"].values():
+        master = macros.get(component["master"])
+        if master is None:
+            unknown.add(component["master"])
+            continue
+        width, height = master["size"]
+        if master["class"].startswith("CORE"):
+            cells += width * height
+        elif component["master"] == SRAM:
+            srams += width * height
+        elif component["master"] == PARTITION:
+            partitions.append(box_of(component, macros))
+    if unknown:
+        report.check("utilization", False, f"no LEF for {', '.join(sorted(unknown))}")
+        return
+    if level == PARTITION:
+        utilization = cells / core_area
+        report.check("utilization", utilization <= targets["utilization"],
+                     f"cells and taps {cells:.0f} um2 over the core {core_area:.0f} um2 = {100 * utilization:.1f}% "
+                     f"(at most {100 * targets['utilization']:.0f}%)")
+        return
+    footprint = sum((b[2] - b[0]) * (b[3] - b[1]) for b in partitions)
+    partitions.sort()
+    channels = 0.0
+    for left, right in zip(partitions, partitions[1:]):
+        channels += max(0.0, right[0] - left[2]) * max(0.0, min(left[3], right[3]) - max(left[1], right[1]))
+    free = core_area - footprint - channels
+    utilization = (cells + srams) / free
+    report.check("utilization", utilization <= targets["utilization"],
+                 f"cells, taps and SRAMs {cells + srams:.0f} um2 over the core less partitions and channels "
+                 f"{free:.0f} um2 = {100 * utilization:.1f}% (at most {100 * targets['utilization']:.0f}%)")
+
+
+def check_placed(report, layout):
+    unplaced = [name for name, c in layout["components"].items() if c["status"] not in ("PLACED", "FIXED")]
+    report.check("placed", not unplaced, f"{len(layout['components'])} instances, {len(unplaced)} not placed"
+                 + (f" ({unplaced[0]})" if unplaced else ""))
+
+
+def check_pins(report, layout, targets, level):
+    die = layout["die"]
+    wrong_edge, wrong_layer, unmatched = [], [], []
+    for name, pin in layout["pins"].items():
+        if name in ("VPWR", "VGND"):
+            continue
+        if pin["x"] is None:
+            wrong_edge.append(f"{name} unplaced")
+            continue
+        expected = [edge for edge, patterns in targets["edges"].items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if not expected:
+            unmatched.append(name)
+            continue
+        edge = edge_of(pin, die)
+        if edge not in expected:
+            wrong_edge.append(f"{name} on the {edge} edge, not the {expected[0]}")
+        if pin["layer"] not in targets["layers"][edge]:
+            wrong_layer.append(f"{name} on {pin['layer']}")
+    report.check("pin sides", not wrong_edge and not unmatched,
+                 f"{len(layout['pins'])} pins, {len(wrong_edge)} on a wrong edge, {len(unmatched)} with no edge"
+                 + "".join(f"; {text}" for text in (wrong_edge + unmatched)[:5]))
+    report.check("pin layers", not wrong_layer,
+                 f"{len(wrong_layer)} pins on a layer their edge does not take" + "".join(f"; {t}" for t in wrong_layer[:5]))
+
+    pins = layout["pins"]
+    if level == PARTITION:
+        clock = pins.get("clk")
+        middle = (die[0] + die[2]) / 2
+        report.check("clock pin", clock is not None and abs(clock["x"] - middle) <= 5.0,
+                     f"clk at x {clock['x'] if clock else None} um, middle of the north edge at {middle:.2f} um")
+        mismatched = []
+        for name, pin in pins.items():
+            for here, there in (("ring_up_out_", "ring_dn_in_"), ("ring_up_in_", "ring_dn_out_")):
+                if name.startswith(here):
+                    other = pins.get(there + name[len(here):])
+                    if other is None or abs(other["y"] - pin["y"]) > 0.01:
+                        mismatched.append(name)
+        report.check("ring pins", not mismatched,
+                     f"{len(mismatched)} ring outputs not level with the neighbour's inputs" + "".join(f"; {n}" for n in mismatched[:5]))
+    else:
+        far = [n for n in targets["corner_pins"] if n in pins and pins[n]["x"] ** 2 + pins[n]["y"] ** 2 > targets["corner_um"] ** 2]
+        report.check("corner pins", not far, f"{', '.join(targets['corner_pins'])} within {targets['corner_um']} um of the "
+                     f"south-west corner" + "".join(f"; {n} is not" for n in far))
+
+
+def check_macros(report, layout, macros, targets, level):
+    components = layout["components"]
+    die = layout["die"]
+    grid = 1.0 / layout["scale"] * 5
+    blocks = {n: c for n, c in components.items() if macros.get(c["master"], {}).get("class", "").startswith("BLOCK")}
+    if level == PARTITION:
+        report.check("macros", not blocks, f"{len(blocks)} macros in the partition")
+        return
+    outside, off_grid, overlapping = [], [], []
+    boxes = {n: box_of(c, macros) for n, c in blocks.items()}
+    for name, box in boxes.items():
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            outside.append(name)
+        if any(abs(v / grid - round(v / grid)) > 1e-6 for v in box[:2]):
+            off_grid.append(name)
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            if overlap(boxes[first], boxes[second]) > 0:
+                overlapping.append(f"{first} and {second}")
+    report.check("macros legal", not outside and not off_grid and not overlapping,
+                 f"{len(blocks)} macros, {len(outside)} outside the die, {len(off_grid)} off the grid, {len(overlapping)} overlaps")
+
+    # Partitions: one upright row, numbered west to east
+    parts = sorted((number_in(n), n) for n, c in blocks.items() if c["master"] == PARTITION)
+    orients = {components[n]["orient"] for _, n in parts}
+    xs = [components[n]["x"] for _, n in parts]
+    ys = {components[n]["y"] for _, n in parts}
+    report.check("partition placement", len(parts) == 4 and orients == {"N"} and len(ys) == 1 and xs == sorted(xs),
+                 f"{len(parts)} partitions, orientations {sorted(orients)}, {len(ys)} row(s), "
+                 f"{'west to east' if xs == sorted(xs) else 'out of order'}")
+    part_boxes = [boxes[n] for _, n in parts]
+    channels = [right[0] - left[2] for left, right in zip(part_boxes, part_boxes[1:])]
+    report.check("channels", bool(channels) and max(channels) <= targets["max_channel_um"],
+                 f"channels {', '.join(f'{c:.2f}' for c in channels)} um (at most {targets['max_channel_um']})")
+    if part_boxes:
+        report.check("west margin", part_boxes[0][0] - die[0] >= targets["west_margin_um"],
+                     f"{part_boxes[0][0] - die[0]:.2f} um west of partition 0 for the ring wrap "
+                     f"(at least {targets['west_margin_um']})")
+
+    # SRAMs: three rows above the partitions, bank b in column b / 3 and row b % 3
+    banks = sorted((number_in(n), n) for n, c in blocks.items() if c["master"] == SRAM)
+    row_ys = sorted({components[n]["y"] for _, n in banks})
+    faults = []
+    if len(banks) != 12 or len(row_ys) != 3:
+        faults.append(f"{len(banks)} SRAMs in {len(row_ys)} rows")
+    else:
+        columns = sorted({components[n]["x"] for _, n in banks})
+        for bank, name in banks:
+            component = components[name]
+            row = row_ys.index(component["y"])
+            column = columns.index(component["x"]) if component["x"] in columns else -1
+            if row != bank % 3 or column != bank // 3:
+                faults.append(f"bank {bank} in row {row + 1}, column {column}")
+            if component["orient"] != targets["sram_orientations"][row]:
+                faults.append(f"bank {bank} is {component['orient']} in row {row + 1}")
+        if part_boxes and row_ys[0] < max(b[3] for b in part_boxes):
+            faults.append("row 1 is not above the partitions")
+    report.check("SRAM placement", not faults,
+                 f"{len(banks)} SRAMs, rows 1 and 3 mirrored with read edges down, row 2 upright"
+                 + "".join(f"; {f}" for f in faults[:5]))
+
+
+def check_keepouts(report, layout, macros, targets, level):
+    halo = targets.get("halo_um", 0.0)
+    components = layout["components"]
+    blocks = [box_of(c, macros) for c in components.values() if macros.get(c["master"], {}).get("class", "").startswith("BLOCK")]
+    grown = [(b[0] - halo + 0.01, b[1] - halo + 0.01, b[2] + halo - 0.01, b[3] + halo - 0.01) for b in blocks]
+    inside, in_gaps = [], []
+    soft = layout["soft_blockages"]
+    allowed = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf|tap|conb|diode)")
+    for name, component in components.items():
+        master = macros.get(component["master"])
+        if master is None or not master["class"].startswith("CORE") or component["x"] is None:
+            continue
+        box = box_of(component, macros)
+        if any(overlap(box, b) > 0 for b in grown):
+            inside.append(name)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if not allowed.search(component["master"]) and any(b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3] for b in soft):
+            in_gaps.append(name)
+    report.check("keep-outs", not inside, f"{len(inside)} cells within {halo} um of a macro" + "".join(f"; {n}" for n in inside[:3]))
+
+    # The gaps between SRAMs keep logic out softly: the registers of the macros' side pins may stand there
+    if level != PARTITION:
+        gap_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in soft)
+        logic_area = sum(macros[components[n]["master"]]["size"][0] * macros[components[n]["master"]]["size"][1] for n in in_gaps)
+        share = logic_area / gap_area if gap_area else 1.0
+        report.check("SRAM gaps", bool(soft) and share <= targets["gap_logic_share"],
+                     f"{len(soft)} soft blockages between SRAMs hold {len(in_gaps)} logic cells, {100 * share:.1f}% of their area "
+                     f"(at most {100 * targets['gap_logic_share']:.0f}%)")
+
+
+def check_layers(report, layout, targets, level):
+    expected = targets["top_layer"]
+    flow = flow_top_layer(level)
+    limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb")).get("routing", {}).get("top_layer")
+    report.check("routing layers", flow == expected and limits == expected,
+                 f"the flow routes up to {flow} and the specification's limit is {limits}, where {expected} is required")
+    highest = LAYER_ORDER.index(expected)
+    used = {p["layer"] for p in layout["pins"].values()} | layout["special_layers"]
+    above = sorted(layer for layer in used if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > highest)
+    report.check("layers used", not above, f"pins and supply wires on {', '.join(sorted(used))}"
+                 + (f"; above {expected}: {', '.join(above)}" if above else ""))
+    supply = {n: layout["pins"].get(n, {}).get("layers", set()) for n in ("VPWR", "VGND")}
+    want = {"met4"} if level == PARTITION else {"met5"}
+    report.check("power pins", all(layers == want for layers in supply.values()),
+                 f"VPWR on {sorted(supply['VPWR'])}, VGND on {sorted(supply['VGND'])}, expected {sorted(want)}")
+
+
+def check_scan(report, layout, macros, targets, level):
+    components = layout["components"]
+    pin_net = {}
+    net_pins = layout["nets"]
+    for net, pins in net_pins.items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+
+    def master_pins(name):
+        return macros[components[name]["master"]]["pins"]
+
+    def driver(net):
+        for owner, pin in net_pins.get(net, []):
+            if owner == "PIN":
+                if layout["pins"].get(pin) is not None:
+                    return ("PIN", pin)
+            elif owner in components and master_pins(owner).get(pin) == "OUTPUT":
+                return (owner, pin)
+        return None
+
+    # Clock port and edge of each scan flip-flop, traced through buffers, inverters and clock gates
+    def clock_of(name):
+        falling = "CLK_N" in master_pins(name)
+        net = pin_net.get((name, "CLK_N" if falling else "CLK"))
+        for _ in range(64):
+            found = driver(net) if net else None
+            if found is None:
+                return None, falling
+            owner, pin = found
+            if owner == "PIN":
+                return pin, falling
+            master = components[owner]["master"]
+            if re.search(r"__(clk)?inv", master):
+                falling = not falling
+            source = "A" if "A" in master_pins(owner) else "CLK"
+            net = pin_net.get((owner, source))
+        return None, falling
+
+    flops = {name for name, c in components.items() if "SCD" in macros.get(c["master"], {}).get("pins", {})}
+    loads = defaultdict(list)
+    for owner_pin, net in pin_net.items():
+        loads[net].append(owner_pin)
+
+    # Scan inputs and scan outputs behind a net, through the buffers and inverters that repair put in
+    def reached(net):
+        nexts, out, todo, seen_nets = [], [], [net], set()
+        into = []
+        while todo:
+            current = todo.pop()
+            if current in seen_nets:
+                continue
+            seen_nets.add(current)
+            for owner, pin in loads[current]:
+                if owner == "PIN" and pin.startswith("scan_out["):
+                    out.append(pin)
+                elif owner in flops and pin == "SCD":
+                    nexts.append(owner)
+                elif owner in components and components[owner]["master"] == PARTITION and pin.startswith("scan_in["):
+                    into.append(f"{owner}/{pin}")
+                elif owner in components and repeater.search(components[owner]["master"]):
+                    for output in ("X", "Y"):
+                        if (owner, output) in pin_net:
+                            todo.append(pin_net[(owner, output)])
+        return nexts, out + into
+
+    repeater = re.compile(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
+    chains = {}
+    faults = []
+    ports = sorted((number_in(p), p) for p in layout["pins"] if p.startswith("scan_in["))
+    for index, port in ports:
+        net = pin_net.get(("PIN", port))
+        order = []
+        seen = set()
+        while net is not None:
+            nexts, out = reached(net)
+            if out:
+                chains[index] = (order, out[0])
+                break
+            if len(nexts) != 1:
+                break
+            flop = nexts[0]
+            if flop in seen:
+                faults.append(f"chain {index} loops")
+                break
+            seen.add(flop)
+            order.append(flop)
+            net = pin_net.get((flop, "Q"))
+
+    # Chains through the partitions at the top
+    if level != PARTITION:
+        through = [i for i, (order, end) in chains.items() if "/" in end]
+        report.check("partition chains", len(through) == targets["partition_chains"],
+                     f"{len(through)} scan inputs lead into partitions (expected {targets['partition_chains']})")
+
+    stitched = {i: c for i, c in chains.items() if "/" not in c[1]}
+    counts = defaultdict(list)
+    used = set()
+    for index, (order, end) in stitched.items():
+        if end != f"scan_out[{index}]":
+            faults.append(f"scan_in[{index}] ends at {end}")
+        clocks = {clock_of(f) for f in order}
+        ports_seen = {c for c, _ in clocks}
+        if len(ports_seen) != 1 or None in ports_seen:
+            faults.append(f"chain {index} mixes clocks {sorted(str(c) for c in ports_seen)}")
+        edges = [clock_of(f)[1] for f in order]
+        changes = sum(1 for a, b in zip(edges, edges[1:]) if a != b)
+        if changes > 1 or (changes == 1 and not edges[0]):
+            faults.append(f"chain {index} changes edge {changes} times")
+        if order:
+            counts[next(iter(ports_seen))].append(len(order))
+        used.update(order)
+    missing = flops - used
+    expected = targets["chains"]
+    found = {clock: len(lengths) for clock, lengths in counts.items()}
+    report.check("chains", found == expected and not missing and not faults,
+                 f"{sum(found.values())} chains {dict(sorted(found.items()))} (expected {expected}), "
+                 f"{len(used)} of {len(flops)} scan flip-flops" + "".join(f"; {f}" for f in faults[:5]))
+    uneven = [c for c, lengths in counts.items() if max(lengths) > 1.1 * min(lengths)]
+    report.check("chain lengths", bool(counts) and not uneven,
+                 "; ".join(f"{clock} {min(lengths)} to {max(lengths)}" for clock, lengths in sorted(counts.items())))
+
+    # A chain never ends on a synchronizer's first stage, which takes data from another clock
+    ends_on_first = []
+    for index, (order, end) in stitched.items():
+        if not order:
+            continue
+        last = order[-1]
+        source = driver(pin_net.get((last, "D"))) if pin_net.get((last, "D")) else None
+        if source and source[0] in flops and clock_of(source[0])[0] != clock_of(last)[0]:
+            ends_on_first.append(f"chain {index} ends on {last}")
+    report.check("chain ends", not ends_on_first, f"{len(ends_on_first)} chains end on a synchronizer's first stage"
+                 + "".join(f"; {t}" for t in ends_on_first))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=[PARTITION, "kasama_gmt"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, beside the kit's cells")
+    args = parser.parse_args()
+
+    report = Report()
+    targets = PARTITION_TARGETS if args.level == PARTITION else TOP_TARGETS
+    print(f"check_floorplan: {args.level} from {args.def_file}", flush=True)
+    try:
+        macros = read_lef([KIT_LEF] + args.lef)
+        layout = read_def(args.def_file)
+    except (OSError, AttributeError) as error:
+        report.check("inputs", False, f"cannot read the layout: {error}")
+        print(f"{report.passed} passed, {report.failed} failed")
+        sys.exit(1)
+
+    check_outline(report, layout, targets, args.level)
+    check_placed(report, layout)
+    check_utilization(report, layout, macros, targets, args.level)
+    check_macros(report, layout, macros, targets, args.level)
+    check_keepouts(report, layout, macros, targets, args.level)
+    check_pins(report, layout, targets, args.level)
+    check_layers(report, layout, targets, args.level)
+    check_scan(report, layout, macros, targets, args.level)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,72 @@
+# Kasama-GMT top sign-off
+include = "signoff/kasama_gmt.limits.toml"
+design = "designs/kasama_gmt.json"
+
+[files]
+synth = "build/flow/kasama_gmt/synth/kasama_gmt.v"
+def = "build/flow/kasama_gmt/layout/final.def"
+gds = "build/flow/kasama_gmt/layout/final.gds"
+
+# The SRAM's abstract gives every input pin a gate area, so that antenna repair protects the nets into it
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "iso_partition"
+lef = "build/flow/iso_partition/views/iso_partition.lef"
+gds = "build/flow/iso_partition/layout/final.gds"
+lib = { slow = "build/flow/iso_partition/views/iso_partition.slow.lib", typical = "build/flow/iso_partition/views/iso_partition.typical.lib", fast = "build/flow/iso_partition/views/iso_partition.fast.lib" }
+
+# Port budgets of the test ports, and of the functional ports during scan shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "calo_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mu*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kasama_gmt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kasama_gmt.shift.sdc"]
+
+# The SRAM's address and mask pins have a 0.04 ns slew limit in its only view, which no cell of the kit meets
+[[timing.macro_pin]]
+name = ["u_bank*/addr0*", "u_bank*/addr1*", "u_bank*/wmask0*"]
+reason = "the kit's SRAM view limits these pins to 0.04 ns, below any driver's slew; they are held to the constraints' 1.5 ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops and the top's own chains 16 to 20 are put in by the layout flow, after the floorplan and after global placement"

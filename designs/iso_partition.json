@@ -42,6 +42,7 @@
       "rtl/top_regs.sv",
       "rtl/kasama_gmt.sv",
       "tb/kasama_tb_pkg.sv",
+      "tb/kasama_tb_reference.sv",
       "tb/kasama_ahb_master.sv",
       "tb/kasama_tb.sv"
     ],
@@ -62,7 +63,8 @@
       "+test=core_reset",
       "+test=ahb",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kasama_model.py",

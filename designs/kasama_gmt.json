@@ -53,6 +53,7 @@
     "top": "kasama_tb",
     "files": [
       "tb/kasama_tb_pkg.sv",
+      "tb/kasama_tb_reference.sv",
       "tb/kasama_ahb_master.sv",
       "tb/kasama_tb.sv"
     ],
@@ -72,7 +73,8 @@
       "+test=core_reset",
       "+test=ahb",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kasama_model.py",

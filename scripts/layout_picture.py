@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, beside the kit's")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--hide", action="append", default=[], help="layer name to leave out, such as met4")
     args = parser.parse_args()
 
     # The reader takes LEF paths from the DEF's folder, so give them whole
@@ -30,6 +31,13 @@ def main():
     view = lay.LayoutView()
     view.load_layout(os.path.abspath(args.def_file), options, True)
     view.max_hier()
+
+    # Hide the power grid's layers, so that cells and macros show
+    if args.hide:
+        for layer in view.each_layer():
+            name = layer.source_name if hasattr(layer, "source_name") else layer.name
+            if any(key in str(layer.source) or key in name for key in args.hide):
+                layer.visible = False
     view.zoom_fit()
     box = view.box()
     height = int(args.width * box.height() / box.width())

@@ -61,6 +61,7 @@
       "+test=cancel",
       "+test=random",
       "+test=core_reset",
+      "+test=hot",
       "+test=ahb",
       "+test=resets"
     ],

@@ -71,6 +71,7 @@
       "+test=cancel",
       "+test=random",
       "+test=core_reset",
+      "+test=hot",
       "+test=ahb",
       "+test=resets"
     ],

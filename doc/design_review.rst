@@ -131,7 +131,8 @@ Second review
      - ``RING_DELAY`` is a number of core cycles. Each slot records the
        cycle of its first beat, and an event pairs with the map that
        started 0 to 7 cycles before its delay.
-     - bench runs ``core_reset`` and ``outage``
+     - bench runs ``resets`` (good maps after core resets that end at
+       different points of the traffic, one delay setting) and ``outage``
    * - S2
      - The macro drives ``dout1`` after the falling edge and stops at the
        next rising edge. A capture at the following falling edge takes
@@ -177,5 +178,5 @@ Second review
      - The scheduler decides the map-good bit from the writer's own state
        and sends it with broadcast slot 13, and every lane applies it to
        the event. The lap bits are gone.
-     - bench run ``outage`` (writer in the active slot in cycles 4 and 19,
-       and just outside)
+     - bench run ``overwrite`` (writer in the active slot in cycles 4 and
+       19, and just outside in cycle 20)

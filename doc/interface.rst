@@ -635,7 +635,9 @@ transfers get a zero-wait OKAY. A taken transfer is answered as follows.
   cycles.
 
 The write data is taken in the data phase. Transfers are done one at a
-time and in order.
+time and in order. ``ahb_rdata`` is 0 after a fabric reset and changes only
+in the last cycle of a transfer that the core side answered, so it is valid
+in the OKAY cycle of a read.
 
 Accesses that meet
 ------------------

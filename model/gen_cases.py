@@ -711,8 +711,42 @@ def core_reset(root):
     assert [p.dropped_beats for p in model.registers.partitions] == [0, 0, 1, 0]
 
 
+# Case 9: hot windows near the top of every compare
+
+def hot(root):
+    case = Case("hot", 909)
+    rng = case.rng
+    ring_delay, offset = 20, -20
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+
+    # Give each partition its own limits, on both sides of bits 8 and 9
+    limits = ((520, 0xFF, 240, 0x20), (600, 0xF0, 255, 0x0810), (700, 0xE8, 256, 0x40),
+              (767, 0xFF, 270, 0xFF01))
+    for partition, (absolute, weight, quiet, bonus) in enumerate(limits):
+        case.write_one(partition, km.ABS_THRESHOLD, absolute)
+        case.write_one(partition, km.REL_WEIGHT, weight)
+        case.write_one(partition, km.QUIET_THRESHOLD, quiet)
+        case.write_one(partition, km.BONUS, bonus)
+    registers = case.registers()
+    tables = registers.partitions
+
+    # Send maps of large sums, so that S runs from about 500 to 775 and Q up to 279
+    for n in range(40):
+        cycle0 = 40 + 16 * n
+        floor = rng.choice((14, 18, 22, 26, 31))
+        sums = [rng.randint(floor, 31) for _ in range(km.ROWS * km.COLUMNS)]
+        case.send_map(cycle0 + offset, sums)
+        ports = [[aim(rng, tables[p], rng.randrange(2, 26), rng.randrange(36), pt=rng.randint(20, 60))
+                  if rng.random() < 0.9 else empty_word(rng) for _ in range(L)] for p in range(4)]
+        case.event(cycle0, ports)
+    model = case.finish(root)
+    assert all(e.map_good for e in model.events)
+
+
 CASES = {"workload": workload, "spacing": spacing, "outage": outage, "overwrite": overwrite,
-         "edges": edges, "cancel": cancel, "random": random_traffic, "core_reset": core_reset}
+         "edges": edges, "cancel": cancel, "random": random_traffic, "core_reset": core_reset,
+         "hot": hot}
 
 
 def main():

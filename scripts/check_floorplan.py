@@ -53,16 +53,41 @@ LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.listed = 0
 
     def check(self, name, ok, detail):
+        # A miss listed in the pending file is printed and not counted, and a
+        # listed row whose check passes fails, so that stale rows are removed.
+        key = f"floorplan.{self.level}.{name.replace(' ', '_')}"
+        if key in self.pending:
+            if ok:
+                print(f"check: {name}: FAIL: passes, but {key} is listed as pending: {detail}", flush=True)
+                self.failed += 1
+            else:
+                print(f"check: {name}: FAIL (pending, {key}): {detail}", flush=True)
+                self.listed += 1
+            self.pending.discard(key)
+            return
         print(f"check: {name}: {'ok' if ok else 'FAIL'}: {detail}", flush=True)
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def read_pending(path, level):
+    keys = set()
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if words and words[0].startswith(f"floorplan.{level}."):
+                keys.add(words[0])
+    return keys
 
 
 def read_lef(paths):
@@ -525,9 +550,10 @@ def main():
     parser.add_argument("--level", required=True, choices=[PARTITION, "kasama_gmt"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, beside the kit's cells")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one key and reason a line")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(args.level, read_pending(args.pending, args.level))
     targets = PARTITION_TARGETS if args.level == PARTITION else TOP_TARGETS
     print(f"check_floorplan: {args.level} from {args.def_file}", flush=True)
     try:
@@ -547,6 +573,12 @@ def main():
     check_layers(report, layout, targets, args.level)
     check_scan(report, layout, macros, targets, args.level)
 
+    # Report pending rows that name no check
+    for key in sorted(report.pending):
+        print(f"check: pending: FAIL: {key} names no check of this script", flush=True)
+        report.failed += 1
+
+    print(f"{report.listed} listed as pending")
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

@@ -311,6 +311,74 @@ those of 2 and 3, into the best eight each. Stage B merges the two lists of
 eight into the output word. Stage B lies beside stage A(2/3) in the south
 band, so no cut there carries two 512-bit bundles.
 
+Floorplan
+---------
+
+The floorplan follows the data. Calorimeter beats enter from the west into
+the map writer, the SRAMs stand in three rows of four in the north, the
+broadcast band below them feeds the partitions' north edges, the muons come
+up from the south edge into the partitions, and the sorted lists go down
+into the merge stages of the south band and out on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - South band
+     - y 0 to 260.44
+     - merge stage A(0/1) under partitions 0 and 1, stages A(2/3) and B
+       under partitions 2 and 3, the ring wrap
+   * - Partitions
+     - 570 x 860 each, x from 50.60 with 29.84 um channels
+     - ``u_part0`` to ``u_part3``, west to east, all R0
+   * - Broadcast band
+     - 250 high, above the partitions
+     - scheduler, read-side and broadcast registers
+   * - SRAM rows
+     - y from 1370.44 (mirrored), 1867.94 (upright), 2375.44 (mirrored)
+     - bank ``b`` in column ``b / 3`` and row ``b % 3``
+   * - Write and read channels
+     - 100 and 110 high
+     - write-side registers, read-side registers of rows 2 and 3
+   * - North strip
+     - 60 high
+     - AHB-Lite bridge, AHB-Lite and test pins
+
+The die is 2460 x 2832.94 um (6.969 mm2, aspect 1.15). The partition size
+comes from its cell area at the specification's 60%. Its first netlist
+placed at 65% in the plan's 530 x 790 um, so the partition took the width
+of the east strip and the height that the outline allows. The banks stand
+west to east in the order of each partition's broadcast pins, so bank
+``b``'s 32 broadcast bits run beside its need bits. Partition pins on the
+north and south edges alternate met2 and met4, and the ring outputs face
+the neighbour's inputs across the channel. The wrap from partition 3 to
+partition 0 runs in the south band and up the 50 um margin west of
+partition 0.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner and runs to the H-tree root in
+the middle of the broadcast band. The first branches run west and east
+along the band on met4 and met5, and the next reach the four partition
+clock pins (middle of each north edge) at equal depth. Other branches feed
+leaf trees for the SRAMs and their read-side registers, the broadcast
+registers, the writer, the south band and the output register, padded to
+the partitions' own insertion. The first estimate is 1.5 ns from the
+corner to the root, 0.8 ns to the taps and 1.2 ns inside a partition,
+about 3.5 ns against the limit of 7.0 ns.
+
+Power
+-----
+
+A partition has met1 rails and met4 straps, with its power pins on met4.
+The top has met4 and met5 straps, and met5 crosses the partitions' and the
+SRAMs' met4 pins. The top is fed at both ends of each met5 strap, as a
+chip ring would feed it. The static drop of 3% is shared as 1% inside a
+partition and 2% at the top, with 5 mW for each SRAM.
+
 Clocks, resets and test
 -----------------------
 
@@ -355,3 +423,20 @@ Scan has four chains in each partition and five at the top (four on
 ``clk`` and one on ``hclk``). No chain mixes clocks, and no chain ends on
 the first stage of a synchronizer. Every register captures on the rising
 edge.
+
+References
+----------
+
+The bank interleave follows the tiled image memories of J. Le Roux and
+D. Boucher, "Une architecture pyramidale à base de processeurs
+programmables pour le traitement des images" (Introduction, points 2 to 4,
+and the section "Mémoire Double Accès Aléatoire et Vidéo"), where each
+memory holds one square of the image and a processor reads its
+neighbours' memories for a window across a tile edge. The merge tree
+follows the condensing levels of the pyramid in the same paper
+(Introduction) and in F. Devos, A. Mérigot and B. Zavidovique,
+"Intégration d'un processeur cellulaire pour une architecture pyramidale
+de traitement d'image", Revue de Physique Appliquée 20 (1), 1985
+(section 2, "Architectures spécifiques", and section 3.1, where each
+processor talks to its father and its neighbours), where a tree of
+processors gathers the results of the image towards one node.

@@ -235,12 +235,13 @@ top ties ``part_id`` to the instance number (``u_part0`` to ``u_part3``).
      - out
      - 1
      - north
-     - high for one cycle per event, with the mask
+     - high for one cycle per event, with slot 0 of the mask
    * - ``need_mask``
      - out
-     - 168
+     - 12
      - north
-     - bit ``14*bank + local`` is set if a lane needs that word
+     - bit ``b`` is set in cycle ``4+k`` if a lane needs local word ``k``
+       of bank ``b``, and is 0 outside those 14 cycles
    * - ``cfg_valid``, ``cfg_write``
      - in
      - 1
@@ -504,10 +505,11 @@ Timing of an event
      - Step
    * - -L+1 to 0
      - muon beats on the ports (the latest port)
-   * - 4
-     - ``need_valid`` and ``need_mask`` at every partition's port
+   * - 4 to 17
+     - slot ``k`` of the need mask on every partition's ``need_mask`` in
+       cycle ``4+k``, ``need_valid`` with slot 0
    * - 5
-     - the scheduler holds the four masks and pairs the map
+     - the scheduler pairs the map and starts the sweep
    * - 6 to 19
      - slot ``k`` is read in cycle ``6+k``
    * - 9 to 22
@@ -519,8 +521,9 @@ Timing of an event
 
 The latency from cycle 0 to ``out_valid`` is 30 cycles for every event,
 whatever the maps and muons hold. With events 16 cycles apart one event goes
-out every 16 cycles. ``out_data``, ``sort_data`` and ``need_mask`` keep
-their values between events, and are 0 after a core reset.
+out every 16 cycles. ``out_data`` and ``sort_data`` keep their values
+between events. ``need_mask`` is 0 outside the 14 cycles of a stream. All
+three are 0 after a core reset.
 
 Register map
 ------------
@@ -560,7 +563,7 @@ Bits that a register does not define read as 0 and are ignored on write.
      - ``PORT_MISSES``
      - RO, write clears
      - 0
-     - bits 15:0, events that started without all four masks, saturating
+     - bits 15:0, events that started without all four mask streams, saturating
    * - 0x014
      - ``EVENTS``
      - RO, write clears

@@ -33,7 +33,7 @@ Units
      - Wrapper of one ``sky130_sram_1kbyte_1rw1r_32x256_8``
    * - ``read_scheduler``
      - top
-     - Collects the four need masks, pairs the map, runs the 14-slot
+     - Collects the four need-mask streams, pairs the map, runs the 14-slot
        sweep, holds the read-side and broadcast registers
    * - ``merge_sort``
      - top
@@ -142,9 +142,13 @@ cycle distance between a map and its muons is fixed by the links.
 Read sweep and broadcast
 ------------------------
 
-Every event takes the same 14 slots. In slot ``k`` each bank whose bit
-``14*bank + k`` is set in the merged mask reads local word ``k`` of the
-active slot (``csb1`` low), and the other banks idle. The SRAM takes the
+Every event takes the same 14 slots. In slot ``k`` each bank ``b`` whose
+bit ``b`` is set in slot ``k`` of some partition's need-mask stream reads
+local word ``k`` of the active slot (``csb1`` low), and the other banks
+idle. The masks travel as streams of 12 bits a cycle because the
+scheduler needs the bits of local word ``k`` only when it issues slot
+``k``, and a whole mask of 168 bits from each partition would put 672 nets
+across the broadcast band. The SRAM takes the
 address at a rising edge and drives ``dout1`` after the next falling edge,
 and the macro's model sets ``dout1`` unknown shortly after the following
 rising edge. The read-side register therefore captures ``dout1`` at that
@@ -154,14 +158,21 @@ register follows it and drives all four partitions in the next cycle. Both
 are clock-gated per bank and load only after a read of their bank.
 
 The scheduler opens a collection window with the first ``need_valid`` of
-an event. It starts the sweep in the cycle in which the fourth mask
-arrives, or two cycles after the first, whichever is earlier. A mask that
-arrives after the sweep has started opens a new window, which gives a
+an event. It starts the sweep in the cycle in which slot 0 of the fourth
+stream arrives, or two cycles after the first, whichever is earlier. A
+stream whose slot 0 arrives after the sweep has started opens a new window, which gives a
 sweep of its own, a second ``PORT_MISSES`` count and an extra event at the
 output. A port without a burst delays its event by two cycles, so such an
 event goes out 32 cycles after the last beat of the other ports. That is a
 link fault, which ``PORT_MISSES`` reports, and the latency limit of 31
-applies to events in which every port sends its burst. Partition
+applies to events in which every port sends its burst.
+
+The scheduler writes slot ``k`` of each stream into entry ``k`` mod 3 of a
+three-entry store, and reads and clears that entry as it issues slot
+``k``. A stream starts one to three cycles before the sweep, so three
+entries are enough. A late stream shares the store with the sweep in
+progress, so both sweeps can read extra words. The store is empty again
+after the late sweep. Partition
 timing is taken from broadcast slot 0, not from the muon ports, so the
 partitions need no common timing of their own.
 
@@ -185,8 +196,9 @@ for every event, counted from the event's cycle 0.
    * - a+3
      - window origin in the lane's arrival register; the shared need
        decoder ORs the muon's mask into the partition's mask
-   * - 4
-     - ``need_valid`` with the mask of the whole burst
+   * - 4 to 17
+     - slot ``k`` of the burst's mask on ``need_mask`` in cycle ``4+k``,
+       ``need_valid`` with slot 0
    * - 10 to 23
      - slot ``k`` in the broadcast port register in cycle ``10+k``
    * - 11 to 24
@@ -206,7 +218,11 @@ for every event, counted from the event's cycle 0.
      - merge stage B in the output register
 
 This is 30 cycles from the last muon to ``out_valid``, one inside the
-limit of 31. Inside the partition the map-good bit and the end of the
+limit of 31. At the burst end the need decoder sends slot 0, keeps slots 1
+to 15-L in its accumulation register, which shifts one slot a cycle, and
+moves slots 16-L to 13 into a tail register of L-2 slots. The tail is
+needed because the port's next burst can end 14 cycles later and OR its
+first mask 15-L cycles after this burst end. Inside the partition the map-good bit and the end of the
 event are timed from slot 13, so ``sort_valid`` comes 18 cycles after
 slot 0.
 
@@ -253,10 +269,18 @@ register for each stage in which it is alive.
      - cycle 22 (slot 13)
      - cycle 27
      - lane stage registers
-   * - Merged mask, slot, map-good
+   * - Need-mask slot ``k``
+     - cycles 2+k to 4+k
+     - cycle 5+k
+     - scheduler's slot store, entry ``k`` mod 3
+   * - Slot, map-good
      - cycle 5
      - cycle 19
      - scheduler's active register
+   * - Burst mask, slots 16-L to 13
+     - a+3
+     - a+17
+     - need decoder's tail register
 
 The next event's first beat on a port can come in cycle 11 (L = 6 with
 events 16 cycles apart), or in cycle 9 on a port that ends its bursts two

@@ -23,7 +23,7 @@ module iso_partition
   // verilator lint_on UNUSEDSIGNAL
 
   output logic need_valid,
-  output logic [NEED_BITS-1:0] need_mask,
+  output logic [BANKS-1:0] need_mask,
 
   input  logic cfg_valid,
   input  logic cfg_write,
@@ -239,7 +239,9 @@ module iso_partition
     .origin_column_code (origin_column_code)
   );
 
-  need_decoder u_need (
+  need_decoder #(
+    .L(L)
+  ) u_need (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

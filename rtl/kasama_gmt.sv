@@ -220,7 +220,7 @@ module kasama_gmt
 
   // read scheduler
   logic [PARTITIONS-1:0] need_valid;
-  logic [PARTITIONS-1:0][NEED_BITS-1:0] need_mask;
+  logic [PARTITIONS-1:0][BANKS-1:0] need_mask;
   logic [DELAY_BITS-1:0] ring_delay;
   logic bc_valid;
   logic [3:0] bc_slot;

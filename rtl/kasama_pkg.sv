@@ -19,7 +19,6 @@ package kasama_pkg;
   localparam int BANKS = 12;
   localparam int BANK_WORDS = 14;
   localparam int SLOTS = 16;
-  localparam int NEED_BITS = BANKS * BANK_WORDS;
   localparam int BROADCAST_BITS = BANKS * 32;
   localparam int TIME_BITS = 12;
   localparam int DELAY_BITS = 9;

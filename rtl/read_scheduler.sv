@@ -8,7 +8,7 @@ module read_scheduler
   input  logic scan_en,
 
   input  logic [PARTITIONS-1:0] need_valid,
-  input  logic [PARTITIONS-1:0][NEED_BITS-1:0] need_mask,
+  input  logic [PARTITIONS-1:0][BANKS-1:0] need_mask,
 
   input  logic [TIME_BITS-1:0] now,
   input  logic [SLOTS-1:0] slot_valid,
@@ -37,20 +37,20 @@ module read_scheduler
   // pairing window of cycle 5 is 4 to 11 cycles plus the ring delay.
   localparam logic [TIME_BITS-1:0] PAIRING_OFFSET = 12'd4;
 
+  // A partition's stream starts one to three cycles before the sweep, so the store keeps three
+  // slots. Slot k goes to entry k mod 3, which is read and cleared as slot k is issued, in the
+  // same edge in which the earliest stream can write slot k+3 there.
+  localparam int ENTRIES = 3;
+
+  function automatic logic [1:0] following(logic [1:0] entry);
+    return (entry == 2'(ENTRIES - 1)) ? 2'd0 : entry + 1'b1;
+  endfunction
+
   // collection window
   logic window_open;
   logic [1:0] window_age;
   logic [PARTITIONS-1:0] arrived;
-  logic [NEED_BITS-1:0] collected;
-  logic [NEED_BITS-1:0] incoming;
   logic sweep_start;
-
-  always_comb begin
-    incoming = '0;
-    for (int part = 0; part < PARTITIONS; part++) begin
-      incoming = incoming | (need_mask[part] & {NEED_BITS{need_valid[part]}});
-    end
-  end
 
   assign sweep_start = window_open & ((&arrived) | (window_age == 2'd2));
   assign port_miss = sweep_start & !(&arrived);
@@ -70,11 +70,70 @@ module read_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep_start || !window_open) begin
-      collected <= incoming;
+  // entry of each partition's slot, 0 with need_valid
+  logic [PARTITIONS-1:0][1:0] write_entry;
+  logic [PARTITIONS-1:0][1:0] stream_entry;
+
+  for (genvar part = 0; part < PARTITIONS; part++) begin : g_stream
+    assign write_entry[part] = need_valid[part] ? 2'd0 : stream_entry[part];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stream_entry[part] <= '0;
+      end else begin
+        stream_entry[part] <= following(write_entry[part]);
+      end
+    end
+  end
+
+  // entry of the slot issued, 0 at the sweep start
+  logic issuing;
+  logic [1:0] issue_entry;
+  logic [1:0] read_entry;
+  logic [BANKS-1:0] issue_mask;
+  logic [ENTRIES-1:0][BANKS-1:0] slot_store;
+
+  assign read_entry = sweep_start ? 2'd0 : issue_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_entry <= '0;
     end else begin
-      collected <= collected | incoming;
+      issue_entry <= following(read_entry);
+    end
+  end
+
+  // slot store
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic [BANKS-1:0] incoming;
+    logic [BANKS-1:0] kept;
+
+    always_comb begin
+      incoming = '0;
+      for (int part = 0; part < PARTITIONS; part++) begin
+        if (write_entry[part] == 2'(entry)) begin
+          incoming = incoming | need_mask[part];
+        end
+      end
+    end
+
+    assign kept = (issuing && read_entry == 2'(entry)) ? '0 : slot_store[entry];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_store[entry] <= '0;
+      end else begin
+        slot_store[entry] <= kept | incoming;
+      end
+    end
+  end
+
+  always_comb begin
+    issue_mask = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_entry == 2'(entry)) begin
+        issue_mask = issue_mask | slot_store[entry];
+      end
     end
   end
 
@@ -163,11 +222,11 @@ module read_scheduler
   end
 
   // per-bank read registers
-  logic [BANKS-1:0][BANK_WORDS-2:0] pending;
   logic [BANKS-1:0] read_taken;
   logic [BANKS-1:0] read_loaded;
   logic [7:0] next_address;
 
+  assign issuing = sweep_start | (sweep_valid & (sweep_local != LAST_LOCAL));
   assign next_address = sweep_start ? {paired_slot, 4'd0} : {active_slot, sweep_local + 1'b1};
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -179,13 +238,8 @@ module read_scheduler
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_select_n[bank] <= 1'b1;
-        pending[bank] <= '0;
-      end else if (sweep_start) begin
-        read_select_n[bank] <= !collected[BANK_WORDS*bank];
-        pending[bank] <= collected[BANK_WORDS*bank+1 +: BANK_WORDS-1];
       end else begin
-        read_select_n[bank] <= !pending[bank][0];
-        pending[bank] <= pending[bank] >> 1;
+        read_select_n[bank] <= !(issuing & issue_mask[bank]);
       end
     end
 

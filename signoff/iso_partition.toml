@@ -46,3 +46,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and their chains are put in by the layout flow, after the floorplan and after global placement"
+
+# The top's SRAM model, for the testbench that tests the partition where it stands
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -14,7 +14,8 @@ PART := $(FLOW)/iso_partition
 TOP := $(FLOW)/kasama_gmt
 PART_VIEWS := $(PART)/views
 
-.PHONY: synth-part synth-top floorplan-part place-part views-part floorplan-top place-top
+.PHONY: synth-part synth-top floorplan-part place-part cts-part route-part final-part layout-part views-part
+.PHONY: floorplan-top place-top
 .PHONY: check-floorplan early-part early-top ci-flow clean-flow
 
 # Run-time views of the SRAM
@@ -72,18 +73,48 @@ $(PART)/layout/3_scan.odb: $(PART)/layout/2_power.odb flow/scan_swap.tcl $(part_
 $(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
-$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail.tcl $(part_common)
-	$(part_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
+$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/detail_partition.tcl,$(@D)/5_detail.log)
 
-# Abstract and timing views of the placed partition, one corner a session
+cts-part: $(PART)/layout/6_cts.odb
+route-part: $(PART)/layout/7_route.odb
+final-part: $(PART)/layout/final.gds
+layout-part: final-part
+
+$(PART)/layout/6_cts.odb: $(PART)/layout/5_detail.odb flow/cts_partition.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/cts_partition.tcl,$(@D)/6_cts.log)
+
+$(PART)/layout/7_route.odb: $(PART)/layout/6_cts.odb flow/route_partition.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/route_partition.tcl,$(@D)/7_route.log)
+
+# Final database, netlist, constraints and the parasitics of each corner
+PART_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(PART)/layout/final.$(file))
+$(PART_FINAL): $(PART)/layout/final.odb
+
+$(PART)/layout/final.odb: $(PART)/layout/7_route.odb flow/finish_partition.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/finish_partition.tcl,$(@D)/8_final.log)
+
+$(PART)/layout/final.gds: $(PART)/layout/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --gds $@ 2>&1 | tee $(@D)/9_gds.log
+
+# Views of the routed partition for the top, the timing views one corner a session
 PART_LIBS := $(foreach corner,slow typical fast,$(PART_VIEWS)/iso_partition.$(corner).lib)
-views-part: $(PART_VIEWS)/iso_partition.lef $(PART_LIBS)
+PART_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(PART_VIEWS)/iso_partition.$(file))
+views-part: $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) $(PART_HANDOFF)
 
 $(PART_VIEWS)/iso_partition.lef: $(PART_VIEWS)/iso_partition.slow.lib
 
-$(PART_VIEWS)/iso_partition.%.lib: $(PART)/layout/5_detail.odb flow/views.tcl $(part_common)
+$(PART_VIEWS)/iso_partition.%.lib: $(PART)/layout/final.odb flow/views.tcl $(part_common)
 	@mkdir -p $(@D)
 	$(part_env) VIEWS_WITHOUT_DRIVERS=1 CORNER=$* OUT=$(PART_VIEWS) $(call run_layout,flow/views.tcl,$(PART_VIEWS)/$*.log)
+
+$(PART_VIEWS)/iso_partition.gds: $(PART)/layout/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PART_VIEWS)/iso_partition.%: $(PART)/layout/final.%
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Layout stages of the top, with the partition by its views
 top_env = LEVEL=kasama_gmt WORK=$(TOP)/layout NETLIST=$(TOP)/synth/kasama_gmt.v \
@@ -130,6 +161,7 @@ early-top:
 # The flow at full size, as far as it goes
 ci-flow:
 	$(MAKE) place-part
+	$(MAKE) route-part
 	$(MAKE) views-part
 	$(MAKE) place-top
 	$(MAKE) check-floorplan

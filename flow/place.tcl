@@ -5,14 +5,22 @@ source flow/setup.tcl
 
 # Spread the cells for routes, and at the top for timing too
 # The partition is bound by area, so its timing is left to the repairs below, which spend less than the timed placer.
+# Its target density stands just above its fill of about 60%, so that the cells cover the whole core and the
+# routing demand is even.
 if {$level eq "iso_partition"} {
-    global_placement -routability_driven -density 0.70
+    global_placement -routability_driven -density 0.62
 } else {
     global_placement -timing_driven -routability_driven -density 0.60
 }
 
 # Stitch the chains by the places found
 source flow/scan_stitch.tcl
+
+# Buffer every port of the partition at its pin, scan ports included, so that no port meets logic directly
+# and the wire from each pin stays short for the antenna rule
+if {$level eq "iso_partition"} {
+    buffer_ports
+}
 
 # Repair slew, load and fan-out, the scan enable's tree included
 estimate_parasitics -placement

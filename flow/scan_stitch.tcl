@@ -57,18 +57,22 @@ proc remove_unloaded {net} {
     foreach input $inputs { remove_unloaded $input }
 }
 
-# Sort flip-flops by location into chains: stripes across x, each walked down its west half and up its east half,
-# so that a chain starts and ends near the north edge where the scan ports are
-proc walk {flops count} {
+# Sort flip-flops by location into chains: stripes across x, each cut into an even number of columns that the
+# chain walks down and up in turn, so that a chain starts and ends near the north edge where the scan ports are
+proc walk {flops count columns} {
     set sorted [lsort -real -index 1 $flops]
     set size [expr {double([llength $sorted]) / $count}]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set stripe [lrange $sorted [expr {int(round($chain * $size))}] [expr {int(round(($chain + 1) * $size)) - 1}]]
-        set half [expr {[llength $stripe] / 2}]
-        set down [lsort -real -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-        set up [lsort -real -increasing -index 2 [lrange $stripe $half end]]
-        lappend chains [lmap flop [concat $down $up] { lindex $flop 0 }]
+        set share [expr {double([llength $stripe]) / $columns}]
+        set order {}
+        for {set column 0} {$column < $columns} {incr column} {
+            set part [lrange $stripe [expr {int(round($column * $share))}] [expr {int(round(($column + 1) * $share)) - 1}]]
+            set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+            lappend order {*}[lsort -real $direction -index 2 $part]
+        }
+        lappend chains [lmap flop $order { lindex $flop 0 }]
     }
     return $chains
 }
@@ -103,8 +107,8 @@ dict for {clock ports} $chains {
     set rising [lsearch -all -inline -index 3 $flops 0]
 
     # Falling-edge registers head their chains, so that each chain changes edge once
-    set heads [walk $falling [llength $ports]]
-    set tails [walk $rising [llength $ports]]
+    set heads [walk $falling [llength $ports] $scan_columns]
+    set tails [walk $rising [llength $ports] $scan_columns]
 
     set index 0
     foreach port $ports {

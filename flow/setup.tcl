@@ -6,14 +6,18 @@ file mkdir $work $work/reports
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 
 # Routing layers and scan chains of each level, the chains as clock and scan port bits
+# Each chain walks its stripe of the level in columns, down and up in turn. The partition's 1,200 flip-flops a chain
+# on 860 um of height are nearest in 8 columns of about 18 um, where a link is some 6 um across and 6 um along.
 if {$level eq "iso_partition"} {
     set top_layer met4
     set clock_layers {met3 met4}
     set chains {clk {0 1 2 3}}
+    set scan_columns 8
 } else {
     set top_layer met5
     set clock_layers {met5 met4}
     set chains {clk {16 17 18 19} hclk {20}}
+    set scan_columns 2
 }
 
 # Read the floorplan's start or an earlier stage

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner and
+hold at the fast corner, both in ns. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `first synthesis <2026-12-23-first-synthesis.rst>`_
+     - 21bd3e5
+     - both, L = 4 and 5
+     - synthesis
+     - estimate -0.21 (partition)
+     -
+     -
+     -
+     -
+     - 242,322 (partition), 208,600 (top)
+   * - `first placement <2026-12-23-first-placement.rst>`_
+     - 21bd3e5
+     - iso_partition
+     - detailed placement
+     - +0.297
+     - 0
+     - +0.168
+     - not routed
+     - not routed
+     - 298,219 with taps
+   * - `first placement <2026-12-23-first-placement.rst>`_
+     - 21bd3e5
+     - kasama_gmt
+     - detailed placement, trial global route
+     - +0.880
+     - 0
+     - -0.005
+     - 19% of the die over capacity
+     - not routed
+     - 4,606,318 with macros and taps

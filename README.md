@@ -15,32 +15,39 @@ below them, the four partitions, and the merge stages in the south band.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise. Nothing is
-signed off yet: no level has been through a whole sign-off run.
+Figures come from a clean run of `make ci` on commit `2b508db` unless a row
+says otherwise. Nothing is signed off yet: no level has been through a
+whole sign-off run. Timing before routing is with ideal clocks.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one event per 16 cycles | 16 | bench run `workload` |
 | Latency | at most 31 cycles, fixed | 30 | bench run `workload` |
-| Cells | about 104,000 | 113,500 (4 x 23,016 + 21,484) | synthesis, runs/ |
-| Placed setup slack, slow corner | no worse than -0.44 ns | partition +0.30 ns, top +0.88 ns | placement, runs/ |
-| Utilization | 60% partition, 55% top | 60.9% (open), 54.3% | floorplan check |
+| Cells | about 104,000 | 113,407 (4 x 23,255 + 20,387) | synthesis |
+| Setup slack, slow corner | met | partition +0.016 ns routed with max RC; top +0.38 ns placed | flow reports |
+| Hold slack, fast corner | met | partition +0.107 ns routed with min RC; top not repaired | flow reports |
+| Utilization | 60% partition, 55% top | 60.5% (open), 54.3% | floorplan check |
 | Outline | at most 7 mm2, aspect 1 to 1.25 | 6.969 mm2, 1.15 | floorplan |
 | Channels between partitions | at most 30 um | 29.84 um | floorplan check |
-| Clock insertion, skew, taps | 7.0 ns, 0.5/0.8 ns, 150 ps | not built yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| Setup and hold with parasitics | met at ss and ff, 5% OCV | not routed yet | |
+| Clock insertion | at most 7.0 ns from the corner pin | partition alone 2.53 ns at ss; top tree not built | partition views |
+| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | partition 0.13 ns; top not built | partition tree report |
+| Hold buffers | under 2% of cell area | partition 0.04% | partition flow |
+| Static IR drop | 3% per rail | not run | |
+| Antennas | none | partition: 14 nets open | sign-off antenna check |
 
 ## Status
 
 Closed: the specification and interface pages, the design review, the
-reference model and its cases, the RTL of both levels, the testbench,
+reference model and its cases, the RTL of both levels, the testbench with
+eleven runs (all pass, and sign-off's mutant bars are met at both levels),
 constraints for both modes, synthesis, floorplan, power grid, scan
-insertion and placement of both levels.
+insertion and placement of both levels, and the partition's clock tree,
+routing, GDS and hand-off views.
 
-Open: clock trees, routing, GDS, the partition's hand-off views from the
-routed layout, flat timing, equivalence, and sign-off. The top's trial
-global route is over capacity in the broadcast band and the south band.
+Open: the partition's utilization (60.5%) and 14 antenna nets; the top's
+routing congestion, clock H-tree, routing and GDS; flat timing;
+equivalence; the scan shift simulation; coverage; and a whole sign-off run
+of either level. The RTL is not frozen.
 The open items stand in `signoff/pending` with their figures.
 
 ## Use

@@ -20,3 +20,12 @@ LAYOUT_HOOK := tools/layout_hook.tcl
 # Four-state simulation of the testbench, from a random start of the design
 FOUR_STATE_SIM := $(SIMULATOR) sim --top kasama_tb --seed 1 --timescale 1ns/1ps --two-state=random:1 --two-state-module kasama_gmt
 export FOUR_STATE_SIM
+
+# Four-state simulations of the routed partition with the kit's cell models, paths and timing checks off
+NETLIST_SIM = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --seed 1 --threads 4 --build-threads 4
+SCAN_SHIFT_SIM := $(NETLIST_SIM) --top scan_shift_tb
+export SCAN_SHIFT_SIM
+RESET_X_SIM := $(NETLIST_SIM) --top partition_reset_tb
+
+# Equivalence targets
+include tools/equivalence.mk

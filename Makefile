@@ -13,10 +13,13 @@ help:
 	@echo "synth-part synth-top     synthesis of the partition and the top"
 	@echo "place-part place-top     floorplan, power grid, scan and placement of each level"
 	@echo "views-part               abstract and timing views of the placed partition"
+	@echo "groute-top               global route of the placed top, with its congestion report and map"
 	@echo "check-floorplan          floorplan and scan targets of both placed levels"
 	@echo "ci-flow                  the layout flow at full size, as far as it goes"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
+	@echo "equiv-part               equivalence of the routed partition with the RTL"
+	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "ci                       everything that continuous integration runs"
 
 # Sign-off's source checks of each level
@@ -29,9 +32,24 @@ check-part:
 check-top:
 	signoff run signoff/kasama_gmt.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt.source
 
+# Simulations of the routed partition netlist
+.PHONY: scan-part reset-x-part
+scan-part: $(PART)/layout/final.v
+	python3 scripts/scan_shift.py --netlist $< --work $(PART)/scan
+
+# Unit delay in the flip-flops and latches, so that the clock tree cannot race the data
+reset-x-part: $(PART)/layout/final.v
+	@mkdir -p $(PART)/reset
+	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' $(CELLS)/verilog/primitives.v $(CELLS)/verilog/sky130_fd_sc_hd.v \
+		$(abspath $<) $(abspath tb/netlist/partition_reset_tb.sv) > $(PART)/reset/files.f
+	$(RESET_X_SIM) -f $(PART)/reset/files.f > $(PART)/reset/reset.log 2>&1; status=$$?; \
+		grep -E '^(reset:|RESET )' $(PART)/reset/reset.log; \
+		test $$status -eq 0 && grep -qx 'RESET PASS' $(PART)/reset/reset.log
+
 # Continuous integration
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-part
 	$(MAKE) check-top
+	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow

@@ -17,11 +17,14 @@ set sram_height [expr {[$sram_master getHeight] / double($scale)}]
 # Stack of the die from the south: the south band (muon feeds, merge stages), the partitions, the broadcast band,
 # three SRAM rows around a write channel and a read channel, and the north strip (AHB-Lite bridge and pins).
 # The partitions stand on the pitch of their met3 pins, so that these stay on the top's tracks.
+# The global route's congestion map sets the band heights. The merge stages and the bundles between them fill the
+# south band's horizontal tracks, while the broadcast band uses two thirds of its own and the read channel holds
+# only the read-side registers of rows 2 and 3, so the south band takes 40 um from each of the other two.
 set step_y [expr {[[$tech findLayer met3] getPitch] / double($scale)}]
-set partition_y [expr {ceil(260.0 / $step_y) * $step_y}]
-set broadcast_band 250.0
+set partition_y [expr {ceil(352.0 / $step_y) * $step_y}]
+set broadcast_band 210.0
 set write_channel 100.0
-set read_channel 110.0
+set read_channel 70.0
 set north_strip 60.0
 set row_1 [expr {$partition_y + $partition_height + $broadcast_band}]
 set row_2 [expr {$row_1 + $sram_height + $write_channel}]
@@ -108,7 +111,15 @@ spread_pins [ports_named {calo_valid calo_first calo_data}] west $row_1 [expr {$
 
 # Output on the east edge, low beside the last merge stage in the south band
 # Over the partitions the top has only met5 across, so pins higher up would draw the output bus over partition 3.
-spread_pins [ports_named {out_valid out_data}] east 10 420 met3
+# The pins go by bit, and within a bit by place, because stage B forms bit k of every place from bit k of its
+# 16 entries. Each bit's logic then feeds eight neighbouring pins, where the order of places would spread it over
+# the whole edge.
+set places [expr {[bus_width out_data] / 64}]
+set output_pins [list out_valid]
+for {set bit 0} {$bit < 64} {incr bit} {
+    for {set place 0} {$place < $places} {incr place} { lappend output_pins "out_data\[[expr {64 * $place + $bit}]\]" }
+}
+spread_pins $output_pins east 10 420 met3
 
 # Fabric side and test pins on the north edge, above the bridge
 spread_pins [ports_named {hclk hresetn ahb_sel ahb_addr ahb_trans ahb_write ahb_size ahb_wdata ahb_ready ahb_rdata ahb_readyout ahb_resp}] north 900 1500 met2

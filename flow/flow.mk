@@ -15,7 +15,7 @@ TOP := $(FLOW)/kasama_gmt
 PART_VIEWS := $(PART)/views
 
 .PHONY: synth-part synth-top floorplan-part place-part cts-part route-part final-part layout-part views-part
-.PHONY: floorplan-top place-top
+.PHONY: floorplan-top place-top groute-top
 .PHONY: check-floorplan early-part early-top ci-flow clean-flow
 
 # Run-time views of the SRAM
@@ -139,11 +139,26 @@ $(TOP)/layout/2_power.odb: $(TOP)/layout/1_floorplan.odb flow/power_top.tcl $(to
 $(TOP)/layout/3_scan.odb: $(TOP)/layout/2_power.odb flow/scan_swap.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/scan_swap.tcl,$(@D)/3_scan.log)
 
-$(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(top_common)
+$(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/regions_top.tcl flow/scan_stitch.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
 $(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
+
+groute-top: $(TOP)/layout/6_groute.odb
+
+# Global route of the placed top, its congestion report and map
+# The map is drawn even where the route overflows. The stage then fails and leaves no database behind, unless
+# signoff/pending lists the overflow.
+$(TOP)/layout/6_groute.odb: $(TOP)/layout/5_detail.odb flow/groute_top.tcl scripts/congestion_map.py $(top_common)
+	$(top_env) $(call run_layout,flow/groute_top.tcl,$(@D)/6_groute.log)
+	python3 scripts/congestion_map.py --def $(@D)/6_groute.def --guide $(@D)/6_groute.guide \
+		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef \
+		--report $(@D)/reports/congestion.rpt --log $(@D)/6_groute.log \
+		--png $(@D)/reports/congestion.png --summary $(@D)/reports/congestion_summary.txt
+	@if grep -q "^overflow 0" $(@D)/reports/groute_status.txt; then echo "flow: the top's global route has no overflow"; \
+	elif grep -q "^flow\.kasama_gmt\.global_route " signoff/pending; then echo "flow: the top's global route overflows, as signoff/pending lists"; \
+	else rm -f $@; echo "flow: the top's global route overflows"; exit 1; fi
 
 # Floorplan and scan targets of the placed levels
 check-floorplan:
@@ -164,6 +179,7 @@ ci-flow:
 	$(MAKE) route-part
 	$(MAKE) views-part
 	$(MAKE) place-top
+	$(MAKE) groute-top
 	$(MAKE) check-floorplan
 	$(MAKE) early-part
 	$(MAKE) early-top

@@ -10,6 +10,7 @@ source flow/setup.tcl
 if {$level eq "iso_partition"} {
     global_placement -routability_driven -density 0.62
 } else {
+    source flow/regions_top.tcl
     global_placement -timing_driven -routability_driven -density 0.60
 }
 

@@ -57,7 +57,6 @@ between SRAM columns 1 and 2.
 
    met3            378438        236778           62.57%             9 /  0 / 42675
    Total          1981933       1004988           50.71%            21 / 14 / 154920
-   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can fill, up to 602% near (1752.6, 262.2) um.
 
 The picture ``pictures/top_placed.png`` shows the cause in the broadcast
 band: the scheduler's per-bank registers are pulled into one clump in the

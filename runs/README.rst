@@ -47,3 +47,13 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
      - 19% of the die over capacity
      - not routed
      - 4,606,318 with macros and taps
+   * - `top global route <2026-12-24-top-global-route.rst>`_
+     - 88aa0c6
+     - kasama_gmt
+     - global route
+     - +0.438 (placed, ideal clocks)
+     - 0
+     - -0.006 (no hold repair yet)
+     - 121,914 tracks, 12.5% of the die over capacity
+     - not routed
+     - 4,591,509 with macros and taps

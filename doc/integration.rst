@@ -3,7 +3,7 @@ Integration notes
 
 Kasama-GMT is delivered as one top level with four copies of the hardened
 partition ``iso_partition`` inside it. You place the top as one macro of
-2460 x 2832.94 um. Its clock pin ``clk`` and the reset ``rst_n`` sit at
+2460 x 2844.74 um. Its clock pin ``clk`` and the reset ``rst_n`` sit at
 the south-west corner, next to the chip's clock generator.
 
 Partition port budgets
@@ -56,6 +56,6 @@ Hand-off views
 
 ``make views-part`` writes the partition's abstract and one timing view for
 each corner, each in a session of its own with one corner loaded and from
-constraints without the slow library's driving cells. At this commit the
-views come from the placed partition with ideal clocks, so the top's
-timing against them is an estimate until the partition is routed.
+constraints without the slow library's driving cells. The views come from
+the routed partition, with its clock tree, so the top sees the partition's
+own insertion (2.53 ns at the slow corner, 0.92 ns at the fast corner).

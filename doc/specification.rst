@@ -332,7 +332,7 @@ and both merge stages place each entry by counting the entries that beat it,
 which takes one comparison level and one multiplexer, in place of a network
 of L levels. Stage A merges the two sorted lists of partitions 0 and 1, and
 those of 2 and 3, into the best eight each. Stage B merges the two lists of
-eight into the output word. Stage B lies beside stage A(2/3) in the south
+eight into the output word. Stage B lies below stage A(2/3) in the south
 band, so no cut there carries two 512-bit bundles.
 
 Floorplan
@@ -351,29 +351,36 @@ into the merge stages of the south band and out on the east edge.
      - Place (um)
      - Contents
    * - South band
-     - y 0 to 260.44
-     - merge stage A(0/1) under partitions 0 and 1, stages A(2/3) and B
+     - y 0 to 352.24
+     - merge stage A(0/1) under partition 1, stage A(2/3) above stage B
        under partitions 2 and 3, the ring wrap
    * - Partitions
      - 570 x 860 each, x from 50.60 with 29.84 um channels
      - ``u_part0`` to ``u_part3``, west to east, all R0
    * - Broadcast band
-     - 250 high, above the partitions
-     - scheduler, read-side and broadcast registers
+     - 210 high, above the partitions
+     - scheduler, broadcast registers of each SRAM column low in the band
+       under the column
    * - SRAM rows
-     - y from 1370.44 (mirrored), 1867.94 (upright), 2375.44 (mirrored)
+     - y from 1422.24 (mirrored), 1919.74 (upright), 2387.24 (mirrored)
      - bank ``b`` in column ``b / 3`` and row ``b % 3``
    * - Write and read channels
-     - 100 and 110 high
-     - write-side registers, read-side registers of rows 2 and 3
+     - 100 and 70 high
+     - write-side registers, read-side registers of rows 2 and 3, each in a
+       20 um strip along its macro's read edge
    * - North strip
      - 60 high
      - AHB-Lite bridge, AHB-Lite and test pins
 
-The die is 2460 x 2832.94 um (6.969 mm2, aspect 1.15). The partition size
+The die is 2460 x 2844.74 um (6.998 mm2, aspect 1.16). The partition size
 comes from its cell area at the specification's 60%. Its first netlist
 placed at 65% in the plan's 530 x 790 um, so the partition took the width
-of the east strip and the height that the outline allows. The banks stand
+of the east strip and part of the height that the outline allows. The
+band heights follow the top's congestion map: the merge stages fill the
+south band, so it took 40 um each from the broadcast band and the read
+channel, and the outline took the rest of the 7 mm2. The output pins stand
+on the east edge from y = 10 to 420 um, beside stage B, ordered by bit and
+then by place. The banks stand
 west to east in the order of each partition's broadcast pins, so bank
 ``b``'s 32 broadcast bits run beside its need bits. Partition pins on the
 north and south edges alternate met2 and met4, and the ring outputs face
@@ -390,9 +397,10 @@ along the band on met4 and met5, and the next reach the four partition
 clock pins (middle of each north edge) at equal depth. Other branches feed
 leaf trees for the SRAMs and their read-side registers, the broadcast
 registers, the writer, the south band and the output register, padded to
-the partitions' own insertion. The first estimate is 1.5 ns from the
-corner to the root, 0.8 ns to the taps and 1.2 ns inside a partition,
-about 3.5 ns against the limit of 7.0 ns.
+the partitions' own insertion. The first estimate was 1.5 ns from the
+corner to the root, 0.8 ns to the taps and 1.2 ns inside a partition. The
+routed partition measures 2.53 ns from its pin at the slow corner, so the
+estimate becomes about 4.8 ns against the limit of 7.0 ns.
 
 Power
 -----

@@ -10,8 +10,9 @@ SRAMs and four copies of one hardened partition of five isolation lanes.
 
 ![Placed top level](runs/pictures/top_placed.png)
 
-The placed top level: SRAMs in three rows at the north, the broadcast band
-below them, the four partitions, and the merge stages in the south band.
+The placed top level of the first placement run: SRAMs in three rows at
+the north, the broadcast band below them, the four partitions, and the
+merge stages in the south band.
 
 ## Targets and results
 
@@ -27,13 +28,14 @@ whole sign-off run. Timing before routing is with ideal clocks.
 | Setup slack, slow corner | met | partition +0.016 ns routed with max RC; top +0.38 ns placed | flow reports |
 | Hold slack, fast corner | met | partition +0.107 ns routed with min RC; top not repaired | flow reports |
 | Utilization | 60% partition, 55% top | 60.5% (open), 54.3% | floorplan check |
-| Outline | at most 7 mm2, aspect 1 to 1.25 | 6.969 mm2, 1.15 | floorplan |
+| Outline | at most 7 mm2, aspect 1 to 1.25 | 6.998 mm2, 1.16 | floorplan |
 | Channels between partitions | at most 30 um | 29.84 um | floorplan check |
 | Clock insertion | at most 7.0 ns from the corner pin | partition alone 2.53 ns at ss; top tree not built | partition views |
 | Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | partition 0.13 ns; top not built | partition tree report |
 | Hold buffers | under 2% of cell area | partition 0.04% | partition flow |
 | Static IR drop | 3% per rail | not run | |
 | Antennas | none | partition: 14 nets open | sign-off antenna check |
+| Top global route | no overflow | 12.5% of the die over capacity, peak 344% (open) | `runs/2026-12-24-top-global-route.rst` |
 
 ## Status
 

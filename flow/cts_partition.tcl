@@ -26,6 +26,7 @@ repair_timing -setup
 set before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 0.1
 puts "cts: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added by hold repair"
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 save_stage 6_cts

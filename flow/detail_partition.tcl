@@ -16,6 +16,7 @@ repair_timing -setup
 # Giving that slack back for area keeps the partition within its utilization.
 estimate_parasitics -placement
 repair_timing -recover_power 100
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 save_stage 5_detail

@@ -73,7 +73,7 @@ $(PART)/layout/3_scan.odb: $(PART)/layout/2_power.odb flow/scan_swap.tcl $(part_
 $(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
-$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl $(part_common)
+$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl flow/port_buffers.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/detail_partition.tcl,$(@D)/5_detail.log)
 
 cts-part: $(PART)/layout/6_cts.odb

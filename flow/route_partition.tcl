@@ -18,6 +18,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -50,3 +50,36 @@ reason = "the scan flip-flops and their chains are put in by the layout flow, af
 # The top's SRAM model, for the testbench that tests the partition where it stands
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# Inputs that nothing reads, by the interface
+[[allow]]
+what = "unread_input"
+names = [
+  "bc_data[30]", "bc_data[31]", "bc_data[62]", "bc_data[63]", "bc_data[94]", "bc_data[95]", "bc_data[126]", "bc_data[127]",
+  "bc_data[158]", "bc_data[159]", "bc_data[190]", "bc_data[191]", "bc_data[222]", "bc_data[223]", "bc_data[254]", "bc_data[255]",
+  "bc_data[286]", "bc_data[287]", "bc_data[318]", "bc_data[319]", "bc_data[350]", "bc_data[351]", "bc_data[382]", "bc_data[383]",
+]
+reason = "bits 31:30 of every map word are written as 0 and never read"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "mu_data[34]", "mu_data[35]", "mu_data[36]", "mu_data[37]", "mu_data[38]", "mu_data[39]", "mu_data[40]", "mu_data[41]",
+  "mu_data[42]", "mu_data[43]", "mu_data[44]", "mu_data[45]", "mu_data[46]", "mu_data[47]", "mu_data[48]", "mu_data[49]",
+  "mu_data[50]", "mu_data[51]", "mu_data[52]", "mu_data[53]", "mu_data[54]", "mu_data[55]", "mu_data[56]", "mu_data[57]",
+  "mu_data[58]", "mu_data[59]", "mu_data[60]", "mu_data[61]", "mu_data[62]", "mu_data[63]",
+]
+reason = "bits 63:34 of the muon word hold the track-finder address, which the output word has no room for"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
+reason = "no partition register is wider than 16 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer of its own; the top's bypasses it in test mode"

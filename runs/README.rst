@@ -57,3 +57,13 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
      - 121,914 tracks, 12.5% of the die over capacity
      - not routed
      - 4,591,509 with macros and taps
+   * - `partition sign-off <2026-12-24-partition-signoff.rst>`_
+     - bf853ce
+     - iso_partition
+     - GDS, whole sign-off run
+     - +0.194
+     - 0
+     - +0.106
+     - 0
+     - 3 npc.2 markers, then 9
+     - 301,490

@@ -34,7 +34,9 @@ whole sign-off run. Timing before routing is with ideal clocks.
 | Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | partition 0.13 ns; top not built | partition tree report |
 | Hold buffers | under 2% of cell area | partition 0.04% | partition flow |
 | Static IR drop | 3% per rail | not run | |
-| Antennas | none | partition: 14 nets open | sign-off antenna check |
+| Antennas | none | partition: 6 nets open (commit 5a8305c) | sign-off antenna check |
+| DRC, LVS | clean | partition: LVS passes, 9 npc.2 markers open (commit 5a8305c) | sign-off decks |
+| Partition sign-off | SIGNOFF PASS | 24 checks pass; structure fixed since; drc, antenna, record open | `runs/2026-12-24-partition-signoff.rst` |
 | Top global route | no overflow | 12.5% of the die over capacity, peak 344% (open) | `runs/2026-12-24-top-global-route.rst` |
 
 ## Status
@@ -46,7 +48,8 @@ constraints for both modes, synthesis, floorplan, power grid, scan
 insertion and placement of both levels, and the partition's clock tree,
 routing, GDS and hand-off views.
 
-Open: the partition's utilization (60.5%) and 14 antenna nets; the top's
+Open: the partition's utilization (60.5%), 6 antenna nets and 9 npc.2
+DRC markers; the top's
 routing congestion, clock H-tree, routing and GDS; flat timing;
 equivalence; the scan shift simulation; coverage; and a whole sign-off run
 of either level. The RTL is not frozen.

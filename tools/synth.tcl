@@ -31,6 +31,11 @@ set_design_rules -same_polarity
 foreach module [setting SYNTH_BLACKBOX none] {
     if {$module ne "none"} { read_rtl -blackbox $module }
 }
+# Keep the modules that layout fences by name
+foreach module [setting SYNTH_KEEP_HIERARCHY none] {
+    if {$module ne "none"} { set_keep_hierarchy $module }
+}
+
 read_rtl -top $top {*}[setting SYNTH_FILES]
 link_design $top
 

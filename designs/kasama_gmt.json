@@ -18,7 +18,8 @@
     "rtl/sram_bank.sv",
     "rtl/map_writer.sv",
     "rtl/read_scheduler.sv",
-    "rtl/merge_stage.sv",
+    "rtl/merge_rank.sv",
+    "rtl/merge_place.sv",
     "rtl/merge_sort.sv",
     "rtl/ahb_bridge.sv",
     "rtl/top_regs.sv",

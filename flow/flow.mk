@@ -10,6 +10,11 @@ SRAM_VIEWS := $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).lef
 # The package first, then the modules
 RTL_FILES ?= rtl/kasama_pkg.sv $(filter-out rtl/kasama_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# The partition's own modules, so that a change at the top leaves the partition's layout alone
+PART_MODULES := clock_gate part_regs muon_input extrapolator origin_decode need_decoder ring_link cancel_unit iso_lane \
+	local_sort iso_partition
+PART_RTL_FILES ?= rtl/kasama_pkg.sv $(foreach module,$(PART_MODULES),rtl/$(module).sv)
+
 PART := $(FLOW)/iso_partition
 TOP := $(FLOW)/kasama_gmt
 PART_VIEWS := $(PART)/views
@@ -37,18 +42,18 @@ synth_env = SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC_DIR=/opt/signoff SYNTH_TECH_LEF
 synth-part: $(PART)/synth/iso_partition.v
 synth-top: $(TOP)/synth/kasama_gmt.v
 
-$(PART)/synth/inputs.sha: $(RTL_FILES) constraints/iso_partition.func.sdc tools/synth.tcl flow/flow.mk
+$(PART)/synth/inputs.sha: $(PART_RTL_FILES) constraints/iso_partition.func.sdc tools/synth.tcl flow/flow.mk
 	$(stamp)
 
 $(PART)/synth/iso_partition.v: $(PART)/synth/inputs.sha $(SRAM_VIEWS)
-	$(synth_env) SYNTH_TOP=iso_partition SYNTH_SDC=constraints/iso_partition.func.sdc \
+	$(synth_env) SYNTH_FILES="$(PART_RTL_FILES)" SYNTH_TOP=iso_partition SYNTH_SDC=constraints/iso_partition.func.sdc \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(PART)/synth/reports $(call run_synthesis,$(PART)/synth/synth.log)
 
 $(TOP)/synth/inputs.sha: $(RTL_FILES) constraints/kasama_gmt.func.sdc tools/synth.tcl flow/flow.mk
 	$(stamp)
 
 $(TOP)/synth/kasama_gmt.v: $(TOP)/synth/inputs.sha $(SRAM_VIEWS)
-	$(synth_env) SYNTH_TOP=kasama_gmt SYNTH_BLACKBOX=iso_partition SYNTH_SDC=constraints/kasama_gmt.func.sdc \
+	$(synth_env) SYNTH_TOP=kasama_gmt SYNTH_BLACKBOX=iso_partition SYNTH_KEEP_HIERARCHY="merge_rank merge_place" SYNTH_SDC=constraints/kasama_gmt.func.sdc \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/synth/reports $(call run_synthesis,$(TOP)/synth/synth.log)
 
 # Layout stages of the partition

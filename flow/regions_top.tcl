@@ -44,9 +44,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Merge stages stay free
-# Fences for them routed worse than free placement, which puts stage A(0/1) under partition 1 and A(2/3) over B
-# under partitions 2 and 3, so no cut of the south band carries two 512-bit bundles.
+# Merge stays free
+# A region keeps every other cell out of its box, so fences for the merge's slices pushed the rank stage and the
+# repair buffers of the band out into the channels and the broadcast band. Left free, the placer lines the slices
+# up from west to east, each near its partition's stretch.
 
 # Read side of each bank
 # The read-side register, its clock gate and the bank's read address stand in a strip along the macro's read edge,

@@ -650,7 +650,7 @@ def random_traffic(root):
 def core_reset(root):
     case = Case("core_reset", 808)
     rng = case.rng
-    ring_delay, offset = 20, -24
+    ring_delay, offset = 20, -23
     case.write(km.RING_DELAY, ring_delay)
     physics_tables(case)
     case.write_all(km.ABS_THRESHOLD, 25)

@@ -330,13 +330,13 @@ def core_reset_drops_beats_and_configuration():
     lines = stimulus(130)
     for port in range(4):
         drive(lines, port, 10, words(5, 10 + 10 * port))
-    lines[45].reset = lines[46].reset = True
+    lines[46].reset = lines[47].reset = True
     for port in range(4):
-        drive(lines, port, 47, words(5, 100 + 10 * port))
-    for cycle in range(47, 52):
+        drive(lines, port, 48, words(5, 100 + 10 * port))
+    for cycle in range(48, 53):
         lines[cycle].calo_valid = True
     outputs, registers, model = km.run(lines, config)
-    expect([cycle for cycle, _ in outputs], [14 + km.LATENCY, 51 + km.LATENCY])
+    expect([cycle for cycle, _ in outputs], [14 + km.LATENCY, 52 + km.LATENCY])
     expect(sorted(e.muon.pt for e in model.events[1].entries),
            [100 + 10 * port + beat for port in range(4) for beat in (2, 3, 4)])
     expect((registers.ring_delay, registers.partitions[1].rel_weight, registers.read(0x32C)), (0, 0xFF, 0))

@@ -49,7 +49,6 @@ package kasama_pkg;
   localparam int LANE_LSB = 50;
   localparam int RANK_LSB = 53;
   localparam int RANK_BITS = 10;
-  localparam int KEY_BITS = 16;
   localparam int OUTPUT_PLACES = 8;
   localparam int MERGE_PLACES = (2 * LANES < OUTPUT_PLACES) ? 2 * LANES : OUTPUT_PLACES;
 

@@ -14,54 +14,161 @@ module merge_sort
   output logic [OUTPUT_PLACES*64-1:0] out_data
 );
 
-  // stage A, partitions 0 and 1, and 2 and 3
-  logic low_valid;
+  localparam int ORDER_BITS = 1 + RANK_BITS;
+
+  logic [PARTITIONS-1:0][LANES-1:0][63:0] entry;
+  logic [PARTITIONS-1:0][LANES-1:0][ORDER_BITS-1:0] key;
+
+  // An empty entry is all zero and has quality 0, so its key is below every
+  // other. The partition and lane fields of the full key are left out: every
+  // word of a list carries its own partition, so they can only break ties
+  // between lists, which merge_rank breaks by partition, and the lane never
+  // counts across lists.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int i = 0; i < LANES; i++) begin
+        entry[p][i] = sort_data[p][64*i +: 64];
+        key[p][i] = {|entry[p][i][QUALITY_LSB +: QUALITY_BITS], entry[p][i][RANK_LSB +: RANK_BITS]};
+      end
+    end
+  end
+
+  // every muon of a list carries the partition of that list
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_source
+    for (genvar i = 0; i < LANES; i++) begin : g_word
+      // verilator lint_off SYNCASYNCNET
+      assert property (@(posedge clk) disable iff (!rst_n)
+        (|entry[p][i][QUALITY_LSB +: QUALITY_BITS]) |-> (entry[p][i][PARTITION_LSB +: 2] == 2'(p)));
+      // verilator lint_on SYNCASYNCNET
+    end
+  end
+
+  // rank stage
+  logic [PARTITIONS-1:0][LANES-1:0][OUTPUT_PLACES-1:0] place_next;
+
+  merge_rank #(
+    .KEY_WIDTH(ORDER_BITS)
+  ) u_rank (
+    .key       (key),
+    .place_next(place_next)
+  );
+
+  // place select register
+  logic rank_valid;
+  logic select_valid;
+  logic select_clk;
+  logic [PARTITIONS-1:0][LANES-1:0][OUTPUT_PLACES-1:0] place_select;
+
+  assign rank_valid = |sort_valid;
+
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (rank_valid),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= rank_valid;
+    end
+  end
+
+  always_ff @(posedge select_clk) begin
+    place_select <= place_next;
+  end
+
+  // no place takes two entries
+  for (genvar place = 0; place < OUTPUT_PLACES; place++) begin : g_check
+    logic [PARTITIONS*LANES-1:0] sources;
+
+    for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+      for (genvar i = 0; i < LANES; i++) begin : g_lane
+        assign sources[p*LANES+i] = place_select[p][i][place];
+      end
+    end
+
+    // verilator lint_off SYNCASYNCNET
+    assert property (@(posedge clk) disable iff (!rst_n) select_valid |-> $onehot0(sources));
+    // verilator lint_on SYNCASYNCNET
+  end
+
+  // Placement stage. The partitions hold sort_data until their next event,
+  // so the words are read from their ports after the keys, the low halves
+  // in the first cycle and the high halves in the second. Each partition adds
+  // its half words to the places in turn, from west to east, so that the
+  // south band carries one 256-bit bundle.
   logic high_valid;
-  logic [MERGE_PLACES-1:0][63:0] low_list;
-  logic [MERGE_PLACES-1:0][63:0] high_list;
+  logic [PARTITIONS:0][OUTPUT_PLACES-1:0][31:0] partial;
 
-  merge_stage #(
-    .LENGTH(LANES),
-    .PLACES(MERGE_PLACES)
-  ) u_stage_a_low (
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= select_valid;
+    end
+  end
+
+  assign partial[0] = '0;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_chain
+    merge_place u_place (
+      .high_half   (high_valid),
+      .partial_in  (partial[p]),
+      .entry       (entry[p]),
+      .place_select(place_select[p]),
+      .partial_out (partial[p+1])
+    );
+  end
+
+  // low half register
+  logic low_clk;
+  logic [OUTPUT_PLACES-1:0][31:0] low_half;
+
+  clock_gate u_low_gate (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (sort_valid[0] | sort_valid[1]),
-    .first_list (sort_data[0]),
-    .second_list(sort_data[1]),
-    .out_valid  (low_valid),
-    .out_list   (low_list)
+    .enable     (select_valid),
+    .test_enable(scan_en),
+    .gated_clk  (low_clk)
   );
 
-  merge_stage #(
-    .LENGTH(LANES),
-    .PLACES(MERGE_PLACES)
-  ) u_stage_a_high (
+  always_ff @(posedge low_clk) begin
+    low_half <= partial[PARTITIONS];
+  end
+
+  // output register
+  logic output_clk;
+  logic [OUTPUT_PLACES-1:0][63:0] merged;
+
+  clock_gate u_output_gate (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (sort_valid[2] | sort_valid[3]),
-    .first_list (sort_data[2]),
-    .second_list(sort_data[3]),
-    .out_valid  (high_valid),
-    .out_list   (high_list)
+    .enable     (high_valid),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
   );
 
-  // stage B, the output register
-  merge_stage #(
-    .LENGTH    (MERGE_PLACES),
-    .PLACES    (OUTPUT_PLACES),
-    .RESET_DATA(1'b1)
-  ) u_stage_b (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (low_valid | high_valid),
-    .first_list (low_list),
-    .second_list(high_list),
-    .out_valid  (out_valid),
-    .out_list   (out_data)
-  );
+  always_comb begin
+    for (int place = 0; place < OUTPUT_PLACES; place++) begin
+      merged[place] = {partial[PARTITIONS][place], low_half[place]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= high_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= merged;
+    end
+  end
 
 endmodule

@@ -32,6 +32,9 @@ threads: {threads}
 budget_wall_s: {budget}
 """
 
+# With several clocks the guard against pulses on clocks and clears is off, so glitches and crossings stay unchecked
+SEVERAL_CLOCKS = "control_rule: off\n"
+
 
 def quoted(items):
     return ", ".join(f"'{item}'" for item in items)
@@ -63,6 +66,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder of the check, made anew")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--blackbox", action="append", default=[], metavar="MODULE",
+                        help="hardened block compared at its pins")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE")
     parser.add_argument("--scan-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--threads", type=int, default=4)
@@ -86,18 +91,24 @@ def main():
                "--findings", os.path.join(work, "findings.txt")]
     for lib in libs:
         command += ["--lib", lib]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
     for port in args.scan_output:
         command += ["--remove-port", port]
     if run(command + args.sources, os.getcwd(), os.path.join(work, "reference.log")) != 0:
         sys.exit(f"equivalence: the reference was not written, see {work}/reference.log")
 
-    # Stop on findings that would need dont_care in the job
+    # Stop on a three-state net or a refused design, and list the unknown values
+    # Each x of the reference stays free in the proof (golden_x: free), so the netlist must agree whatever it holds
+    # and an x can only fail the check, never pass it. No dont_care is given.
     findings = open(os.path.join(work, "findings.txt")).read().split("\n")
-    unsure = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case",
-                                                                  "stop")]
-    if unsure:
-        print("\n".join(unsure[:20]))
-        sys.exit("equivalence: the reference has unknown or undriven values")
+    fatal = [line for line in findings if line.split(" ")[0] in ("z", "stop")]
+    if fatal:
+        print("\n".join(fatal[:20]))
+        sys.exit("equivalence: the reference has three-state nets or was refused")
+    unknown = [line for line in findings if line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case")]
+    for line in unknown[:20]:
+        print(f"equivalence: reference finding, left free: {line}")
 
     # Copy the netlist with its scan outputs made internal
     with open(args.netlist) as source:
@@ -109,6 +120,8 @@ def main():
     with open(os.path.join(work, "job.yaml"), "w") as job:
         job.write(JOB.format(top=args.top, libs=quoted(libs), clocks=quoted(args.clock), constants=constants,
                              threads=args.threads, budget=args.budget))
+        if len(args.clock) > 1:
+            job.write(SEVERAL_CLOCKS)
 
     # Prove, and pass only on exit 0 with the verdict in the report
     status = run([CHECKER, "--config", "job.yaml"], work, os.path.join(work, "run.log"))

@@ -27,5 +27,9 @@ SCAN_SHIFT_SIM := $(NETLIST_SIM) --top scan_shift_tb
 export SCAN_SHIFT_SIM
 RESET_X_SIM := $(NETLIST_SIM) --top partition_reset_tb
 
+# The same of the top's netlist
+TOP_SCAN_SHIFT_SIM := $(NETLIST_SIM) --top top_scan_shift_tb
+TOP_RESET_X_SIM := $(NETLIST_SIM) --top top_reset_tb
+
 # Equivalence targets
 include tools/equivalence.mk

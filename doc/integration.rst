@@ -36,7 +36,7 @@ top's register and wire, or to the ring wire and the neighbour's register.
    * - ``sort_*`` out
      - 7.0 ns
      - 1.6 ns
-     - merge stage A compares the words before its register
+     - the merge's rank stage compares the keys before its register
    * - ``rst_n``
      - 3.0 ns
      - 5.6 ns

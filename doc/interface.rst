@@ -346,8 +346,8 @@ interface: that event and the next one may be wrong, later events are not
 affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
 event gives L empty entries for it, and cycle 0 of that event is then the
 second cycle after the end of the first burst. This is a link fault, which
-``PORT_MISSES`` reports. The event then goes out 32 cycles after the last
-beat of the other ports, one cycle over the latency limit, which holds for
+``PORT_MISSES`` reports. The event then goes out 33 cycles after the last
+beat of the other ports, two cycles over the latency limit, which holds for
 events in which every port sends its burst. After a core reset a burst
 can start in the first cycle in which beats are taken.
 
@@ -516,10 +516,10 @@ Timing of an event
      - slot ``k`` on the broadcast ports, ``bc_slot = k``
    * - 28
      - ``sort_valid`` and ``sort_data`` at every partition's port
-   * - 30
+   * - 31
      - ``out_valid`` and ``out_data``
 
-The latency from cycle 0 to ``out_valid`` is 30 cycles for every event,
+The latency from cycle 0 to ``out_valid`` is 31 cycles for every event,
 whatever the maps and muons hold. With events 16 cycles apart one event goes
 out every 16 cycles. ``out_data`` and ``sort_data`` keep their values
 between events. ``need_mask`` is 0 outside the 14 cycles of a stream. All

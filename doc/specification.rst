@@ -37,7 +37,15 @@ Units
        sweep, holds the read-side and broadcast registers
    * - ``merge_sort``
      - top
-     - Best eight of 4L sorted entries in two stages, output register
+     - Best eight of 4L sorted entries: rank stage, placement of half words
+       in two cycles, low-half and output registers
+   * - ``merge_rank``
+     - top
+     - Output place of every entry, from one comparison of each pair of
+       entries of two lists
+   * - ``merge_place``
+     - top
+     - One partition's half words ORed into the 256-bit bundle
    * - ``ahb_bridge``
      - top
      - AHB-Lite slave on ``hclk``, four-phase handshake to ``clk``,
@@ -163,7 +171,7 @@ stream arrives, or two cycles after the first, whichever is earlier. A
 stream whose slot 0 arrives after the sweep has started opens a new window, which gives a
 sweep of its own, a second ``PORT_MISSES`` count and an extra event at the
 output. A port without a burst delays its event by two cycles, so such an
-event goes out 32 cycles after the last beat of the other ports. That is a
+event goes out 33 cycles after the last beat of the other ports. That is a
 link fault, which ``PORT_MISSES`` reports, and the latency limit of 31
 applies to events in which every port sends its burst.
 
@@ -213,12 +221,14 @@ for every event, counted from the event's cycle 0.
    * - 28
      - local sort in the ``sort_data`` port register
    * - 29
-     - merge stage A (partitions 0 and 1, and 2 and 3)
+     - rank stage, output place of every entry in the place-select register
    * - 30
-     - merge stage B in the output register
+     - low halves (bits 31:0) of the places in the low-half register
+   * - 31
+     - high halves (bits 63:32) and the low-half register in the output
+       register
 
-This is 30 cycles from the last muon to ``out_valid``, one inside the
-limit of 31. At the burst end the need decoder sends slot 0, keeps slots 1
+This is 31 cycles from the last muon to ``out_valid``, the limit. At the burst end the need decoder sends slot 0, keeps slots 1
 to 15-L in its accumulation register, which shifts one slot a cycle, and
 moves slots 16-L to 13 into a tail register of L-2 slots. The tail is
 needed because the port's next burst can end 14 cycles later and OR its
@@ -234,7 +244,7 @@ although the top never sends one, and does not answer a read of the alias.
 Event contexts
 --------------
 
-Events can be 16 cycles apart while one event spends 30 cycles in the
+Events can be 16 cycles apart while one event spends 31 cycles in the
 pipeline, so every item that lives longer than an event interval has one
 register for each stage in which it is alive.
 
@@ -328,12 +338,27 @@ Sort and merge
 
 Each entry's key is ``{1, rank, 3 - partition, 7 - lane}`` (16 bits) and
 0 for an empty entry, so non-empty keys are all different. The local sort
-and both merge stages place each entry by counting the entries that beat it,
-which takes one comparison level and one multiplexer, in place of a network
-of L levels. Stage A merges the two sorted lists of partitions 0 and 1, and
-those of 2 and 3, into the best eight each. Stage B merges the two lists of
-eight into the output word. Stage B lies below stage A(2/3) in the south
-band, so no cut there carries two 512-bit bundles.
+places each entry by counting the entries that beat it, which takes one
+comparison level and one multiplexer, in place of a network of L levels.
+
+The merge ranks all 4L entries at once. Each pair of entries from two
+different lists is compared once, on ``{1, rank}`` alone (11 bits), and
+equal values go to the lower partition. This is the order of the full key,
+because every word of a list carries its own partition, so the partition
+and lane fields can only break ties between lists. An entry's output place
+is its index in its own list plus the number of entries of the other three
+lists that beat it, and the place-select register holds, for each entry,
+which of the eight places it takes. The partitions hold ``sort_data`` until
+their next event, so the two following cycles read the words from their
+ports again. Each partition's ``merge_place`` ORs its selected half words
+into a 256-bit bundle that runs from partition 0 to partition 3 under the
+partitions, the low halves in the first cycle and the high halves in the
+second. The low-half register at the east end keeps the first half, and
+the output register takes both. The south band thus carries one 256-bit
+bundle and each partition's own words, where two merge stages of whole
+words carried 512 bits between stages and an entry-by-place crossbar of
+1,024 inputs. The price is one cycle of latency, which reaches the limit
+of 31.
 
 Floorplan
 ---------
@@ -342,7 +367,7 @@ The floorplan follows the data. Calorimeter beats enter from the west into
 the map writer, the SRAMs stand in three rows of four in the north, the
 broadcast band below them feeds the partitions' north edges, the muons come
 up from the south edge into the partitions, and the sorted lists go down
-into the merge stages of the south band and out on the east edge.
+into the merge of the south band and out on the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -352,8 +377,9 @@ into the merge stages of the south band and out on the east edge.
      - Contents
    * - South band
      - y 0 to 352.24
-     - merge stage A(0/1) under partition 1, stage A(2/3) above stage B
-       under partitions 2 and 3, the ring wrap
+     - the merge's rank stage in the middle, each partition's
+       ``merge_place`` under it from west to east, the low-half and output
+       registers at the east end, the ring wrap
    * - Partitions
      - 570 x 860 each, x from 50.60 with 29.84 um channels
      - ``u_part0`` to ``u_part3``, west to east, all R0
@@ -376,11 +402,11 @@ The die is 2460 x 2844.74 um (6.998 mm2, aspect 1.16). The partition size
 comes from its cell area at the specification's 60%. Its first netlist
 placed at 65% in the plan's 530 x 790 um, so the partition took the width
 of the east strip and part of the height that the outline allows. The
-band heights follow the top's congestion map: the merge stages fill the
+band heights follow the top's congestion map: the merge fills the
 south band, so it took 40 um each from the broadcast band and the read
 channel, and the outline took the rest of the 7 mm2. The output pins stand
-on the east edge from y = 10 to 420 um, beside stage B, ordered by bit and
-then by place. The banks stand
+on the east edge from y = 10 to 420 um, beside the output register,
+ordered by bit and then by place. The banks stand
 west to east in the order of each partition's broadcast pins, so bank
 ``b``'s 32 broadcast bits run beside its need bits. Partition pins on the
 north and south edges alternate met2 and met4, and the ring outputs face
@@ -464,11 +490,15 @@ D. Boucher, "Une architecture pyramidale à base de processeurs
 programmables pour le traitement des images" (Introduction, points 2 to 4,
 and the section "Mémoire Double Accès Aléatoire et Vidéo"), where each
 memory holds one square of the image and a processor reads its
-neighbours' memories for a window across a tile edge. The merge tree
-follows the condensing levels of the pyramid in the same paper
+neighbours' memories for a window across a tile edge. The merge gathers
+the partitions' results towards one node, as the condensing levels of the
+pyramid do in the same paper
 (Introduction) and in F. Devos, A. Mérigot and B. Zavidovique,
 "Intégration d'un processeur cellulaire pour une architecture pyramidale
 de traitement d'image", Revue de Physique Appliquée 20 (1), 1985
 (section 2, "Architectures spécifiques", and section 3.1, where each
 processor talks to its father and its neighbours), where a tree of
-processors gathers the results of the image towards one node.
+processors gathers the results of the image towards one node. The merge
+does it in one rank stage and a chain along the south band rather than in
+levels of a tree, because the band's wiring, not the logic depth, bounds
+it.

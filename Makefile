@@ -12,6 +12,7 @@ TOP_CHECKS ?= build/flow/kasama_gmt
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/targets.mk
 include model/cases.mk
 
 .PHONY: help
@@ -28,6 +29,8 @@ help:
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
+	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
+	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"
 
 # Sign-off's source checks of each level

@@ -180,3 +180,56 @@ Second review
        the event. The lap bits are gone.
      - bench run ``overwrite`` (writer in the active slot in cycles 4 and
        19, and just outside in cycle 20)
+
+Review of the rank merge
+------------------------
+
+The merge of two stages of whole words gave way to a rank stage and a
+chain of half words (latency 31). The change was reviewed in the same way,
+from the requirements, the plan and the changed pages and RTL. A model of
+the rank against the full 16-bit key matched the top eight in 200,000
+random cases with ties, empties and extreme ranks, and the cycle trace,
+the hold of ``sort_data`` through the two placement cycles and the output
+word held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With port 3 silent and ports 0 to 2 ending at cycles e, e+1 and e+2,
+       the event goes out at e+33, 31 cycles after the last beat, not 33 as
+       the pages said. Without skew a silent port's event goes out 33
+       cycles after its last muon, two over the limit (32 before the
+       change).
+     - minor
+     - The pages give 33 cycles from the end of the first burst. A silent
+       port stays a link fault that ``PORT_MISSES`` counts, outside the
+       limit, and the README lists it.
+     - bench run ``random`` (silent ports)
+   * - M2
+     - The pages placed each slice under its own partition, but slice 0
+       stands under partition 1 and the place selects in the rank stage.
+     - minor
+     - The pages and the flow's comments say where the placer puts them.
+       No cut overflows because of it.
+     - top global route, cut counts in the run record
+   * - M3
+     - The south band's last hot gcells (up to 416%) lie inside the rank
+       stage, where up to 280 key nets feed 15 comparators each.
+     - minor
+     - None yet. The band's excess fell to about 2% of the top's, and the
+       rank stage is the first place to pad if the routed top needs it.
+     - top route, run record of the merge
+   * - M4
+     - The rank stage's worst path from ``sort_data`` to the place selects
+       leaves 0.21 ns of the partition's 7.0 ns output budget after the
+       tree, and the latency has no cycle left to give.
+     - minor
+     - The routed top's timing must hold these endpoints.
+     - routed top timing, flat timing

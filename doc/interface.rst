@@ -346,8 +346,9 @@ interface: that event and the next one may be wrong, later events are not
 affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
 event gives L empty entries for it, and cycle 0 of that event is then the
 second cycle after the end of the first burst. This is a link fault, which
-``PORT_MISSES`` reports. The event then goes out 33 cycles after the last
-beat of the other ports, two cycles over the latency limit, which holds for
+``PORT_MISSES`` reports. The event then goes out 33 cycles after the end
+of the first burst, 31 to 33 cycles after the last beat of the other
+ports, so over the latency limit when they end together. The limit holds for
 events in which every port sends its burst. After a core reset a burst
 can start in the first cycle in which beats are taken.
 

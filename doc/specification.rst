@@ -170,10 +170,11 @@ an event. It starts the sweep in the cycle in which slot 0 of the fourth
 stream arrives, or two cycles after the first, whichever is earlier. A
 stream whose slot 0 arrives after the sweep has started opens a new window, which gives a
 sweep of its own, a second ``PORT_MISSES`` count and an extra event at the
-output. A port without a burst delays its event by two cycles, so such an
-event goes out 33 cycles after the last beat of the other ports. That is a
-link fault, which ``PORT_MISSES`` reports, and the latency limit of 31
-applies to events in which every port sends its burst.
+output. A port without a burst delays its event, which then goes out 33
+cycles after the end of the first burst, and so 31 to 33 cycles after the
+last beat of the other ports. That is a link fault, which ``PORT_MISSES``
+reports, and the latency limit of 31 applies to events in which every port
+sends its burst.
 
 The scheduler writes slot ``k`` of each stream into entry ``k`` mod 3 of a
 three-entry store, and reads and clears that entry as it issues slot
@@ -377,9 +378,10 @@ into the merge of the south band and out on the east edge.
      - Contents
    * - South band
      - y 0 to 352.24
-     - the merge's rank stage in the middle, each partition's
-       ``merge_place`` under it from west to east, the low-half and output
-       registers at the east end, the ring wrap
+     - the merge's rank stage and place selects in the middle, the
+       ``merge_place`` slices of partitions 0 and 1 under partition 1 and
+       those of 2 and 3 under their own, the low-half and output registers
+       at the east end, the ring wrap
    * - Partitions
      - 570 x 860 each, x from 50.60 with 29.84 um channels
      - ``u_part0`` to ``u_part3``, west to east, all R0

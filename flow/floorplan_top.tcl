@@ -14,10 +14,10 @@ set partition_height [expr {[$partition_master getHeight] / double($scale)}]
 set sram_width [expr {[$sram_master getWidth] / double($scale)}]
 set sram_height [expr {[$sram_master getHeight] / double($scale)}]
 
-# Stack of the die from the south: the south band (muon feeds, merge stages), the partitions, the broadcast band,
+# Stack of the die from the south: the south band (muon feeds, merge), the partitions, the broadcast band,
 # three SRAM rows around a write channel and a read channel, and the north strip (AHB-Lite bridge and pins).
 # The partitions stand on the pitch of their met3 pins, so that these stay on the top's tracks.
-# The global route's congestion map sets the band heights. The merge stages and the bundles between them fill the
+# The global route's congestion map sets the band heights. The merge of whole words first filled the
 # south band's horizontal tracks, while the broadcast band uses two thirds of its own and the read channel holds
 # only the read-side registers of rows 2 and 3, so the south band takes 40 um from each of the other two.
 set step_y [expr {[[$tech findLayer met3] getPitch] / double($scale)}]

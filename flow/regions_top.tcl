@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 # Merge stays free
 # A region keeps every other cell out of its box, so fences for the merge's slices pushed the rank stage and the
 # repair buffers of the band out into the channels and the broadcast band. Left free, the placer lines the slices
-# up from west to east, each near its partition's stretch.
+# up from west to east, those of partitions 0 and 1 under partition 1 and the others under their own partitions.
 
 # Read side of each bank
 # The read-side register, its clock gate and the bank's read address stand in a strip along the macro's read edge,

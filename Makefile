@@ -21,8 +21,13 @@ help:
 	@echo "place-part place-top     floorplan, power grid, scan and placement of each level"
 	@echo "views-part               abstract and timing views of the placed partition"
 	@echo "groute-top               global route of the placed top, with its congestion report and map"
+	@echo "cts-top route-top        H-tree and leaf trees, and routing of the top"
+	@echo "final-top                final database, parasitics and GDS of the top with the SRAMs and partitions"
+	@echo "handoff                  hand-off views of the routed top: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "check-routed             unconstrained ends, unrouted nets, supplies, macros and slack of both routed levels"
+	@echo "signoff                  every level from a clean build, sign-off of both levels and the project's checks"
 	@echo "check-floorplan          floorplan and scan targets of both placed levels"
-	@echo "ci-flow                  the layout flow at full size, as far as it goes"
+	@echo "ci-flow                  the layout flow at full size through detailed routing, with the routed levels' checks"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
 	@echo "equiv-part               equivalence of the routed partition with the RTL"
@@ -74,6 +79,20 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(TOP_CHECKS)/reset/reset.log
 
+# Every level from a clean build to GDS, sign-off of the partition and then of the top, and the project's own checks
+# It runs outside continuous integration and goes on after a failure, so that its log names every miss.
+.PHONY: signoff
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) layout-part views-part layout-top handoff
+	status=0; \
+	signoff run signoff/iso_partition.toml || status=1; \
+	signoff run signoff/kasama_gmt.toml || status=1; \
+	for check in check-routed equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top clock-targets flat-timing; do \
+		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
+	done; \
+	exit $$status
+
 # Continuous integration
 ci:
 	$(MAKE) model-test
@@ -81,3 +100,4 @@ ci:
 	$(MAKE) check-top
 	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow
+	$(MAKE) equiv-top scan-top reset-x-top

@@ -1,4 +1,4 @@
-# Partition final database, parasitics and timing
+# Final database, parasitics and timing
 
 set start 7_route
 source flow/setup.tcl
@@ -20,10 +20,18 @@ puts "flow: saved $work/final"
 
 # Extract each corner with its own rules: maximum RC for slow, nominal for typical, minimum for fast
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# The top's route still has shorts, which signoff/pending lists, so its extraction keeps the nets that touch
+set extract_options {}
+if {$level eq "kasama_gmt"} { set extract_options -allow_connection_faults }
 foreach {corner extreme} {slow max typical nom fast min} {
-    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre {*}$extract_options
     write_spef $work/final.$corner.spef
     puts "flow: wrote $work/final.$corner.spef"
+}
+
+# Hold the test pins as the functional mode does, where the flow left them free for the repairs
+if {[info exists ::env(TEST_PINS_FREE)]} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # Time both corners on their own parasitics; setup binds at the slow one and hold at the fast one
@@ -34,6 +42,18 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_skew -digits 3 > $reports/final_skew.txt
 report_clock_skew -hold -digits 3 >> $reports/final_skew.txt
+
+# Record the clock latency at the registers of each corner, which the top's tree is balanced to
+set latency [open $reports/clock_latency.txt w]
+foreach corner {slow fast} {
+    with_output_to_variable text {report_clock_latency -clocks clk -scenes $corner -digits 3}
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> early late]} {
+        error "finish: no clock latency in the report of the $corner corner"
+    }
+    puts $latency "$corner $early $late"
+    puts "flow: clock latency at the $corner corner from $early to $late ns"
+}
+close $latency
 
 set summary [open $reports/final_summary.txt w]
 foreach {label command} {
@@ -48,3 +68,60 @@ foreach {label command} {
     puts "flow: $label: [string trim $text]"
 }
 close $summary
+
+# Count what continuous integration holds the routed level to
+set checks [open $reports/final_checks.txt w]
+with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
+set stream [open $reports/final_unconstrained.txt w]
+puts $stream $text
+close $stream
+set unconstrained 0
+regexp {(\d+) unconstrained endpoints?} $text -> unconstrained
+if {!$unconstrained && [regexp -nocase {unconstrained} $text]} { error "finish: unread unconstrained-endpoint report: $text" }
+puts $checks "unconstrained_endpoints $unconstrained"
+
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts $checks "unrouted_nets $unrouted"
+
+# Supply pins of cells and macros without a net
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+puts $checks "unconnected_supplies $unconnected"
+
+# Macros that are not fixed, leave the core or overlap another
+set illegal 0
+set core [[ord::get_db_block] getCoreArea]
+set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
+            || [$box yMax] > [$core yMax]} { incr illegal; continue }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            incr illegal
+            break
+        }
+    }
+}
+puts $checks "illegal_macros $illegal"
+
+# Worst slack of each check at its binding corner
+foreach {key kind} {setup_slack max hold_slack min} {
+    with_output_to_variable text {report_worst_slack -$kind -digits 3}
+    if {![regexp {(-?[\d.]+)\s*$} [string trim $text] -> slack]} { error "finish: unread worst slack: $text" }
+    puts $checks "$key $slack"
+}
+close $checks
+puts "flow: checks of the routed level in $reports/final_checks.txt"

@@ -20,8 +20,8 @@ TOP := $(FLOW)/kasama_gmt
 PART_VIEWS := $(PART)/views
 
 .PHONY: synth-part synth-top floorplan-part place-part cts-part route-part final-part layout-part views-part
-.PHONY: floorplan-top place-top groute-top
-.PHONY: check-floorplan early-part early-top ci-flow clean-flow
+.PHONY: floorplan-top place-top groute-top cts-top route-top final-top layout-top
+.PHONY: check-floorplan early-part early-top check-routed ci-flow clean-flow
 
 # Run-time views of the SRAM
 $(SRAM_VIEWS) &: scripts/sram_views.py
@@ -56,6 +56,13 @@ $(TOP)/synth/kasama_gmt.v: $(TOP)/synth/inputs.sha $(SRAM_VIEWS)
 	$(synth_env) SYNTH_TOP=kasama_gmt SYNTH_BLACKBOX=iso_partition SYNTH_KEEP_HIERARCHY="merge_rank merge_place" SYNTH_SDC=constraints/kasama_gmt.func.sdc \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP)/synth/reports $(call run_synthesis,$(TOP)/synth/synth.log)
 
+# Content stamps of the netlists, so that a synthesis that writes the same netlist leaves the layout alone
+$(PART)/synth/netlist.sha: $(PART)/synth/iso_partition.v
+	$(stamp)
+
+$(TOP)/synth/netlist.sha: $(TOP)/synth/kasama_gmt.v
+	$(stamp)
+
 # Layout stages of the partition
 part_env = LEVEL=iso_partition WORK=$(PART)/layout NETLIST=$(PART)/synth/iso_partition.v \
 	SDC=constraints/iso_partition.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) \
@@ -65,7 +72,7 @@ part_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/iso_partition.func.sdc
 floorplan-part: $(PART)/layout/1_floorplan.odb
 place-part: $(PART)/layout/5_detail.odb
 
-$(PART)/layout/1_floorplan.odb: $(PART)/synth/iso_partition.v flow/floorplan_partition.tcl flow/pins.tcl $(part_common)
+$(PART)/layout/1_floorplan.odb: $(PART)/synth/netlist.sha flow/floorplan_partition.tcl flow/pins.tcl $(part_common)
 	@mkdir -p $(@D)
 	$(part_env) $(call run_layout,flow/floorplan_partition.tcl,$(@D)/1_floorplan.log)
 
@@ -96,8 +103,8 @@ $(PART)/layout/7_route.odb: $(PART)/layout/6_cts.odb flow/route_partition.tcl $(
 PART_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(PART)/layout/final.$(file))
 $(PART_FINAL): $(PART)/layout/final.odb
 
-$(PART)/layout/final.odb: $(PART)/layout/7_route.odb flow/finish_partition.tcl $(part_common)
-	$(part_env) $(call run_layout,flow/finish_partition.tcl,$(@D)/8_final.log)
+$(PART)/layout/final.odb: $(PART)/layout/7_route.odb flow/finish.tcl $(part_common)
+	$(part_env) $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
 
 $(PART)/layout/final.gds: $(PART)/layout/final.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --gds $@ 2>&1 | tee $(@D)/9_gds.log
@@ -133,7 +140,7 @@ top_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/kasama_gmt.func.sdc
 floorplan-top: $(TOP)/layout/1_floorplan.odb
 place-top: $(TOP)/layout/5_detail.odb
 
-$(TOP)/layout/1_floorplan.odb: $(TOP)/synth/kasama_gmt.v $(SRAM_VIEWS) $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) \
+$(TOP)/layout/1_floorplan.odb: $(TOP)/synth/netlist.sha $(SRAM_VIEWS) $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) \
 		flow/floorplan_top.tcl flow/pins.tcl $(top_common)
 	@mkdir -p $(@D)
 	$(top_env) $(call run_layout,flow/floorplan_top.tcl,$(@D)/1_floorplan.log)
@@ -151,6 +158,38 @@ $(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl $(top_comm
 	$(top_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
 
 groute-top: $(TOP)/layout/6_groute.odb
+cts-top: $(TOP)/layout/6_cts.odb
+
+# Clock tree of the placed top, balanced to the partitions' own tree
+$(TOP)/layout/6_cts.odb: $(TOP)/layout/5_detail.odb flow/cts_top.tcl $(PART)/layout/reports/clock_latency.txt $(top_common)
+	$(top_env) PARTITION_LATENCY=$(PART)/layout/reports/clock_latency.txt $(call run_layout,flow/cts_top.tcl,$(@D)/6_cts.log)
+
+$(PART)/layout/reports/clock_latency.txt: $(PART)/layout/final.odb
+
+route-top: $(TOP)/layout/7_route.odb
+final-top: $(TOP)/layout/final.gds
+layout-top: final-top
+
+# Routing of the top
+# The stage saves its database with the router's violations, and then fails unless signoff/pending lists them.
+$(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/route_top.tcl,$(@D)/7_route.log)
+	@if grep -qx "violations 0" $(@D)/reports/route_status.txt && grep -qx "antennas 0" $(@D)/reports/route_status.txt; then \
+		echo "flow: the top routes clean"; \
+	elif grep -q "^flow\.kasama_gmt\.route " signoff/pending; then echo "flow: the top's route has violations, as signoff/pending lists"; \
+	else rm -f $@; echo "flow: the top's route has violations"; exit 1; fi
+
+TOP_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(TOP)/layout/final.$(file))
+$(TOP_FINAL): $(TOP)/layout/final.odb
+
+$(TOP)/layout/final.odb: $(TOP)/layout/7_route.odb flow/finish.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
+
+# GDS of the top with the SRAMs' and the partition's layouts
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+$(TOP)/layout/final.gds: $(TOP)/layout/final.def $(PART)/layout/final.gds scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --gds $@ --lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef \
+		--cell-gds $(SRAM_GDS) --cell-gds $(PART)/layout/final.gds 2>&1 | tee $(@D)/9_gds.log
 
 # Global route of the placed top, its congestion report and map
 # The map is drawn even where the route overflows. The stage then fails and leaves no database behind, unless
@@ -165,6 +204,23 @@ $(TOP)/layout/6_groute.odb: $(TOP)/layout/5_detail.odb flow/groute_top.tcl scrip
 	elif grep -q "^flow\.kasama_gmt\.global_route " signoff/pending; then echo "flow: the top's global route overflows, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's global route overflows"; exit 1; fi
 
+# Hand-off views of the routed top, the timing views one corner a session
+TOP_VIEWS := $(TOP)/views
+TOP_LIBS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/kasama_gmt.$(corner).lib)
+TOP_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(TOP_VIEWS)/kasama_gmt.$(file))
+.PHONY: handoff
+handoff: $(TOP_VIEWS)/kasama_gmt.lef $(TOP_LIBS) $(TOP_HANDOFF)
+
+$(TOP_VIEWS)/kasama_gmt.lef: $(TOP_VIEWS)/kasama_gmt.slow.lib
+
+$(TOP_VIEWS)/kasama_gmt.%.lib: $(TOP)/layout/final.odb flow/views.tcl $(top_common)
+	@mkdir -p $(@D)
+	$(top_env) CORNER=$* OUT=$(TOP_VIEWS) $(call run_layout,flow/views.tcl,$(TOP_VIEWS)/$*.log)
+
+$(TOP_VIEWS)/kasama_gmt.%: $(TOP)/layout/final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Floorplan and scan targets of the placed levels
 check-floorplan:
 	python3 scripts/check_floorplan.py --level iso_partition --def $(PART)/layout/5_detail.def
@@ -178,7 +234,13 @@ early-part:
 early-top:
 	signoff run signoff/kasama_gmt.toml --early $(TOP)/layout/5_detail.def
 
-# The flow at full size, as far as it goes
+# Routed levels: unconstrained endpoints, unrouted nets, unconnected supplies, illegal macros and negative slack,
+# each a failure unless signoff/pending lists it
+check-routed: $(PART)/layout/final.odb $(TOP)/layout/final.odb
+	python3 scripts/check_routed.py --level iso_partition --checks $(PART)/layout/reports/final_checks.txt
+	python3 scripts/check_routed.py --level kasama_gmt --checks $(TOP)/layout/reports/final_checks.txt
+
+# The flow at full size through detailed routing at both levels, with the routed levels' checks
 ci-flow:
 	$(MAKE) place-part
 	$(MAKE) route-part
@@ -188,6 +250,9 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) early-part
 	$(MAKE) early-top
+	$(MAKE) route-top
+	$(MAKE) $(TOP)/layout/final.odb
+	$(MAKE) check-routed
 
 clean-flow:
 	rm -rf $(PART) $(TOP)

@@ -67,3 +67,23 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
      - 0
      - 3 npc.2 markers, then 9
      - 301,490
+   * - `merge by rank <2026-12-24-merge-rank.rst>`_
+     - ad83c44
+     - kasama_gmt
+     - global route
+     - +0.718 (placed, ideal clocks)
+     - 0
+     - not repaired
+     - 66,386 tracks, 6.3% of the die over capacity
+     - not routed
+     - 4,536,903 with macros and taps
+   * - `first routed top <2026-12-24-top-routed.rst>`_
+     - c49071b
+     - kasama_gmt
+     - detailed route, extraction, GDS
+     - -2.231 (flat, reset recovery)
+     - -51.766
+     - +0.037 (flat)
+     - 5.7% of the die after the tree
+     - 540 router violations
+     - 4,571,492 with macros and taps

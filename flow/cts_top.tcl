@@ -37,8 +37,9 @@ set partition_top [lindex $taps 0 1]
 
 # H-tree geometry
 # The root stands in the broadcast band midway between the outer taps, and each first branch midway between its
-# two taps, so that every tap is reached through the same cells over the same length of wire.
-set tree_y [expr {$partition_top + 30.0}]
+# two taps, so that every tap is reached through the same cells over the same length of wire. They stand 100 um
+# above the partitions, clear of the crowded rows of partition pins at the mouths of the channels.
+set tree_y [expr {$partition_top + 100.0}]
 set root_x [expr {([lindex $taps 0 0] + [lindex $taps 3 0]) / 2.0}]
 set west_x [expr {([lindex $taps 0 0] + [lindex $taps 1 0]) / 2.0}]
 set east_x [expr {([lindex $taps 2 0] + [lindex $taps 3 0]) / 2.0}]
@@ -97,6 +98,19 @@ $top_root setPlacementStatus PLACED
 [$top_root findITerm X] connect $top_net
 lappend tree_cells $top_root
 foreach iterm $top_sinks { $iterm connect $top_net }
+
+# Clock the core reset synchronizer from the root
+# Its release then starts about 3 ns ahead of the leaves, so that the reset's own tree across the die fits in the
+# cycle. Hold repair pads the scan paths out of it.
+set early 0
+foreach inst [$block getInsts] {
+    if {![string match u_core_reset.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $root_net
+    incr early
+}
+if {$early != 2} { error "cts: $early flip-flops of the core reset synchronizer found, not 2" }
 
 # Legalize the tree's cells and hold them
 detailed_placement

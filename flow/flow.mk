@@ -27,6 +27,11 @@ PART_VIEWS := $(PART)/views
 $(SRAM_VIEWS) &: scripts/sram_views.py
 	python3 scripts/sram_views.py $(VIEWS)
 
+# Run-time view of the standard cells, with the diode's antenna figures as sign-off reads them
+CELL_LEF := $(VIEWS)/sky130_fd_sc_hd.lef
+$(CELL_LEF): scripts/cell_views.py
+	python3 scripts/cell_views.py $(VIEWS)
+
 # Content stamps, so that a level is built again only when its inputs change in content
 define stamp
 	@mkdir -p $(dir $@)
@@ -65,14 +70,14 @@ $(TOP)/synth/netlist.sha: $(TOP)/synth/kasama_gmt.v
 
 # Layout stages of the partition
 part_env = LEVEL=iso_partition WORK=$(PART)/layout NETLIST=$(PART)/synth/iso_partition.v \
-	SDC=constraints/iso_partition.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	SDC=constraints/iso_partition.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="" MACRO_LIBS_SLOW="" MACRO_LIBS_TYPICAL="" MACRO_LIBS_FAST=""
 part_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/iso_partition.func.sdc
 
 floorplan-part: $(PART)/layout/1_floorplan.odb
 place-part: $(PART)/layout/5_detail.odb
 
-$(PART)/layout/1_floorplan.odb: $(PART)/synth/netlist.sha flow/floorplan_partition.tcl flow/pins.tcl $(part_common)
+$(PART)/layout/1_floorplan.odb: $(PART)/synth/netlist.sha $(CELL_LEF) flow/floorplan_partition.tcl flow/pins.tcl $(part_common)
 	@mkdir -p $(@D)
 	$(part_env) $(call run_layout,flow/floorplan_partition.tcl,$(@D)/1_floorplan.log)
 
@@ -100,8 +105,10 @@ $(PART)/layout/7_route.odb: $(PART)/layout/6_cts.odb flow/route_partition.tcl $(
 	$(part_env) $(call run_layout,flow/route_partition.tcl,$(@D)/7_route.log)
 
 # Final database, netlist, constraints and the parasitics of each corner
+# The files that a stage writes beside its database get an empty recipe, so that make reads their new dates
+# and builds the GDS and the views from them again.
 PART_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(PART)/layout/final.$(file))
-$(PART_FINAL): $(PART)/layout/final.odb
+$(PART_FINAL): $(PART)/layout/final.odb ;
 
 $(PART)/layout/final.odb: $(PART)/layout/7_route.odb flow/finish.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
@@ -114,7 +121,7 @@ PART_LIBS := $(foreach corner,slow typical fast,$(PART_VIEWS)/iso_partition.$(co
 PART_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(PART_VIEWS)/iso_partition.$(file))
 views-part: $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) $(PART_HANDOFF)
 
-$(PART_VIEWS)/iso_partition.lef: $(PART_VIEWS)/iso_partition.slow.lib
+$(PART_VIEWS)/iso_partition.lef: $(PART_VIEWS)/iso_partition.slow.lib ;
 
 $(PART_VIEWS)/iso_partition.%.lib: $(PART)/layout/final.odb flow/views.tcl $(part_common)
 	@mkdir -p $(@D)
@@ -130,7 +137,7 @@ $(PART_VIEWS)/iso_partition.%: $(PART)/layout/final.%
 
 # Layout stages of the top, with the partition by its views
 top_env = LEVEL=kasama_gmt WORK=$(TOP)/layout NETLIST=$(TOP)/synth/kasama_gmt.v \
-	SDC=constraints/kasama_gmt.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) \
+	SDC=constraints/kasama_gmt.func.sdc TEST_PINS_FREE=1 LAYOUT_HOOK=$(LAYOUT_HOOK) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(VIEWS)/$(SRAM).lef $(PART_VIEWS)/iso_partition.lef" \
 	MACRO_LIBS_SLOW="$(VIEWS)/$(SRAM).lib $(PART_VIEWS)/iso_partition.slow.lib" \
 	MACRO_LIBS_TYPICAL="$(VIEWS)/$(SRAM).lib $(PART_VIEWS)/iso_partition.typical.lib" \
@@ -140,7 +147,7 @@ top_common := flow/setup.tcl $(LAYOUT_HOOK) constraints/kasama_gmt.func.sdc
 floorplan-top: $(TOP)/layout/1_floorplan.odb
 place-top: $(TOP)/layout/5_detail.odb
 
-$(TOP)/layout/1_floorplan.odb: $(TOP)/synth/netlist.sha $(SRAM_VIEWS) $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) \
+$(TOP)/layout/1_floorplan.odb: $(TOP)/synth/netlist.sha $(SRAM_VIEWS) $(CELL_LEF) $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) \
 		flow/floorplan_top.tcl flow/pins.tcl $(top_common)
 	@mkdir -p $(@D)
 	$(top_env) $(call run_layout,flow/floorplan_top.tcl,$(@D)/1_floorplan.log)
@@ -164,7 +171,7 @@ cts-top: $(TOP)/layout/6_cts.odb
 $(TOP)/layout/6_cts.odb: $(TOP)/layout/5_detail.odb flow/cts_top.tcl $(PART)/layout/reports/clock_latency.txt $(top_common)
 	$(top_env) PARTITION_LATENCY=$(PART)/layout/reports/clock_latency.txt $(call run_layout,flow/cts_top.tcl,$(@D)/6_cts.log)
 
-$(PART)/layout/reports/clock_latency.txt: $(PART)/layout/final.odb
+$(PART)/layout/reports/clock_latency.txt: $(PART)/layout/final.odb ;
 
 route-top: $(TOP)/layout/7_route.odb
 final-top: $(TOP)/layout/final.gds
@@ -180,7 +187,7 @@ $(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl $(top_comm
 	else rm -f $@; echo "flow: the top's route has violations"; exit 1; fi
 
 TOP_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(TOP)/layout/final.$(file))
-$(TOP_FINAL): $(TOP)/layout/final.odb
+$(TOP_FINAL): $(TOP)/layout/final.odb ;
 
 $(TOP)/layout/final.odb: $(TOP)/layout/7_route.odb flow/finish.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
@@ -200,7 +207,8 @@ $(TOP)/layout/6_groute.odb: $(TOP)/layout/5_detail.odb flow/groute_top.tcl scrip
 		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef \
 		--report $(@D)/reports/congestion.rpt --log $(@D)/6_groute.log \
 		--png $(@D)/reports/congestion.png --summary $(@D)/reports/congestion_summary.txt
-	@if grep -q "^overflow 0" $(@D)/reports/groute_status.txt; then echo "flow: the top's global route has no overflow"; \
+	@tracks=$$(grep -o 'GRT-9038\] Overflow: [0-9]* tracks' $(@D)/6_groute.log | tail -n 1 | grep -o '[0-9][0-9]*' | tail -n 1); \
+	if grep -q "^overflow 0" $(@D)/reports/groute_status.txt && [ "$${tracks:-0}" = 0 ]; then echo "flow: the top's global route has no overflow"; \
 	elif grep -q "^flow\.kasama_gmt\.global_route " signoff/pending; then echo "flow: the top's global route overflows, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's global route overflows"; exit 1; fi
 
@@ -211,11 +219,11 @@ TOP_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(TOP_V
 .PHONY: handoff
 handoff: $(TOP_VIEWS)/kasama_gmt.lef $(TOP_LIBS) $(TOP_HANDOFF)
 
-$(TOP_VIEWS)/kasama_gmt.lef: $(TOP_VIEWS)/kasama_gmt.slow.lib
+$(TOP_VIEWS)/kasama_gmt.lef: $(TOP_VIEWS)/kasama_gmt.slow.lib ;
 
 $(TOP_VIEWS)/kasama_gmt.%.lib: $(TOP)/layout/final.odb flow/views.tcl $(top_common)
 	@mkdir -p $(@D)
-	$(top_env) CORNER=$* OUT=$(TOP_VIEWS) $(call run_layout,flow/views.tcl,$(TOP_VIEWS)/$*.log)
+	$(top_env) VIEWS_WITHOUT_DRIVERS=1 CORNER=$* OUT=$(TOP_VIEWS) $(call run_layout,flow/views.tcl,$(TOP_VIEWS)/$*.log)
 
 $(TOP_VIEWS)/kasama_gmt.%: $(TOP)/layout/final.%
 	@mkdir -p $(@D)

@@ -3,6 +3,14 @@
 set start 3_scan
 source flow/setup.tcl
 
+# Replace the netlist's and2_0 cells, which the constraints bar, by and2_1 of the same footprint
+set replaced 0
+foreach cell [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__and2_0"] {
+    replace_cell $cell sky130_fd_sc_hd__and2_1
+    incr replaced
+}
+puts "place: $replaced and2_0 cells replaced by and2_1"
+
 # Spread the cells for routes, and at the top for timing too
 # The partition is bound by area, so its timing is left to the repairs below, which spend less than the timed placer.
 # Its target density stands just above its fill of about 60%, so that the cells cover the whole core and the

@@ -80,6 +80,7 @@ proc walk {flops count columns} {
 # Collect the scan flip-flops of each clock and edge
 set domains {}
 set next_stage {}
+set leader {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
     lassign [clock_of $inst] clock falling
@@ -95,6 +96,7 @@ foreach inst [$block getInsts] {
         set follower [[lindex $loads 0] getInst]
         if {[$follower findITerm SCD] ne "NULL" && [clock_of $follower] eq [clock_of $inst]} {
             dict set next_stage [$inst getName] $follower
+            dict set leader [$follower getName] $inst
         }
     }
 }
@@ -115,6 +117,11 @@ dict for {clock ports} $chains {
         set order {}
         foreach inst [concat [lindex $heads $index] [lindex $tails $index]] {
             if {[info exists placed([$inst getName])]} continue
+
+            # A second stage waits for its first stage, which brings it along, so that no chain ends on a first stage
+            if {[dict exists $leader [$inst getName]] && ![info exists placed([[dict get $leader [$inst getName]] getName])]} {
+                continue
+            }
             set stage $inst
             while {1} {
                 lappend order $stage

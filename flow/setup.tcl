@@ -25,7 +25,7 @@ if {[info exists start]} {
     read_db $work/$start.odb
 } else {
     read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $cells/lef/sky130_fd_sc_hd.lef
+    read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 }
 
@@ -50,7 +50,9 @@ if {![info exists start]} {
 read_sdc $::env(SDC)
 
 # Keep out the probe cells and the cells of other supplies
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+# and2_0 is kept out too: its poly contact layer steps back from its west edge, and the notch that this leaves
+# beside a decap, buf_1 or many other cells breaks npc.2.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__and2_0}]
 
 # Estimate wires on the middle layers, clocks on the upper ones
 set_wire_rc -signal -layers {met2 met3}

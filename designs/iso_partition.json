@@ -63,6 +63,7 @@
       "+test=random",
       "+test=core_reset",
       "+test=hot",
+      "+test=limits",
       "+test=ahb",
       "+test=resets"
     ],

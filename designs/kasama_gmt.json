@@ -73,6 +73,7 @@
       "+test=random",
       "+test=core_reset",
       "+test=hot",
+      "+test=limits",
       "+test=ahb",
       "+test=resets"
     ],

@@ -230,6 +230,321 @@ def occupancy_ports(rng, registers, spots, occupancy=0.6, duplicates=0.05):
     return ports
 
 
+# Directed windows
+
+WINDOW_ROWS = (2, 7, 12, 17, 22)
+WINDOW_COLUMNS = (2, 7, 12, 17, 22, 27, 32)
+MAX_WINDOW_SUM = 25 * 31
+MAX_INNER_SUM = 9 * 31
+
+
+def relative_limit(pt, weight):
+    """Return the largest S that passes 16*S <= pt*REL_WEIGHT."""
+    return pt * weight // 16
+
+
+def spread_sum(rng, total, cells):
+    """Share total over cells sums of 0 to 31, unevenly."""
+    values = [total // cells + (1 if i < total % cells else 0) for i in range(cells)]
+    for _ in range(3 * cells):
+        a, b = rng.randrange(cells), rng.randrange(cells)
+        step = rng.randint(0, min(values[a], 31 - values[b]))
+        values[a] -= step
+        values[b] += step
+    rng.shuffle(values)
+    return values
+
+
+def window_map(rng, windows):
+    """Return a map with noise outside the given windows, each (row, column, S, Q) exact."""
+    sums = [rng.randint(0, 31) for _ in range(km.ROWS * km.COLUMNS)]
+    for row, column, total, inner in windows:
+        inner_values = spread_sum(rng, inner, 9)
+        ring_values = spread_sum(rng, total - inner, 16)
+        for dr in range(-2, 3):
+            for dc in range(-2, 3):
+                values = inner_values if abs(dr) <= 1 and abs(dc) <= 1 else ring_values
+                sums[km.COLUMNS * (row + dr) + (column + dc) % km.COLUMNS] = values.pop()
+    return sums
+
+
+class Aimer:
+    """Find eta and phi that put a muon's window centre on a given tower, with cached tables."""
+
+    def __init__(self, registers):
+        self.registers = registers
+        self.etas_of_row = {}
+        for eta in range(-256, 256):
+            row, _ = km.extrapolate(km.Muon(0, eta, 0, 0, 0, 1), registers)
+            self.etas_of_row.setdefault(row, []).append(eta)
+        self.phis = {}
+
+    def word(self, rng, row, column, pt, quality):
+        eta = rng.choice(self.etas_of_row[row])
+        charge_sign = rng.randint(0, 1)
+        key = (km.eta_bin(eta), km.pt_bin(pt), charge_sign)
+        if key not in self.phis:
+            table = {}
+            for phi in range(576):
+                muon = km.Muon(pt, eta, phi, charge_sign, 1, quality)
+                table.setdefault(km.extrapolate(muon, self.registers)[1], []).append(phi)
+            self.phis[key] = table
+        phi = rng.choice(self.phis[key][column])
+        return km.encode_muon(pt=pt, eta=eta, phi=phi, charge_sign=charge_sign, charge_valid=1,
+                              quality=quality, address=rng.getrandbits(30))
+
+
+def aimed_ports(rng, aimers, targets):
+    """Return four bursts with a muon for each (partition, lane, row, column, pt), aimed again
+    until no two of them are duplicates, so that every one reaches an entry."""
+    ports = [[empty_word(rng) for _ in range(L)] for _ in range(km.PARTITIONS)]
+    where = {(partition, lane): (row, column, pt) for partition, lane, row, column, pt in targets}
+    pending = set(where)
+    while pending:
+        for partition, lane in sorted(pending):
+            row, column, pt = where[(partition, lane)]
+            ports[partition][lane] = aimers[partition].word(rng, row, column, pt, rng.randint(1, 15))
+        muons = [[km.decode_muon(word) for word in ports[p]] for p in range(km.PARTITIONS)]
+        pending = km.cancelled(muons)
+    return ports
+
+
+def compare_vectors(rng, registers):
+    """Return (S, Q, pt) triples on both sides of each bit of the isolation compares.
+
+    Each bit k of a threshold is met by values that differ from it in bit k alone, and by those
+    values plus and minus one, so that the bits below k decide the other way."""
+    absolute = registers.abs_threshold
+    weight = registers.rel_weight
+    quiet = registers.quiet_threshold
+    vectors = []
+
+    def near_values(value, bits):
+        values = [value - 1, value, value + 1]
+        for bit in range(bits):
+            flipped = value ^ (1 << bit)
+            values += [flipped - 1, flipped, flipped + 1]
+        return values
+
+    def add(total, inner=None, pt=None):
+        low, high = max(0, total - 16 * 31), min(total, MAX_INNER_SUM)
+        if not 0 <= total <= MAX_WINDOW_SUM or low > high:
+            return
+        if inner is None:
+            inner = rng.randint(low, high)
+        if not low <= inner <= high:
+            return
+        if pt is None:
+            pt = rng.randint(4, 200)
+        vectors.append((total, inner, pt))
+
+    # S against ABS_THRESHOLD
+    for total in near_values(absolute, 10):
+        add(total)
+
+    # Q against QUIET_THRESHOLD
+    for inner in near_values(quiet, 9):
+        if 0 <= inner <= MAX_INNER_SUM:
+            add(inner + rng.randint(0, min(16 * 31, MAX_WINDOW_SUM - inner)), inner)
+
+    # S against the relative limit, with pT low enough that the limit lies inside the range of S
+    largest = max([pt for pt in range(4, 512) if relative_limit(pt, weight) <= MAX_WINDOW_SUM], default=4)
+    for bit in range(10):
+        pt = rng.randint(4, largest)
+        add(relative_limit(pt, weight) ^ (1 << bit), pt=pt)
+        pt = rng.randint(4, largest)
+        add(relative_limit(pt, weight) + rng.choice((0, 1)), pt=pt)
+
+    # ABS_THRESHOLD against the relative limit. S lies above the lower of the two and not above
+    # the higher, so the rank shows which one the lane took.
+    for target in near_values(absolute, 10)[3:]:
+        pt = min(range(512), key=lambda p: abs(relative_limit(p, weight) - target))
+        lower, higher = sorted((absolute, relative_limit(pt, weight)))
+        if lower < min(higher, MAX_WINDOW_SUM):
+            add(rng.randint(lower + 1, min(higher, MAX_WINDOW_SUM)), pt=pt)
+    return vectors
+
+
+def send_compare_sweep(case, registers, start, offset):
+    """Send events of two directed windows per partition until every lane has had every vector.
+
+    Return the cycle 0 after the last event."""
+    rng = case.rng
+    partitions = registers.partitions
+    aimers = [Aimer(partition) for partition in partitions]
+    queues = [[compare_vectors(rng, partition) for _ in range(L)] for partition in partitions]
+    places = [(row, column) for row in WINDOW_ROWS for column in WINDOW_COLUMNS]
+    cycle0 = start
+    n = 0
+    while any(queue for lanes in queues for queue in lanes):
+        windows = []
+        targets = []
+        free = rng.sample(places, 2 * km.PARTITIONS)
+        for partition in range(km.PARTITIONS):
+            for lane in ((2 * n) % L, (2 * n + 1) % L):
+                if not queues[partition][lane]:
+                    continue
+                total, inner, pt = queues[partition][lane].pop()
+                row, column = free.pop()
+                windows.append((row, column, total, inner))
+                targets.append((partition, lane, row, column, pt))
+        ports = aimed_ports(rng, aimers, targets)
+        case.send_map(cycle0 + offset, window_map(rng, windows))
+        case.event(cycle0, ports)
+        cycle0 += 16
+        n += 1
+    return cycle0
+
+
+def entries_kept(event):
+    """Return whether every muon of the event reached an entry, none cancelled."""
+    return len(event.entries) == sum(km.decode_muon(word).quality > 0
+                                     for words in event.bursts.values() for word in words)
+
+
+def send_sort_sweep(case, registers, start, offset):
+    """Send events whose eight entries hold one partition's whole list, with ranks on both sides
+    of each rank bit, and three entries of other partitions close to them.
+
+    A window of sums 31 gives rank pT, and an empty window rank pT plus both bonuses, which
+    reaches the ranks of 512 and more. Return the cycle 0 after the last event."""
+    rng = case.rng
+    partitions = registers.partitions
+    aimers = [Aimer(partition) for partition in partitions]
+    places = [(row, column) for row in WINDOW_ROWS for column in WINDOW_COLUMNS]
+    bonuses = [partition.bonus_iso + partition.bonus_quiet for partition in partitions]
+
+    def entry(partition, rank):
+        if rank <= 511:
+            return rank, MAX_WINDOW_SUM, MAX_INNER_SUM
+        return rank - bonuses[partition], 0, 0
+
+    plans = []
+    for partition in range(km.PARTITIONS):
+        highest = 511 + bonuses[partition]
+        others = [(q, lane) for q in range(km.PARTITIONS) if q != partition for lane in range(L)]
+        for bit in list(range(10)) + [None]:
+            while True:
+                value = rng.randint(2, highest - 2)
+                flipped = value ^ (1 << bit) if bit is not None else value
+                if bit is None:
+                    ranks, other_ranks = [value] * L, [value] * 3
+                else:
+                    ranks = [value, flipped, flipped + 1, flipped - 1, value + rng.choice((-1, 1))]
+                    other_ranks = [flipped, value + 2, flipped - 2]
+                lanes = rng.sample(others, 3)
+                limits = [highest] * L + [511 + bonuses[q] for q, _ in lanes]
+                if all(0 <= rank <= limit for rank, limit in zip(ranks + other_ranks, limits)):
+                    break
+            rng.shuffle(ranks)
+            plans.append([(partition, lane, rank) for lane, rank in enumerate(ranks)]
+                         + [(q, lane, rank) for (q, lane), rank in zip(lanes, other_ranks)])
+
+        # Give each lane a rank that differs from a common value in random bits up to bit k, so
+        # that every pair of lanes meets pairs of ranks that part at each bit
+        for bit in range(10):
+            for _ in range(3):
+                while True:
+                    value = rng.randint(0, highest)
+                    ranks = [value ^ rng.randrange(2 << bit) for _ in range(L)]
+                    if all(rank <= highest for rank in ranks):
+                        break
+                plans.append([(partition, lane, rank) for lane, rank in enumerate(ranks)]
+                             + [(q, lane, rng.randint(0, 100)) for q, lane in rng.sample(others, 3)])
+
+    cycle0 = start
+    for plan in plans:
+        windows = []
+        targets = []
+        free = rng.sample(places, len(plan))
+        for partition, lane, rank in plan:
+            pt, total, inner = entry(partition, rank)
+            row, column = free.pop()
+            windows.append((row, column, total, inner))
+            targets.append((partition, lane, row, column, pt))
+        ports = aimed_ports(rng, aimers, targets)
+        case.send_map(cycle0 + offset, window_map(rng, windows))
+        case.event(cycle0, ports)
+        cycle0 += 16
+    return cycle0
+
+
+# Directed duplicate pairs
+
+def cancel_pairs(rng):
+    """Return one test per own lane, side, other lane and boundary: (own, other, axis, distance, low bits)."""
+    tests = []
+    for partition in range(km.PARTITIONS):
+        for lane in range(L):
+            for side, step in ((0, 1), (1, -1)):
+                for other_lane in range(L):
+                    for axis in ("eta", "phi"):
+                        low = rng.randrange(16)
+                        for distance in (8, 9, -8, -9):
+                            tests.append(((partition, lane), ((partition + step) % 4, other_lane), axis, distance,
+                                          low if distance > 0 else low ^ 15))
+    rng.shuffle(tests)
+    return tests
+
+
+def pack_pairs(tests, per_event=10):
+    """Group tests into events that use each lane once, half of them near and half not."""
+    events = []
+    pending = list(tests)
+    while pending:
+        used = set()
+        chosen = []
+        near = far = 0
+        rest = []
+        for test in pending:
+            own, other, _, distance, _ = test
+            is_near = abs(distance) == 8
+            fits = own not in used and other not in used and len(chosen) < per_event
+            fits = fits and (near if is_near else far) < per_event // 2
+            if fits:
+                chosen.append(test)
+                used |= {own, other}
+                near += is_near
+                far += not is_near
+            else:
+                rest.append(test)
+        events.append(chosen)
+        pending = rest
+    return events
+
+
+def pair_event(rng, tests):
+    """Return the bursts of one event of duplicate pairs, and the muons expected to be cancelled.
+
+    The weaker muon of each pair has the lower quality but the higher pT, so that it ranks above
+    every stronger one and a cancel that goes wrong either way changes the output word."""
+    ports = [[empty_word(rng) for _ in range(L)] for _ in range(km.PARTITIONS)]
+    expected = set()
+    shift = rng.randrange(576)
+    for region, (own, other, axis, distance, low) in enumerate(tests):
+        centre_phi = (shift + region * 576 // len(tests)) % 576
+        centre_eta = rng.randint(-200, 200)
+        across = rng.randint(-6, 6)
+        if axis == "eta":
+            other_eta = (centre_eta & ~15) | low
+            other_phi = centre_phi
+            own_eta, own_phi = other_eta + distance, (other_phi + across) % 576
+        else:
+            other_eta = centre_eta
+            other_phi = ((centre_phi & ~15) | low) % 576
+            own_eta, own_phi = other_eta + across, (other_phi + distance) % 576
+        is_near = abs(distance) == 8
+        ports[own[0]][own[1]] = km.encode_muon(
+            pt=rng.randint(400, 511) if is_near else rng.randint(200, 399), eta=own_eta, phi=own_phi,
+            charge_sign=rng.randint(0, 1), charge_valid=1, quality=rng.randint(1, 7), address=rng.getrandbits(30))
+        ports[other[0]][other[1]] = km.encode_muon(
+            pt=rng.randint(2, 100), eta=other_eta, phi=other_phi, charge_sign=rng.randint(0, 1), charge_valid=1,
+            quality=rng.randint(8, 15), address=rng.getrandbits(30))
+        if is_near:
+            expected.add(own)
+    return ports, expected
+
+
 # Case 1: sustained workload
 
 def workload(root):
@@ -314,8 +629,9 @@ def outage(root):
     plan = ["normal"] * 4 + [-14, "normal", -13, "normal", -20, "normal", -21, "normal"]
     plan += ["outage"] * 4 + ["normal"] * 2 + ["no first", "normal", "abandon", "after abandon"]
     plan += ["normal"] * 2 + ["gap", "late gap", "extra beat", "normal", "silent port"]
+    plan += ["abandon late", "after abandon", "normal"]
     plan += ["normal"] * 3
-    expected_misses = {6, 10, 12, 13, 14, 15, 18, 20, 25}
+    expected_misses = {6, 10, 12, 13, 14, 15, 18, 20, 25, 29}
 
     cycle0, calo_free = 40, 0
     abandoned_map = None
@@ -335,9 +651,11 @@ def outage(root):
             calo_free = case.send_map(start, sums)
         elif kind == "no first":
             calo_free = case.send_map(start, sums, first=False)
-        elif kind == "abandon":
-            case.send_map(start, occupancy_map(rng, 2)[0], stop_at=12)
-            abandoned_map = start + 12
+        elif kind in ("abandon", "abandon late"):
+            # Break the map off after 12 beats, or after 15, when its beat count is at the last beat
+            beats = 12 if kind == "abandon" else 15
+            case.send_map(start, occupancy_map(rng, 2)[0], stop_at=beats)
+            abandoned_map = start + beats
         elif kind == "after abandon":
             calo_free = case.send_map(start, sums)
         elif kind in ("gap", "late gap"):
@@ -357,7 +675,7 @@ def outage(root):
     model = case.finish(root)
     misses = {n for n, e in enumerate(model.events) if not e.map_good}
     assert misses == expected_misses, sorted(misses)
-    assert model.registers.calo_errors == 18 and model.registers.port_misses == 1
+    assert model.registers.calo_errors == 19 and model.registers.port_misses == 1
 
 
 # Case 4: high ring delay, the writer reaching the active slot during the sweep
@@ -478,6 +796,23 @@ def edges(root):
                               rng.choice((34, 35, 0, 1, rng.randrange(36))))
                         if rng.random() < 0.8 else empty_word(rng) for _ in range(L)] for p in range(4)])
 
+    # Only eta -256 has |eta| / 32 above 7. Set its phi so that the deflection of eta bin 7 just
+    # reaches a column that the deflection of bin 6 would miss.
+    def last_bin(port):
+        pt, sign = rng.randint(4, 300), rng.randint(0, 1)
+        turn = -1 if sign else 1
+        table = tables[port].phi_table
+        step = turn * (km.signed(table[8 * 7 + km.pt_bin(pt)], 8) - km.signed(table[8 * 6 + km.pt_bin(pt)], 8))
+        column = rng.randrange(36)
+        phi_calo = 16 * column if step > 0 else 16 * column + 15
+        phi = (phi_calo - turn * km.signed(table[8 * 7 + km.pt_bin(pt)], 8)) % 576
+        word = km.encode_muon(pt=pt, eta=-256, phi=phi, charge_sign=sign, charge_valid=1,
+                              quality=rng.randint(1, 15), address=rng.getrandbits(30))
+        assert step != 0 and km.extrapolate(km.decode_muon(word), tables[port]) == (0, column)
+        return word
+
+    events.append([[last_bin(p) if lane in (p, 4 - p) else empty_word(rng) for lane in range(L)] for p in range(4)])
+
     for n, ports in enumerate(events):
         cycle0 = 40 + 16 * n
         case.send_map(cycle0 + offset, dense_map(rng), spare=rng.getrandbits(80))
@@ -573,6 +908,11 @@ def cancel(root):
     # partition, so only the copy in partition 0 survives.
     events.append(place((0, 2, same), (1, 2, same), (2, 2, same), (3, 2, same), (2, 4, mu(eta=-120))))
 
+    # Pair every own lane with every lane of both neighbours at 8 and 9 units in eta and in phi
+    pair_events = [pair_event(rng, tests) for tests in pack_pairs(cancel_pairs(rng))]
+    first_pair_event = len(events)
+    events += [ports for ports, _ in pair_events]
+
     for n, ports in enumerate(events):
         cycle0 = 50 + 16 * n
         sums, _ = occupancy_map(rng, 4)
@@ -583,6 +923,12 @@ def cancel(root):
             case.event(cycle0, ports, (2, 2, 2, 2))
     model = case.finish(root)
     assert all(e.map_good for e in model.events)
+
+    # check that each pair event cancels exactly the muons that it was built to cancel
+    for (ports, expected), event in zip(pair_events, model.events[first_pair_event:]):
+        muons = [[km.decode_muon(word) for word in ports[p]] for p in range(km.PARTITIONS)]
+        assert km.cancelled(muons) == expected, (event.cycle0, sorted(km.cancelled(muons)), sorted(expected))
+    print(f"  {len(pair_events)} events of duplicate pairs")
 
 
 # Case 7: random traffic and configuration
@@ -740,13 +1086,45 @@ def hot(root):
         ports = [[aim(rng, tables[p], rng.randrange(2, 26), rng.randrange(36), pt=rng.randint(20, 60))
                   if rng.random() < 0.9 else empty_word(rng) for _ in range(L)] for p in range(4)]
         case.event(cycle0, ports)
+
+    # Walk every lane of every partition over both sides of each bit of its compares
+    send_compare_sweep(case, registers, 40 + 16 * 40, offset)
     model = case.finish(root)
     assert all(e.map_good for e in model.events)
+    assert all(len(e.entries) <= km.PLACES and entries_kept(e) for e in model.events[40:])
+
+
+# Case 10: the compares of case 9 against the complements of its thresholds, and the sorts
+
+def limits(root):
+    case = Case("limits", 1010)
+    ring_delay, offset = 25, -27
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+
+    # ABS_THRESHOLD and QUIET_THRESHOLD are the bitwise complements of those of case 9, so that
+    # each bit of each compare is seen at both values in every lane. The weights step the limit
+    # by 1, 1.5, 2.5 and 9.75.
+    limits = ((503, 16, 271, 0x0A55), (423, 24, 256, 0x152A), (323, 40, 255, 0x017F), (256, 156, 241, 0x8003))
+    for partition, (absolute, weight, quiet, bonus) in enumerate(limits):
+        case.write_one(partition, km.ABS_THRESHOLD, absolute)
+        case.write_one(partition, km.REL_WEIGHT, weight)
+        case.write_one(partition, km.QUIET_THRESHOLD, quiet)
+        case.write_one(partition, km.BONUS, bonus)
+    registers = case.registers()
+
+    cycle0 = send_compare_sweep(case, registers, 40, offset)
+
+    # Order each partition's list by ranks that differ in one bit, among ranks of the others
+    send_sort_sweep(case, registers, cycle0, offset)
+    model = case.finish(root)
+    assert all(e.map_good for e in model.events)
+    assert all(len(e.entries) <= km.PLACES and entries_kept(e) for e in model.events)
 
 
 CASES = {"workload": workload, "spacing": spacing, "outage": outage, "overwrite": overwrite,
          "edges": edges, "cancel": cancel, "random": random_traffic, "core_reset": core_reset,
-         "hot": hot}
+         "hot": hot, "limits": limits}
 
 
 def main():

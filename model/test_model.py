@@ -116,6 +116,18 @@ def window_sum_of_hand_made_maps():
 
 
 @check
+def directed_windows_are_exact():
+    import random
+    import gen_cases
+    rng = random.Random(5)
+    windows = [(2, 2, 0, 0), (7, 32, 775, 279), (22, 17, 400, 100), (12, 7, 496, 0), (17, 27, 279, 279)]
+    sums = gen_cases.window_map(rng, windows)
+    for row, column, total, inner in windows:
+        expect(km.window_sums(sums, row, column), (total, inner), f"window at row {row}, column {column}")
+    expect(all(0 <= value <= 31 for value in sums), True, "sums in range")
+
+
+@check
 def window_through_the_banks():
     # Build the twelve banks from the beats and align the ten captured words,
     # as the lanes do, to check the direct window sum against the storage.

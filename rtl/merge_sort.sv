@@ -33,16 +33,6 @@ module merge_sort
     end
   end
 
-  // every muon of a list carries the partition of that list
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_source
-    for (genvar i = 0; i < LANES; i++) begin : g_word
-      // verilator lint_off SYNCASYNCNET
-      assert property (@(posedge clk) disable iff (!rst_n)
-        (|entry[p][i][QUALITY_LSB +: QUALITY_BITS]) |-> (entry[p][i][PARTITION_LSB +: 2] == 2'(p)));
-      // verilator lint_on SYNCASYNCNET
-    end
-  end
-
   // rank stage
   logic [PARTITIONS-1:0][LANES-1:0][OUTPUT_PLACES-1:0] place_next;
 
@@ -60,6 +50,16 @@ module merge_sort
   logic [PARTITIONS-1:0][LANES-1:0][OUTPUT_PLACES-1:0] place_select;
 
   assign rank_valid = |sort_valid;
+
+  // every muon of a list carries the partition of that list
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_source
+    for (genvar i = 0; i < LANES; i++) begin : g_word
+      // verilator lint_off SYNCASYNCNET
+      assert property (@(posedge clk) disable iff (!rst_n)
+        (rank_valid && (|entry[p][i][QUALITY_LSB +: QUALITY_BITS])) |-> (entry[p][i][PARTITION_LSB +: 2] == 2'(p)));
+      // verilator lint_on SYNCASYNCNET
+    end
+  end
 
   clock_gate u_select_gate (
     .clk        (clk),

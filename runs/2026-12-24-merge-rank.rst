@@ -36,7 +36,11 @@ between lists (11 bits in place of 16). Synthesis keeps ``merge_rank`` and
 The bench passes every run on the new merge (``scripts/run_bench.sh``,
 latency 31, 16 cycles an event), with an assertion that every muon of a
 list carries that list's partition, and another that no place takes two
-entries.
+entries. The first assertion was seen to fail on a copy of the RTL whose
+fifth lane writes a wrong partition into its word (``workload`` stops at
+``merge_sort.sv:58``); it checks only in the cycle in which the lists are
+ranked, since before the first reset a random start can leave the ports
+with words that no event wrote.
 
 Fences
 ------

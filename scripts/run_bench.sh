@@ -32,7 +32,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload spacing outage edges cancel random core_reset overwrite ahb resets)
+  runs=(workload spacing outage edges cancel random core_reset overwrite hot limits ahb resets)
 fi
 
 period_ns=8.889

@@ -77,9 +77,11 @@ set scan_in_core [get_ports $scan_in_core]
 set scan_out_core [get_ports $scan_out_core]
 set_input_delay {*}$core -max 2.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 4.0 $scan_in_core
+# scan_en is low in this mode, so the scan ports are idle. Their budgets only keep the paths timed, and leave
+# the top's wire from the north edge to the farthest partition's chains most of the cycle.
+set_input_delay {*}$core -max 1.0 $scan_in_core
 set_input_delay {*}$core -min 0.0 $scan_in_core
-set_output_delay {*}$core -max 4.0 $scan_out_core
+set_output_delay {*}$core -max 1.0 $scan_out_core
 set_output_delay {*}$core -min 0.0 $scan_out_core
 set_input_delay {*}$fabric -max 9.0 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[20]}]

@@ -12,11 +12,12 @@ proc microns {value} { expr {$value / double($::scale)} }
 proc units {value} { expr {round($value * $::scale)} }
 
 # Make a clock buffer at a place, driven by one net and driving a new one
+# The net takes a name of its own, since a netlist cannot give an instance and a net the same name.
 proc clock_buffer {name master x y input} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [units $x] [units $y]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
@@ -184,13 +185,13 @@ while {1} {
     set pad_cell [expr {abs($missing) > 0.4 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
     if {$missing > 0} {
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins $top_loads -location [list $root_x [expr {$tree_y + 20.0}]] \
-            -buffer_name clock_pad_top -net_name clock_pad_top]
+            -buffer_name clock_pad_top -net_name clock_pad_top_net]
         set top_loads [list [get_pins [get_full_name $pad]/A]]
     } else {
         # The first cell drives the wires to both branches, so it is as strong as the root
         if {[llength $branch_loads] > 1} { set pad_cell sky130_fd_sc_hd__clkbuf_16 }
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins $branch_loads -location [list $root_x [expr {$tree_y - 10.0}]] \
-            -buffer_name clock_pad_tree -net_name clock_pad_tree]
+            -buffer_name clock_pad_tree -net_name clock_pad_tree_net]
         set branch_loads [list [get_pins [get_full_name $pad]/A]]
     }
     lappend pad_cells [get_full_name $pad]

@@ -5,6 +5,10 @@ source flow/setup.tcl
 
 # Keep tie cells off their neighbours, which would break the poly rule npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Buffer every port at its pin, as sign-off's electrical check asks, with the input buffers beside their pins
+buffer_ports
+source flow/port_buffers.tcl
 detailed_placement
 
 # Repair setup again on the legal places, since crowded regions move cells far, and legalize what changed

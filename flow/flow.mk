@@ -3,6 +3,7 @@
 FLOW := build/flow
 VIEWS := $(FLOW)/views
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(VIEWS)/$(SRAM).lib $(VIEWS)/$(SRAM).lef
@@ -161,7 +162,7 @@ $(TOP)/layout/3_scan.odb: $(TOP)/layout/2_power.odb flow/scan_swap.tcl $(top_com
 $(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/regions_top.tcl flow/scan_stitch.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
-$(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl $(top_common)
+$(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl flow/port_buffers.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/detail.tcl,$(@D)/5_detail.log)
 
 groute-top: $(TOP)/layout/6_groute.odb

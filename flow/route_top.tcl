@@ -17,7 +17,7 @@ foreach {layer adjustment} {met1 0.5 met2 0.3 met3 0.3 met4 0.3 met5 0.1} {
 
 # Double width and spacing for the H-tree and its trunk
 create_ndr -name clock_tree -width *2 -spacing *2
-foreach net [get_nets {clk clock_trunk_* clock_root clock_branch_* clock_pad_*}] {
+foreach net [get_nets {clk clock_trunk_* clock_root_out clock_branch_* clock_pad_*}] {
     assign_ndr -ndr clock_tree -net [get_full_name $net]
 }
 
@@ -26,9 +26,12 @@ foreach net [get_nets {clk clock_trunk_* clock_root clock_branch_* clock_pad_*}]
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
 # Repair timing on the global routes and route what changed
+# The repair keeps 0.3 ns in hand, since the routed top loses some of its slack against the global routes' estimate
+# on its long wires. Without the margin the same floorplan routed clean in one run and kept 492 violations in the
+# next, after a change of port budgets.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -41,7 +44,20 @@ detailed_placement
 check_placement -verbose
 
 # Route in detail with a fixed seed and a time limit, since the top still overflows in places
-detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 2400
+# The router's own cure of antennas puts buffers on long wires, whose slew then breaks the limit, so diodes
+# from the repair below take its place.
+detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 2400 -skip_antennas
+
+# Repair the antennas that the detailed routes left, and route again what the diodes changed
+# Long met5 wires over the partitions broke the ratio at gates near their ends after the first detailed route.
+for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas]
+    if {!$antennas} break
+    puts "route: antenna repair round $round on $antennas nets"
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_placement
+    detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 900 -skip_antennas
+}
 
 # Count the violations in the router's report, which is empty on a clean route
 set report [open $reports/route_drc.rpt]

@@ -87,3 +87,13 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
      - 5.7% of the die after the tree
      - 540 router violations
      - 4,571,492 with macros and taps
+   * - `partition layout misses <2026-12-24-partition-layout-misses.rst>`_
+     - 865e34f
+     - iso_partition
+     - GDS, sign-off's drc, antenna, lvs, slack and electrical
+     - +0.233 (sign-off), +0.045 (flow)
+     - 0
+     - +0.100 (sign-off), +0.098 (flow)
+     - 0
+     - 0
+     - 306,879

@@ -2,10 +2,14 @@
 include = "signoff/kasama_gmt.limits.toml"
 design = "designs/kasama_gmt.json"
 
+# The routed layout, which -D layout=FOLDER can point at a saved copy
+[vars]
+layout = "build/flow/kasama_gmt/layout"
+
 [files]
 synth = "build/flow/kasama_gmt/synth/kasama_gmt.v"
-def = "build/flow/kasama_gmt/layout/final.def"
-gds = "build/flow/kasama_gmt/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The SRAM's abstract gives every input pin a gate area, so that antenna repair protects the nets into it
 [[macro]]
@@ -19,11 +23,12 @@ gds = "build/flow/iso_partition/layout/final.gds"
 lib = { slow = "build/flow/iso_partition/views/iso_partition.slow.lib", typical = "build/flow/iso_partition/views/iso_partition.typical.lib", fast = "build/flow/iso_partition/views/iso_partition.fast.lib" }
 
 # Port budgets of the test ports, and of the functional ports during scan shift
+# The scan ports are idle in the functional mode, so their budget there only keeps the paths timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "scan_*"

@@ -49,3 +49,37 @@ Causes and fixes
   scheduler and the banks rather than from logic depth.
 
 Not run: the record row of the top, which needs a passing layout.
+
+Second run
+----------
+
+The same command ran whole again, with ``--record``, on the routed top of
+commit ``85a7b8d`` (saved as ``build/snapshot/final9``), in 23 minutes.
+The netlist now reads in every check, and 25 checks pass, DRC and LVS of
+the merged GDS among them, with the partition's own run (``levels``) and
+the IR drop.
+
+.. code-block:: text
+
+   PASS  equiv, rtl, gatesim, power, ir, parasitics, lvs, drc, levels, mutants, coverage, bench ...
+   FAIL  structure    1 unread input not listed: ahb_trans[0]
+   FAIL  crossings    116 crossings with no [[crossing]] entry
+   FAIL  antenna      98 nets break an antenna rule: net10583 on met5 at rebuffer2596/A (ratio 10905.65, at most 2956.40) ...
+   FAIL  slack        setup/func -1.3823 ns (ring_delay into the scheduler), output_setup/func -1.4629 ns
+                      (out_data[124]), recovery/func -0.65831 ns (core reset into the bridge's core-up
+                      synchroniser), hold/func -0.017788 ns (one scan path), recovery/shift -2.2272 ns (rst_n)
+   FAIL  electrical   slew 342 pins over (worst 5.437 ns), capacitance 64 pins over (worst 637 fF)
+   N/A   record       15 figures were written to runs/signoff.csv
+   SIGNOFF FAIL kasama_gmt (not signed off): 25 passed
+
+The unread AHB-Lite input and the crossings were gaps in the
+configuration: ``signoff/kasama_gmt.toml`` now allows ``ahb_trans[0]``
+with its reason and lists the bridge's synchronisers, resets and held data
+as crossings, and ``--only structure,crossings`` on the same layout passes
+both. Antennas, slack and the electrical limits stay open in
+``signoff/pending``, each with its figure. They come from long wires and
+the reset's reach across the die. With the router's own antenna cure
+(first run) the top had 12 antenna nets and 373 slew misses, and with
+diode repair alone (this run) 98 and 342, so neither is the fix. The next
+steps are a reset distribution that does not cross the die in one cycle,
+and output and configuration paths kept short by placement.

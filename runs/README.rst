@@ -97,3 +97,23 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
      - 0
      - 0
      - 306,879
+   * - `top sign-off <2026-12-24-top-signoff.rst>`_
+     - 85a7b8d
+     - kasama_gmt
+     - GDS, whole sign-off run (25 checks pass)
+     - -1.382 (sign-off), -1.463 at an output
+     - -18.34
+     - -0.018 (sign-off)
+     - 6.7% of the die before the tree
+     - 0 router violations, sign-off DRC clean, 98 antenna nets
+     - 346,611 top cells' area
+   * - `partition signed off <2026-12-24-partition-signoff-pass.rst>`_
+     - 865e34f, 85a7b8d
+     - iso_partition
+     - GDS, SIGNOFF PASS
+     - +0.103 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 299,910

@@ -13,3 +13,18 @@ iso_partition,setup_slack_ns,0.102519
 iso_partition,synth_cells,23255
 iso_partition,timed_endpoints,22746
 iso_partition,wire_length_um,1.55491e+06
+kasama_gmt,bench_cycles_per_event,16
+kasama_gmt,bench_latency_cycles,31
+kasama_gmt,cell_area_um2,304815
+kasama_gmt,core_area_um2,6.93841e+06
+kasama_gmt,die_area_um2,6.99806e+06
+kasama_gmt,excepted_endpoints,2118
+kasama_gmt,exceptions,16
+kasama_gmt,hold_slack_ns,-0.017788
+kasama_gmt,max_delays_ns,8.889
+kasama_gmt,period_ns,8.889
+kasama_gmt,power_mw,224.692
+kasama_gmt,setup_slack_ns,-2.22721
+kasama_gmt,synth_cells,20202
+kasama_gmt,timed_endpoints,22852
+kasama_gmt,wire_length_um,5.79134e+06

@@ -75,3 +75,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and the top's own chains 16 to 20 are put in by the layout flow, after the floorplan and after global placement"
+
+# Inputs that nothing reads, by the interface
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "bit 1 of HTRANS alone tells a transfer (NONSEQ, SEQ) from an idle or busy cycle, so bit 0 is not read"
+
+# Crossings between the core and the fabric clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.acknowledge", "u_ahb_bridge.request"]
+reason = "four-phase request and acknowledge, each held until the other side answers, through two-flip-flop synchronisers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_fabric_reset.first_stage", "u_fabric_reset.second_stage"]
+reason = "asynchronous assertion, release through the fabric reset's two stages"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "asynchronous assertion, release through the core reset's two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_bridge.core_up", "u_core_reset.second_stage"]
+reason = "the core side's up flag reaches the fabric side through the core-up synchroniser, whose stages the core reset clears at once; at its release the flag is still 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_address"]
+reason = "held by the fabric side from the request until the acknowledge returns, and taken by the core side on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.core_error", "u_ahb_bridge.core_read_data"]
+reason = "held by the core side until the request drops, and taken by the fabric side on the synchronised acknowledge"

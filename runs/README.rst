@@ -3,6 +3,10 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
+each level's last whole run; the command generates it. The tap arrival
+report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
+pictures come from ``scripts/layout_picture.py``.
 
 .. list-table::
    :header-rows: 1

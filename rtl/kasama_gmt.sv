@@ -53,6 +53,32 @@ module kasama_gmt
     .sync_rst_n(core_rst_n)
   );
 
+  // One registered stage for each region that the core reset clears, so that no reset net crosses the die in a
+  // cycle: the map writer, the read scheduler and its bank strips, the bridge's core side, the top's registers,
+  // the merge in the south band, and each partition's reset pin.
+  logic writer_rst_n;
+  logic scheduler_rst_n;
+  logic bridge_rst_n;
+  logic regs_rst_n;
+  logic merge_rst_n;
+  logic [3:0] part_rst_n;
+
+  reset_stage u_reset_writer (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+    .region_rst_n(writer_rst_n));
+  reset_stage u_reset_scheduler (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+    .region_rst_n(scheduler_rst_n));
+  reset_stage u_reset_bridge (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+    .region_rst_n(bridge_rst_n));
+  reset_stage u_reset_regs (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+    .region_rst_n(regs_rst_n));
+  reset_stage u_reset_merge (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+    .region_rst_n(merge_rst_n));
+
+  for (genvar part = 0; part < 4; part++) begin : g_part_reset
+    reset_stage u_reset_part (.clk(clk), .sync_rst_n(core_rst_n), .raw_rst_n(rst_n), .test_mode(test_mode),
+      .region_rst_n(part_rst_n[part]));
+  end
+
   reset_sync u_fabric_reset (
     .clk       (hclk),
     .raw_rst_n (hresetn),
@@ -77,7 +103,7 @@ module kasama_gmt
 
   map_writer u_map_writer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (writer_rst_n),
     .calo_valid    (calo_valid),
     .calo_first    (calo_first),
     .calo_data     (calo_data),
@@ -231,7 +257,7 @@ module kasama_gmt
 
   read_scheduler u_read_scheduler (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (scheduler_rst_n),
     .scan_en      (scan_en),
     .need_valid   (need_valid),
     .need_mask    (need_mask),
@@ -278,7 +304,7 @@ module kasama_gmt
     .ahb_readyout  (ahb_readyout),
     .ahb_resp      (ahb_resp),
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (bridge_rst_n),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -292,7 +318,7 @@ module kasama_gmt
 
   top_regs u_top_regs (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (regs_rst_n),
     .access    (top_access),
     .write     (cfg_write),
     .word      (cfg_addr[6:0]),
@@ -323,7 +349,7 @@ module kasama_gmt
 
   iso_partition u_part0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (part_rst_n[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[3:0]),
@@ -361,7 +387,7 @@ module kasama_gmt
 
   iso_partition u_part1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (part_rst_n[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[7:4]),
@@ -399,7 +425,7 @@ module kasama_gmt
 
   iso_partition u_part2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (part_rst_n[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[11:8]),
@@ -437,7 +463,7 @@ module kasama_gmt
 
   iso_partition u_part3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (part_rst_n[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[15:12]),
@@ -476,7 +502,7 @@ module kasama_gmt
   // merge sort and output register
   merge_sort u_merge_sort (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (merge_rst_n),
     .scan_en   (scan_en),
     .sort_valid(sort_valid),
     .sort_data (sort_data),

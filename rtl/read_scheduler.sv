@@ -137,6 +137,17 @@ module read_scheduler
     end
   end
 
+  // Keep a copy of RING_DELAY beside the window arithmetic, since the register itself stands with the bridge.
+  logic [DELAY_BITS-1:0] ring_delay_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_delay_copy <= '0;
+    end else begin
+      ring_delay_copy <= ring_delay;
+    end
+  end
+
   // pairing window, one cycle ahead
   logic [TIME_BITS-1:0] earliest;
   logic [TIME_BITS-4:0] next_block;
@@ -149,8 +160,8 @@ module read_scheduler
       earliest <= '0;
       next_block <= '0;
     end else begin
-      earliest <= now - TIME_BITS'(ring_delay) - (PAIRING_OFFSET + 12'd5);
-      next_block <= 9'((now - TIME_BITS'(ring_delay) + (12'd3 - PAIRING_OFFSET)) >> 3);
+      earliest <= now - TIME_BITS'(ring_delay_copy) - (PAIRING_OFFSET + 12'd5);
+      next_block <= 9'((now - TIME_BITS'(ring_delay_copy) + (12'd3 - PAIRING_OFFSET)) >> 3);
     end
   end
 

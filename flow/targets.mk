@@ -52,3 +52,21 @@ clock-targets:
 flat-timing:
 	$(call target_sessions,scripts/flat_timing.tcl,timing)
 	$(call target_judge,timing,flat-timing)
+
+# Pictures of the routed levels
+# They are drawn from the layouts in build/ and replace the committed pictures in runs/pictures.
+PICTURES := runs/pictures
+PICTURE_TOP_DEF ?= $(TOP)/layout/final.def
+PICTURE_PART_DEF ?= $(PART)/layout/final.def
+picture_lefs = $(foreach lef,$(CELL_LEF) $(VIEWS)/$(SRAM).lef $(PART_VIEWS)/iso_partition.lef,--lef $(lef))
+
+.PHONY: pictures pictures-top pictures-part
+pictures: pictures-top pictures-part
+
+pictures-top: | $(CELL_LEF) $(VIEWS)/$(SRAM).lef
+	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --group "reset stages=u_*reset*" \
+		--png $(PICTURES)/top_routed.png
+	python3 scripts/clock_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --tap 'u_part*/clk' --png $(PICTURES)/top_clock.png
+
+pictures-part: | $(CELL_LEF)
+	python3 scripts/layout_picture.py --def $(PICTURE_PART_DEF) --lef $(CELL_LEF) --png $(PICTURES)/partition_routed.png

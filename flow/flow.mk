@@ -213,22 +213,126 @@ $(TOP)/layout/6_groute.odb: $(TOP)/layout/5_detail.odb flow/groute_top.tcl scrip
 	elif grep -q "^flow\.kasama_gmt\.global_route " signoff/pending; then echo "flow: the top's global route overflows, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's global route overflows"; exit 1; fi
 
-# Hand-off views of the routed top, the timing views one corner a session
+# Hand-off of both routed levels, in one folder with its manifest
+HANDOFF := build/handoff
+HANDOFF_WORK := $(FLOW)/handoff
 TOP_VIEWS := $(TOP)/views
-TOP_LIBS := $(foreach corner,slow typical fast,$(TOP_VIEWS)/kasama_gmt.$(corner).lib)
-TOP_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(TOP_VIEWS)/kasama_gmt.$(file))
-.PHONY: handoff
-handoff: $(TOP_VIEWS)/kasama_gmt.lef $(TOP_LIBS) $(TOP_HANDOFF)
 
+HANDOFF_TOP := $(foreach file,gds v slow.spef typical.spef fast.spef,$(HANDOFF)/kasama_gmt.$(file))
+HANDOFF_TOP_LIBS := $(foreach corner,slow typical fast,$(HANDOFF)/kasama_gmt.$(corner).lib)
+HANDOFF_PART := $(foreach file,slow.lib typical.lib fast.lib v slow.spef typical.spef fast.spef,$(HANDOFF)/iso_partition.$(file))
+HANDOFF_SDC := $(foreach level,kasama_gmt iso_partition,$(foreach mode,func shift,$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_FILES := $(HANDOFF_TOP) $(HANDOFF)/kasama_gmt.lef $(HANDOFF_TOP_LIBS) $(HANDOFF)/iso_partition.lef $(HANDOFF_PART) \
+	$(HANDOFF_SDC) $(HANDOFF)/iso_partition.budgets.txt $(HANDOFF)/kasama_gmt.pins.txt $(HANDOFF)/cts_top.tcl \
+	$(HANDOFF)/kasama_gmt.tap_arrivals.txt $(HANDOFF)/kasama_gmt.flat_timing.txt
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST
+
+# Abstract and timing views of the routed top, one corner a session
 $(TOP_VIEWS)/kasama_gmt.lef: $(TOP_VIEWS)/kasama_gmt.slow.lib ;
 
-$(TOP_VIEWS)/kasama_gmt.%.lib: $(TOP)/layout/final.odb flow/views.tcl $(top_common)
+$(TOP_VIEWS)/kasama_gmt.%.lib: $(TOP)/layout/final.odb flow/views.tcl $(PART_LIBS) $(top_common)
 	@mkdir -p $(@D)
 	$(top_env) VIEWS_WITHOUT_DRIVERS=1 CORNER=$* OUT=$(TOP_VIEWS) $(call run_layout,flow/views.tcl,$(TOP_VIEWS)/$*.log)
 
-$(TOP_VIEWS)/kasama_gmt.%: $(TOP)/layout/final.%
+# Copy the GDS, netlists, parasitics and timing views of both levels, the partition's from its own views
+$(HANDOFF_TOP): $(HANDOFF)/kasama_gmt.%: $(TOP)/layout/final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF_TOP_LIBS): $(HANDOFF)/%: $(TOP_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PART): $(HANDOFF)/%: $(PART_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Check each abstract for its supply pins, blockages on every routing layer and the layout's ports
+$(HANDOFF)/kasama_gmt.lef: $(TOP_VIEWS)/kasama_gmt.lef $(TOP)/layout/final.def scripts/check_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/check_abstract.py --lef $< --def $(TOP)/layout/final.def --layers met1,met2,met3,met4,met5
+	cp $< $@
+
+$(HANDOFF)/iso_partition.lef: $(PART_VIEWS)/iso_partition.lef $(PART)/layout/final.def scripts/check_abstract.py
+	@mkdir -p $(@D)
+	python3 scripts/check_abstract.py --lef $< --def $(PART)/layout/final.def --layers met1,met2,met3,met4
+	cp $< $@
+
+# Constraints of each level and mode in plain numbers, written from a timing session on the routed database with
+# both sign-off corners' parasitics, and read back into a fresh session with the hand-off netlist
+# The sessions hold the sign-off modes, so the flow's switches for free test pins and driverless views are unset.
+handoff_sdc_check = LEVEL=$(1) HANDOFF_SDC=$@ NETLIST=$(HANDOFF)/$(1).v \
+	LEFS="$(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_LEF) $(2)" LIBERTY="$(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(3)" \
+	$(call run_layout,scripts/check_handoff_sdc.tcl,$(HANDOFF_WORK)/$(1).$*.check.log) || { rm -f $@; exit 1; }
+
+$(HANDOFF)/kasama_gmt.%.sdc: constraints/kasama_gmt.%.sdc $(TOP)/layout/final.odb $(TOP)/layout/final.slow.spef \
+		$(TOP)/layout/final.fast.spef $(PART_LIBS) $(HANDOFF)/kasama_gmt.v $(HANDOFF)/iso_partition.lef \
+		$(HANDOFF)/iso_partition.slow.lib flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl $(top_common)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(top_env) SDC=$< MODE=$* OUT=$(HANDOFF) env -u TEST_PINS_FREE -u VIEWS_WITHOUT_DRIVERS \
+		$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/kasama_gmt.$*.sdc.log)
+	$(call handoff_sdc_check,kasama_gmt,$(VIEWS)/$(SRAM).lef $(HANDOFF)/iso_partition.lef,$(VIEWS)/$(SRAM).lib $(HANDOFF)/iso_partition.slow.lib)
+
+$(HANDOFF)/iso_partition.%.sdc: constraints/iso_partition.%.sdc $(PART)/layout/final.odb $(PART)/layout/final.slow.spef \
+		$(PART)/layout/final.fast.spef $(HANDOFF)/iso_partition.v flow/handoff_sdc.tcl scripts/check_handoff_sdc.tcl $(part_common)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(part_env) SDC=$< MODE=$* OUT=$(HANDOFF) env -u TEST_PINS_FREE -u VIEWS_WITHOUT_DRIVERS \
+		$(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/iso_partition.$*.sdc.log)
+	$(call handoff_sdc_check,iso_partition,,)
+
+# Port budgets of the partition, as the sections of its constraints that set them
+$(HANDOFF)/iso_partition.budgets.txt: constraints/iso_partition.func.sdc constraints/iso_partition.shift.sdc
+	@mkdir -p $(@D)
+	@{ echo "Port budgets of iso_partition, as its constraints set them. \$$core stands for the clock clk with its reference"; \
+	echo "pin, the register nearest the mean clock arrival. iso_partition.func.sdc and .shift.sdc give them in numbers."; echo; \
+	for mode in func shift; do \
+		section=$$(sed -n '/^# Port budgets/,$$p' constraints/iso_partition.$$mode.sdc); \
+		test -n "$$section" || { echo "handoff: no port budgets in constraints/iso_partition.$$mode.sdc" >&2; exit 1; }; \
+		printf '# From constraints/iso_partition.%s.sdc\n%s\n\n' $$mode "$$section"; \
+	done; } > $@.new
+	mv $@.new $@
+
+# Pin map of the top by edge and layer
+$(HANDOFF)/kasama_gmt.pins.txt: $(TOP)/layout/final.def scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py --def $< --out $@
+
+# H-tree script and its tap arrivals on the routed top at the slow and the fast corner, one corner a session
+$(HANDOFF)/cts_top.tcl: flow/cts_top.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/kasama_gmt.tap_arrivals.txt: $(TOP)/layout/final.odb $(TOP)/layout/final.slow.spef $(TOP)/layout/final.fast.spef \
+		$(PART_LIBS) flow/tap_report.tcl $(top_common)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(top_env) env -u TEST_PINS_FREE CORNER=slow OUT=$(HANDOFF_WORK) $(call run_layout,flow/tap_report.tcl,$(HANDOFF_WORK)/taps.slow.log)
+	$(top_env) env -u TEST_PINS_FREE CORNER=fast OUT=$(HANDOFF_WORK) $(call run_layout,flow/tap_report.tcl,$(HANDOFF_WORK)/taps.fast.log)
+	cat $(HANDOFF_WORK)/kasama_gmt.tap_arrivals.slow.txt $(HANDOFF_WORK)/kasama_gmt.tap_arrivals.fast.txt > $@
+
+# Excerpt of the flat timing across both levels: the figures of each session, the misses and the verdict
+# Flat timing runs again on the hand-off's layouts. A miss stays in the excerpt, but a session that
+# measured nothing stops the hand-off.
+FLAT_TIMING_REPORT = $(TARGETS)/kasama_gmt.flat-timing.txt
+$(HANDOFF)/kasama_gmt.flat_timing.txt: $(TOP)/layout/final.v $(PART)/layout/final.v $(SRAM_VIEWS) scripts/flat_timing.tcl \
+		scripts/check_targets.py $(foreach corner,slow fast,$(TOP)/layout/final.$(corner).spef $(PART)/layout/final.$(corner).spef)
+	@mkdir -p $(@D)
+	rm -f $(FLAT_TIMING_REPORT)
+	$(MAKE) flat-timing || echo "handoff: flat timing misses its targets, as the excerpt shows"
+	@grep -q '^Result: ' $(FLAT_TIMING_REPORT) && ! grep -q 'not measured' $(FLAT_TIMING_REPORT) \
+		|| { echo "handoff: flat timing did not measure every session, see $(FLAT_TIMING_REPORT)"; exit 1; }
+	awk '!done { print } /^-+( +-+)*$$/ && ++rules == 3 { done = 1 } /^(Misses|Result):/ && !tail { print ""; tail = 1 } tail { print }' \
+		$(FLAT_TIMING_REPORT) > $@
+
+# Manifest: size in bytes, SHA-256 and name of every file
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	@commit=$$(git describe --always --dirty); cd $(HANDOFF) && { \
+		echo "Kasama-GMT hand-off, written by make handoff in a checkout of $$commit"; \
+		for file in $(notdir $(HANDOFF_FILES)); do \
+			printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file; \
+		done; } > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in $@"
 
 # Floorplan and scan targets of the placed levels
 check-floorplan:

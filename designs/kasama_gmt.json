@@ -15,6 +15,7 @@
     "rtl/iso_partition.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_bank.sv",
     "rtl/map_writer.sv",
     "rtl/read_scheduler.sv",

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by reviewers who had only the requirements and
 the plan. Each finding below was worked through a concrete case, and each
 one that held changed the plan before the RTL was written. The last column
-names the testbench run, assertion or flow run that covers it.
+names the bench run and the test in it, or the flow run, for each case. It
+says covered where that test runs the failing case itself.
 
 First review
 ------------
@@ -17,7 +18,7 @@ First review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - With events 16 cycles apart, the next event's first muon replaced
        the read slot, the lane origins and the cancel flags while the last
@@ -25,17 +26,18 @@ First review
      - serious
      - Event contexts: every per-event item has a register for each stage
        in which it lives (specification, event contexts).
-     - bench runs ``workload`` (16 cycles apart, new map and muons in every
-       event), ``spacing`` (17 cycles), ``edges`` (row 24 followed at once
-       by another event)
+     - Covered by bench runs ``workload`` (events 16 cycles apart, each
+       with its own map and muons), ``spacing`` (17 cycles apart) and
+       ``edges`` (a window at row 24 in the last lane, then another event
+       16 cycles later).
    * - R2
      - A cancelled muon was only sorted last, so with few muons the
        duplicate reached the output.
      - serious
      - A cancelled muon becomes an empty, all-zero entry before the local
        sort.
-     - bench run ``cancel`` (duplicates across 0/1 and the 3/0 wrap among
-       empty entries)
+     - Covered by bench run ``cancel`` (one muon seen twice across 0/1 and
+       across the 3/0 wrap, among empty entries).
    * - R3
      - Choosing the slot by the count of complete maps paired events with
        the wrong map when the two streams arrive in 16/17-cycle gaps, and
@@ -44,28 +46,34 @@ First review
      - Superseded by the fix of the second review's case 1: pairing by the
        cycle distance between map and muons, with a start time and a
        complete bit in each slot record.
-     - bench runs ``spacing`` and ``outage``
+     - Covered by bench runs ``spacing`` (both streams in 16/17-cycle
+       patterns of different phase) and ``outage`` (a calorimeter outage
+       and a map without ``calo_first``).
    * - R4
      - After a fabric reset alone, a new request could complete on the
        acknowledge of the old transfer and return old data.
      - serious
      - Each side acts on the other side's line only after seeing it low.
        The copies of the other side's line reset to 1.
-     - bench run ``ahb`` (fabric reset in each cycle of a transfer, then
-       an access in the first cycle after it)
+     - Covered by bench run ``ahb``, test of a fabric reset in each
+       ``hclk`` cycle of a partition read and write, with an access at the
+       first address phase that the fabric side takes after it, and by
+       ``resets``, test of both resets in each ``clk`` cycle of a read and
+       a write.
    * - R5
      - With merge stage B at the east end, cuts of the south band carried
        up to 1,410 nets against about 750 tracks.
      - serious
      - Stage B stands beside stage A(2/3), so no cut carries two 512-bit
        bundles. The band width follows the congestion map.
-     - global route of the top, congestion map in the run record
+     - Global route of the top, with its congestion map in the run record.
    * - R6
      - The ring wrap from partition 3 to partition 0 had a 20 um strip
        west of partition 0 with 64 tracks for 66 nets.
      - serious
      - The partition row starts at x = 50 um.
-     - global route of the top, with the wrap nets and no overflow there
+     - Covered by the floorplan check in CI (50 um west of partition 0).
+       The routing of the wrap nets rests on the top's global route.
    * - R7
      - Sign-off's utilization counts the partitions as macros, which gives
        about 65% at the top for any outline within 7 mm2.
@@ -73,7 +81,8 @@ First review
      - The project's floorplan check measures the specification's
        definitions (partition: cells and taps over the core; top: top cells
        and SRAMs over the core less partitions and channels).
-     - floorplan check in CI
+     - Covered by the floorplan check in CI, which measures both
+       definitions on the placed levels.
    * - R8
      - A half-cycle SRAM read rested on the 25 C typical view. The PDK's
        only 100 C view of a like macro is 2 to 4 ns too slow for it.
@@ -82,32 +91,37 @@ First review
        review (case 2). The read keeps half a cycle, as the requirements
        state, with a rising-edge capture beside the macro. Its slack is
        reported apart and marked as an estimate on the typical view.
-     - SRAM read paths in each timing report; every model-driven bench
-       run fails if data is taken after the macro stops driving it
+     - SRAM read paths in each timing report, an estimate on the typical
+       view. Covered in simulation by every model-driven bench run, since
+       the kit's model makes ``dout1`` unknown after the rising edge.
    * - R9
      - The latency was miscounted by one cycle.
      - minor
      - Recounted register by register: 30 cycles (specification,
        partition pipeline).
-     - bench run ``workload`` (``latency_cycles``)
+     - Covered by bench run ``workload``, which checks that every event
+       has the same latency and that it is the specification's 31 cycles
+       (``latency_cycles``).
    * - R10
      - The SRAM stack overran its region by 2.5 um.
      - minor
      - The floorplan gives exact row positions.
-     - floorplan check in CI
+     - Covered by the floorplan check in CI (three SRAM rows, every macro
+       inside the die and none overlapping).
    * - R11
      - The SRAM read port's pins are not all on the read edge.
      - minor
      - The scheduler's per-bank address registers are placed by the
        placer near each macro's own pins.
-     - placed timing of the top
+     - Timing of the placed and routed top. The scheduler's paths are
+       still open in ``signoff/pending``.
    * - R12
      - About 650 pins on the partition's 530 um north edge exceed the
        slots of one layer.
      - minor
      - North and south partition pins use met2 and met4 at one-track
        spacing.
-     - floorplan check in CI
+     - Covered by the floorplan check in CI (pin layers of each edge).
 
 Second review
 -------------
@@ -120,7 +134,7 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - S1
      - Pairing by event numbers counted since reset depends on where in the
        traffic the reset ended. With maps at cycles 0, 17, 34 and 51 and
@@ -131,8 +145,10 @@ Second review
      - ``RING_DELAY`` is a number of core cycles. Each slot records the
        cycle of its first beat, and an event pairs with the map that
        started 0 to 7 cycles before its delay.
-     - bench runs ``resets`` (good maps after core resets that end at
-       different points of the traffic, one delay setting) and ``outage``
+     - Covered by bench run ``resets``, test of traffic with resets (good
+       maps after the power-up reset and after a core reset from which the
+       maps lead the events by one more, with one delay setting), and by
+       ``outage``.
    * - S2
      - The macro drives ``dout1`` after the falling edge and stops at the
        next rising edge. A capture at the following falling edge takes
@@ -142,15 +158,16 @@ Second review
      - The read-side register captures at the rising edge at the end of
        the low phase, beside the macro. The broadcast register follows, so
        the latency is unchanged.
-     - every model-driven bench run (the kit's macro model sets ``dout1``
-       unknown after the rising edge)
+     - Covered by every model-driven bench run (the kit's macro model
+       makes ``dout1`` unknown after the rising edge).
    * - S3
      - Loaded in cycle 4, the lane's capture register was replaced by the
        next event in cycle 20 while slots 11 to 13 were still captured.
      - serious
      - The lane loads its capture context at broadcast slot 0 (cycle 10)
        and the later fields go on in the sum and isolation stage registers.
-     - bench runs ``workload`` and ``edges``
+     - Covered by bench runs ``workload`` (events 16 cycles apart) and
+       ``edges`` (windows at row 24 in the last lane).
    * - S4
      - With the output delay referenced to the corner pin, a balanced tree
        of about 3.5 ns leaves too little of the 4.4 ns budget's cycle for
@@ -160,7 +177,7 @@ Second review
        as sign-off measures them, so insertion does not use up the budget.
        The output register stands in the east strip beside its pins, and
        sign-off's port-register check holds its clock near the mean.
-     - sign-off timing, port budgets and clocks
+     - Sign-off timing, port budgets and clocks.
    * - S5
      - Nothing defined skew between the four muon ports. With port 3 one
        cycle late, its mask missed the sweep and its list missed stage A.
@@ -168,8 +185,8 @@ Second review
      - The four bursts may end up to 2 cycles apart. The sweep starts when
        the fourth mask arrives, or two cycles after the first, and the
        partitions take all later timing from broadcast slot 0.
-     - bench run ``spacing`` (fixed skews of 1 and 2 cycles), ``random``
-       (silent ports)
+     - Covered by bench runs ``spacing`` (fixed skews of 1 and 2 cycles)
+       and ``random`` (skews of 0 to 2 cycles and silent ports).
    * - S6
      - No partition port carried the lap bits, a word half overwritten
        could carry the old lap with new sums, and lanes that read before
@@ -178,8 +195,8 @@ Second review
      - The scheduler decides the map-good bit from the writer's own state
        and sends it with broadcast slot 13, and every lane applies it to
        the event. The lap bits are gone.
-     - bench run ``overwrite`` (writer in the active slot in cycles 4 and
-       19, and just outside in cycle 20)
+     - Covered by bench run ``overwrite`` (the writer in the active slot
+       in cycles 4 and 19, and just outside in cycle 20).
 
 Review of the rank merge
 ------------------------
@@ -200,7 +217,7 @@ word held.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - M1
      - With port 3 silent and ports 0 to 2 ending at cycles e, e+1 and e+2,
        the event goes out at e+33, 31 cycles after the last beat, not 33 as
@@ -211,25 +228,26 @@ word held.
      - The pages give 33 cycles from the end of the first burst. A silent
        port stays a link fault that ``PORT_MISSES`` counts, outside the
        limit, and the README lists it.
-     - bench run ``random`` (silent ports)
+     - Covered by bench run ``random``, whose silent-port events go out
+       33 cycles after the first burst.
    * - M2
      - The pages placed each slice under its own partition, but slice 0
        stands under partition 1 and the place selects in the rank stage.
      - minor
      - The pages and the flow's comments say where the placer puts them.
        No cut overflows because of it.
-     - top global route, cut counts in the run record
+     - Top global route, with the cut counts in the run record.
    * - M3
      - The south band's last hot gcells (up to 416%) lie inside the rank
        stage, where up to 280 key nets feed 15 comparators each.
      - minor
      - None yet. The band's excess fell to about 2% of the top's, and the
        rank stage is the first place to pad if the routed top needs it.
-     - top route, run record of the merge
+     - Top route and the run record of the merge.
    * - M4
      - The rank stage's worst path from ``sort_data`` to the place selects
        leaves 0.21 ns of the partition's 7.0 ns output budget after the
        tree, and the latency has no cycle left to give.
      - minor
      - The routed top's timing must hold these endpoints.
-     - routed top timing, flat timing
+     - Timing of the routed top and flat timing.

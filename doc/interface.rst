@@ -162,7 +162,7 @@ Top-level ports
      - 1
      - static
      - north
-     - bypasses the reset synchronizers
+     - bypasses the reset synchronizers and stages
    * - ``scan_in``
      - in
      - 21
@@ -195,7 +195,7 @@ top ties ``part_id`` to the instance number (``u_part0`` to ``u_part3``).
      - in
      - 1
      - north
-     - core clock and the synchronized core reset
+     - core clock, and the core reset from the partition's own reset stage
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -653,8 +653,14 @@ Accesses that meet
   its first beat (tables are read once for each muon, in cycle ``a+1`` of
   its beat ``a``). The bus cannot tell the core-side cycle, so to the bus
   the order of a write and an event in flight is free.
-* ``RING_DELAY`` takes effect for the events paired after the write ends,
-  so the order against an event in flight is free too.
+* The scheduler pairs with a copy of ``RING_DELAY`` that is registered
+  beside it, so a new value pairs an event only if the register already
+  holds it in the event's cycle 2, three cycles before the pairing in
+  cycle 5. The OKAY of the write comes later than that on the bus, so
+  every event whose first beat comes after the OKAY pairs with the new
+  value. An event that is already arriving when the write is made may pair
+  with either value, so the order of the two is free. To change the delay
+  without such an event, write it while no muons arrive.
 * A counter that is written in the cycle in which it counts reads 0 after
   the write (the clear wins).
 * The SRAM write port and the read port never meet on one address of a
@@ -671,31 +677,58 @@ Resets
 
    * - Reset
      - Minimum low time
+     - First edge that takes input
      - Clears
    * - ``rst_n``
      - 2 ``clk`` cycles
+     - the fourth rising edge of ``clk`` at which ``rst_n`` is high
      - every register on ``clk``, at the top and in the partitions, SRAM
-       slot records, counters, tables and ``RING_DELAY``; not the SRAM
-       contents
+       slot records, counters, tables and ``RING_DELAY``, and the fabric
+       side's flag that the core is out of reset; not the SRAM contents
    * - ``hresetn``
      - 2 ``hclk`` cycles
+     - the third rising edge of ``hclk`` at which ``hresetn`` is high
      - the fabric side of the bridge only
 
-Both resets assert asynchronously and are released through two-stage
-synchronizers in their own domain. The core takes beats, and the bridge's
-core side takes a request, from the third rising edge of ``clk`` at which
-``rst_n`` is high. The fabric side takes an address phase from the third
-rising edge of ``hclk`` at which ``hresetn`` is high. During a core reset
-``out_valid`` is low and every calorimeter and muon beat is dropped.
+Both resets assert asynchronously. ``rst_n`` is released through a
+two-stage synchronizer and then through one registered stage in each
+region that it clears: the map writer, the read scheduler, the bridge's
+core side, the top's registers, the merge and each partition. Every region
+leaves reset on the same edge, so the core takes beats, and the bridge's
+core side takes a request, from the fourth rising edge of ``clk`` at which
+``rst_n`` is high. ``hresetn`` is released through a two-stage synchronizer
+on ``hclk``. Before the edge given in the table a domain takes nothing: in
+a core reset ``out_valid`` is low and every calorimeter and muon beat is
+dropped, and in a fabric reset no address phase is taken.
+
+The minimum low times follow from what each reset must clear. Every
+register that a reset clears has an asynchronous reset and is cleared as
+soon as the reset arrives, and the release path keeps the core regions in
+reset for three more ``clk`` edges after ``rst_n`` rises (the fabric side
+for two ``hclk`` edges). Registers without a reset hold data that a
+cleared valid bit qualifies, or the partition number. The bridge's
+handshake needs no clock edge either, because the core reset clears the
+acknowledge and the fabric side's flag at once and the fabric reset clears
+the request. The block itself therefore needs no more than the pulse width
+of its cells. The minimum is set by the logic outside it that takes the
+same reset on the same clock, such as the bus master and the receiver of
+``out_data``, which must see the reset low at a rising edge with setup and
+hold met. 2 cycles give such an edge in any phase. A pulse that no edge
+sees clears ``ahb_readyout``, ``ahb_rdata`` and ``out_data`` here while the
+master and the receiver go on, so that a transfer in flight can end with
+OKAY and data 0.
 
 A core reset alone ends any transfer in flight with ERROR, and the fabric
-side answers ERROR until the core side is out of reset. A write that
-reached the core side before the reset may or may not have taken effect,
-but the reset clears it either way. A fabric reset alone drops the
-transfer in flight. A write in that transfer may still take effect on the
-core side. After either reset alone the next transfer is answered
-correctly: each side acts on the other side's handshake line only after it
-has seen that line low.
+side answers ERROR until it has seen that the core side is out of reset.
+An address phase up to the third rising edge of ``hclk`` after the edge
+from which the core takes requests can still get ERROR, and a later one is
+answered by the core side. A write that reached the core side before the
+reset may or may not have taken effect, but the reset clears it either
+way. A fabric reset alone drops the transfer in flight. A write in that
+transfer may still take effect on the core side. After either reset alone
+the next transfer is answered correctly: each side acts on the other
+side's handshake line only after it has seen that line low.
 
-When ``test_mode`` is high both synchronizers are bypassed, and
-``scan_en`` opens every clock gate.
+When ``test_mode`` is high both synchronizers and the region stages are
+bypassed, so each domain takes input from the first rising edge of its
+clock at which its reset is high, and ``scan_en`` opens every clock gate.

@@ -464,8 +464,18 @@ Clocks, resets and test
 
 There are two modes. In ``func`` both clocks run and ``scan_en`` is low.
 In ``shift`` ``scan_en`` and ``test_mode`` are high and both clocks shift
-at 25 MHz. ``test_mode`` bypasses the reset synchronizers, and
-``scan_en`` opens every clock gate through its test enable.
+at 25 MHz. ``test_mode`` bypasses the reset synchronizers and the reset
+stages, and ``scan_en`` opens every clock gate through its test enable.
+
+The core reset leaves its synchronizer, which is clocked from the root of
+the H-tree, and is taken again by one register (``reset_stage``) for each
+region that it clears: the map writer, the read scheduler, the bridge's
+core side, the top's registers, the merge and each partition's ``rst_n``
+pin. Each stage stands beside the logic of its region, so no reset net has
+to cross the die in one cycle. A stage asserts with the synchronizer and
+releases one cycle after it, so every region leaves reset on the same
+edge. The interface page gives the release edge and the minimum length of
+each reset.
 
 The bridge crosses with one request line from ``hclk`` to ``clk`` and one
 acknowledge line back, each through a two-stage synchronizer. The address,

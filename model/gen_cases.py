@@ -1007,14 +1007,17 @@ def core_reset(root):
 
     # Put the reset so that event 12 leaves in the cycle before it.
     reset_start = 60 + 16 * 12 + km.LATENCY + 1
-    case.reset(reset_start, 2)
-    first_taken = reset_start + 2 + 2
+    reset_length = 2
+    case.reset(reset_start, reset_length)
+    first_taken = reset_start + reset_length - 1 + km.CORE_RELEASE_EDGES
 
     # Keep the maps running through the reset. The map in flight loses its
     # calo_first, so its beats from first_taken on count as framing errors.
-    for n in range(40):
+    map_starts = [60 + 16 * n + offset for n in range(40)]
+    for start in map_starts:
         sums, _ = occupancy_map(rng, rng.randint(2, 6))
-        case.send_map(60 + 16 * n + offset, sums)
+        case.send_map(start, sums)
+    in_flight = max(start for start in map_starts if start < reset_start)
 
     for n in range(15):
         cycle0 = 60 + 16 * n
@@ -1027,12 +1030,12 @@ def core_reset(root):
         if n == 5:
             case.at(cycle0 + 1).mu_valid[0] = True
 
-    # Start bursts on the ports in and right after the reset.
+    # Start bursts on the ports before the core takes beats again and in the first cycle it does.
     words = [[random_muon(rng) for _ in range(L)] for _ in range(4)]
-    case.burst(0, reset_start + 6, words[0])
+    case.burst(0, first_taken + 2, words[0])
     case.burst(1, first_taken + 4, words[1])
-    case.burst(2, reset_start + 7, words[2])
-    case.burst(3, reset_start + 6, words[3])
+    case.burst(2, first_taken + 3, words[2])
+    case.burst(3, first_taken + 2, words[3])
 
     cycle0 = first_taken + 4 + 16
     for n in range(12):
@@ -1053,7 +1056,8 @@ def core_reset(root):
     assert model.outputs[12][0] == reset_start - 1 and model.outputs[13][0] > reset_start
     after = [e for e in model.events if e.cycle0 > reset_start]
     assert after[0].cycle0 == first_taken + 4 and not any(e.map_good for e in after)
-    assert model.registers.calo_errors == 5 and model.registers.port_misses == 1
+    assert model.registers.calo_errors == in_flight + km.MAP_BEATS - first_taken
+    assert model.registers.port_misses == 1
     assert [p.dropped_beats for p in model.registers.partitions] == [0, 0, 1, 0]
 
 

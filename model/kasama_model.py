@@ -16,6 +16,10 @@ PLACES = 8
 PORT_SKEW = 2
 EVENT_INTERVAL = 16
 
+# Rising edges of clk with rst_n high up to the one at which the core takes beats again: two in the
+# reset synchronizer, one in the region's own reset stage, and the fourth takes the first beat.
+CORE_RELEASE_EDGES = 4
+
 TOP_ID = 0x4B470005
 
 
@@ -514,10 +518,9 @@ class Model:
         self.accept_from = accept_from
 
     def core_reset(self, cycle):
-        # Take beats again from the third cycle with rst_n high, because the
-        # reset leaves through a two-stage synchronizer.
+        # Line cycle + n is sampled at the n-th rising edge with rst_n high.
         self.registers.reset()
-        self.clear(cycle + 3)
+        self.clear(cycle + CORE_RELEASE_EDGES)
 
     def step(self, cycle, line):
         if line.reset:

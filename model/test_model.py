@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import re
 import shutil
 import sys
 import traceback
@@ -349,10 +350,12 @@ def core_reset_drops_beats_and_configuration():
         lines[cycle].calo_valid = True
     outputs, registers, model = km.run(lines, config)
     expect([cycle for cycle, _ in outputs], [14 + km.LATENCY, 52 + km.LATENCY])
+
+    # Line 51 is the first taken: its beats meet the fourth rising edge with rst_n high.
     expect(sorted(e.muon.pt for e in model.events[1].entries),
-           [100 + 10 * port + beat for port in range(4) for beat in (2, 3, 4)])
+           [100 + 10 * port + beat for port in range(4) for beat in (3, 4)])
     expect((registers.ring_delay, registers.partitions[1].rel_weight, registers.read(0x32C)), (0, 0xFF, 0))
-    expect((registers.calo_errors, registers.events, registers.map_misses), (3, 1, 1))
+    expect((registers.calo_errors, registers.events, registers.map_misses), (2, 1, 1))
 
 
 @check
@@ -374,6 +377,16 @@ def register_map():
         except km.AccessError:
             continue
         raise AssertionError(f"access to {address:#x} was taken")
+
+
+# Constants that the testbench keeps in its own package
+
+@check
+def bench_constants_match_the_model():
+    text = (ROOT / "tb" / "kasama_tb_pkg.sv").read_text()
+    found = dict(re.findall(r"localparam int (\w+) = (\d+);", text))
+    for name, value in (("LANES", km.LANES), ("LATENCY", km.LATENCY), ("CORE_RELEASE_EDGES", km.CORE_RELEASE_EDGES)):
+        expect(int(found.get(name, -1)), value, f"{name} in the testbench package")
 
 
 # Generated cases

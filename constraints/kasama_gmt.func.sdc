@@ -23,7 +23,7 @@ if {![info exists ::env(VIEWS_WITHOUT_DRIVERS)]} {
 }
 set_load 0.020 [all_outputs]
 
-# Slew limit in place of the SRAM pins' own, which no cell meets
+# Slew limit in place of the SRAM pins' own 0.04 ns, which no cell meets
 set_max_transition 1.5 [current_design]
 
 # Test pins
@@ -93,6 +93,12 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[20]}]
 set_max_delay 8.889 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # Reset assertion needs no hold check, because the synchronizers release it
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+if {[info exists ::env(TEST_PINS_FREE)]} {
+    # With test_mode free, rst_n also reaches every core register through the reset stages' bypass, a path of
+    # shift mode alone, where the tester gives it 20 ns. The synchronizer keeps the functional bound.
+    set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay 8.889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.*/RESET_B}]
+}
 
 # Clock-domain crossings
 # The bridge's request and acknowledge cross through two-stage synchronizers, so the crossing is only bounded, by the faster period.

@@ -19,7 +19,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Slew limit in place of the SRAM pins' own, which no cell meets
+# Slew limit in place of the SRAM pins' own 0.04 ns, which no cell meets
 set_max_transition 1.5 [current_design]
 
 # Test pins
@@ -69,10 +69,12 @@ set_output_delay {*}$fabric -max 9.0 $ahb_out
 set_output_delay {*}$fabric -min 0.0 $ahb_out
 
 # Resets
-# With test_mode high the resets reach the registers directly and asynchronously, so only a bound applies.
-set_max_delay 8.889 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Reset assertion needs no hold check, because it is held off during shift
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# With test_mode high the resets reach the registers directly. The tester drives them as static pins in step
+# with its shift clocks, so each is timed as an input of its shift clock with half the 40 ns cycle as its budget.
+set_input_delay {*}$core -max 20.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 20.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 
 # Clock-domain crossings
 # No chain mixes clocks, and the functional crossings keep their synchronizers, so the crossing is only bounded.

@@ -397,17 +397,19 @@ into the merge of the south band and out on the east edge.
      - write-side registers, read-side registers of rows 2 and 3, each in a
        20 um strip along its macro's read edge
    * - North strip
-     - 60 high
+     - 35 high
      - AHB-Lite bridge, AHB-Lite and test pins
 
-The die is 2460 x 2844.74 um (6.998 mm2, aspect 1.16). The partition size
+The die is 2460 x 2819.74 um (6.937 mm2, aspect 1.15), under the die-area
+goal of 6.95 mm2, which is the outline that the top's 55% utilization
+gives with the cell areas at RTL freeze. The north strip gave up 25 um for
+it, since it holds only the bridge's 167 registers. The partition size
 comes from its cell area at the specification's 60%. Its first netlist
 placed at 65% in the plan's 530 x 790 um, so the partition took the width
 of the east strip and part of the height that the outline allows. The
 band heights follow the top's congestion map: the merge fills the
 south band, so it took 40 um each from the broadcast band and the read
-channel, and the outline took the rest of the 7 mm2. The output pins stand
-on the east edge from y = 10 to 420 um, beside the output register,
+channel. The output pins stand on the east edge from y = 10 to 420 um,
 ordered by bit and then by place. The banks stand
 west to east in the order of each partition's broadcast pins, so bank
 ``b``'s 32 broadcast bits run beside its need bits. Partition pins on the
@@ -419,16 +421,55 @@ partition 0.
 Clock tree
 ----------
 
-The clock enters at the south-west corner and runs to the H-tree root in
-the middle of the broadcast band. The first branches run west and east
-along the band on met4 and met5, and the next reach the four partition
-clock pins (middle of each north edge) at equal depth. Other branches feed
-leaf trees for the SRAMs and their read-side registers, the broadcast
-registers, the writer, the south band and the output register, padded to
-the partitions' own insertion. The first estimate was 1.5 ns from the
-corner to the root, 0.8 ns to the taps and 1.2 ns inside a partition. The
-routed partition measures 2.53 ns from its pin at the slow corner, so the
-estimate becomes about 4.8 ns against the limit of 7.0 ns.
+The clock enters at the south-west corner and runs up the west margin to
+the H-tree root in the middle of the broadcast band. The first branches
+run west and east along the band on met4 and met5 and reach the four
+partition clock pins (middle of each north edge) at equal depth. A
+separate buffer beside the root feeds one leaf tree for each region of the
+top's registers: the south band, the broadcast band west and east of the
+root, and the SRAM rows and north strip in four columns. Each region's
+root stands at the middle of its registers, so that no clock gate or leaf
+tree reaches across the die. Delay cells ahead of the earlier regions'
+roots balance the regions to the latest, which is the south band with the
+merge's gated trees, and the top is then balanced to the partitions'
+registers.
+
+The insertion budget at the slow corner is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ns)
+   * - Corner pin to the H-tree root
+     - 1.9
+   * - Root to the partition taps
+     - 0.5
+   * - Tap to a partition's registers
+     - 2.9
+   * - Root to the top's registers, balanced to the partitions'
+     - 3.5
+   * - Reserve for routing and extraction
+     - 1.2
+   * - Limit
+     - 7.0
+
+A top register's path runs through the buffer beside the root, the
+region's feed (one stage, or two beyond 1,200 um), the region's tree, and
+for gated registers the gate and its own tree. The partitions' part comes
+from the routed partition, which measures 2.46 to 2.87 ns from its pin.
+
+Long wires
+----------
+
+No top-level signal wire runs more than 700 um between repeaters. A
+sky130 buf_8 at the slow corner gives a 0.5 ns edge into about 200 fF.
+A 700 um wire on met4 has about 140 fF (0.2 fF/um with its neighbours)
+and 110 ohm (0.047 ohm/sq at 0.3 um), whose own RC of some 15 ps is small
+against the driver, so the edge stays under 0.5 ns with a margin for the
+loads. met5 has less resistance and a similar capacitance. The limit also
+keeps the metal into one gate small for the antenna rule, since a net of
+millimetres on met5 broke it at the gate at its end.
 
 Power
 -----

@@ -90,6 +90,9 @@ foreach tap $taps branch [list $west_net $west_net $east_net $east_net] {
 }
 
 # Top sinks behind their own tree from the root
+# clock_top drives one root buffer for each region of the top's sinks, and each region gets a tree of its own.
+# One tree over the whole die was balanced to the merge's gated trees in the south band and came out 5 ns deep
+# everywhere. Region by region, only the south band waits for those gates.
 set top_net [odb::dbNet_create $block clock_top_sinks]
 $top_net setSigType CLOCK
 set top_root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_top]
@@ -98,27 +101,72 @@ $top_root setPlacementStatus PLACED
 [$top_root findITerm A] connect $root_net
 [$top_root findITerm X] connect $top_net
 lappend tree_cells $top_root
-foreach iterm $top_sinks { $iterm connect $top_net }
 
-# Clock the core reset synchronizer from the root
-# Its release then starts about 3 ns ahead of the leaves, so that the reset's own tree across the die fits in the
-# cycle. Hold repair pads the scan paths out of it.
-set early 0
+# Region of a sink: the south band, the broadcast band and the channels west or east of the root, and the SRAM
+# rows and north strip in four columns
+set partition_bottom 1e9
+foreach tap $taps { set partition_bottom [expr {min($partition_bottom, [microns [[[lindex $tap 2] getBBox] yMin]])}] }
+set sram_bottom 1e9
 foreach inst [$block getInsts] {
-    if {![string match u_core_reset.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $root_net
-    incr early
+    if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        set sram_bottom [expr {min($sram_bottom, [microns [[$inst getBBox] yMin]])}]
+    }
 }
-if {$early != 2} { error "cts: $early flip-flops of the core reset synchronizer found, not 2" }
+set die_width [microns [[$block getDieArea] xMax]]
+proc sink_region {x y} {
+    if {$y < $::partition_bottom} { return south }
+    if {$y < $::sram_bottom} { return [expr {$x < $::root_x ? "band_west" : "band_east"}] }
+    return "north_[expr {min(3, int(4.0 * $x / $::die_width))}]"
+}
+set regions [dict create]
+foreach iterm $top_sinks {
+    set box [$iterm getBBox]
+    dict lappend regions [sink_region [microns [$box xCenter]] [microns [$box yCenter]]] $iterm
+}
+
+# Put each region's root buffer at the middle of its sinks, fed from clock_top by a buffer beside it
+# A feed longer than 1,200 um gets a second buffer halfway, along the broadcast band first and then north or south,
+# so that no stage drives more than about 250 fF of wire.
+set region_nets {}
+set region_roots [dict create]
+set top_x [expr {$root_x}]
+set top_y [expr {$tree_y + 20.0}]
+dict for {region iterms} $regions {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + [microns [$box xCenter]]}]
+        set sum_y [expr {$sum_y + [microns [$box yCenter]]}]
+    }
+    set count [llength $iterms]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set feed [clock_buffer clock_feed_${region}_0 sky130_fd_sc_hd__clkbuf_16 $top_x [expr {$top_y + 10.0}] $top_net]
+    set run [expr {abs($x - $top_x)}]
+    set rise [expr {abs($y - $top_y)}]
+    if {$run + $rise > 1200.0} {
+        set half [expr {($run + $rise) / 2.0}]
+        if {$half <= $run} {
+            set middle [list [expr {$top_x + ($x > $top_x ? $half : -$half)}] $top_y]
+        } else {
+            set middle [list $x [expr {$top_y + ($y > $top_y ? 1 : -1) * ($half - $run)}]]
+        }
+        set feed [clock_buffer clock_feed_${region}_1 sky130_fd_sc_hd__clkbuf_16 {*}$middle $feed]
+    }
+    set net [clock_buffer clock_region_$region sky130_fd_sc_hd__clkbuf_16 $x $y $feed]
+    foreach iterm $iterms { $iterm connect $net }
+    lappend region_nets [$net getName]
+    dict set region_roots $region clock_region_$region
+    puts [format "cts: region %s, %d sinks, root at %.1f %.1f um, fed over %.0f um" $region $count $x $y [expr {$run + $rise}]]
+}
 
 # Legalize the tree's cells and hold them
 detailed_placement
 foreach inst $tree_cells { $inst setPlacementStatus LOCKED }
 
 # Leaf trees of the top's sinks and of the fabric clock
-# The trees behind the clock gates are built first, so that the tree above them is balanced to their delay.
+# The trees behind the clock gates are built first, so that the trees above them are balanced to their delay.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -129,7 +177,8 @@ if {![info exists ::clock_tree_options]} { set ::clock_tree_options {} }
 set tree_cells_options [list -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
 clock_tree_synthesis {*}$::clock_tree_options -clk_nets $gated_nets {*}$tree_cells_options
-clock_tree_synthesis {*}$::clock_tree_options -clk_nets {clock_top_sinks hclk} {*}$tree_cells_options
+clock_tree_synthesis {*}$::clock_tree_options -clk_nets [concat $region_nets hclk] {*}$tree_cells_options
+
 report_cts -out_file $reports/cts.txt
 
 # Read the constraints again, so that the port budgets count from the built tree
@@ -153,6 +202,51 @@ proc mean_arrival {pins} {
     expr {$sum / [llength $pins]}
 }
 
+set pad_cells {}
+# Balance the regions of the top to the latest of them
+# Delay cells go in ahead of each earlier region's root until its registers' mean arrival at the slow corner is
+# within 0.1 ns of the latest region's.
+set registers [get_cells -quiet -filter "ref_name !~ sky130_fd_sc_hd__sdlclkp_* && ref_name != iso_partition" [all_registers -edge_triggered -clock clk]]
+set region_pins [dict create]
+foreach cell $registers {
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        dict lappend region_pins [sink_region [microns $x] [microns $y]] $pin
+    }
+}
+set region_arrival [dict create]
+dict for {region pins} $region_pins { dict set region_arrival $region [mean_arrival $pins] }
+set target -1e9
+dict for {region arrival} $region_arrival {
+    puts [format "cts: region %s before balancing at %.3f ns" $region $arrival]
+    if {$arrival > $target} {
+        set target $arrival
+        set latest_region $region
+    }
+}
+puts [format "cts: latest region %s at %.3f ns" $latest_region $target]
+set region_pads 0
+dict for {region pins} $region_pins {
+    if {![dict exists $region_roots $region]} continue
+    set load [get_pins [dict get $region_roots $region]/A]
+    for {set pad 0} {$pad < 8} {incr pad} {
+        set lag [expr {$target - [mean_arrival $pins]}]
+        if {$lag < 0.1} break
+        set pad_cell [expr {$lag > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+        set root_box [[[ord::get_db_block] findInst [dict get $region_roots $region]] getBBox]
+        set cell [insert_buffer -buffer_cell $pad_cell -load_pins $load \
+            -location [list [microns [$root_box xMin]] [microns [$root_box yMin]]] \
+            -buffer_name clock_pad_$region -net_name clock_pad_${region}_net]
+        set load [get_pins [get_full_name $cell]/A]
+        lappend pad_cells [get_full_name $cell]
+        incr region_pads
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "cts: region %s at %.3f ns" $region [mean_arrival $pins]]
+}
+puts "cts: $region_pads delay cells to balance the regions"
+
 # Balance the top's tree and the partitions' registers
 # The partitions' registers see the tap's arrival and their own tree, which the partition's final stage records.
 # Delay cells go in at the root of the earlier side, the top's tree or both first branches, until the means of
@@ -165,12 +259,10 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set tap_pins [lmap tap $taps {get_pins "[[lindex $tap 2] getName]/clk"}]
-set registers [get_cells -quiet -filter "ref_name !~ sky130_fd_sc_hd__sdlclkp_* && ref_name != iso_partition" [all_registers -edge_triggered -clock clk]]
 set register_pins [get_pins -of_objects $registers -filter "is_clock == 1"]
 set top_loads [list [get_pins clock_top/A]]
 set branch_loads [list [get_pins clock_branch_west/A] [get_pins clock_branch_east/A]]
 set pads 0
-set pad_cells {}
 set side 0
 set step 0.0
 while {1} {

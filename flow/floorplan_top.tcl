@@ -17,6 +17,8 @@ set sram_height [expr {[$sram_master getHeight] / double($scale)}]
 # Stack of the die from the south: the south band (muon feeds, merge), the partitions, the broadcast band,
 # three SRAM rows around a write channel and a read channel, and the north strip (AHB-Lite bridge and pins).
 # The partitions stand on the pitch of their met3 pins, so that these stay on the top's tracks.
+# The north strip holds only the bridge's 167 registers beside the SRAMs' last row, so it gives up the 25 um
+# that bring the outline under the die-area goal.
 # The global route's congestion map sets the band heights. The merge of whole words first filled the
 # south band's horizontal tracks, while the broadcast band uses two thirds of its own and the read channel holds
 # only the read-side registers of rows 2 and 3, so the south band takes 40 um from each of the other two.
@@ -25,7 +27,7 @@ set partition_y [expr {ceil(352.0 / $step_y) * $step_y}]
 set broadcast_band 210.0
 set write_channel 100.0
 set read_channel 70.0
-set north_strip 60.0
+set north_strip 35.0
 set row_1 [expr {$partition_y + $partition_height + $broadcast_band}]
 set row_2 [expr {$row_1 + $sram_height + $write_channel}]
 set row_3 [expr {$row_2 + $sram_height + $read_channel}]

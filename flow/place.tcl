@@ -32,8 +32,14 @@ if {$level eq "iso_partition"} {
 }
 
 # Repair slew, load and fan-out, the scan enable's tree included
+# At the top no wire runs longer than the specification's 700 um between repeaters, so that the slew stays within
+# the limit and no net carries millimetres of metal into one gate.
 estimate_parasitics -placement
-repair_design
+if {$level eq "iso_partition"} {
+    repair_design
+} else {
+    repair_design -max_wire_length 700
+}
 
 # Repair setup on the placed wires; hold waits for the clock tree
 repair_timing -setup

@@ -91,3 +91,14 @@ foreach {column_x column_banks} [lsort -stride 2 -integer -index 0 $columns] {
     fence broadcast_[join $column_banks _] [list [microns [$macro xMin]] $broadcast_bottom [microns [$macro xMax]] $broadcast_top] \
         [instances_matching $pattern]
 }
+
+# Reset stage of each partition beside the partition's reset pin
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "iso_partition"} continue
+    regexp {(\d+)$} [$inst getName] -> number
+    set pin [[$inst findITerm rst_n] getBBox]
+    set x [microns [$pin xCenter]]
+    set y [microns [$pin yMax]]
+    fence reset_part_$number [list [expr {$x - 15.0}] $y [expr {$x + 15.0}] [expr {$y + 15.0}]] \
+        [instances_matching "^g_part_reset\\\[$number\\\]\\.u_reset_part\\."]
+}

@@ -30,7 +30,7 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 # on its long wires. Without the margin the same floorplan routed clean in one run and kept 492 violations in the
 # next, after a change of port budgets.
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 700
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -11,12 +11,15 @@ from collections import defaultdict
 
 KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef",
                        "sky130_fd_sc_hd.lef")
+TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "techlef",
+                        "sky130_fd_sc_hd__nom.tlef")
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 PARTITION = "iso_partition"
 
 # Floorplan and scan targets of each level
 PARTITION_TARGETS = {
     "utilization": 0.60,
+    "max_area_mm2": 0.4902,
     "top_layer": "met4",
     "chains": {"clk": 4},
     "edges": {
@@ -32,7 +35,7 @@ TOP_TARGETS = {
     "top_layer": "met5",
     "chains": {"clk": 4, "hclk": 1},
     "partition_chains": 16,
-    "max_area_mm2": 7.0,
+    "max_area_mm2": 6.95,
     "max_aspect": 1.25,
     "max_channel_um": 30.0,
     "west_margin_um": 50.0,
@@ -108,6 +111,15 @@ def read_lef(paths):
                 "pins": pins,
             }
     return macros
+
+
+def read_pitches(path):
+    pitches = {}
+    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", open(path).read(), re.S | re.M):
+        pitch = re.search(r"^\s*PITCH\s+([\d.]+)", match.group(2), re.M)
+        if pitch:
+            pitches[match.group(1)] = float(pitch.group(1))
+    return pitches
 
 
 def section(text, name):
@@ -195,10 +207,11 @@ def check_outline(report, layout, targets, level):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = max(width, height) / min(width, height)
-    if level == PARTITION:
-        report.check("outline", True, f"die {width:.2f} by {height:.2f} um")
-        return
     area = width * height / 1e6
+    if level == PARTITION:
+        report.check("outline", area <= targets["max_area_mm2"],
+                     f"die {width:.2f} by {height:.2f} um, {area:.4f} mm2 (at most {targets['max_area_mm2']})")
+        return
     report.check("outline", area <= targets["max_area_mm2"] and aspect <= targets["max_aspect"],
                  f"die {width:.2f} by {height:.2f} um, {area:.3f} mm2 (at most {targets['max_area_mm2']}), "
                  f"aspect {aspect:.3f} (at most {targets['max_aspect']})")
@@ -279,6 +292,29 @@ def check_pins(report, layout, targets, level):
                  + "".join(f"; {text}" for text in (wrong_edge + unmatched)[:5]))
     report.check("pin layers", not wrong_layer,
                  f"{len(wrong_layer)} pins on a layer their edge does not take" + "".join(f"; {t}" for t in wrong_layer[:5]))
+
+    # Pins on one edge and layer must stand at least the layer's track pitch apart
+    pitches = read_pitches(TECH_LEF)
+    crowded = []
+    spans = []
+    rows = defaultdict(list)
+    for name, pin in layout["pins"].items():
+        if name in ("VPWR", "VGND") or pin["x"] is None:
+            continue
+        edge = edge_of(pin, die)
+        rows[(edge, pin["layer"])].append((pin["y"] if edge in ("east", "west") else pin["x"], name))
+    for (edge, layer), places in sorted(rows.items()):
+        places.sort()
+        pitch = pitches.get(layer)
+        if pitch is None:
+            crowded.append(f"{layer} has no pitch in the technology LEF")
+            continue
+        closest = min((b[0] - a[0], a[1], b[1]) for a, b in zip(places, places[1:])) if len(places) > 1 else None
+        spans.append(f"{edge} {layer}: {len(places)} pins from {places[0][0]:.1f} to {places[-1][0]:.1f} um"
+                     + (f", closest {closest[0]:.2f} um" if closest else ""))
+        if closest and closest[0] < pitch - 1e-6:
+            crowded.append(f"{closest[1]} and {closest[2]} on {layer} stand {closest[0]:.2f} um apart, under the {pitch} um pitch")
+    report.check("pin pitch", not crowded, "; ".join(crowded[:5] + spans))
 
     pins = layout["pins"]
     if level == PARTITION:

@@ -68,7 +68,7 @@ sdc = ["constraints/kasama_gmt.shift.sdc"]
 # The SRAM's address and mask pins have a 0.04 ns slew limit in its only view, which no cell of the kit meets
 [[timing.macro_pin]]
 name = ["u_bank*/addr0*", "u_bank*/addr1*", "u_bank*/wmask0*"]
-reason = "the kit's SRAM view limits these pins to 0.04 ns, below any driver's slew; they are held to the constraints' 1.5 ns"
+reason = "the kit's SRAM view limits these pins to 0.04 ns, below any driver's slew; they are held to the constraints' 0.5 ns, where the view's tables and its default limit end"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -104,8 +104,8 @@ reason = "asynchronous assertion, release through the core reset's two stages"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb_bridge.core_up", "u_core_reset.second_stage"]
-reason = "the core side's up flag reaches the fabric side through the core-up synchroniser, whose stages the core reset clears at once; at its release the flag is still 0"
+from = ["u_ahb_bridge.core_up", "u_reset_bridge.stage"]
+reason = "the core side's up flag reaches the fabric side through the core-up synchroniser, whose stages the bridge's core reset stage clears at once; at its release the flag is still 0"
 
 [[crossing]]
 scheme = "qualified"

@@ -17,6 +17,7 @@ repair_timing -setup
 estimate_parasitics -placement
 repair_timing -recover_power 100
 source flow/port_buffers.tcl
+source flow/port_diodes.tcl
 detailed_placement
 check_placement -verbose
 save_stage 5_detail

@@ -91,7 +91,8 @@ $(PART)/layout/3_scan.odb: $(PART)/layout/2_power.odb flow/scan_swap.tcl $(part_
 $(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
-$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl flow/port_buffers.tcl $(part_common)
+$(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl flow/port_buffers.tcl \
+		flow/port_diodes.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/detail_partition.tcl,$(@D)/5_detail.log)
 
 cts-part: $(PART)/layout/6_cts.odb
@@ -117,10 +118,11 @@ $(PART)/layout/final.odb: $(PART)/layout/7_route.odb flow/finish.tcl $(part_comm
 $(PART)/layout/final.gds: $(PART)/layout/final.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --gds $@ 2>&1 | tee $(@D)/9_gds.log
 
-# Views of the routed partition for the top, the timing views one corner a session
+# Views of the routed partition for the top, the timing views one corner a session, and the abstract's antenna figures
 PART_LIBS := $(foreach corner,slow typical fast,$(PART_VIEWS)/iso_partition.$(corner).lib)
 PART_HANDOFF := $(foreach file,v sdc slow.spef typical.spef fast.spef gds,$(PART_VIEWS)/iso_partition.$(file))
 views-part: $(PART_VIEWS)/iso_partition.lef $(PART_LIBS) $(PART_HANDOFF)
+	python3 scripts/check_abstract_antenna.py --lef $(PART_VIEWS)/iso_partition.lef --def $(PART)/layout/final.def --cells $(CELL_LEF)
 
 $(PART_VIEWS)/iso_partition.lef: $(PART_VIEWS)/iso_partition.slow.lib ;
 

@@ -10,8 +10,15 @@ set moved 0
 foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} { continue }
     set net [$term getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
-    set inst [[lindex [$net getITerms] 0] getInst]
+    if {$net eq "NULL"} { continue }
+
+    # The pin's own diode is no load
+    set loads [lmap iterm [$net getITerms] {
+        if {[string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} { continue }
+        set iterm
+    }]
+    if {[llength $loads] != 1} { continue }
+    set inst [[lindex $loads 0] getInst]
     if {![string match "*__buf_*" [[$inst getMaster] getName]]} { continue }
 
     # Put it just inside the core, level with the pin

@@ -3,6 +3,10 @@
 set start final
 source flow/setup.tcl
 
+# One corner a session
+# With several corners loaded, the fast view would take the slow clock-to-output delays and hide hold misses at the top.
+if {[dict size $libraries] != 1} { error "views: [dict size $libraries] corners loaded, a view takes one" }
+
 set out $::env(OUT)
 set corner $::env(CORNER)
 file mkdir $out

@@ -48,6 +48,12 @@ module iso_lane
   localparam int GROUP_BANKS = 3;
   localparam int TREE_BITS = WINDOW_SUM_BITS;
 
+  // live bits of the partial sums
+  localparam int WINDOW_HIGH = 7;
+  localparam int WINDOW_LOW[4] = '{0, 1, 0, 3};
+  localparam int INNER_HIGH[3] = '{6, 7, 6};
+  localparam int INNER_LOW[3] = '{0, 1, 2};
+
   logic arrival_clk;
   logic limit_clk;
   logic capture_clk;
@@ -70,7 +76,9 @@ module iso_lane
   logic [1:0] arrival_second_bank;
   logic arrival_second_half;
   logic [STORES-1:0][2:0] arrival_store_quad;
+  // verilator lint_off UNUSEDSIGNAL
   logic [STORES-1:0] arrival_store_in_map;
+  // verilator lint_on UNUSEDSIGNAL
   logic [WIDTH-1:0] arrival_column_half;
   logic [WORD_SUMS-1:0] arrival_offset_select;
 
@@ -81,6 +89,7 @@ module iso_lane
   logic [WORD_SUMS-1:0] origin_offset_select;
   logic [WIDTH-1:0] origin_column_half;
   logic [STORES-1:0][2:0] origin_store_quad;
+  logic [STORES-2:0] origin_edge_in_map;
   logic [STORES-1:0] origin_store_in_map;
 
   logic [STORES-1:0][WIDTH-1:0][SUM_BITS-1:0] window;
@@ -89,7 +98,9 @@ module iso_lane
   logic [11:0][TREE_BITS-1:0] window_level2;
   logic [7:0][TREE_BITS-1:0] window_level3;
   logic [5:0][TREE_BITS-1:0] window_level4;
+  // verilator lint_off UNUSEDSIGNAL
   logic [3:0][TREE_BITS-1:0] window_level5;
+  // verilator lint_on UNUSEDSIGNAL
   logic [2:0][TREE_BITS-1:0] window_level6;
   logic [1:0][TREE_BITS-1:0] window_level7;
   logic [3:0][TREE_BITS-1:0] window_partial;
@@ -269,8 +280,12 @@ module iso_lane
     origin_offset_select <= arrival_offset_select;
     origin_column_half <= arrival_column_half;
     origin_store_quad <= arrival_store_quad;
-    origin_store_in_map <= arrival_store_in_map;
+    origin_edge_in_map <= {arrival_store_in_map[STORES-1:2], arrival_store_in_map[0]};
   end
+
+  // The first window row lies between -2 and 25, so the row of group 1 among the first four is
+  // always in the map, and store 1 needs no register for it.
+  assign origin_store_in_map = {origin_edge_in_map[STORES-2:1], 1'b1, origin_edge_in_map[0]};
 
   // Each store keeps the five window columns, taken from the two phi words as they arrive, and
   // rows outside the map stay 0.
@@ -372,10 +387,25 @@ module iso_lane
     inner_level4[2] = inner_level3[3];
   end
 
-  always_ff @(posedge clk) begin
-    window_partial <= window_level5;
-    for (int i = 0; i < 3; i++)
-      inner_partial[i] <= inner_level4[i][INNER_SUM_BITS-1:0];
+  // Register only the bits of the partial sums that the carry-save tree can set. The terms are
+  // 5 bits wide, so the upper bits of each partial and the low bits of the shifted carries are
+  // 0 for every window.
+  for (genvar i = 0; i < 4; i++) begin : g_window_partial
+    logic [WINDOW_HIGH:WINDOW_LOW[i]] live;
+
+    always_ff @(posedge clk)
+      live <= window_level5[i][WINDOW_HIGH:WINDOW_LOW[i]];
+
+    assign window_partial[i] = TREE_BITS'(live) << WINDOW_LOW[i];
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_inner_partial
+    logic [INNER_HIGH[i]:INNER_LOW[i]] live;
+
+    always_ff @(posedge clk)
+      live <= inner_level4[i][INNER_HIGH[i]:INNER_LOW[i]];
+
+    assign inner_partial[i] = INNER_SUM_BITS'(live) << INNER_LOW[i];
   end
 
   // window sum S and inner sum Q, cycle 26

@@ -13,18 +13,21 @@ module local_sort
   input  logic [L-1:0] live_next,
   input  logic [L-1:0][RANK_BITS-1:0] rank_next,
   input  logic [L-1:0] entry_live,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [L-1:0][63:0] entry_word,
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic sort_valid,
   output logic [L-1:0][63:0] sort_data
 );
 
   localparam int COUNT_BITS = LANE_BITS;
+  localparam int WORD_BITS = RANK_LSB + RANK_BITS;
 
-  logic [L-1:0][L-1:0] beats_next;
   logic [L-1:0][L-1:0] beats;
   logic [L-1:0][L-1:0] place_select;
-  logic [L-1:0][63:0] sorted;
+  logic [L-1:0][WORD_BITS-1:0] sorted;
+  logic [L-1:0][WORD_BITS-1:0] sorted_words;
   logic sort_clk;
 
   // a > b in a tree of 2-bit steps, so that the compare takes four levels, not a carry chain
@@ -55,24 +58,31 @@ module local_sort
 
   // Entry i beats entry j if it is live and j is empty, or has a greater rank, or an equal
   // rank and a lower lane. All entries share the partition. The comparisons are registered
-  // with the entries, one cycle before the sort.
+  // with the entries, one cycle before the sort, and no entry beats itself.
   for (genvar j = 0; j < L; j++) begin : g_entry
     for (genvar i = 0; i < L; i++) begin : g_other
-      if (i < j) begin : g_lower
-        assign beats_next[j][i] = live_next[i] & (~live_next[j] | ~greater(16'(rank_next[j]), 16'(rank_next[i])));
-      end else if (i > j) begin : g_higher
-        assign beats_next[j][i] = live_next[i] & (~live_next[j] | greater(16'(rank_next[i]), 16'(rank_next[j])));
-      end else begin : g_self
-        assign beats_next[j][i] = 1'b0;
+      if (i == j) begin : g_self
+        assign beats[j][i] = 1'b0;
+      end else begin : g_pair
+        logic beat_next;
+        logic beat;
+
+        if (i < j) begin : g_lower
+          assign beat_next = live_next[i] & (~live_next[j] | ~greater(16'(rank_next[j]), 16'(rank_next[i])));
+        end else begin : g_higher
+          assign beat_next = live_next[i] & (~live_next[j] | greater(16'(rank_next[i]), 16'(rank_next[j])));
+        end
+
+        always_ff @(posedge clk or negedge rst_n)
+          if (!rst_n)
+            beat <= 1'b0;
+          else
+            beat <= beat_next;
+
+        assign beats[j][i] = beat;
       end
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      beats <= '0;
-    else
-      beats <= beats_next;
 
   // place each word where the count of entries that beat it says
   for (genvar j = 0; j < L; j++) begin : g_place
@@ -100,7 +110,7 @@ module local_sort
     for (int place = 0; place < L; place++) begin
       sorted[place] = '0;
       for (int j = 0; j < L; j++)
-        sorted[place] = sorted[place] | (place_select[place][j] ? entry_word[j] : '0);
+        sorted[place] = sorted[place] | (place_select[place][j] ? entry_word[j][WORD_BITS-1:0] : '0);
     end
   end
 
@@ -114,9 +124,14 @@ module local_sort
 
   always_ff @(posedge sort_clk or negedge rst_n)
     if (!rst_n)
-      sort_data <= '0;
+      sorted_words <= '0;
     else
-      sort_data <= sorted;
+      sorted_words <= sorted;
+
+  // the top bit of every output word is 0
+  for (genvar place = 0; place < L; place++) begin : g_word
+    assign sort_data[place] = {1'b0, sorted_words[place]};
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)

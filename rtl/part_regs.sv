@@ -45,7 +45,8 @@ module part_regs
   logic hit;
   logic write;
   logic read;
-  logic [31:0] read_value;
+  logic [DATA_BITS-1:0] read_value;
+  logic [DATA_BITS-1:0] read_data;
 
   logic [PHI_ENTRIES-1:0][ENTRY_BITS-1:0] phi_table;
   logic [ETA_ENTRIES-1:0][ENTRY_BITS-1:0] phi_row;
@@ -227,10 +228,13 @@ module part_regs
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       cfg_ready <= 1'b0;
-      cfg_rdata <= '0;
+      read_data <= '0;
     end else begin
       cfg_ready <= hit;
-      cfg_rdata <= read ? read_value : '0;
+      read_data <= read ? read_value : '0;
     end
+
+  // no register is wider than 16 bits, so the upper half reads 0
+  assign cfg_rdata = 32'(read_data);
 
 endmodule

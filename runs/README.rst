@@ -121,3 +121,13 @@ pictures come from ``scripts/layout_picture.py``.
      - 0
      - 0
      - 299,910
+   * - `partition utilization <2026-12-24-partition-utilization.rst>`_
+     - uncommitted, on 6804242
+     - iso_partition
+     - GDS, whole sign-off run (OPEN: bench, gate simulation, coverage and mutants on the top's reset timing)
+     - +0.123 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     - 0
+     - 0
+     - 296,314; 59.8% placed

@@ -1,18 +1,18 @@
 name,figure,value
 iso_partition,bench_cycles_per_event,16
 iso_partition,bench_latency_cycles,31
-iso_partition,cell_area_um2,299910
+iso_partition,cell_area_um2,296314
 iso_partition,core_area_um2,489875
 iso_partition,die_area_um2,490200
 iso_partition,excepted_endpoints,0
 iso_partition,exceptions,4
-iso_partition,hold_slack_ns,0.098463
+iso_partition,hold_slack_ns,0.106628
 iso_partition,period_ns,8.889
-iso_partition,power_mw,19.7716
-iso_partition,setup_slack_ns,0.102519
-iso_partition,synth_cells,23255
-iso_partition,timed_endpoints,22746
-iso_partition,wire_length_um,1.55491e+06
+iso_partition,power_mw,18.8203
+iso_partition,setup_slack_ns,0.123285
+iso_partition,synth_cells,22915
+iso_partition,timed_endpoints,22390
+iso_partition,wire_length_um,1.54157e+06
 kasama_gmt,bench_cycles_per_event,16
 kasama_gmt,bench_latency_cycles,31
 kasama_gmt,cell_area_um2,304815

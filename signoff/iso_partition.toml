@@ -83,3 +83,17 @@ reason = "no partition register is wider than 16 bits"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer of its own; the top's bypasses it in test mode"
+
+# Outputs that the interface holds at 0
+[[allow]]
+what = "constant_output"
+names = [
+  "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]",
+  "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]",
+]
+reason = "no partition register is wider than 16 bits, so the upper half of the read data is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["sort_data[63]", "sort_data[127]", "sort_data[191]", "sort_data[255]", "sort_data[319]"]
+reason = "bit 63 of every output word is 0"

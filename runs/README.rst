@@ -6,7 +6,7 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level's last whole run; the command generates it. The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
-pictures come from ``scripts/layout_picture.py``.
+pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ pictures come from ``scripts/layout_picture.py``.
      - 0
      - 299,910
    * - `partition utilization <2026-12-24-partition-utilization.rst>`_
-     - uncommitted, on 6804242
+     - 0c1912f
      - iso_partition
      - GDS, whole sign-off run (OPEN: bench, gate simulation, coverage and mutants on the top's reset timing)
      - +0.123 (sign-off)
@@ -131,3 +131,23 @@ pictures come from ``scripts/layout_picture.py``.
      - 0
      - 0
      - 296,314; 59.8% placed
+   * - `hand-off <2026-12-24-handoff.rst>`_
+     - 561e1bb, on the layouts of 85a7b8d
+     - both
+     - hand-off folder, IR drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top closure, first round <2026-12-24-top-closure-1.rst>`_
+     - 6804242 to 1b1ba72
+     - kasama_gmt
+     - clock tree (placed), placement variants at global route, detailed route
+     - +0.143 (placed tree)
+     - 0
+     - +0.054 (placed tree)
+     - 83,534 tracks at global route
+     - route not closed, see record
+     - -

@@ -10,68 +10,69 @@ SRAMs and four copies of one hardened partition of five isolation lanes.
 
 ![Routed top level](runs/pictures/top_routed.png)
 
-The routed top level of commit `85a7b8d`: SRAMs in three rows at the
-north, the broadcast band below them with the clock H-tree, the four
-partitions, and the merge in the south band.
+The routed top level of commit `85a7b8d`, drawn by unit: SRAMs in three
+rows at the north, the broadcast band below them, the four partitions, and
+the merge in the south band. The clock tree of the same layout is in
+`runs/pictures/top_clock.png`, beside its tap report
+(`runs/2026-12-24-tap-arrivals.txt`).
 
 ## Targets and results
 
-The partition is signed off: its whole sign-off run passes on the layout
-of commit `865e34f` and again on `85a7b8d`
-(`runs/2026-12-24-partition-signoff-pass.rst`). The top is not signed off.
-Its figures come from the routed top of commit `85a7b8d` (whole sign-off
-run and the project's own target scripts), unless a row says otherwise.
+The design is not signed off. The partition's whole sign-off run passed
+on the layouts of `865e34f` and `85a7b8d`; its present layout, with the
+constant registers removed, is described in
+`runs/2026-12-24-partition-utilization.rst`. The top has not passed
+sign-off. Unless a row names another run, the top's figures come from the
+routed top of `85a7b8d` (its last whole sign-off run and the project's
+target scripts), which predates the reset stages, the regional clock
+tree and the smaller outline of this commit (`runs/2026-12-24-top-closure-1.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one event per 16 cycles | 16 | bench run `workload` |
 | Latency | at most 31 cycles, fixed | 31; a silent port's event goes out 33 cycles after the first burst (link fault) | bench run `workload`, design review M1 |
-| Cells | about 104,000 | 109,484 (4 x 23,255 + 16,464) | synthesis |
-| Setup slack, slow corner | met | partition +0.103 ns (sign-off); top -1.382 ns, output -1.463 ns, recovery -0.658 ns (open) | sign-off slack |
-| Hold slack, fast corner | met | partition +0.098 ns; top -0.018 ns on one scan path (open) | sign-off slack |
-| Utilization | 60% partition, 55% top | 60.5% (open), 54.3% | floorplan check |
-| Outline | at most 7 mm2, aspect 1 to 1.25 | 6.998 mm2, 1.16 | floorplan |
+| Cells | about 104,000 | 22,915 a partition after synthesis (was 23,255); top 16,464 at `85a7b8d` | synthesis |
+| Setup slack, slow corner | met | partition +0.123 ns (sign-off, partition utilization run); top -1.382 ns, output -1.463 ns, recovery -0.658 ns (open, `85a7b8d`) | sign-off slack |
+| Hold slack, fast corner | met | partition +0.107 ns; top -0.018 ns on one scan path (open, `85a7b8d`) | sign-off slack |
+| Utilization | 60% partition, 55% top | 59.8%; top 53.6% on a placement variant of this commit | floorplan check |
+| Outline | at most 6.95 mm2 (top) and 490,200 um2 (partition), aspect 1 to 1.25 | 6.937 mm2, 1.15; partition 570 x 860 um | floorplan check |
 | Channels between partitions | at most 30 um | 29.84 um | floorplan check |
-| Clock insertion | at most 7.0 ns from the corner pin | 8.447 ns (open); 6.562 ns on the first routed top (`c49071b`) | clock targets |
-| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.148 ns, 5.956 ns (open, see below), 23 ps | clock targets |
-| Hold buffers | under 2% of cell area | 0.90% of the design (3.9% of the top's own cells) | clock targets |
-| Static IR drop | 3% per rail | partition and top pass | sign-off ir |
-| Antennas | none | partition none; top 98 nets (open) | sign-off antenna |
+| Clock insertion | at most 7.0 ns from the corner pin | 8.447 ns at `85a7b8d` (open); placed tree of this commit: top registers 5.33 to 5.60 ns, partition registers at 5.66 ns mean | clock targets, clock tree stage |
+| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.148 ns, 5.956 ns at `85a7b8d` (open; counted from the synchronizer on the root, which now sits on a leaf), 23 ps | clock targets |
+| Hold buffers | under 2% of cell area | 0.90% of the design (3.9% of the top's own cells) at `85a7b8d`; the tree stage of this commit adds 180 (807 before) | clock targets |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.40%, top 0.51% (layouts of `85a7b8d`, hand-off run) | sign-off ir |
+| Antennas | none | partition none; top 98 nets at `85a7b8d` (open) | sign-off antenna |
 | DRC, LVS | clean | partition clean; top LVS passes, DRC see `runs/2026-12-24-top-signoff.rst` | sign-off decks |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Top global route | no overflow | 6.7% of the die over capacity before the tree (open); detailed route without a violation | flow |
-
-The skew across levels counts the core reset synchronizer's two
-flip-flops, which take their clock from the H-tree root on purpose, so
-that the reset has time to cross the die (earliest at 2.09 ns). The
-partitions' registers lie between 7.86 and 8.05 ns and the top's latest
-at 7.88 ns, but the script gives no earliest top register apart from the
-synchronizer, so the skew without it has not been measured.
+| Top global route | no overflow | 83,534 tracks over capacity in the global-route stage of this commit (66,386 at `85a7b8d`) (open) | flow |
 
 ## Status
 
-Closed: the specification and interface pages, the design review and the
-review of the rank merge, the reference model and its cases, the RTL of
-both levels, the testbench (twelve runs; 100% line and branch coverage and
-the mutant bars at both levels), constraints for both modes, synthesis,
-scan, floorplan, power grid, placement, clock tree, routing, GDS and
-hand-off views of the partition, which is signed off, and the top's H-tree
-with balanced leaf trees, its routing (no router violation), extraction
-and GDS with the SRAMs and four partitions. The project's own checks run:
-scan shift, reset and equivalence of both levels' netlists, the clock
-targets and flat timing. `make signoff` and `make handoff` are written but
-have not been run whole.
+Closed: the specification and interface pages, the design review with
+the test or run of each case, the review of the rank merge, the reference
+model and its cases, the RTL of both levels, the testbench (100% line and
+branch coverage and the mutant bars at both levels, with every reset test
+that the requirements list), constraints for both modes, synthesis, scan,
+floorplan, power grid, placement, clock tree, routing, GDS and views of
+the partition, the top's H-tree with a leaf tree per region, the
+hand-off folder (`make handoff`, recorded in `runs/2026-12-24-handoff.rst`
+on the layout of `85a7b8d`), the integration notes and the pictures.
 
 Open, in `signoff/pending` with their figures and causes: the top's
-setup, output, recovery and one hold path, its antenna nets and electrical
-limits (slew and load on long wires), its global-route overflow, its
-clock insertion and skew across levels, flat timing, the partition's
-utilization, and one unconstrained AHB-Lite input.
+setup, output, recovery and one hold path, its antenna nets and
+electrical limits (slew and load on long wires), its global-route
+overflow and router violations, its clock insertion and skew across
+levels, flat timing, and one unconstrained AHB-Lite input. The SRAM
+address and mask pins are held to 1.5 ns by the constraints; a limit of
+0.5 ns over the top cost a third more global-route overflow and broke the
+top's utilization limit, so it is not applied. `make signoff` has not been
+run whole on this commit.
 
-The RTL is frozen at commit `4f0fa5a` (`runs/2026-12-24-rtl-freeze.rst`).
-A later RTL change needs a reason from a report, a review or a failing
-test; the top's timing may give one (the reset distribution and the
-scheduler's paths to the far banks).
+The RTL was frozen at commit `4f0fa5a` (`runs/2026-12-24-rtl-freeze.rst`).
+Since then the top takes the core reset through a registered stage per
+region, the scheduler keeps a copy of `RING_DELAY`, and the partition no
+longer registers bits that are constant by design, each for a reason
+given in its run record.
 
 ## Use
 

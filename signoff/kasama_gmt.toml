@@ -57,6 +57,17 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# In shift mode the tester drives the resets as static pins in step with its 40 ns shift clocks
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kasama_gmt.func.sdc"]

@@ -26,22 +26,27 @@ sign-off. Unless a row names another run, the top's figures come from the
 routed top of `85a7b8d` (its last whole sign-off run and the project's
 target scripts), which predates the reset stages, the regional clock
 tree and the smaller outline of this commit (`runs/2026-12-24-top-closure-1.rst`).
+Rows that name "the routed top of this round" come from the layout of
+commit `1b1ba72` (`make layout-top`, 8 threads) with the partition views
+of the commit before the constant registers were removed; its final
+netlist passes equivalence, scan shift through all 21 chains and the
+four-state reset check, and `make clock-targets` passes on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one event per 16 cycles | 16 | bench run `workload` |
 | Latency | at most 31 cycles, fixed | 31; a silent port's event goes out 33 cycles after the first burst (link fault) | bench run `workload`, design review M1 |
 | Cells | about 104,000 | 22,915 a partition after synthesis (was 23,255); top 16,464 at `85a7b8d` | synthesis |
-| Setup slack, slow corner | met | partition +0.123 ns (sign-off, partition utilization run); top -1.382 ns, output -1.463 ns, recovery -0.658 ns (open, `85a7b8d`) | sign-off slack |
-| Hold slack, fast corner | met | partition +0.107 ns; top -0.018 ns on one scan path (open, `85a7b8d`) | sign-off slack |
+| Setup slack, slow corner | met | partition +0.123 ns (sign-off, partition utilization run); top -0.008 ns in the flow's final timing of the routed top of this round (open, sign-off not run); -1.382 ns, output -1.463 ns and recovery -0.658 ns at sign-off of `85a7b8d` | sign-off slack, flow |
+| Hold slack, fast corner | met | partition +0.107 ns; top +0.039 ns in the flow's final timing of this round; -0.018 ns on one scan path at sign-off of `85a7b8d` (open) | sign-off slack, flow |
 | Utilization | 60% partition, 55% top | 59.8%; top 53.6% on a placement variant of this commit | floorplan check |
 | Outline | at most 6.95 mm2 (top) and 490,200 um2 (partition), aspect 1 to 1.25 | 6.937 mm2, 1.15; partition 570 x 860 um | floorplan check |
 | Channels between partitions | at most 30 um | 29.84 um | floorplan check |
-| Clock insertion | at most 7.0 ns from the corner pin | 8.447 ns at `85a7b8d` (open); placed tree of this commit: top registers 5.33 to 5.60 ns, partition registers at 5.66 ns mean | clock targets, clock tree stage |
-| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.148 ns, 5.956 ns at `85a7b8d` (open; counted from the synchronizer on the root, which now sits on a leaf), 23 ps | clock targets |
-| Hold buffers | under 2% of cell area | 0.90% of the design (3.9% of the top's own cells) at `85a7b8d`; the tree stage of this commit adds 180 (807 before) | clock targets |
+| Clock insertion | at most 7.0 ns from the corner pin | 6.580 ns on the routed top of this round (8.447 ns at `85a7b8d`) | clock targets |
+| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.148 ns, 0.679 ns, 5 ps on the routed top of this round | clock targets |
+| Hold buffers | under 2% of cell area | 0.35% of the design, 1.43% of the top's own cell area and 0.05% of a partition's, on the routed top of this round | clock targets |
 | Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.40%, top 0.51% (layouts of `85a7b8d`, hand-off run) | sign-off ir |
-| Antennas | none | partition none; top 98 nets at `85a7b8d` (open) | sign-off antenna |
+| Antennas | none | partition none; top 98 nets at sign-off of `85a7b8d`, 92 by the router's check on the routed top of this round (open) | sign-off antenna, flow |
 | DRC, LVS | clean | partition clean; top LVS passes, DRC see `runs/2026-12-24-top-signoff.rst` | sign-off decks |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Top global route | no overflow | 83,534 tracks over capacity in the global-route stage of this commit (66,386 at `85a7b8d`) (open) | flow |
@@ -61,8 +66,8 @@ on the layout of `85a7b8d`), the integration notes and the pictures.
 Open, in `signoff/pending` with their figures and causes: the top's
 setup, output, recovery and one hold path, its antenna nets and
 electrical limits (slew and load on long wires), its global-route
-overflow and router violations, its clock insertion and skew across
-levels, flat timing, and one unconstrained AHB-Lite input. The SRAM
+overflow and router violations, flat timing (last run on `85a7b8d`), and
+one unconstrained AHB-Lite input. The SRAM
 address and mask pins are held to 1.5 ns by the constraints; a limit of
 0.5 ns over the top cost a third more global-route overflow and broke the
 top's utilization limit, so it is not applied. `make signoff` has not been

@@ -125,6 +125,51 @@ first iteration, 1,157,236 of them met2 shorts, and was stopped; the pins
 and the output registers went back to their earlier places, so out_data
 keeps its long wire.
 
-Not checked in this round: sign-off of the top, flat timing, the clock
-targets on the routed top and the antenna count, all of which wait for a
-routed top with the new partition views.
+Routed top
+----------
+
+``make layout-top`` on ``1b1ba72`` (32 minutes at 8 threads, with the
+partition views of the commit before the constant registers were
+removed) converged in detailed routing to 2 violations, and after two
+rounds of diode repair ended with 30 router violations and 92 antenna
+nets by the router's check. Its final timing and the project's checks on
+its final netlist:
+
+.. code-block:: text
+
+   flow: clock latency at the slow corner from 3.272 to 6.519 ns
+   flow: setup worst slack: worst slack max -0.008
+   flow: hold worst slack: worst slack min 0.039
+   check_routed: kasama_gmt: pass
+   targets: kasama_gmt clock targets: PASS
+   equivalence: PASS
+   SCAN PASS
+   RESET PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``85a7b8d``
+     - this round
+   * - Setup, flow's final timing (ns)
+     - -2.065
+     - -0.008
+   * - Hold, flow's final timing (ns)
+     - +0.029
+     - +0.039
+   * - Insertion, slow corner (ns)
+     - 8.447
+     - 6.580
+   * - Skew across levels (ns)
+     - 5.956
+     - 0.679
+   * - Hold buffers, top's own cell area
+     - 3.9%
+     - 1.43%
+   * - Router violations, antenna nets (router's check)
+     - 0, 99
+     - 30, 92
+
+Not checked in this round: sign-off of the top and flat timing, which
+wait for a routed top with the partition of this commit.

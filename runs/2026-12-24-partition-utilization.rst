@@ -130,3 +130,19 @@ the top's RTL from before those stages, all 15 runs, coverage (100%) and
 both mutant bars pass on the new partition RTL. The partition therefore
 stays unsigned until the top's reset timing and the bench agree. The top
 has not been rerun with the new views.
+
+Sign-off again
+--------------
+
+Gate simulation of run ``ahb`` failed from the all-ones start on the
+scheduler's assertion, because the bench of this round let the core run
+unreset while the fabric reset was tested alone. The bench now holds the
+core in reset meanwhile (commit ``11acc43``), and the whole sign-off run
+of the same layout gives:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 636 s
+   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS iso_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults

@@ -124,7 +124,7 @@ pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`
    * - `partition utilization <2026-12-24-partition-utilization.rst>`_
      - 0c1912f
      - iso_partition
-     - GDS, whole sign-off run (OPEN: bench, gate simulation, coverage and mutants on the top's reset timing)
+     - GDS, whole sign-off run: SIGNOFF PASS with the bench of 11acc43
      - +0.123 (sign-off)
      - 0
      - +0.107 (sign-off)

@@ -18,10 +18,10 @@ the merge in the south band. The clock tree of the same layout is in
 
 ## Targets and results
 
-The design is not signed off. The partition's whole sign-off run passed
-on the layouts of `865e34f` and `85a7b8d`; its present layout, with the
-constant registers removed, is described in
-`runs/2026-12-24-partition-utilization.rst`. The top has not passed
+The design is not signed off. The partition is: its whole sign-off run
+gives SIGNOFF PASS (29 checks) on its present layout, with the constant
+registers removed, and the testbench of commit `11acc43`
+(`runs/2026-12-24-partition-utilization.rst`). The top has not passed
 sign-off. Unless a row names another run, the top's figures come from the
 routed top of `85a7b8d` (its last whole sign-off run and the project's
 target scripts), which predates the reset stages, the regional clock

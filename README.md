@@ -63,6 +63,12 @@ the partition, the top's H-tree with a leaf tree per region, the
 hand-off folder (`make handoff`, recorded in `runs/2026-12-24-handoff.rst`
 on the layout of `85a7b8d`), the integration notes and the pictures.
 
+A clean clone of this commit routed the top with the new partition
+views and kept 2,560 router violations, one unrouted net, setup at
+-2.701 ns and hold at -0.057 ns in the flow's final timing, far from the
+routed top of this round above, whose partition views predate the diodes;
+the cause has not been traced, and both results are in `signoff/pending`.
+
 Open, in `signoff/pending` with their figures and causes: the top's
 setup, output, recovery and one hold path, its antenna nets and
 electrical limits (slew and load on long wires), its global-route

@@ -390,7 +390,8 @@ into the merge of the south band and out on the east edge.
      - scheduler, broadcast registers of each SRAM column low in the band
        under the column
    * - SRAM rows
-     - y from 1422.24 (mirrored), 1919.74 (upright), 2387.24 (mirrored)
+     - y from 1422.24 (mirrored), 1919.74 (upright), 2387.24 (mirrored);
+       x from 220 to 2410, with 90 um channels between the columns
      - bank ``b`` in column ``b / 3`` and row ``b % 3``
    * - Write and read channels
      - 100 and 70 high
@@ -409,7 +410,11 @@ placed at 65% in the plan's 530 x 790 um, so the partition took the width
 of the east strip and part of the height that the outline allows. The
 band heights follow the top's congestion map: the merge fills the
 south band, so it took 40 um each from the broadcast band and the read
-channel. The output pins stand on the east edge from y = 10 to 420 um,
+channel. The SRAM columns stand 90 um apart and end 50 um from the east edge: with
+40 um channels, the channel between columns 1 and 2, which carries the
+bridge's and the scheduler's wires down to the broadcast band, overflowed
+most at global route and kept the detailed route from closing, while the
+east strip held almost no logic. The output pins stand on the east edge from y = 10 to 420 um,
 ordered by bit and then by place. The banks stand
 west to east in the order of each partition's broadcast pins, so bank
 ``b``'s 32 broadcast bits run beside its need bits. Partition pins on the

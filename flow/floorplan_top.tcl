@@ -66,19 +66,26 @@ foreach entry $partitions {
 }
 
 # SRAM array
-# Three rows of four from x = 220 to 2260 um. Bank b takes column b / 3 (eta row modulo 4) and row b % 3
+# Three rows of four from x = 220 to 2410 um. Bank b takes column b / 3 (eta row modulo 4) and row b % 3
 # (phi word modulo 3), so the banks run west to east in the order of the partitions' broadcast pins.
 # Row 1 is mirrored with its read edge down onto the broadcast band, row 2 upright and row 3 mirrored,
 # so that rows 1 and 2 share a write channel and rows 2 and 3 a read channel.
 set sram_rows [list [list $row_1 MX] [list $row_2 R0] [list $row_3 MX]]
 set banks [instances_of sky130_sram_1kbyte_1rw1r_32x256_8]
 set columns [expr {[llength $banks] / [llength $sram_rows]}]
-set gap [expr {(2260.0 - 220.0 - $columns * $sram_width) / ($columns - 1)}]
+# The array reaches to 50 um from the east edge, so that the channels between the columns are 90 um wide.
+# With the array ending at 2260 um they were 40 um, the global route overflowed most in the channel between
+# columns 1 and 2, which carries the bridge's and the scheduler's wires down to the broadcast band, and the
+# detailed route kept 2,560 violations there and at the mouth of the channel between partitions 1 and 2 below
+# it, while the east strip beside the SRAMs held almost no logic.
+set sram_west 220.0
+set sram_east 2410.0
+set gap [expr {($sram_east - $sram_west - $columns * $sram_width) / ($columns - 1)}]
 foreach entry $banks {
     lassign $entry bank inst
     set column [expr {$bank / [llength $sram_rows]}]
     lassign [lindex $sram_rows [expr {$bank % [llength $sram_rows]}]] y orientation
-    set x [expr {round((220.0 + $column * ($sram_width + $gap)) * 100) / 100.0}]
+    set x [expr {round(($sram_west + $column * ($sram_width + $gap)) * 100) / 100.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     puts "floorplan: bank $bank at $x $y $orientation"
 }
@@ -87,7 +94,7 @@ foreach entry $banks {
 foreach row $sram_rows {
     lassign $row y
     for {set column 1} {$column < $columns} {incr column} {
-        set left [expr {220.0 + $column * ($sram_width + $gap) - $gap}]
+        set left [expr {$sram_west + $column * ($sram_width + $gap) - $gap}]
         create_blockage -region [list $left $y [expr {$left + $gap}] [expr {$y + $sram_height}]] -soft
     }
 }

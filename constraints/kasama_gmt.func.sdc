@@ -23,7 +23,8 @@ if {![info exists ::env(VIEWS_WITHOUT_DRIVERS)]} {
 }
 set_load 0.020 [all_outputs]
 
-# Slew limit in place of the SRAM pins' own 0.04 ns, which no cell meets
+# Slew limit of the design, and in place of the SRAM address and mask pins' own 0.04 ns, which no cell meets
+# The layout holds those pins to 0.5 ns, the view's default limit, through its run-time copy of the view.
 set_max_transition 1.5 [current_design]
 
 # Test pins
@@ -90,14 +91,16 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[20]}]
 
 # Resets
 # Both resets assert asynchronously and are released through two-stage synchronizers, so only a bound applies.
-set_max_delay 8.889 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# In this mode rst_n reaches only the core reset synchronizer: its path through the reset stages' test bypass
+# stops at the bypass muxes, which test_mode holds on the stages, and the bound would end there.
+set_max_delay 8.889 -ignore_clock_latency -from [get_ports hresetn]
+set_max_delay 8.889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.*/RESET_B}]
 # Reset assertion needs no hold check, because the synchronizers release it
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 if {[info exists ::env(TEST_PINS_FREE)]} {
     # With test_mode free, rst_n also reaches every core register through the reset stages' bypass, a path of
     # shift mode alone, where the tester gives it 20 ns. The synchronizer keeps the functional bound.
     set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-    set_max_delay 8.889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset.*/RESET_B}]
 }
 
 # Clock-domain crossings

@@ -19,7 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Slew limit in place of the SRAM pins' own 0.04 ns, which no cell meets
+# Slew limit of the design, and in place of the SRAM address and mask pins' own 0.04 ns, which no cell meets
+# The layout holds those pins to 0.5 ns, the view's default limit, through its run-time copy of the view.
 set_max_transition 1.5 [current_design]
 
 # Test pins
@@ -83,3 +84,7 @@ set_max_delay 8.889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 # The tester's two shift clocks have no hold relation across the synchronizers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Through the test bypass rst_n also clears the bridge's core-up synchronizer, an hclk register. The tester holds
+# rst_n static over its shifts and both shift clocks run at its 40 ns cycle, so that path is bounded by the cycle,
+# with the 20 ns input budget above counted in it, not by the crossing bound.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]

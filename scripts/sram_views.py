@@ -11,20 +11,25 @@ KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref"
 # Gate area given to every input pin of the abstract
 ANTENNA_GATE_AREA = 0.06
 
+# Slew limit of the address and mask pins in the run-time view, in ns
+PIN_SLEW_LIMIT = 0.5
+
 
 def liberty(source, target):
-    # Drop the 0.04 ns pin slew limit, which no cell of the library meets.
-    # The SDC sets the design's own limit, and the pins are listed for sign-off.
+    # Replace the 0.04 ns slew limit of the address and mask pins, which no cell of the library meets, by the
+    # view's own default limit of 0.5 ns, where its tables end, so that the layout's repairs put a strong
+    # enough driver beside each macro. Sign-off reads the kit's view, and the pins are listed for it.
     text = open(source).read()
-    kept, dropped = [], 0
+    kept, changed = [], 0
     for line in text.splitlines(keepends=True):
-        if re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
-            dropped += 1
-            continue
+        match = re.match(r"(\s*max_transition\s*:\s*)0\.04(\s*;.*)", line, re.S)
+        if match:
+            changed += 1
+            line = f"{match.group(1)}{PIN_SLEW_LIMIT}{match.group(2)}"
         kept.append(line)
     open(target, "w").write("".join(kept))
-    print(f"sram_views: {target}: {dropped} pin slew limits removed")
-    return dropped
+    print(f"sram_views: {target}: {changed} pin slew limits set to {PIN_SLEW_LIMIT} ns")
+    return changed
 
 
 def lef(source, target):
@@ -48,9 +53,9 @@ def main():
         sys.exit("usage: sram_views.py OUTPUT_FOLDER")
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
-    dropped = liberty(os.path.join(KIT, "lib", f"{MACRO}_TT_1p8V_25C.lib"), os.path.join(folder, f"{MACRO}.lib"))
+    changed = liberty(os.path.join(KIT, "lib", f"{MACRO}_TT_1p8V_25C.lib"), os.path.join(folder, f"{MACRO}.lib"))
     pins = lef(os.path.join(KIT, "lef", f"{MACRO}.lef"), os.path.join(folder, f"{MACRO}.lef"))
-    if dropped == 0 or pins == 0:
+    if changed == 0 or pins == 0:
         sys.exit("sram_views: the kit's views did not have the expected form")
 
 

@@ -79,7 +79,7 @@ sdc = ["constraints/kasama_gmt.shift.sdc"]
 # The SRAM's address and mask pins have a 0.04 ns slew limit in its only view, which no cell of the kit meets
 [[timing.macro_pin]]
 name = ["u_bank*/addr0*", "u_bank*/addr1*", "u_bank*/wmask0*"]
-reason = "the kit's SRAM view limits these pins to 0.04 ns, below any driver's slew; they are held to the constraints' 0.5 ns, where the view's tables and its default limit end"
+reason = "the kit's SRAM view limits these pins to 0.04 ns, below any driver's slew; sign-off holds them to the constraints' 1.5 ns, and the layout's repairs to 0.5 ns, the view's own default limit, where its tables end, through a run-time copy of the view"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -122,6 +122,11 @@ reason = "the core side's up flag reaches the fabric side through the core-up sy
 scheme = "qualified"
 from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_address"]
 reason = "held by the fabric side from the request until the acknowledge returns, and taken by the core side on the synchronised request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.sort_data[63]", "u_part*.sort_data[127]", "u_part*.sort_data[191]", "u_part*.sort_data[255]", "u_part*.sort_data[319]", "u_part*.cfg_rdata[16]", "u_part*.cfg_rdata[17]", "u_part*.cfg_rdata[18]", "u_part*.cfg_rdata[19]", "u_part*.cfg_rdata[20]", "u_part*.cfg_rdata[21]", "u_part*.cfg_rdata[22]", "u_part*.cfg_rdata[23]", "u_part*.cfg_rdata[24]", "u_part*.cfg_rdata[25]", "u_part*.cfg_rdata[26]", "u_part*.cfg_rdata[27]", "u_part*.cfg_rdata[28]", "u_part*.cfg_rdata[29]", "u_part*.cfg_rdata[30]", "u_part*.cfg_rdata[31]"]
+reason = "partition outputs that are 0 by design, the top bit of each sorted word and the upper half of the register read data; the partition drives them from a tie cell, so its timing views give them no clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -82,7 +82,9 @@ foreach bank_inst [instances_matching {^u_bank\d+\.u_sram$}] {
 }
 
 # Broadcast registers of each column
-set broadcast_bottom [expr {$partition_top + 10.0}]
+# They start above the boxes of the partitions' reset stages: where two boxes share rows, the legality check gives
+# those rows to one region and finds the other's cells outside it.
+set broadcast_bottom [expr {$partition_top + 20.0}]
 set broadcast_top [expr {$partition_top + 110.0}]
 foreach {column_x column_banks} [lsort -stride 2 -integer -index 0 $columns] {
     set bank_inst [$block findInst "u_bank[lindex $column_banks 0].u_sram"]

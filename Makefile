@@ -22,6 +22,7 @@ help:
 	@echo "views-part               abstract and timing views of the placed partition"
 	@echo "groute-top               global route of the placed top, with its congestion report and map"
 	@echo "cts-top route-top        H-tree and leaf trees, and routing of the top"
+	@echo "eco-top                  repairs of timing, limits and antennas on the routed top, routed in place"
 	@echo "final-top                final database, parasitics and GDS of the top with the SRAMs and partitions"
 	@echo "handoff                  hand-off folder of both routed levels: GDS, LEF, Liberty, netlists, SPEF, SDC, manifest"
 	@echo "pictures                 layout and clock-tree pictures of the routed levels into runs/pictures"

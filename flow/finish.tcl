@@ -1,6 +1,7 @@
 # Final database, parasitics and timing
 
-set start 7_route
+# The top starts from its ECO stage, the partition from its route
+set start [expr {[info exists ::env(FINISH_START)] ? $::env(FINISH_START) : "7_route"}]
 source flow/setup.tcl
 
 set ::clock_tree_built 1

@@ -21,7 +21,7 @@ TOP := $(FLOW)/kasama_gmt
 PART_VIEWS := $(PART)/views
 
 .PHONY: synth-part synth-top floorplan-part place-part cts-part route-part final-part layout-part views-part
-.PHONY: floorplan-top place-top groute-top cts-top route-top final-top layout-top
+.PHONY: floorplan-top place-top groute-top cts-top route-top eco-top final-top layout-top
 .PHONY: check-floorplan early-part early-top check-routed ci-flow clean-flow
 
 # Run-time views of the SRAM
@@ -180,11 +180,19 @@ route-top: $(TOP)/layout/7_route.odb
 final-top: $(TOP)/layout/final.gds
 layout-top: final-top
 
-# Routing of the top
-# The stage saves its database with the router's violations, and then fails unless signoff/pending lists them.
+# Routing of the top, and an ECO stage on the routed database
+# The route stage saves its database with the router's violations. The ECO stage repairs timing, slew and load on
+# extracted wires and the antennas, and routes its changes; it fails unless its counts are clean or signoff/pending
+# lists them.
 $(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/route_top.tcl,$(@D)/7_route.log)
-	@if grep -qx "violations 0" $(@D)/reports/route_status.txt && grep -qx "antennas 0" $(@D)/reports/route_status.txt; then \
+	@echo "flow: the top's route stage left $$(tr '\n' ' ' < $(@D)/reports/route_status.txt)"
+
+eco-top: $(TOP)/layout/7_eco.odb
+
+$(TOP)/layout/7_eco.odb: $(TOP)/layout/7_route.odb flow/eco_top.tcl $(top_common)
+	$(top_env) $(call run_layout,flow/eco_top.tcl,$(@D)/7_eco.log)
+	@if grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt; then \
 		echo "flow: the top routes clean"; \
 	elif grep -q "^flow\.kasama_gmt\.route " signoff/pending; then echo "flow: the top's route has violations, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's route has violations"; exit 1; fi
@@ -192,8 +200,8 @@ $(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl $(top_comm
 TOP_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(TOP)/layout/final.$(file))
 $(TOP_FINAL): $(TOP)/layout/final.odb ;
 
-$(TOP)/layout/final.odb: $(TOP)/layout/7_route.odb flow/finish.tcl $(top_common)
-	$(top_env) $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
+$(TOP)/layout/final.odb: $(TOP)/layout/7_eco.odb flow/finish.tcl $(top_common)
+	$(top_env) FINISH_START=7_eco $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
 
 # GDS of the top with the SRAMs' and the partition's layouts
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -1,0 +1,61 @@
+# Top ECO on the routed database
+# Repairs setup, hold, slew and load on extracted wires, then the antennas and the router's last markers, each
+# change routed again in place. The routed database stays as the route stage wrote it, and this stage writes its own.
+
+set start 7_route
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set reports $work/reports
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+
+set_routing_layers -signal met1-$top_layer -clock met4-$top_layer
+foreach {layer adjustment} {met1 0.5 met2 0.3 met3 0.3 met4 0.3 met5 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Count the router's markers and the antenna nets
+proc route_counts {label} {
+    set markers [finish_route]
+    set antennas [check_antennas]
+    puts "eco: $label: $markers router violations, $antennas antenna nets"
+    return [list $markers $antennas]
+}
+
+# The fillers go, so that new cells find room, and come back at the end
+remove_fillers
+
+# Timing and electrical limits on extracted wires, at the maximum RC of the slow corner
+# The slew and load repairs keep 10% in hand against the sign-off derates, and hold keeps 30 ps.
+# Each round routes its changes in detail and cures the antennas that its changes make.
+repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.03 \
+    -extract_args [list -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults] \
+    -design_args {-slew_margin 10 -cap_margin 10} \
+    -route_args {-or_seed 0 -skip_antennas -droute_time_limit 2400}
+
+# Antennas that remain: metal bridges first, which add no cells, then diodes at the gates
+detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
+lassign [route_counts "after bridges"] markers antennas
+for {set round 1} {$antennas && $round <= 2} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    detailed_placement
+    check_placement -verbose
+    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+    lassign [route_counts "after diode round $round"] markers antennas
+}
+
+# Write the counts that the make rule reads
+set status [open $reports/eco_status.txt w]
+puts $status "violations $markers"
+puts $status "antennas $antennas"
+close $status
+check_antennas -report_file $reports/eco_antenna.rpt
+
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+connect_supplies
+check_placement -verbose
+save_stage 7_eco

@@ -36,6 +36,17 @@ repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.03 \
     -design_args {-slew_margin 10 -cap_margin 10} \
     -route_args {-or_seed 0 -skip_antennas -droute_time_limit 2400}
 
+# Slew and load once more, with 5% in hand, since sign-off's extraction reads up to 3% above the flow's
+# On the routed top one net, a buffer into 400 um of wire and six diodes, was at 1.48 ns here and at 1.53 ns in
+# sign-off, against a limit of 1.5 ns. The repair takes the detailed wires off the nets it changes, and the
+# incremental global route gives them new guides for the detailed route below.
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults -for_timing
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # Antennas that remain: metal bridges first, which add no cells, then diodes at the gates
 detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
 lassign [route_counts "after bridges"] markers antennas

@@ -151,3 +151,13 @@ pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`
      - 83,534 tracks at global route
      - route not closed, see record
      - -
+   * - `top closure, second round <2026-12-24-top-closure-2.rst>`_
+     - 575567a to dab41e9
+     - kasama_gmt
+     - GDS, SIGNOFF PASS at both levels
+     - +0.109 (sign-off); flat +0.163
+     - 0
+     - +0.090 (sign-off); flat +0.051
+     - 50,072 tracks in the global-route stage; detailed route clean
+     - 0
+     - 296,493

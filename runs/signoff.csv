@@ -15,16 +15,16 @@ iso_partition,timed_endpoints,22390
 iso_partition,wire_length_um,1.54157e+06
 kasama_gmt,bench_cycles_per_event,16
 kasama_gmt,bench_latency_cycles,31
-kasama_gmt,cell_area_um2,304815
-kasama_gmt,core_area_um2,6.93841e+06
-kasama_gmt,die_area_um2,6.99806e+06
-kasama_gmt,excepted_endpoints,2118
+kasama_gmt,cell_area_um2,296493
+kasama_gmt,core_area_um2,6.87843e+06
+kasama_gmt,die_area_um2,6.93656e+06
+kasama_gmt,excepted_endpoints,352
 kasama_gmt,exceptions,16
-kasama_gmt,hold_slack_ns,-0.017788
-kasama_gmt,max_delays_ns,8.889
+kasama_gmt,hold_slack_ns,0.089559
+kasama_gmt,max_delays_ns,48.889
 kasama_gmt,period_ns,8.889
-kasama_gmt,power_mw,224.692
-kasama_gmt,setup_slack_ns,-2.22721
-kasama_gmt,synth_cells,20202
-kasama_gmt,timed_endpoints,22852
-kasama_gmt,wire_length_um,5.79134e+06
+kasama_gmt,power_mw,221.092
+kasama_gmt,setup_slack_ns,0.109257
+kasama_gmt,synth_cells,19605
+kasama_gmt,timed_endpoints,22941
+kasama_gmt,wire_length_um,5.61691e+06

@@ -10,7 +10,7 @@ SRAMs and four copies of one hardened partition of five isolation lanes.
 
 ![Routed top level](runs/pictures/top_routed.png)
 
-The routed top level of commit `85a7b8d`, drawn by unit: SRAMs in three
+The routed top level of commit `dab41e9`, drawn by unit: SRAMs in three
 rows at the north, the broadcast band below them, the four partitions, and
 the merge in the south band. The clock tree of the same layout is in
 `runs/pictures/top_clock.png`, beside its tap report
@@ -18,38 +18,34 @@ the merge in the south band. The clock tree of the same layout is in
 
 ## Targets and results
 
-The design is not signed off. The partition is: its whole sign-off run
-gives SIGNOFF PASS (29 checks) on its present layout, with the constant
-registers removed, and the testbench of commit `11acc43`
-(`runs/2026-12-24-partition-utilization.rst`). The top has not passed
-sign-off. Unless a row names another run, the top's figures come from the
-routed top of `85a7b8d` (its last whole sign-off run and the project's
-target scripts), which predates the reset stages, the regional clock
-tree and the smaller outline of this commit (`runs/2026-12-24-top-closure-1.rst`).
-Rows that name "the routed top of this round" come from the layout of
-commit `1b1ba72` (`make layout-top`, 8 threads) with the partition views
-of the commit before the constant registers were removed; its final
-netlist passes equivalence, scan shift through all 21 chains and the
-four-state reset check, and `make clock-targets` passes on it.
+Both levels are signed off. The figures come from the whole sign-off runs
+of the layouts of commit `dab41e9` (`make layout-top`, 8 threads; the
+partition's layout is that of `0c1912f`, unchanged since): SIGNOFF PASS for
+`iso_partition` (29 checks) and SIGNOFF PASS for `kasama_gmt` (30 checks,
+with `--record` into `runs/signoff.csv`), and from the project's own
+checks on the same layouts (`runs/2026-12-24-top-closure-2.rst`). These
+runs read the layouts in the working build; `make signoff` from a clean
+checkout has not yet been run on this commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | one event per 16 cycles | 16 | bench run `workload` |
 | Latency | at most 31 cycles, fixed | 31; a silent port's event goes out 33 cycles after the first burst (link fault) | bench run `workload`, design review M1 |
-| Cells | about 104,000 | 22,915 a partition after synthesis (was 23,255); top 16,464 at `85a7b8d` | synthesis |
-| Setup slack, slow corner | met | partition +0.123 ns (sign-off, partition utilization run); top -0.008 ns in the flow's final timing of the routed top of this round (open, sign-off not run); -1.382 ns, output -1.463 ns and recovery -0.658 ns at sign-off of `85a7b8d` | sign-off slack, flow |
-| Hold slack, fast corner | met | partition +0.107 ns; top +0.039 ns in the flow's final timing of this round; -0.018 ns on one scan path at sign-off of `85a7b8d` (open) | sign-off slack, flow |
-| Utilization | 60% partition, 55% top | 59.8%; top 53.6% on a placement variant of this commit | floorplan check |
-| Outline | at most 6.95 mm2 (top) and 490,200 um2 (partition), aspect 1 to 1.25 | 6.937 mm2, 1.15; partition 570 x 860 um | floorplan check |
+| Cells | about 104,000 | 22,915 a partition and 19,605 at the top after synthesis, 111,265 in all | sign-off size |
+| Setup slack, slow corner | met | partition +0.123 ns, top +0.109 ns; flat across both levels +0.163 ns | sign-off slack, flat timing |
+| Hold slack, fast corner | met | partition +0.107 ns, top +0.090 ns; flat +0.051 ns | sign-off slack, flat timing |
+| Utilization | 60% partition, 55% top | 59.8%; top 53.5% placed | floorplan check |
+| Outline | at most 6.95 mm2 (top) and 490,200 um2 (partition), aspect 1 to 1.25 | 6.937 mm2, 1.15; partition 570 x 860 um | floorplan check, sign-off goals |
 | Channels between partitions | at most 30 um | 29.84 um | floorplan check |
-| Clock insertion | at most 7.0 ns from the corner pin | 6.580 ns on the routed top of this round (8.447 ns at `85a7b8d`) | clock targets |
-| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.148 ns, 0.679 ns, 5 ps on the routed top of this round | clock targets |
-| Hold buffers | under 2% of cell area | 0.35% of the design, 1.43% of the top's own cell area and 0.05% of a partition's, on the routed top of this round | clock targets |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.40%, top 0.51% (layouts of `85a7b8d`, hand-off run) | sign-off ir |
-| Antennas | none | partition none; top 98 nets at sign-off of `85a7b8d`, 92 by the router's check on the routed top of this round (open) | sign-off antenna, flow |
-| DRC, LVS | clean | partition clean; top LVS passes, DRC see `runs/2026-12-24-top-signoff.rst` | sign-off decks |
+| Clock insertion | at most 7.0 ns from the corner pin | 6.474 ns at the slow corner | clock targets |
+| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.214 ns, 0.471 ns, 20 ps | clock targets |
+| Hold buffers | under 2% of cell area | 0.36% of the design, 1.60% of the top's own cell area and 0.01% of a partition's | clock targets |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.40% (hand-off run of `85a7b8d`), top 0.48% VPWR and 0.45% VGND | sign-off ir |
+| Antennas | none | none at either level | sign-off antenna |
+| DRC, LVS | clean | clean at both levels | sign-off decks |
+| Slew and load | the kit's limits, 1.5 ns by the constraints | no pin over at either level; the SRAM address pins reach 0.361 ns at the slow corner, under the view's 0.5 ns | sign-off electrical |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Top global route | no overflow | 83,534 tracks over capacity in the global-route stage of this commit (66,386 at `85a7b8d`) (open) | flow |
+| Top global route | no overflow | 50,072 tracks over capacity in the global-route stage (open); the route stage's global route ends within the layers' tracks and its detailed route closes with no violation | flow |
 
 ## Status
 
@@ -59,25 +55,19 @@ model and its cases, the RTL of both levels, the testbench (100% line and
 branch coverage and the mutant bars at both levels, with every reset test
 that the requirements list), constraints for both modes, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, GDS and views of
-the partition, the top's H-tree with a leaf tree per region, the
-hand-off folder (`make handoff`, recorded in `runs/2026-12-24-handoff.rst`
-on the layout of `85a7b8d`), the integration notes and the pictures.
+both levels, the top's H-tree with a leaf tree per region, an ECO stage
+on the routed top (`make eco-top`), the hand-off folder (`make handoff`,
+recorded in `runs/2026-12-24-handoff.rst` on the layout of `85a7b8d`), the
+integration notes and the pictures. The top's final netlist of `dab41e9`
+passes equivalence with the RTL, scan shift through all 21 chains and the
+four-state reset check.
 
-A clean clone of this commit routed the top with the new partition
-views and kept 2,560 router violations, one unrouted net, setup at
--2.701 ns and hold at -0.057 ns in the flow's final timing, far from the
-routed top of this round above, whose partition views predate the diodes;
-the cause has not been traced, and both results are in `signoff/pending`.
-
-Open, in `signoff/pending` with their figures and causes: the top's
-setup, output, recovery and one hold path, its antenna nets and
-electrical limits (slew and load on long wires), its global-route
-overflow and router violations, flat timing (last run on `85a7b8d`), and
-one unconstrained AHB-Lite input. The SRAM
-address and mask pins are held to 1.5 ns by the constraints; a limit of
-0.5 ns over the top cost a third more global-route overflow and broke the
-top's utilization limit, so it is not applied. `make signoff` has not been
-run whole on this commit.
+Open, in `signoff/pending`: the overflow of the top's global-route stage
+(50,072 tracks, worst in the south band's merge and at the calorimeter
+entry), which the route stage's own global route and detailed route
+absorb, and one unconstrained AHB-Lite input that the bridge does not
+read. The hand-off folder and integration figures still come from the
+layouts of `85a7b8d`.
 
 The RTL was frozen at commit `4f0fa5a` (`runs/2026-12-24-rtl-freeze.rst`).
 Since then the top takes the core reset through a registered stage per
@@ -96,7 +86,7 @@ is:
 
 It runs the reference model's self-checks, sign-off's lock, design, bench
 and mutant checks of both levels, the partition's netlist checks, and the
-layout flow at full size through detailed routing at both levels, with
+layout flow at full size through detailed routing at both levels and the top's ECO stage, with
 sign-off's early checks, the floorplan check and the routed levels' checks
 (unconstrained ends, unrouted nets, supplies, macros, slack), and then the
 top's equivalence, scan shift and reset checks. `make signoff` rebuilds

@@ -161,3 +161,13 @@ pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`
      - 50,072 tracks in the global-route stage; detailed route clean
      - 0
      - 296,493
+   * - `release hand-off <2026-12-24-release-handoff.rst>`_
+     - 2c38f92, clean checkout
+     - both
+     - ``make signoff``: GDS, hand-off folder, SIGNOFF PASS at both levels, project's checks
+     - +0.109 (top), +0.123 (partition); flat +0.163
+     - 0
+     - +0.090 (top), +0.107 (partition); flat +0.051
+     - global-route stage not run; detailed route clean
+     - 0
+     - 296,493 (top), 296,314 (partition)

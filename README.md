@@ -22,10 +22,12 @@ Both levels are signed off. The figures come from the whole sign-off runs
 of the layouts of commit `dab41e9` (`make layout-top`, 8 threads; the
 partition's layout is that of `0c1912f`, unchanged since): SIGNOFF PASS for
 `iso_partition` (29 checks) and SIGNOFF PASS for `kasama_gmt` (30 checks,
-with `--record` into `runs/signoff.csv`), and from the project's own
-checks on the same layouts (`runs/2026-12-24-top-closure-2.rst`). These
-runs read the layouts in the working build; `make signoff` from a clean
-checkout has not yet been run on this commit.
+with `--record` into `runs/signoff.csv`, which leaves out the record check;
+31 in the release run), and from the project's own
+checks on the same layouts (`runs/2026-12-24-top-closure-2.rst`). `make
+signoff` from a clean checkout of `2c38f92`, the release commit, rebuilt
+both levels to the same netlists and gave the same verdicts and figures,
+with every project check passing (`runs/2026-12-24-release-handoff.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,7 +42,7 @@ checkout has not yet been run on this commit.
 | Clock insertion | at most 7.0 ns from the corner pin | 6.474 ns at the slow corner | clock targets |
 | Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.214 ns, 0.471 ns, 20 ps | clock targets |
 | Hold buffers | under 2% of cell area | 0.36% of the design, 1.60% of the top's own cell area and 0.01% of a partition's | clock targets |
-| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.40% (hand-off run of `85a7b8d`), top 0.48% VPWR and 0.45% VGND | sign-off ir |
+| Static IR drop | 3% per rail, 1% partition and 2% top | partition 0.018% VPWR and 0.079% VGND, top 0.48% VPWR and 0.45% VGND | sign-off ir |
 | Antennas | none | none at either level | sign-off antenna |
 | DRC, LVS | clean | clean at both levels | sign-off decks |
 | Slew and load | the kit's limits, 1.5 ns by the constraints | no pin over at either level; the SRAM address pins reach 0.361 ns at the slow corner, under the view's 0.5 ns | sign-off electrical |
@@ -57,8 +59,8 @@ that the requirements list), constraints for both modes, synthesis, scan,
 floorplan, power grid, placement, clock tree, routing, GDS and views of
 both levels, the top's H-tree with a leaf tree per region, an ECO stage
 on the routed top (`make eco-top`), the hand-off folder (`make handoff`,
-recorded in `runs/2026-12-24-handoff.rst` on the layout of `85a7b8d`), the
-integration notes and the pictures. The top's final netlist of `dab41e9`
+recorded in `runs/2026-12-24-release-handoff.rst` from the clean checkout
+of `2c38f92`), the integration notes and the pictures. The top's final netlist of `dab41e9`
 passes equivalence with the RTL, scan shift through all 21 chains and the
 four-state reset check.
 
@@ -66,8 +68,16 @@ Open, in `signoff/pending`: the overflow of the top's global-route stage
 (50,072 tracks, worst in the south band's merge and at the calorimeter
 entry), which the route stage's own global route and detailed route
 absorb, and one unconstrained AHB-Lite input that the bridge does not
-read. The hand-off folder and integration figures still come from the
-layouts of `85a7b8d`.
+read. Timed alone on the flow's own parasitics, the partition misses its
+output budget by up to 28 ps at three `sort_data` bits, which its
+sign-off (on sign-off's extraction) and flat timing pass; an integrator
+who times the partition's views alone will see it.
+
+## Release
+
+Version 1.0 is commit `2c38f92`, described in `doc/release-1.0.rst`. Both
+levels are signed off there, and the open items above stand in the
+release note.
 
 The RTL was frozen at commit `4f0fa5a` (`runs/2026-12-24-rtl-freeze.rst`).
 Since then the top takes the core reset through a registered stage per
@@ -106,5 +116,5 @@ the other targets.
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | sign-off's design files of both levels |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | run table, run records, pictures |

@@ -12,6 +12,7 @@ TOP_CHECKS ?= build/flow/kasama_gmt
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/targets.mk
 include model/cases.mk
 

@@ -385,6 +385,68 @@ A ``phi`` of 576 or more is reduced by 576 on arrival. Every later use of
 ``phi`` (the ring summary, the extrapolation and the output word) takes the
 reduced value.
 
+Port enable
+-----------
+
+``PORT_ENABLE`` takes a track-finder sector group out of service, whose
+link either falls silent or sends beats that must not be used. The beats
+of a port whose bit is clear are dropped at the top, whatever the link
+sends, and never reach its partition. They set no need mask, take no lane,
+cancel nothing in either neighbour and reach neither the neighbours' ring
+links nor the merge, and the partition's L entries of every event are
+empty. The scheduler does not wait for the port's need-mask stream, and
+``PORT_MISSES`` does not count its absence. An event in which every
+enabled port sends its burst goes out 31 cycles after its last beat on
+the enabled ports, whatever the bank conflicts.
+
+Cycle 0 of an event counts from the enabled port that finishes last. All
+cycle numbers of this page, the pairing window and the good-map condition
+of the next sections among them, then count from that cycle 0. Disabling
+the port whose bursts end last therefore moves cycle 0 earlier by that
+port's lead over the next enabled port, up to the 2 cycles of port skew,
+and the pairing window and ``out_valid`` move with it. Enabling the port
+moves them back. With any set of ports enabled, the map is good if its
+beat 0 lies in the window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``
+counted from that cycle 0, is complete in cycle 5 and no new map starts in
+its slot in cycles 4 to 19. A map that pairs at the late edge of the
+window (``t = -RING_DELAY``) misses after the latest port is disabled, and
+one at the early edge misses after it is enabled again, unless
+``RING_DELAY`` is written with the shift.
+
+The port gates, the scheduler's wait and ``PORT_MISSES`` take a new value
+together, at one switch point between two events, so that every event
+uses one value on every port. A write that the core side takes in cycle
+``W`` (the register reads the new value from cycle ``W+1``) switches at
+the end of the first cycle ``t`` after ``W`` in which no enabled port has
+had a beat in cycles ``t-3`` to ``t``, or at the end of cycle ``W+32`` if
+no such cycle comes first. The ports use the new value from cycle
+``t+1``. The bursts of one event leave at most one cycle without a beat
+among them, and two events on the ports are at least 9 cycles apart, so
+the switch lies between two events: every event whose first beat comes
+after cycle ``t`` uses the new value, and every earlier event the old
+one. With events 16 cycles apart a switch comes within 12 cycles of the
+write. The limit of 32 cycles is reached only if an enabled link sends
+beats without a gap of four cycles, which is outside this interface, and
+the event at the switch may then be wrong.
+
+* With no event in flight, the switch comes in the first cycle after the
+  write, or once the last beat is four cycles old.
+* With all four bits clear, no beat is taken and no event starts:
+  ``out_valid`` stays low, the scheduler reads nothing, and
+  ``MAP_MISSES``, ``PORT_MISSES`` and ``EVENTS`` do not count. Maps are
+  still stored, and ``CALO_ERRORS`` still counts.
+* A port that is enabled while its link is in the middle of a burst takes
+  beats only after a cycle in which its link has none, so that burst is
+  dropped whole, and the port takes part from its first burst that starts
+  after the switch. A link that sends without a pause is never taken.
+* A port enabled while its bursts still end up to 2 cycles after those of
+  the other ports moves cycle 0 of the following events as described above.
+* Of several writes before a switch, the last one is taken.
+* A core reset sets ``PORT_ENABLE`` to 0xF and enables every port at once,
+  so software writes it again with the rest of the configuration. A write
+  in a transfer that a fabric reset drops may or may not take effect, as
+  for any register.
+
 Extrapolation
 -------------
 
@@ -570,10 +632,16 @@ Bits that a register does not define read as 0 and are ignored on write.
      - RO, write clears
      - 0
      - bits 15:0, events sent out, wrapping
+   * - 0x018
+     - ``PORT_ENABLE``
+     - RW
+     - 0xF
+     - bits 3:0, bit ``p`` takes muon port ``p`` and its partition into
+       service (from release 1.1)
 
 Partition ``p`` (0 to 3) has its registers at ``0x200 * (p + 1)`` plus the
 offsets below. Writes to ``0xA00`` plus an offset reach all four
-partitions. Reads there, and every access to 0x018 to 0x1FF and to 0xC00
+partitions. Reads there, and every access to 0x01C to 0x1FF and to 0xC00
 to 0xFFF, end with ERROR.
 
 .. list-table:: Partition registers
@@ -663,6 +731,11 @@ Accesses that meet
   without such an event, write it while no muons arrive.
 * A counter that is written in the cycle in which it counts reads 0 after
   the write (the clear wins).
+* A ``PORT_ENABLE`` write and the events on the ports: an event uses the
+  old or the new value by the switch point above. The bus cannot tell the
+  core-side cycle, so the order of the write and an event in flight is
+  free. Every event whose first beat comes 32 or more cycles of ``clk``
+  after the write's OKAY uses the new value.
 * The SRAM write port and the read port never meet on one address of a
   good map: if the writer starts a map in the slot that is being read, the
   event's map is not good.

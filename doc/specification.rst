@@ -52,7 +52,11 @@ Units
        register access on ``clk``
    * - ``top_regs``
      - top
-     - ``RING_DELAY``, counters, ``ID``
+     - ``RING_DELAY``, ``PORT_ENABLE``, counters, ``ID``
+   * - ``port_gate``
+     - top
+     - Gates each muon port's valid with its enable and finds the switch
+       point of a new ``PORT_ENABLE`` (from release 1.1)
    * - ``muon_input``
      - partition
      - Port register, burst framing, lane dispatch, threshold sampling
@@ -184,6 +188,53 @@ progress, so both sweeps can read extra words. The store is empty again
 after the late sweep. Partition
 timing is taken from broadcast slot 0, not from the muon ports, so the
 partitions need no common timing of their own.
+
+Port enable
+-----------
+
+Release 1.1 adds ``PORT_ENABLE`` as a functional ECO on the routed top of
+1.0. The change stays in the top: ``top_regs`` holds the register,
+``port_gate`` in the south band gates the four muon valids on their way
+from the pins to the partitions, and the scheduler stops waiting for a
+disabled port. The partition is not touched. A disabled partition gets no
+beat, so it sends no stream and gives empty entries at broadcast slot 0,
+as for a port without a burst.
+
+``port_gate`` keeps the value in use (``active``), one open flag for each
+port, the length of the quiet run on the open ports (0 to 3) and the age
+of a new value (0 to 31). A port's valid passes only while its flag is
+set. In each cycle without a beat on the open ports that ends a run of
+four, and in the cycle in which a new value turns 31 cycles old, the
+register's value becomes the one in use. A port's flag follows its enable
+but is set only after a cycle without a beat on its link, so a burst
+already on the link is dropped whole. The beats come from the pins
+without a register, so the quiet run sees the beat of its own cycle, and
+a switch can never fall between the first beat of an event and the rest.
+
+The scheduler takes the value in use three cycles late and counts a
+disabled port as arrived in its collection window, so the sweep starts
+without the port's stream and ``port_miss`` does not count it. The
+counter's logic is unchanged. The delay keeps the wait in step with the
+gates. Let the gates switch in cycle ``s`` (the first cycle with the new
+value), so that no enabled port has a beat in cycles ``s-4`` to ``s-1``.
+The wait changes in cycle ``s+3`` and shows in the collection window from
+cycle ``s+4``.
+
+* The last event before the switch has its last beat in cycle ``s-5`` at
+  the latest. Its window closes with the sweep in its cycle 5, which is
+  ``s`` at the latest, or with a missing port two cycles after the first
+  stream, in cycle 7 after the end of the first burst, ``s+2`` at the
+  latest. Both come before ``s+3``, so that event waits with the old
+  value.
+* The first event after the switch has its first beat in cycle ``s`` at
+  the earliest, and its first stream comes 4 cycles after the end of its
+  first burst, in cycle ``s+4`` at the earliest, when the window already
+  holds the new value.
+
+The pairing follows the enabled ports, since the scheduler starts the sweep
+in cycle 5 of the latest enabled stream. Disabling the latest port thus
+moves the sweep, the pairing window and ``out_valid`` earlier by its lead,
+as the interface page states.
 
 Partition pipeline
 ------------------

@@ -26,3 +26,37 @@ equiv-top: $(TOP_NETLIST) $(EQUIV_SRAM_LIB)
 		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(EQUIV_SRAM_LIB) \
 		--blackbox iso_partition --clock clk --clock hclk --hold scan_en=0 --scan-output scan_out \
 		--threads 4 --budget $(EQUIV_TOP_BUDGET) $(RTL_FILES)
+
+# Equivalence of the ECO's netlist with the netlist of 1.0, which passes only where eco/points.txt lists the
+# points that differ
+ECO_DIFF_GOLDEN ?= build/flow/kasama_gmt/layout/final.v
+ECO_DIFF_CANDIDATE ?= build/flow/kasama_gmt_eco/layout/final.v
+ECO_DIFF_WORK ?= build/flow/kasama_gmt_eco/equiv_diff
+ECO_DIFF_BUDGET ?= 1800
+
+# The box ports come from the RTL of 1.0, since the ECO leaves the partition alone
+# The antenna diodes are dropped, because the checker refuses such cells in the golden. A register that one
+# netlist lacks gets a plain flip-flop as its partner in the other.
+eco_difference = python3 tools/eco_equivalence.py --top kasama_gmt --golden $(1) --candidate $(2) --work $(3) \
+	--points eco/points.txt \
+	--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(EQUIV_SRAM_LIB) \
+	--blackbox iso_partition --clock clk --clock hclk --hold scan_en=0 --scan-output scan_out \
+	--ignore-cell sky130_fd_sc_hd__diode_2 --partner-cell sky130_fd_sc_hd__dfxtp_1 \
+	--threads 4 --budget $(ECO_DIFF_BUDGET) $(RTL_FILES)
+
+.PHONY: equiv-eco-diff equiv-eco-diff-fault
+
+equiv-eco-diff: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) eco/points.txt $(EQUIV_SRAM_LIB)
+	$(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_DIFF_CANDIDATE),$(ECO_DIFF_WORK))
+
+# The same check on the ECO with a deliberate fault, which must fail at exactly the points in the expected file
+ECO_FAULT_NETLIST := build/flow/kasama_gmt_eco_fault/synth/kasama_gmt.v
+ECO_FAULT_WORK := build/flow/kasama_gmt_eco_fault/equiv_diff
+ECO_FAULT_EXPECTED := eco/tests/wrong_read_data.expected
+
+equiv-eco-diff-fault: $(ECO_DIFF_GOLDEN) synth-eco-fault eco/points.txt $(ECO_FAULT_EXPECTED) $(EQUIV_SRAM_LIB)
+	@if $(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_FAULT_NETLIST),$(ECO_FAULT_WORK)); then \
+		echo "eco fault: FAIL, the check passed on the faulty ECO"; exit 1; fi
+	@grep -E '^(unexpected|missing|undecided)' $(ECO_FAULT_WORK)/verdict.txt | diff - $(ECO_FAULT_EXPECTED) \
+		|| { echo "eco fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
+	@echo "eco fault: PASS, the check failed at the expected points only"

@@ -37,6 +37,8 @@ help:
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
+	@echo "equiv-eco-diff           equivalence of the ECO's netlist with 1.0, differing only at eco/points.txt"
+	@echo "equiv-eco-diff-fault     the same on a deliberately faulty ECO, which must fail at the expected points"
 	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
 	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"

@@ -410,15 +410,17 @@ beat 0 lies in the window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``
 counted from that cycle 0, is complete in cycle 5 and no new map starts in
 its slot in cycles 4 to 19. A map that pairs at the late edge of the
 window (``t = -RING_DELAY``) misses after the latest port is disabled, and
-one at the early edge misses after it is enabled again, unless
-``RING_DELAY`` is written with the shift.
+one at the early edge misses after it is enabled again. Writing
+``RING_DELAY`` smaller by the lead keeps such a map only if the new value
+is still 14 or more, since the map must be complete in cycle 5.
 
 The port gates, the scheduler's wait and ``PORT_MISSES`` take a new value
 together, at one switch point between two events, so that every event
 uses one value on every port. A write that the core side takes in cycle
 ``W`` (the register reads the new value from cycle ``W+1``) switches at
-the end of the first cycle ``t`` after ``W`` in which no enabled port has
-had a beat in cycles ``t-3`` to ``t``, or at the end of cycle ``W+32`` if
+the end of the first cycle ``t`` after ``W`` in which no port that is
+enabled in the old or the new value has had a beat on its link in cycles
+``t-3`` to ``t``, or at the end of cycle ``W+32`` if
 no such cycle comes first. The ports use the new value from cycle
 ``t+1``. The bursts of one event leave at most one cycle without a beat
 among them, and two events on the ports are at least 9 cycles apart, so
@@ -435,10 +437,11 @@ the event at the switch may then be wrong.
   ``out_valid`` stays low, the scheduler reads nothing, and
   ``MAP_MISSES``, ``PORT_MISSES`` and ``EVENTS`` do not count. Maps are
   still stored, and ``CALO_ERRORS`` still counts.
-* A port that is enabled while its link is in the middle of a burst takes
-  beats only after a cycle in which its link has none, so that burst is
-  dropped whole, and the port takes part from its first burst that starts
-  after the switch. A link that sends without a pause is never taken.
+* The links of the ports being enabled or disabled count too, so the
+  switch never cuts a burst. Only at the limit of 32 cycles can a link be
+  in the middle of a burst. A port enabled then takes beats only after a
+  cycle in which its link has none, so that burst is dropped whole, and a
+  link that sends without a pause is never taken.
 * A port enabled while its bursts still end up to 2 cycles after those of
   the other ports moves cycle 0 of the following events as described above.
 * Of several writes before a switch, the last one is taken.
@@ -626,7 +629,8 @@ Bits that a register does not define read as 0 and are ignored on write.
      - ``PORT_MISSES``
      - RO, write clears
      - 0
-     - bits 15:0, events that started without all four mask streams, saturating
+     - bits 15:0, events that started without the mask streams of all enabled
+       ports, saturating
    * - 0x014
      - ``EVENTS``
      - RO, write clears

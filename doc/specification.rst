@@ -200,12 +200,16 @@ disabled port. The partition is not touched. A disabled partition gets no
 beat, so it sends no stream and gives empty entries at broadcast slot 0,
 as for a port without a burst.
 
-``port_gate`` keeps the value in use (``active``), one open flag for each
-port, the length of the quiet run on the open ports (0 to 3) and the age
-of a new value (0 to 31). A port's valid passes only while its flag is
-set. In each cycle without a beat on the open ports that ends a run of
-four, and in the cycle in which a new value turns 31 cycles old, the
-register's value becomes the one in use. A port's flag follows its enable
+``port_gate`` keeps the value in use (``active``), and for each port an
+open flag and the length of the quiet run on its link (0 to 3), and the
+age of a new value (0 to 31). A port's valid passes only while its flag is
+set. The register's value becomes the one in use in each cycle that ends
+a run of four cycles without a beat on the link of every port enabled in
+either value, and in the cycle in which a new value turns 31 cycles old.
+The links of ports that are being enabled count, because such a port's
+burst can start up to six cycles before the other ports' bursts of the
+same event end, and a switch inside it would drop the burst while the
+scheduler waited for its stream. A port's flag follows its enable
 but is set only after a cycle without a beat on its link, so a burst
 already on the link is dropped whole. The beats come from the pins
 without a register, so the quiet run sees the beat of its own cycle, and
@@ -216,7 +220,8 @@ disabled port as arrived in its collection window, so the sweep starts
 without the port's stream and ``port_miss`` does not count it. The
 counter's logic is unchanged. The delay keeps the wait in step with the
 gates. Let the gates switch in cycle ``s`` (the first cycle with the new
-value), so that no enabled port has a beat in cycles ``s-4`` to ``s-1``.
+value), so that no port enabled in either value has a beat in cycles
+``s-4`` to ``s-1``.
 The wait changes in cycle ``s+3`` and shows in the collection window from
 cycle ``s+4``.
 

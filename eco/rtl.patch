@@ -56,7 +56,7 @@ diff -ruN a/rtl/kasama_gmt.sv b/rtl/kasama_gmt.sv
 diff -ruN a/rtl/port_gate.sv b/rtl/port_gate.sv
 --- a/rtl/port_gate.sv
 +++ b/rtl/port_gate.sv
-@@ -0,0 +1,67 @@
+@@ -0,0 +1,75 @@
 +// Muon port gates
 +
 +module port_gate
@@ -72,38 +72,46 @@ diff -ruN a/rtl/port_gate.sv b/rtl/port_gate.sv
 +  output logic [PARTITIONS-1:0] active
 +);
 +
-+  // Four cycles without a beat on the open ports lie only between events, since the bursts of one event leave
-+  // at most one empty cycle among them.
++  // Four cycles without a beat on the ports lie only between events, since the bursts of one event leave at most
++  // one empty cycle among them.
 +  localparam logic [1:0] QUIET_CYCLES = 2'd3;
 +  localparam logic [4:0] SWITCH_TIMEOUT = 5'd31;
 +
 +  logic [PARTITIONS-1:0] open;
 +  logic [PARTITIONS-1:0] active_next;
-+  logic beat_seen;
-+  logic [1:0] quiet_count;
++  logic [PARTITIONS-1:0][1:0] quiet_count;
++  logic [PARTITIONS-1:0] quiet;
 +  logic [4:0] pending_age;
 +  logic switch_now;
 +
 +  assign mu_valid = link_valid & open;
-+  assign beat_seen = |mu_valid;
 +
-+  // Switch in a gap of the traffic, or once the new value has waited 32 cycles, which only a link that breaks
-+  // the event spacing can cause.
-+  assign switch_now = (!beat_seen && quiet_count == QUIET_CYCLES) || pending_age == SWITCH_TIMEOUT;
++  // A port is quiet once its link has had no beat in this cycle and the three before. Each link is watched on
++  // its own, whether the port is open or not, so that a port being enabled cannot be in the middle of a burst.
++  for (genvar port = 0; port < PARTITIONS; port++) begin : g_quiet
++    assign quiet[port] = !link_valid[port] && quiet_count[port] == QUIET_CYCLES;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        quiet_count[port] <= '0;
++      end else if (link_valid[port]) begin
++        quiet_count[port] <= '0;
++      end else if (quiet_count[port] != QUIET_CYCLES) begin
++        quiet_count[port] <= quiet_count[port] + 1'b1;
++      end
++    end
++  end
++
++  // Switch when every port enabled in the old or the new value is quiet, or once the new value has waited 32
++  // cycles, which only a link that breaks the event spacing can cause.
++  assign switch_now = (&(quiet | ~(active | port_enable))) || pending_age == SWITCH_TIMEOUT;
 +  assign active_next = switch_now ? port_enable : active;
 +
-+  // quiet run and age of the new value
++  // age of the new value
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      quiet_count <= '0;
 +      pending_age <= '0;
 +    end else begin
-+      if (beat_seen) begin
-+        quiet_count <= '0;
-+      end else if (quiet_count != QUIET_CYCLES) begin
-+        quiet_count <= quiet_count + 1'b1;
-+      end
-+
 +      if (port_enable == active) begin
 +        pending_age <= '0;
 +      end else if (pending_age != SWITCH_TIMEOUT) begin

@@ -60,3 +60,14 @@ equiv-eco-diff-fault: $(ECO_DIFF_GOLDEN) synth-eco-fault eco/points.txt $(ECO_FA
 	@grep -E '^(unexpected|missing|undecided)' $(ECO_FAULT_WORK)/verdict.txt | diff - $(ECO_FAULT_EXPECTED) \
 		|| { echo "eco fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
 	@echo "eco fault: PASS, the check failed at the expected points only"
+
+# Equivalence of the ECO's routed top with the patched RTL, the partitions and SRAMs compared at their pins
+EQUIV_ECO_NETLIST ?= build/flow/kasama_gmt_eco/layout/final.v
+
+.PHONY: equiv-eco
+
+equiv-eco: $(EQUIV_ECO_NETLIST) $(EQUIV_SRAM_LIB) eco-sources
+	python3 tools/equivalence.py --top kasama_gmt --netlist $< --work build/flow/kasama_gmt_eco/equiv \
+		--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(EQUIV_SRAM_LIB) \
+		--blackbox iso_partition --clock clk --clock hclk --hold scan_en=0 --scan-output scan_out \
+		--threads 4 --budget $(EQUIV_TOP_BUDGET) $(ECO_RTL_FILES)

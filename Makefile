@@ -33,6 +33,14 @@ help:
 	@echo "ci-flow                  the layout flow at full size through detailed routing, with the routed levels' checks"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
+	@echo "check-eco                the same of release 1.1, the port enable ECO, on the patched copy"
+	@echo "synth-eco eco-layout     synthesis of the patched RTL, and the ECO stage on the routed top of 1.0"
+	@echo "final-eco                final database, parasitics and GDS of the ECO's top"
+	@echo "equiv-eco                equivalence of the ECO's top with the patched RTL"
+	@echo "scan-eco reset-x-eco     scan shift and reset simulations of the ECO's top"
+	@echo "clock-targets-eco        clock targets of the ECO's top; flat-timing-eco the same for flat timing"
+	@echo "eco-compare              XOR of the ECO's GDS against 1.0 by layer, and the H-tree taps of both"
+	@echo "ci-eco                   the ECO's layout and its checks, as continuous integration runs them"
 	@echo "equiv-part               equivalence of the routed partition with the RTL"
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
@@ -46,12 +54,15 @@ help:
 # Sign-off's source checks of each level
 SOURCE_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: check-part check-top ci
+.PHONY: check-part check-top check-eco ci
 check-part:
 	signoff run signoff/iso_partition.toml --only $(SOURCE_CHECKS) --out build/signoff/iso_partition.source
 
 check-top:
 	signoff run signoff/kasama_gmt.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt.source
+
+check-eco: eco-sources
+	signoff run signoff/kasama_gmt_eco.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt_eco.source
 
 # Simulations of the routed partition netlist
 .PHONY: scan-part reset-x-part
@@ -84,16 +95,20 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(TOP_CHECKS)/reset/reset.log
 
-# Every level from a clean build to GDS, sign-off of the partition and then of the top, and the project's own checks
+# Every level from a clean build to GDS, the ECO of release 1.1 on the routed top, sign-off of the partition, the
+# top and the ECO, and the project's own checks
 # It runs outside continuous integration and goes on after a failure, so that its log names every miss.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) layout-part views-part layout-top handoff
+	$(MAKE) layout-part views-part layout-top final-eco handoff
 	status=0; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
-	for check in check-routed equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top clock-targets flat-timing; do \
+	signoff run signoff/kasama_gmt_eco.toml || status=1; \
+	for check in check-routed equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top clock-targets flat-timing \
+			equiv-eco equiv-eco-diff equiv-eco-diff-fault scan-eco reset-x-eco clock-targets-eco flat-timing-eco \
+			check-floorplan-eco eco-compare; do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
 	done; \
 	exit $$status

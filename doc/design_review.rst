@@ -251,3 +251,111 @@ word held.
      - minor
      - The routed top's timing must hold these endpoints.
      - Timing of the routed top and flat timing.
+
+Release 1.1: port enable
+------------------------
+
+The plan of release 1.1, the ``PORT_ENABLE`` register built as a
+functional ECO on the routed top of 1.0, was reviewed once with only the
+requirements, the interface and specification pages and the plan at
+hand, hunting faults at mode changes and limits. E1 to E5 are the
+findings that shaped the request before the plan was written. P1 to P5
+come from the review of the plan. Each serious finding names the bench
+test or the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The port gates and the scheduler took the enable at different
+       times. With ports 0 to 2 ending in cycle -2 and port 3 in cycle 0,
+       a write clearing bit 3 in cycle -2 left port 3's burst gated in
+       while the scheduler stopped waiting for it: a late stream, a second
+       sweep and a ``PORT_MISSES`` count for a disabled port. A per-burst
+       rule broke events for writes in 11 of the 16 cycles.
+     - serious
+     - One switch point for the gates, the wait and the counter, in a gap
+       between events, with the wait three cycles behind the gates
+       (interface and specification, port enable).
+     - Bench run ``BENCH_E1``.
+   * - E2
+     - Disabling the port that finishes last moves cycle 0 two cycles
+       earlier. A map at the late edge of the pairing window then misses
+       for every event, and ``out_valid`` moves against the crossing.
+     - serious
+     - The interface page states the shift and the good-map condition for
+       any set of enabled ports.
+     - Bench run ``BENCH_E2``.
+   * - E3
+     - "Equivalent to 1.0 with the register at 0xF" could not hold, since
+       1.0 answers 0x018 with ERROR and its bench checks that.
+     - minor
+     - The unmapped-address case moves to 0x01C in the test patch. The
+       check against 1.0 passes only at the points that ``eco/points.txt``
+       lists and explains.
+     - ``make equiv-eco-diff``, and ``make equiv-eco-diff-fault``, which
+       sees it fail on a deliberately wrong patch.
+   * - E4
+     - The frozen table and the ECO's goals failed or were circular: swept
+       gates are removed cells, a resized cell moves, and "the patch's own
+       count" is no fixed bound.
+     - serious
+     - Swept cells and new flip-flops under ``except`` with the reason, no
+       resized cell, and fixed goals: 0 moved, 0 resized, 63 removed and
+       350 added at most.
+     - Sign-off's ``frozen`` and ``goals`` checks of the ECO's
+       configuration.
+   * - E5
+     - Importing whole register cones missed the port gate, which has no
+       register behind it, and would have copied the hundreds of gates that
+       the sweep start feeds.
+     - serious
+     - Only the logic that differs between matched nets comes in, with the
+       partitions' ``mu_valid`` pins as match points, and the changed
+       points are the ``arrived`` registers' inputs, not the sweep start.
+     - The ECO's run record (cells and nets added, removed and rerouted).
+   * - P1
+     - The quiet run watched only the open ports. A port being enabled
+       whose burst of the same event began before the others ended (5
+       beats in cycles -6 to -2 against one beat in cycle 0) was closed at
+       the switch, its burst dropped, while the wait already counted it:
+       a sweep in cycle 7, a ``PORT_MISSES`` count and a 33-cycle event,
+       for writes in 6 of the 16 cycles.
+     - serious
+     - Each port keeps its own quiet run on its raw link, and the switch
+       waits for every port enabled in the old or the new value.
+     - Bench run ``BENCH_P1``.
+   * - P2
+     - "Unless ``RING_DELAY`` is written with the shift" was false where
+       the delay less the lead falls under 14: the map is then incomplete
+       in cycle 5.
+     - minor
+     - The interface page states the condition of 14.
+     - Bench run ``BENCH_E2``.
+   * - P3
+     - The register table still described ``PORT_MISSES`` as counting
+       events without all four streams.
+     - minor
+     - It now counts events without the streams of all enabled ports.
+     - Bench run ``BENCH_P3``.
+   * - P4
+     - The scan inputs of the flip-flops after each new one in its chain
+       differ from 1.0, and bits 31:4 of the read data do not.
+     - minor
+     - The equivalence against 1.0 holds ``scan_en`` at 0 and lists the
+       read data bit by bit. The scan shift simulation covers the chains
+       at their new lengths.
+     - ``make equiv-eco-diff`` and ``make scan-eco``.
+   * - P5
+     - The plan held no bench patch, so the mutants of the new logic would
+       survive.
+     - minor
+     - The test patch in ``eco/`` adds the port-enable runs.
+     - Sign-off's bench, coverage and mutant checks of the ECO's
+       configuration.

@@ -66,11 +66,13 @@ proc reference_net {kind args} {
 
 # Make the new cells and wire their logic
 set new_cells {}
+set unit_of [dict create]
 foreach cell $eco_cells {
-    lassign $cell name master
+    lassign $cell name master unit
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     if {$inst eq "NULL"} { error "eco: $name of $master not made" }
     lappend new_cells $inst
+    dict set unit_of $name $unit
 }
 foreach connection $eco_connections {
     lassign $connection name pin kind
@@ -176,11 +178,32 @@ for {set round 0} {$round < 30} {incr round} {
         }
     }
 }
+# Keep each new cell within the region of its unit, the box of the unit's cells of 1.0
+# The port gates are new, so they take the merge's box, the south band, where the muon pins come in.
+set boxes [dict create]
+foreach inst [dict values $locked] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit eq "u_merge_sort"} { set unit u_port_gate }
+    if {$unit ni [dict values $unit_of]} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $boxes $unit]} { dict set boxes $unit [list $x $y $x $y] }
+    lassign [dict get $boxes $unit] x_min y_min x_max y_max
+    dict set boxes $unit [list [expr {min($x, $x_min)}] [expr {min($y, $y_min)}] [expr {max($x, $x_max)}] [expr {max($y, $y_max)}]]
+}
 foreach inst $new_cells {
     set place [dict get $position [$inst getName]]
     if {$place eq {}} { set place $middle }
+    set unit [dict get $unit_of [$inst getName]]
+    if {[dict exists $boxes $unit]} {
+        lassign [dict get $boxes $unit] x_min y_min x_max y_max
+        lassign $place x y
+        set place [list [expr {max($x_min, min($x, $x_max))}] [expr {max($y_min, min($y, $y_max))}]]
+    }
     $inst setLocation {*}$place
     $inst setPlacementStatus PLACED
+}
+dict for {unit box} $boxes {
+    puts "eco: cells of $unit within [lmap value $box {expr {$value / [$block getDbUnitsPerMicron]}}] um"
 }
 
 # Clock, reset and scan of each new register from the nearest routed register that shares them
@@ -209,15 +232,63 @@ proc reset_iterm {inst} {
     }
     error "eco: [$inst getName] has no reset pin"
 }
+# The leaves of each clock group, by the place of the buffer that drives them
+proc leaf_drivers {names} {
+    global block
+    set leaves [dict create]
+    foreach name $names {
+        set other [$block findInst $name]
+        if {$other eq "NULL"} continue
+        set net [[$other findITerm CLK] getNet]
+        if {[dict exists $leaves [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [[$iterm getInst] getLocation] }
+        }
+    }
+    return $leaves
+}
+
+# A new register joins the leaf whose buffer stands nearest, and stands within 40 um of that buffer, so that the
+# leaf's wire and the arrival at its own registers barely change.
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set leaf_groups [dict create]
 set chain_links {}
 foreach register $eco_registers {
     lassign $register name reset_pin reset_group clock_group
     set inst [$block findInst $name]
     set clock_names [dict get $eco_groups $clock_group]
+    if {![dict exists $leaf_groups $clock_group]} { dict set leaf_groups $clock_group [leaf_drivers $clock_names] }
 
-    # Take the leaf of the nearest register on the same clock
-    set neighbour [nearest $inst $clock_names]
-    [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+    # Take the nearest leaf and move the register to its buffer
+    lassign [$inst getLocation] x y
+    set leaf {}
+    set distance 1e30
+    dict for {net place} [dict get $leaf_groups $clock_group] {
+        lassign $place leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set leaf $net
+            set buffer $place
+        }
+    }
+    if {$distance > $reach} {
+        lassign $buffer leaf_x leaf_y
+        set share [expr {double($reach) / $distance}]
+        $inst setLocation [expr {int($leaf_x + ($x - $leaf_x) * $share)}] [expr {int($leaf_y + ($y - $leaf_y) * $share)}]
+    }
+    set leaf [$block findNet $leaf]
+    [$inst findITerm CLK] connect $leaf
+
+    # The chain neighbour is the nearest routed register on the same leaf
+    set on_leaf {}
+    foreach iterm [$leaf getITerms] {
+        set other [$iterm getInst]
+        if {[$iterm isInputSignal] && [$other findITerm SCD] ne "NULL" && ![dict exists $unit_of [$other getName]]} {
+            lappend on_leaf [$other getName]
+        }
+    }
+    set neighbour [nearest $inst $on_leaf]
 
     # Take the reset net of the nearest register on the same reset
     if {$reset_pin ne "-"} {
@@ -264,9 +335,21 @@ detailed_placement
 check_placement -verbose
 puts "eco: [expr {[llength [$block getInsts]] - $before}] repeaters and buffers added"
 
+# Setup and hold of the new paths on estimated wires, with the same margins as the top's own repairs
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the timing repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Route the touched nets again, then the antennas that the new wires make
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
 detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -droute_time_limit 900
@@ -279,6 +362,15 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
     set antennas [check_antennas]
     puts "eco: antenna round $round leaves $antennas nets"
 }
+
+# Setup and hold of the new paths again on extracted wires, still with the cells of 1.0 left alone
+# The port gates' registers stand on the south band's leaves, which the tree balances late, so the muon pins reach
+# them with a short path for hold and, through the switch logic across the band, a long one for setup.
+repair_routed_timing -rounds 3 -setup_margin 0.2 -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults] \
+    -design_args {-slew_margin 10 -cap_margin 10} \
+    -route_args {-or_seed 0 -droute_time_limit 900}
+set antennas [check_antennas]
 set markers [finish_route]
 
 set status [open $reports/eco_status.txt w]

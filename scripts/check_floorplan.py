@@ -9,6 +9,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
+# Fill and decap cells of a routed layout are left out, so that the check reads it as it reads a placement
+FILLER = re.compile(r"__(fill|decap)_")
+
 KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "lef",
                        "sky130_fd_sc_hd.lef")
 TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "techlef",
@@ -236,6 +239,8 @@ def check_utilization(report, layout, macros, targets, level):
             unknown.add(component["master"])
             continue
         width, height = master["size"]
+        if FILLER.search(component["master"]):
+            continue
         if master["class"].startswith("CORE"):
             cells += width * height
         elif component["master"] == SRAM:
@@ -411,6 +416,8 @@ def check_keepouts(report, layout, macros, targets, level):
     for name, component in components.items():
         master = macros.get(component["master"])
         if master is None or not master["class"].startswith("CORE") or component["x"] is None:
+            continue
+        if FILLER.search(component["master"]):
             continue
         box = box_of(component, macros)
         if any(overlap(box, b) > 0 for b in grown):

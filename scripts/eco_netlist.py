@@ -170,11 +170,13 @@ def main():
         return None
 
     # Copy each cone back to matched nets
+    # Each gate takes the unit of the first register or pin whose cone holds it, which decides its region
     cone = []
+    unit_of = {}
     seen = set()
     leaves = {}
 
-    def visit(net):
+    def visit(net, unit):
         if net in seen:
             return
         seen.add(net)
@@ -186,24 +188,33 @@ def main():
         master, pins = patched[name]
         for pin, source in pins.items():
             if direction(master, pin) != "OUTPUT":
-                visit(source)
+                visit(source, unit)
         cone.append(name)
+        unit_of[name] = unit
 
-    data_pins = {"D"}
+    def unit(name, pin):
+        if pin == "mu_valid":
+            return "u_port_gate"
+        return name.split(".")[0]
+
     for name in new_registers:
-        visit(patched[name][1]["D"])
+        visit(patched[name][1]["D"], unit(name, "D"))
     for name, pin in roots:
-        visit(patched[name][1][pin])
+        visit(patched[name][1][pin], unit(name, pin))
     print(f"eco: {len(cone)} gates in the cones, {len(leaves)} matched nets at their inputs")
 
     # Names of the new cells and nets; registers keep their own, gates and their nets get a prefix
+    # The database keeps brackets that are not a bus index escaped, as it does for the names that it reads.
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
     def cell_name(name):
-        return name if name in new_registers else "eco_" + name.strip("_")
+        return escaped(name) if name in new_registers else "eco_" + name.strip("_")
 
     def net_name(net):
         leaf = leaves.get(net)
         if leaf and leaf[0] == "new":
-            return net
+            return escaped(net)
         return "eco_" + net.strip("_")
 
     def reference(net):
@@ -227,9 +238,9 @@ def main():
     out.write(f"# {len(cone)} gates and {len(new_registers)} registers of the patched netlist\n")
     out.write("set eco_cells {\n")
     for name in cone:
-        out.write(f"    {{{tcl_word(cell_name(name))} {patched[name][0]}}}\n")
+        out.write(f"    {{{tcl_word(cell_name(name))} {patched[name][0]} {unit_of[name]}}}\n")
     for name in new_registers:
-        out.write(f"    {{{tcl_word(cell_name(name))} {scan_twin(patched[name][0])}}}\n")
+        out.write(f"    {{{tcl_word(cell_name(name))} {scan_twin(patched[name][0])} {unit(name, 'D')}}}\n")
     out.write("}\n\n")
 
     # Pin connections of the new cells, each to a new net or a net of the routed design

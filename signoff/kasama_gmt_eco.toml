@@ -133,3 +133,41 @@ reason = "partition outputs that are 0 by design, the top bit of each sorted wor
 scheme = "qualified"
 from = ["u_ahb_bridge.core_error", "u_ahb_bridge.core_read_data"]
 reason = "held by the core side until the request drops, and taken by the fabric side on the synchronised acknowledge"
+
+# The ECO starts from the routed top of 1.0: its outline, pins, placement and clock tree stay
+# The new flip-flops join leaves of the tree, and the 63 gates that the ECO stage sweeps are the old cones of the
+# changed points (its report eco_swept.txt lists them in the order of the sweep).
+[frozen]
+start = "build/flow/kasama_gmt/layout/final.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = [
+    "u_port_gate.*", "u_top_regs.port_enable*", "u_read_scheduler.active_delay*",
+    "_09630_", "_09653_", "_09675_", "_09681_", "_15137_", "remap14309", "_14473_", "_14414_", "_14415_",
+    "remap14464", "remap14466", "_09629_", "_09651_", "rebuffer14118", "_09652_", "rebuffer5541", "remap14465",
+    "_09674_", "_09680_", "remap14338", "rebuffer24817", "_15136_", "rebuffer500", "_09548_", "_09610_",
+    "_09619_", "remap14282", "_09643_", "rebuffer16902", "rebuffer17007", "remap14283", "_09672_",
+    "rebuffer701", "load_slew10119", "load_slew24244", "_09678_", "_13063_", "_09551_", "_09609_",
+    "rebuffer17005", "remap14281", "rebuffer16783", "_09642_", "rebuffer16901", "rebuffer17006",
+    "rebuffer24294", "load_slew10117", "_09654_", "_09670_", "_09671_", "load_slew10118", "load_slew24143",
+    "rebuffer274", "_09677_", "rebuffer17004", "load_slew10115", "antbuf26460", "_09641_", "rebuffer535",
+    "max_length22920", "_09676_", "rebuffer534", "rebuffer19286"
+]
+reason = "a functional ECO on the routed top of 1.0: the new flip-flops of PORT_ENABLE, the port gates and the scheduler's late copy are sinks that the clock tree gains, and the swept gates drove only the changed points' old inputs; no cell is resized"
+
+# Fixed goals of the ECO, derived in the run record of release 1.1
+# The patch brings 175 cells; each of its 175 new nets may need one repeater, buffer or diode on top.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 63
+
+[[goal]]
+figure = "cells_added"
+max = 350

@@ -241,16 +241,25 @@ proc leaf_drivers {names} {
         if {$other eq "NULL"} continue
         set net [[$other findITerm CLK] getNet]
         if {[dict exists $leaves [$net getName]]} continue
+        set sinks [expr {[llength [$net getITerms]] - 1}]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [[$iterm getInst] getLocation] }
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {clkbuf_(8|16)$} [[$driver getMaster] getName]]} {
+                dict set leaves [$net getName] [list {*}[$driver getLocation] $sinks 0]
+            }
         }
     }
     return $leaves
 }
 
 # A new register joins the leaf whose buffer stands nearest, and stands within 40 um of that buffer, so that the
-# leaf's wire and the arrival at its own registers barely change.
+# leaf's wire and the arrival at its own registers barely change. Only leaves with a buffer of size 8 or 16 take
+# new registers, at most 10 each and 16 registers in all: one buffer of size 4 with 16 registers gave 188 ps of
+# clock slew at the typical corner, and a buffer of size 16 with 18 new ones gave 152 ps at an old register 274 um
+# away, over sign-off's 150 ps.
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set most_sinks 16
+set most_new 10
 set leaf_groups [dict create]
 set chain_links {}
 foreach register $eco_registers {
@@ -264,7 +273,8 @@ foreach register $eco_registers {
     set leaf {}
     set distance 1e30
     dict for {net place} [dict get $leaf_groups $clock_group] {
-        lassign $place leaf_x leaf_y
+        lassign $place leaf_x leaf_y sinks added
+        if {$sinks >= $most_sinks || $added >= $most_new} continue
         set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$d < $distance} {
             set distance $d
@@ -277,6 +287,9 @@ foreach register $eco_registers {
         set share [expr {double($reach) / $distance}]
         $inst setLocation [expr {int($leaf_x + ($x - $leaf_x) * $share)}] [expr {int($leaf_y + ($y - $leaf_y) * $share)}]
     }
+    if {$leaf eq {}} { error "eco: no leaf of the clock has room for [$inst getName]" }
+    lassign $buffer leaf_x leaf_y sinks added
+    dict set leaf_groups $clock_group $leaf [list $leaf_x $leaf_y [expr {$sinks + 1}] [expr {$added + 1}]]
     set leaf [$block findNet $leaf]
     [$inst findITerm CLK] connect $leaf
 

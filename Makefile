@@ -118,6 +118,8 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) check-part
 	$(MAKE) check-top
+	$(MAKE) check-eco
 	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow
 	$(MAKE) equiv-top scan-top reset-x-top
+	$(MAKE) ci-eco

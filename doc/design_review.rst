@@ -283,7 +283,11 @@ test or the run that covers it.
      - One switch point for the gates, the wait and the counter, in a gap
        between events, with the wait three cycles behind the gates
        (interface and specification, port enable).
-     - Bench run ``BENCH_E1``.
+     - Bench run ``switch``: a write in each of the 16 cycles of an event
+       with port 3 two cycles late, disabling and enabling it, and the same
+       with port 1 two cycles early. Events 16 cycles apart then break the
+       spacing rule once at each disabling switch, as the interface page
+       now states, and those two events are left unjudged.
    * - E2
      - Disabling the port that finishes last moves cycle 0 two cycles
        earlier. A map at the late edge of the pairing window then misses
@@ -291,7 +295,8 @@ test or the run that covers it.
      - serious
      - The interface page states the shift and the good-map condition for
        any set of enabled ports.
-     - Bench run ``BENCH_E2``.
+     - Bench run ``ports``: maps at both edges of the pairing window with
+       port 3 disabled and enabled.
    * - E3
      - "Equivalent to 1.0 with the register at 0xF" could not hold, since
        1.0 answers 0x018 with ERROR and its bench checks that.
@@ -308,7 +313,7 @@ test or the run that covers it.
      - serious
      - Swept cells and new flip-flops under ``except`` with the reason, no
        resized cell, and fixed goals: 0 moved, 0 resized, 63 removed and
-       350 added at most.
+       358 added at most.
      - Sign-off's ``frozen`` and ``goals`` checks of the ECO's
        configuration.
    * - E5
@@ -330,20 +335,24 @@ test or the run that covers it.
      - serious
      - Each port keeps its own quiet run on its raw link, and the switch
        waits for every port enabled in the old or the new value.
-     - Bench run ``BENCH_P1``.
+     - Bench runs ``switch`` (port 3 enabled in each of the 16 cycles) and
+       ``ports`` (each port enabled across a run of beats, two idle cycles
+       and a burst, where the switch waits for four idle cycles).
    * - P2
      - "Unless ``RING_DELAY`` is written with the shift" was false where
        the delay less the lead falls under 14: the map is then incomplete
        in cycle 5.
      - minor
      - The interface page states the condition of 14.
-     - Bench run ``BENCH_E2``.
+     - Bench run ``ports``, with ``RING_DELAY`` written again after the
+       switch.
    * - P3
      - The register table still described ``PORT_MISSES`` as counting
        events without all four streams.
      - minor
      - It now counts events without the streams of all enabled ports.
-     - Bench run ``BENCH_P3``.
+     - Bench run ``ports``, which reads ``PORT_MISSES`` with ports
+       disabled.
    * - P4
      - The scan inputs of the flip-flops after each new one in its chain
        differ from 1.0, and bits 31:4 of the read data do not.

@@ -349,7 +349,10 @@ second cycle after the end of the first burst. This is a link fault, which
 ``PORT_MISSES`` reports. The event then goes out 33 cycles after the end
 of the first burst, 31 to 33 cycles after the last beat of the other
 ports, so over the latency limit when they end together. The limit holds for
-events in which every port sends its burst. After a core reset a burst
+events in which every port sends its burst. Such an event's
+cycle 0 lies two cycles after the end of the first burst, so the next
+event must come at least 18 cycles after that end, or both may be wrong.
+After a core reset a burst
 can start in the first cycle in which beats are taken.
 
 .. list-table:: Muon word (input)
@@ -408,7 +411,16 @@ and the pairing window and ``out_valid`` move with it. Enabling the port
 moves them back. With any set of ports enabled, the map is good if its
 beat 0 lies in the window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``
 counted from that cycle 0, is complete in cycle 5 and no new map starts in
-its slot in cycles 4 to 19. A map that pairs at the late edge of the
+its slot in cycles 4 to 19.
+
+The spacing rule of the muon input counts from the same cycle 0: an event
+must come at least 16 cycles after the one before it, each counted from
+the ports enabled for it. The first event after a switch that disables the
+latest port comes earlier by that port's lead, so with events 16 cycles
+apart it comes only 14 cycles after the last event before the switch. Both
+events may then be wrong, and later events are not affected. To keep every
+event, disable the latest port where the events leave a gap of at least
+its lead. Enabling it moves cycle 0 later and only widens the spacing. A map that pairs at the late edge of the
 window (``t = -RING_DELAY``) misses after the latest port is disabled, and
 one at the early edge misses after it is enabled again. Writing
 ``RING_DELAY`` smaller by the lead keeps such a map only if the new value

@@ -40,11 +40,11 @@ u_port_gate.quiet_count[4]$_DFFE_PP0P_          new register, quiet run on the l
 u_port_gate.quiet_count[5]$_DFFE_PP0P_          new register, quiet run on the link of port 2, bit 1
 u_port_gate.quiet_count[6]$_DFFE_PP0P_          new register, quiet run on the link of port 3, bit 0
 u_port_gate.quiet_count[7]$_DFFE_PP0P_          new register, quiet run on the link of port 3, bit 1
-u_port_gate.pending_age[0]$_DFFE_PP0P_          new register, age of a new PORT_ENABLE value, bit 0
-u_port_gate.pending_age[1]$_DFFE_PP0P_          new register, age of a new PORT_ENABLE value, bit 1
-u_port_gate.pending_age[2]$_DFFE_PP0P_          new register, age of a new PORT_ENABLE value, bit 2
-u_port_gate.pending_age[3]$_DFFE_PP0P_          new register, age of a new PORT_ENABLE value, bit 3
-u_port_gate.pending_age[4]$_DFFE_PP0P_          new register, age of a new PORT_ENABLE value, bit 4
+u_port_gate.pending_age[0]$_DFF_PP0_             new register, age of a new PORT_ENABLE value, bit 0
+u_port_gate.pending_age[1]$_DFF_PP0_             new register, age of a new PORT_ENABLE value, bit 1
+u_port_gate.pending_age[2]$_DFF_PP0_             new register, age of a new PORT_ENABLE value, bit 2
+u_port_gate.pending_age[3]$_DFF_PP0_             new register, age of a new PORT_ENABLE value, bit 3
+u_port_gate.pending_age[4]$_DFF_PP0_             new register, age of a new PORT_ENABLE value, bit 4
 
 # Scheduler's wait, three cycles behind the port gates
 u_read_scheduler.active_delay[0]$_DFF_PP1_      new register, port 0 in use, one cycle late

@@ -107,12 +107,12 @@ diff -ruN a/rtl/port_gate.sv b/rtl/port_gate.sv
 +  assign switch_now = (&(quiet | ~(active | port_enable))) || pending_age == SWITCH_TIMEOUT;
 +  assign active_next = switch_now ? port_enable : active;
 +
-+  // age of the new value
++  // age of the new value, counted again from each switch, so that a value written in a switch cycle waits its own 32
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      pending_age <= '0;
 +    end else begin
-+      if (port_enable == active) begin
++      if (port_enable == active || switch_now) begin
 +        pending_age <= '0;
 +      end else if (pending_age != SWITCH_TIMEOUT) begin
 +        pending_age <= pending_age + 1'b1;

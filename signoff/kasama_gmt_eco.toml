@@ -155,7 +155,7 @@ except = [
 reason = "a functional ECO on the routed top of 1.0: the new flip-flops of PORT_ENABLE, the port gates and the scheduler's late copy are sinks that the clock tree gains, and the swept gates drove only the changed points' old inputs; no cell is resized"
 
 # Fixed goals of the ECO, derived in the run record of release 1.1
-# The patch brings 175 cells; each of its 175 new nets may need one repeater, buffer or diode on top.
+# The patch brings 179 cells; each of its 179 new nets may need one repeater, buffer or diode on top.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -170,4 +170,4 @@ max = 63
 
 [[goal]]
 figure = "cells_added"
-max = 350
+max = 358

@@ -233,3 +233,9 @@ $(HANDOFF_ECO)/MANIFEST: $(HANDOFF_ECO_FILES)
 clean-flow: clean-eco
 clean-eco:
 	rm -rf $(ECO) $(ECO_FAULT) build/eco build/eco_fault $(HANDOFF_ECO)
+
+# Picture of the ECO on the routed top: the cells that it added and the wires of their nets
+.PHONY: pictures-eco
+pictures-eco: $(ECO)/layout/final.def $(TOP)/layout/final.def | $(CELL_LEF) $(VIEWS)/$(SRAM).lef
+	python3 scripts/eco_picture.py --before $(TOP)/layout/final.def --after $(ECO)/layout/final.def \
+		$(picture_lefs) --png $(PICTURES)/top_eco_1.1.png

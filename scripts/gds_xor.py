@@ -37,9 +37,7 @@ def main():
         top = layout.top_cell()
         shapes = db.RecursiveShapeIterator(layout, top, index)
         for name in args.skip_cell:
-            cell = layout.cell(name)
-            if cell is not None:
-                shapes.unselect_cells(cell.cell_index())
+            shapes.unselect_cells(name)
         result = db.Region(shapes)
         result.merge()
         return result

@@ -28,3 +28,18 @@ kasama_gmt,setup_slack_ns,0.109257
 kasama_gmt,synth_cells,19605
 kasama_gmt,timed_endpoints,22941
 kasama_gmt,wire_length_um,5.61691e+06
+kasama_gmt-eco,bench_cycles_per_event,16
+kasama_gmt-eco,bench_latency_cycles,31
+kasama_gmt-eco,cell_area_um2,299336
+kasama_gmt-eco,core_area_um2,6.87843e+06
+kasama_gmt-eco,die_area_um2,6.93656e+06
+kasama_gmt-eco,excepted_endpoints,352
+kasama_gmt-eco,exceptions,16
+kasama_gmt-eco,hold_slack_ns,0.086931
+kasama_gmt-eco,max_delays_ns,48.889
+kasama_gmt-eco,period_ns,8.889
+kasama_gmt-eco,power_mw,146.236
+kasama_gmt-eco,setup_slack_ns,0.108875
+kasama_gmt-eco,synth_cells,19708
+kasama_gmt-eco,timed_endpoints,23163
+kasama_gmt-eco,wire_length_um,5.68071e+06

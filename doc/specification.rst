@@ -236,6 +236,14 @@ cycle ``s+4``.
   first burst, in cycle ``s+4`` at the earliest, when the window already
   holds the new value.
 
+In the layout of 1.1 the port gates stand in the south band, below the
+partitions, and the scheduler's late copy in the broadcast band. The
+enables and the value in use cross the partition row in the channel
+between partitions 1 and 2, with repeaters there, since no top-level wire
+may run more than 700 um between repeaters. Each new register takes a
+leaf of the existing tree near it and joins the scan chain of that leaf's
+region.
+
 The pairing follows the enabled ports, since the scheduler starts the sweep
 in cycle 5 of the latest enabled stream. Disabling the latest port thus
 moves the sweep, the pairing window and ``out_valid`` earlier by its lead,

@@ -6,7 +6,8 @@ hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level's last whole run; the command generates it. The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
-pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``).
+pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``), and the picture of
+the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,13 @@ pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`
      - global-route stage not run; detailed route clean
      - 0
      - 296,493 (top), 296,314 (partition)
+   * - `release 1.1, port enable ECO <2026-12-25-release-1.1-eco.rst>`_
+     - 5fd133a
+     - top, ECO on the routed top of 1.0
+     - ECO stage routed clean (0 violations, 0 antenna nets); sign-off's checks of the ECO's configuration
+     - +0.109 (sign-off); flat +0.163
+     - 0
+     - +0.087 (sign-off); flat +0.052
+     - global-route stage not run; the ECO routes its nets incrementally
+     - 0
+     - 299,336

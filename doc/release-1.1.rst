@@ -1,0 +1,60 @@
+Release 1.1
+===========
+
+Version 1.1 of Kasama-GMT is commit ``RELEASE_COMMIT``. It adds the
+register ``PORT_ENABLE`` at 0x018, which takes a muon port and its
+partition out of service while the other ports keep the fixed latency
+(interface page, port enable). The change was made as a functional ECO on
+the routed top of 1.0: the partition and every cell of the top of 1.0
+stay as they were signed off. RELEASE_SENTENCE
+
+Contents
+--------
+
+* Everything of release 1.0, which ``make`` still builds unchanged: the
+  RTL, testbench, constraints, layout flow and sign-off configurations of
+  both levels.
+* The ECO: the patches ``eco/rtl.patch`` and ``eco/tb.patch``, the list of
+  the points that differ from 1.0 (``eco/points.txt``), the stage
+  ``flow/eco_functional.tcl`` with ``scripts/eco_netlist.py``, and the
+  sign-off configuration ``signoff/kasama_gmt_eco.toml``, which includes
+  the top's locked limits and adds a ``[frozen]`` table and the ECO's own
+  goals.
+* The hand-off folder of 1.1, ``build/handoff-1.1/``, which ``make
+  handoff`` writes beside that of 1.0. The partition's files and the
+  H-tree script are bit-identical to those of 1.0; the integration notes
+  list the rest.
+* The run record of the ECO (``runs/2026-12-25-release-1.1-eco.rst``) and
+  the picture of its cells and wires (``runs/pictures/top_eco_1.1.png``).
+
+Sign-off
+--------
+
+RELEASE_TABLE
+
+The ECO added 335 cells, removed the 63 gates that it left without a
+load, and moved or resized none. The layers whose shapes changed, the tap
+arrivals against 1.0 and the way there are in the run record.
+
+Open items
+----------
+
+* Disabling the port whose bursts end last, while events come every 16
+  cycles, puts the next event 14 cycles after the last one, which breaks
+  the spacing rule of the interface; both events may be wrong. The
+  interface page states the rule, and the bench leaves those two events
+  unjudged. A design that kept them would need a cycle of latency.
+* An event with a silent port, followed by the next event 16 or 17 cycles
+  after its first burst ends, gives both events wrong, in 1.0 as well. The
+  interface page now states that the next event must come 18 cycles after
+  that end. With ``PORT_ENABLE`` a port out of service need no longer be
+  silent on an enabled link.
+* Every item of release 1.0 that this release does not touch stays as the
+  note of release 1.0 lists it: the overflow of the top's global-route
+  stage (50,072 tracks), the unconstrained input ``ahb_trans[0]``, the
+  partition's 28 ps miss of its output budget when timed alone on the
+  flow's parasitics, the typical-only SRAM view, and the two surviving
+  mutants of 1.0.
+* The equivalence against 1.0 holds ``scan_en`` at 0 and does not look
+  inside the new registers, which rest on the testbench and on the
+  equivalence of the ECO's netlist with the patched RTL.

@@ -1,12 +1,19 @@
 Release 1.1
 ===========
 
-Version 1.1 of Kasama-GMT is commit ``RELEASE_COMMIT``. It adds the
+Version 1.1 of Kasama-GMT is the commit tagged ``v1.1``. Its design, flow
+and layouts are those of commit ``300e05c``; the commits after it change
+only documents and the ECO's row of ``runs/signoff.csv``. It adds the
 register ``PORT_ENABLE`` at 0x018, which takes a muon port and its
 partition out of service while the other ports keep the fixed latency
 (interface page, port enable). The change was made as a functional ECO on
 the routed top of 1.0: the partition and every cell of the top of 1.0
-stay as they were signed off. RELEASE_SENTENCE
+stay as they were signed off. ``make signoff`` from a clean checkout of
+``300e05c`` gave SIGNOFF PASS for the partition and for the top of 1.0,
+passed every project check, and passed 31 of the ECO's 32 checks; the
+miss was the ECO's recorded power figure, taken earlier from a partial
+run. With the figure recorded by a whole run of the ECO's sign-off in that
+checkout, RECORD_SENTENCE
 
 Contents
 --------
@@ -30,7 +37,31 @@ Contents
 Sign-off
 --------
 
-RELEASE_TABLE
+.. list-table:: Release run of 300e05c
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - ``iso_partition``
+     - SIGNOFF PASS, 29 checks
+     - +0.123
+     - +0.107
+   * - ``kasama_gmt`` (1.0)
+     - SIGNOFF PASS, 31 checks
+     - +0.109
+     - +0.090
+   * - ``kasama_gmt-eco`` (1.1)
+     - RECORD_SHORT
+     - +0.109
+     - +0.087
+
+Flat timing across both levels of 1.1 gives +0.163 ns of setup and
++0.052 ns of hold. Clock targets, scan shift through the 21 chains at
+their new lengths, the four-state reset check, equivalence with the
+patched RTL and with 1.0 at the points of ``eco/points.txt``, and the
+floorplan check passed on the ECO's top.
 
 The ECO added 335 cells, removed the 63 gates that it left without a
 load, and moved or resized none. The layers whose shapes changed, the tap

@@ -133,7 +133,7 @@ two events unjudged and judges all others.
 Sign-off and checks
 -------------------
 
-.. list-table:: Before and after, RELEASE_TABLE
+.. list-table:: Before and after, layouts of the release run of 300e05c (1.0 from its make signoff, 1.1 the same layout)
    :header-rows: 1
 
    * - Figure
@@ -141,7 +141,7 @@ Sign-off and checks
      - 1.1
    * - verdict of the top
      - SIGNOFF PASS, 31 checks
-     - RELEASE_VERDICT
+     - SIGNOFF PASS, 31 checks, with the record check as the next section says
    * - setup, slow corner (ns)
      - +0.109
      - +0.109
@@ -182,3 +182,48 @@ Not checked: the equivalence against 1.0 does not look inside the new
 registers, which rest on the bench and on equivalence with the patched
 RTL, and it holds ``scan_en`` at 0, so the rewired chains rest on the scan
 shift simulation.
+
+Release run
+-----------
+
+``make signoff`` ran once in a clean clone of ``300e05c`` (69 minutes, 8
+threads). It rebuilt the partition and the top of 1.0 to the same DEFs as
+before (the top's ``final.def`` has the same SHA-256 as in the release run
+of 1.0), laid out the ECO to the same DEF as the working build, and wrote
+both hand-off folders.
+
+.. code-block:: text
+
+   SIGNOFF PASS iso_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS kasama_gmt: 31 passed; not applicable: frozen, rebuilt, faults
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 221.52, recorded as 146.24 (within 2.92)
+   SIGNOFF FAIL kasama_gmt-eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Every project check after it passed: the routed checks of both levels,
+equivalence of the partition, the top and the ECO with their RTL, the
+ECO's equivalence against 1.0 and its fault run, scan shift and the
+four-state reset check of all three netlists, clock targets and flat
+timing of the top and of the ECO, the ECO's floorplan check (21 of 21) and
+the GDS XOR and tap comparison.
+
+The one miss was the ECO's row of ``runs/signoff.csv``. It had been
+recorded by partial runs in the working build, where the partition had no
+sign-off of its own, so the power check counted the top alone (146.24 mW);
+a whole run counts the four partitions too (221.52 mW). Sign-off of the
+ECO's configuration was then run once more, whole and with ``--record``,
+in the same clean checkout and build, and its row was committed:
+
+.. code-block:: text
+
+   RECORD_VERDICT
+
+The hand-off of 1.1 holds 26 files. Against the hand-off of 1.0 from the
+same run, 13 are bit-identical: every partition file, the top's LEF and the
+H-tree script. The rest changed with the ECO: the top's GDS, netlist,
+parasitics, timing views, SDC, pin map (only its header names the ECO's
+DEF), tap arrivals and flat-timing excerpt. The hand-off of 1.0 from this
+run equals that of the 1.0 release run file by file except the top's GDS,
+whose size is the same and whose bytes differ from the header's time stamp
+on (4,496 bytes).
+

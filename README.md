@@ -7,6 +7,9 @@ to the calorimeter, sums the 5x5 window of energy around each one, marks it
 isolated and quiet or not, cancels duplicates between neighbouring sectors
 and sends out the best eight in one 512-bit word. The top level holds the
 SRAMs and four copies of one hardened partition of five isolation lanes.
+Release 1.1 adds the register `PORT_ENABLE`, which takes a muon port and
+its partition out of service, as a functional ECO on the routed top of
+release 1.0.
 
 ![Routed top level](runs/pictures/top_routed.png)
 
@@ -17,6 +20,33 @@ the merge in the south band. The clock tree of the same layout is in
 (`runs/2026-12-24-tap-arrivals.txt`).
 
 ## Targets and results
+
+The table gives release 1.1, from the release run of commit `300e05c`:
+`make signoff` in a clean checkout rebuilt both levels of 1.0 to the same
+databases as before, laid out the ECO on the routed top, and ran sign-off
+of the partition, the top of 1.0 and the ECO, and every project check
+(`runs/2026-12-25-release-1.1-eco.rst`). Where a figure of 1.1 differs from
+1.0, the 1.0 figure follows in brackets.
+
+| Target | Specification | Measured, release 1.1 | Source |
+|---|---|---|---|
+| Throughput | one event per 16 cycles | 16 | bench run `workload` |
+| Latency | at most 31 cycles, fixed | 31 from the last beat of the enabled ports; a silent enabled port's event goes out 33 cycles after the first burst (link fault) | bench runs `workload`, `ports`, `switch` |
+| Cells | about 104,000 | 22,915 a partition and 19,708 at the top after synthesis (19,605), 111,368 in all | sign-off size |
+| Setup slack, slow corner | met | partition +0.123 ns, top +0.109 ns (+0.109); flat +0.163 ns (+0.163) | sign-off slack, flat timing |
+| Hold slack, fast corner | met | partition +0.107 ns, top +0.087 ns (+0.090); flat +0.052 ns (+0.051) | sign-off slack, flat timing |
+| Outline | at most 6.95 mm2, aspect 1 to 1.25 | 6.937 mm2, 1.15, unchanged | floorplan check, sign-off goals |
+| Utilization | 60% partition, 55% top | 59.8%; top 53.5% placed in 1.0, and 335 cells added by the ECO | floorplan check |
+| Clock insertion | at most 7.0 ns | 6.543 ns (6.474) | clock targets |
+| Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.214 ns, 0.529 ns (0.471), 19 ps | clock targets |
+| Hold buffers | under 2% of cell area | 1.59% of the top's own cell area (1.60%), 0.01% of a partition's | clock targets |
+| Static IR drop | 3% per rail, 2% top | top ECO_IR | sign-off ir |
+| Antennas, DRC, LVS | clean | clean at every level | sign-off antenna, decks |
+| Coverage | 90% of lines and branches | 100% and 100% (923 lines, 349 branches at the top) | sign-off coverage |
+| ECO | no cell of 1.0 moved or resized | 0 moved, 0 resized, 335 added (at most 358), 63 swept (at most 63) | sign-off frozen and goals of `kasama_gmt-eco` |
+| Top global route | no overflow | 50,072 tracks in 1.0's global-route stage (open, unchanged) | flow |
+
+### Release 1.0
 
 Both levels are signed off. The figures come from the whole sign-off runs
 of the layouts of commit `dab41e9` (`make layout-top`, 8 threads; the
@@ -51,6 +81,27 @@ with every project check passing (`runs/2026-12-24-release-handoff.rst`).
 
 ## Status
 
+Release 1.1 is closed except for the items below: the register and its
+switch point (interface and specification pages, port enable), the
+review of the plan (design review, release 1.1), the RTL and test patches
+in `eco/`, the ECO stage (`make eco-layout`, `flow/eco_functional.tcl`),
+its sign-off configuration with the locked limits, a `[frozen]` table and
+fixed goals, the equivalence against 1.0 at the listed points (`make
+equiv-eco-diff`, seen to fail on `eco/tests/wrong_read_data.patch`), the
+1.1 hand-off (`make handoff`), the integration notes and the release note
+(`doc/release-1.1.rst`). Continuous integration runs the ECO's source
+checks and its layout stage; it passed in 28 minutes on a clean clone of
+`08cbb46`.
+
+Open in release 1.1: disabling the port that finishes last while events
+come every 16 cycles breaks the spacing rule once, so two events may be
+wrong (the interface page states the rule); an event after a silent port's
+event must come 18 cycles after the first burst ends, in 1.0 as well; the
+equivalence against 1.0 holds `scan_en` at 0 and does not look inside the
+new registers.
+
+Release 1.0:
+
 Closed: the specification and interface pages, the design review with
 the test or run of each case, the review of the rank merge, the reference
 model and its cases, the RTL of both levels, the testbench (100% line and
@@ -75,6 +126,9 @@ who times the partition's views alone will see it.
 
 ## Release
 
+Version 1.1 is the commit tagged `v1.1`, whose design and layouts are
+those of `300e05c`, described in `doc/release-1.1.rst`,
+with its release run recorded in `runs/2026-12-25-release-1.1-eco.rst`.
 Version 1.0 is commit `2c38f92`, described in `doc/release-1.0.rst`. Both
 levels are signed off there, and the open items above stand in the
 release note.
@@ -99,8 +153,14 @@ and mutant checks of both levels, the partition's netlist checks, and the
 layout flow at full size through detailed routing at both levels and the top's ECO stage, with
 sign-off's early checks, the floorplan check and the routed levels' checks
 (unconstrained ends, unrouted nets, supplies, macros, slack), and then the
-top's equivalence, scan shift and reset checks. `make signoff` rebuilds
-every level and runs sign-off and the project's checks; `make help` lists
+top's equivalence, scan shift and reset checks. For release 1.1 it adds
+sign-off's lock, design, bench and mutant checks of the ECO's
+configuration on the patched copy, the ECO's layout stage on the routed
+top with its routed checks, its equivalence with the patched RTL and with
+1.0 at the listed points, and its scan shift and reset checks. Sign-off's
+early checks are not run on the ECO, which has no placed stage of its own.
+`make signoff` rebuilds every level and the ECO and runs sign-off of the
+partition, the top and the ECO and the project's checks; `make help` lists
 the other targets.
 
 ## Layout of the repository

@@ -13,7 +13,8 @@ stay as they were signed off. ``make signoff`` from a clean checkout of
 passed every project check, and passed 31 of the ECO's 32 checks; the
 miss was the ECO's recorded power figure, taken earlier from a partial
 run. With the figure recorded by a whole run of the ECO's sign-off in that
-checkout, RECORD_SENTENCE
+checkout, the ECO's sign-off gave SIGNOFF PASS (31 checks; the
+record check is not applicable in a run that records).
 
 Contents
 --------
@@ -53,7 +54,7 @@ Sign-off
      - +0.109
      - +0.090
    * - ``kasama_gmt-eco`` (1.1)
-     - RECORD_SHORT
+     - SIGNOFF PASS, 31 checks, in its whole run with ``--record``
      - +0.109
      - +0.087
 

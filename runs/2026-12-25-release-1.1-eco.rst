@@ -216,7 +216,7 @@ in the same clean checkout and build, and its row was committed:
 
 .. code-block:: text
 
-   RECORD_VERDICT
+   SIGNOFF PASS kasama_gmt-eco: 31 passed; not applicable: rebuilt, faults, record
 
 The hand-off of 1.1 holds 26 files. Against the hand-off of 1.0 from the
 same run, 13 are bit-identical: every partition file, the top's LEF and the

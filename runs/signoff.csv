@@ -38,7 +38,7 @@ kasama_gmt-eco,exceptions,16
 kasama_gmt-eco,hold_slack_ns,0.086931
 kasama_gmt-eco,max_delays_ns,48.889
 kasama_gmt-eco,period_ns,8.889
-kasama_gmt-eco,power_mw,146.236
+kasama_gmt-eco,power_mw,221.517
 kasama_gmt-eco,setup_slack_ns,0.108875
 kasama_gmt-eco,synth_cells,19708
 kasama_gmt-eco,timed_endpoints,23163

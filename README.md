@@ -40,7 +40,7 @@ of the partition, the top of 1.0 and the ECO, and every project check
 | Clock insertion | at most 7.0 ns | 6.543 ns (6.474) | clock targets |
 | Skew | 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 0.214 ns, 0.529 ns (0.471), 19 ps | clock targets |
 | Hold buffers | under 2% of cell area | 1.59% of the top's own cell area (1.60%), 0.01% of a partition's | clock targets |
-| Static IR drop | 3% per rail, 2% top | top ECO_IR | sign-off ir |
+| Static IR drop | 3% per rail, 2% top | top 0.48% of the supply (8.6 mV) on the worse rail, as in 1.0 (0.48%) | sign-off ir |
 | Antennas, DRC, LVS | clean | clean at every level | sign-off antenna, decks |
 | Coverage | 90% of lines and branches | 100% and 100% (923 lines, 349 branches at the top) | sign-off coverage |
 | ECO | no cell of 1.0 moved or resized | 0 moved, 0 resized, 335 added (at most 358), 63 swept (at most 63) | sign-off frozen and goals of `kasama_gmt-eco` |

@@ -1,20 +1,24 @@
 Release 1.1
 ===========
 
-Version 1.1 of Kasama-GMT is the commit tagged ``v1.1``. Its design, flow
-and layouts are those of commit ``300e05c``; the commits after it change
-only documents and the ECO's row of ``runs/signoff.csv``. It adds the
-register ``PORT_ENABLE`` at 0x018, which takes a muon port and its
-partition out of service while the other ports keep the fixed latency
-(interface page, port enable). The change was made as a functional ECO on
-the routed top of 1.0: the partition and every cell of the top of 1.0
-stay as they were signed off. ``make signoff`` from a clean checkout of
-``300e05c`` gave SIGNOFF PASS for the partition and for the top of 1.0,
-passed every project check, and passed 31 of the ECO's 32 checks; the
-miss was the ECO's recorded power figure, taken earlier from a partial
-run. With the figure recorded by a whole run of the ECO's sign-off in that
-checkout, the ECO's sign-off gave SIGNOFF PASS (31 checks; the
-record check is not applicable in a run that records).
+Version 1.1 of Kasama-GMT is the commit tagged ``v1.1`` (``dd3d51d``).
+Its design, flow and layouts are those of commit ``300e05c``; the commits
+between them change only documents and the ECO's row of
+``runs/signoff.csv``. It adds the register ``PORT_ENABLE`` at 0x018, which
+takes a muon port and its partition out of service while the other ports
+keep the fixed latency (interface page, port enable). The change was made
+as a functional ECO on the routed top of 1.0: the partition and every cell
+of the top of 1.0 stay as they were signed off. The release run, ``make
+signoff`` from a clean checkout of ``dd3d51d``, gave SIGNOFF PASS for the
+partition, for the top of 1.0 and for the ECO, and passed every project
+check (``runs/2026-12-25-release-1.1-eco.rst``, release run). This note
+and the run record were brought to that run by a later commit, which
+changes documents only.
+
+An earlier run from a clean checkout of ``300e05c`` built the same
+layouts and passed all but one check, the ECO's recorded power figure,
+which had been taken from a partial run; the run record tells how the row
+was recorded again.
 
 Contents
 --------
@@ -38,7 +42,7 @@ Contents
 Sign-off
 --------
 
-.. list-table:: Release run of 300e05c
+.. list-table:: Release run of dd3d51d
    :header-rows: 1
 
    * - Level
@@ -54,7 +58,7 @@ Sign-off
      - +0.109
      - +0.090
    * - ``kasama_gmt-eco`` (1.1)
-     - SIGNOFF PASS, 31 checks, in its whole run with ``--record``
+     - SIGNOFF PASS, 32 checks
      - +0.109
      - +0.087
 

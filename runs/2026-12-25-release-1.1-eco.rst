@@ -133,7 +133,7 @@ two events unjudged and judges all others.
 Sign-off and checks
 -------------------
 
-.. list-table:: Before and after, layouts of the release run of 300e05c (1.0 from its make signoff, 1.1 the same layout)
+.. list-table:: Before and after, release run of dd3d51d (1.0 and 1.1 from its make signoff; the release run of 300e05c gave the same layouts and figures)
    :header-rows: 1
 
    * - Figure
@@ -141,7 +141,7 @@ Sign-off and checks
      - 1.1
    * - verdict of the top
      - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks, with the record check as the next section says
+     - SIGNOFF PASS, 32 checks, the record check among them
    * - setup, slow corner (ns)
      - +0.109
      - +0.109
@@ -185,6 +185,40 @@ shift simulation.
 
 Release run
 -----------
+
+The release run is ``make signoff`` in a clean clone of ``dd3d51d``, the
+commit tagged ``v1.1`` (68 minutes 44 seconds, 8 threads, exit status 0;
+``runs/2026-12-25-release-1.1-signoff.txt`` holds the verdict lines):
+
+.. code-block:: text
+
+   SIGNOFF PASS iso_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS kasama_gmt: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kasama_gmt-eco: 32 passed; not applicable: rebuilt, faults
+
+The ECO's record check passed 17 of 17 items against the row of
+``runs/signoff.csv`` (power 221.52 mW, setup +0.10887 ns, hold
++0.086931 ns). Every project check after the three sign-off runs passed:
+the routed checks of both levels; equivalence of the partition, the top
+of 1.0 and the ECO with their RTL; the ECO against 1.0 at exactly the 50
+points of ``eco/points.txt``, and its fault run, which failed at the
+expected points only; scan shift through all 21 chains and the four-state
+reset check of the partition, the top of 1.0 and the ECO; clock targets
+and flat timing of both tops; the ECO's floorplan check (21 passed, 0
+failed); the GDS XOR (24 of 54 layers differ) and the tap report.
+
+The run rebuilt the same layouts as the release run of ``300e05c``
+below: the final DEFs of the partition, the top of 1.0 and the ECO and
+the ECO's final netlist have the same SHA-256 in both builds, and so do
+the ECO's clock-target, flat-timing, XOR and tap reports. Both hand-off
+manifests equal those of the run of ``300e05c`` but for their header
+line and the top's GDS. The two GDS files of each top have the same size
+and differ only in the dates of the library and structure headers: a
+record-by-record comparison that left those dates out found them equal
+(a one-off comparison, not kept in the repository).
+
+The release run of ``300e05c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran once in a clean clone of ``300e05c`` (69 minutes, 8
 threads). It rebuilt the partition and the top of 1.0 to the same DEFs as

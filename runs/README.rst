@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
-each level's last whole run; the command generates it. The tap arrival
+each level's last whole run; the command generates it. The verdict lines of the
+release run of 1.1 are an excerpt of its log (``2026-12-25-release-1.1-signoff.txt``, which names the commands that cut it). The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
 pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``), and the picture of
 the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
@@ -182,3 +183,13 @@ the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
      - global-route stage not run; the ECO routes its nets incrementally
      - 0
      - 299,336
+   * - `release 1.1, release run <2026-12-25-release-1.1-eco.rst>`_
+     - dd3d51d, clean checkout
+     - partition, top of 1.0, ECO
+     - ``make signoff``: SIGNOFF PASS at all three levels, project's checks, both hand-off folders
+     - +0.109 (ECO), +0.109 (top of 1.0), +0.123 (partition); flat +0.163
+     - 0
+     - +0.087 (ECO), +0.090 (top of 1.0), +0.107 (partition); flat +0.052
+     - global-route stage not run; detailed route clean
+     - 0
+     - 299,336 (ECO), 296,493 (top of 1.0)

@@ -21,11 +21,13 @@ the merge in the south band. The clock tree of the same layout is in
 
 ## Targets and results
 
-The table gives release 1.1, from the release run of commit `300e05c`:
-`make signoff` in a clean checkout rebuilt both levels of 1.0 to the same
-databases as before, laid out the ECO on the routed top, and ran sign-off
-of the partition, the top of 1.0 and the ECO, and every project check
-(`runs/2026-12-25-release-1.1-eco.rst`). Where a figure of 1.1 differs from
+The table gives release 1.1, from the release run of commit `dd3d51d`
+(tag `v1.1`): `make signoff` in a clean checkout rebuilt both levels of
+1.0 to the same databases as before, laid out the ECO on the routed top,
+and gave SIGNOFF PASS for the partition (29 checks), the top of 1.0 (31)
+and the ECO (32), with every project check passing
+(`runs/2026-12-25-release-1.1-eco.rst`, verdict lines in
+`runs/2026-12-25-release-1.1-signoff.txt`). Where a figure of 1.1 differs from
 1.0, the 1.0 figure follows in brackets.
 
 | Target | Specification | Measured, release 1.1 | Source |
@@ -81,7 +83,8 @@ with every project check passing (`runs/2026-12-24-release-handoff.rst`).
 
 ## Status
 
-Release 1.1 is closed except for the items below: the register and its
+Release 1.1 is closed, with SIGNOFF PASS at all three levels in its
+release run, except for the items below: the register and its
 switch point (interface and specification pages, port enable), the
 review of the plan (design review, release 1.1), the RTL and test patches
 in `eco/`, the ECO stage (`make eco-layout`, `flow/eco_functional.tcl`),
@@ -126,9 +129,11 @@ who times the partition's views alone will see it.
 
 ## Release
 
-Version 1.1 is the commit tagged `v1.1`, whose design and layouts are
-those of `300e05c`, described in `doc/release-1.1.rst`,
-with its release run recorded in `runs/2026-12-25-release-1.1-eco.rst`.
+Version 1.1 is the commit tagged `v1.1` (`dd3d51d`), whose design and
+layouts are those of `300e05c`, described in `doc/release-1.1.rst`, with
+its release run (`make signoff` from a clean checkout of `dd3d51d`:
+SIGNOFF PASS for `iso_partition`, `kasama_gmt` and `kasama_gmt-eco`)
+recorded in `runs/2026-12-25-release-1.1-eco.rst`.
 Version 1.0 is commit `2c38f92`, described in `doc/release-1.0.rst`. Both
 levels are signed off there, and the open items above stand in the
 release note.

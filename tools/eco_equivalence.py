@@ -38,9 +38,8 @@ SEVERAL_CLOCKS = "control_rule: off\n"
 MOST_DIFFERENCES = 2000
 
 
-def read_points(path):
-    """Return the listed points, each with its explanation."""
-    points = {}
+def read_points(path, points):
+    """Add the points that a list names, each with its explanation."""
     with open(path) as source:
         for number, line in enumerate(source, 1):
             line = line.strip()
@@ -53,7 +52,6 @@ def read_points(path):
             if name in points:
                 sys.exit(f"eco equivalence: {path}:{number}: {name} is listed twice")
             points[name] = fields[1]
-    return points
 
 
 def owner(point):
@@ -108,7 +106,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--golden", required=True, help="netlist before the ECO")
     parser.add_argument("--candidate", required=True, help="netlist after the ECO")
-    parser.add_argument("--points", required=True, help="the points that differ, one a line with its explanation")
+    parser.add_argument("--points", action="append", required=True,
+                        help="a list of the points that differ, one a line with its explanation; may be given again")
     parser.add_argument("--work", required=True, help="folder of the check, made anew")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
@@ -133,11 +132,14 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
     libs = [os.path.realpath(lib) for lib in args.lib]
-    for path in [args.golden, args.candidate, args.points, *libs, *args.sources]:
+    for path in [args.golden, args.candidate, *args.points, *libs, *args.sources]:
         if not os.path.isfile(path):
             sys.exit(f"eco equivalence: {path} is missing")
-    listed = read_points(args.points)
-    print(f"eco equivalence: {len(listed)} points listed in {args.points}")
+    listed = {}
+    for path in args.points:
+        before = len(listed)
+        read_points(path, listed)
+        print(f"eco equivalence: {len(listed) - before} points listed in {path}")
 
     # Take the ports of the black boxes from the RTL
     boxes = os.path.join(work, "boxes")

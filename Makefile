@@ -47,6 +47,8 @@ help:
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
 	@echo "equiv-eco-diff           equivalence of the ECO's netlist with 1.0, differing only at eco/points.txt"
 	@echo "equiv-eco-diff-fault     the same on a deliberately faulty ECO, which must fail at the expected points"
+	@echo "equiv-eco-diff-shift     the same with scan_en free, differing only at eco/points.txt and points_shift.txt"
+	@echo "equiv-eco-diff-shift-fault  the same on the ECO with two scan inputs swapped, which must fail there"
 	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
 	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"
@@ -107,7 +109,7 @@ signoff:
 	signoff run signoff/kasama_gmt.toml || status=1; \
 	signoff run signoff/kasama_gmt_eco.toml || status=1; \
 	for check in check-routed equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top clock-targets flat-timing \
-			equiv-eco equiv-eco-diff equiv-eco-diff-fault scan-eco reset-x-eco clock-targets-eco flat-timing-eco \
+			equiv-eco equiv-eco-diff equiv-eco-diff-fault equiv-eco-diff-shift equiv-eco-diff-shift-fault scan-eco reset-x-eco clock-targets-eco flat-timing-eco \
 			check-floorplan-eco eco-compare; do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
 	done; \

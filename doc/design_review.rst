@@ -359,8 +359,12 @@ test or the run that covers it.
      - minor
      - The equivalence against 1.0 holds ``scan_en`` at 0 and lists the
        read data bit by bit. The scan shift simulation covers the chains
-       at their new lengths.
-     - ``make equiv-eco-diff`` and ``make scan-eco``.
+       at their new lengths. Since release 1.1 a second run leaves
+       ``scan_en`` and ``test_mode`` free, compares the scan outputs, and
+       lists the 11 changed scan inputs in ``eco/points_shift.txt``.
+     - ``make equiv-eco-diff``, ``make equiv-eco-diff-shift`` (seen to
+       fail on two swapped scan inputs, ``make
+       equiv-eco-diff-shift-fault``) and ``make scan-eco``.
    * - P5
      - The plan held no bench patch, so the mutants of the new logic would
        survive.

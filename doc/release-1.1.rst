@@ -91,6 +91,7 @@ Open items
   partition's 28 ps miss of its output budget when timed alone on the
   flow's parasitics, the typical-only SRAM view, and the two surviving
   mutants of 1.0.
-* The equivalence against 1.0 holds ``scan_en`` at 0 and does not look
+* The equivalence against 1.0 holds ``scan_en`` at 0 (a check of both
+  modes was added after the release, as the README says) and does not look
   inside the new registers, which rest on the testbench and on the
   equivalence of the ECO's netlist with the patched RTL.

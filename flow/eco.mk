@@ -131,7 +131,7 @@ ci-eco:
 	$(MAKE) final-eco
 	python3 scripts/check_routed.py --level kasama_gmt --checks $(ECO)/layout/reports/final_checks.txt
 	$(MAKE) equiv-eco
-	$(MAKE) equiv-eco-diff
+	$(MAKE) equiv-eco-diff equiv-eco-diff-shift equiv-eco-diff-shift-fault
 	$(MAKE) scan-eco reset-x-eco
 
 # Hand-off of release 1.1: the ECO's top with the partition of 1.0, in a folder of its own with its manifest

@@ -180,8 +180,29 @@ targets passed on the ECO's top.
 
 Not checked: the equivalence against 1.0 does not look inside the new
 registers, which rest on the bench and on equivalence with the patched
-RTL, and it holds ``scan_en`` at 0, so the rewired chains rest on the scan
-shift simulation.
+RTL. In the release it held ``scan_en`` at 0, so the rewired chains rested
+on the scan shift simulation; the next section adds the check of both
+modes after the release.
+
+Equivalence against 1.0 in both modes, after the release
+--------------------------------------------------------
+
+``make equiv-eco-diff-shift`` runs the same comparison with ``scan_en``
+and ``test_mode`` free and the 21 scan outputs compared (19,422 points
+against 19,401 with ``scan_en`` held). It passes only if the points that
+differ are those of ``eco/points.txt`` and of ``eco/points_shift.txt``,
+which names the 11 registers of 1.0 whose scan input now comes from a new
+flip-flop, with the register that fed it in 1.0. The 37 new flip-flops
+sit in 11 runs, so only the register after each run changed; no scan
+output differs. On the ECO's final netlist of the release run (the same
+SHA-256 in the working build, where it ran) it found 61 points, the 61
+listed, in 4 s. ``make equiv-eco-diff-shift-fault`` swaps the scan inputs
+of ``u_read_scheduler.bc_valid`` and ``u_merge_sort.place_select[12]`` in
+a copy of that netlist (``scripts/swap_pin_nets.py``), and the check
+then fails at exactly those two points, as
+``eco/tests/swapped_scan_inputs.expected`` holds. Both targets run in
+continuous integration and in ``make signoff``; the release run of
+``dd3d51d`` ran neither.
 
 Release run
 -----------

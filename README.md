@@ -100,8 +100,11 @@ Open in release 1.1: disabling the port that finishes last while events
 come every 16 cycles breaks the spacing rule once, so two events may be
 wrong (the interface page states the rule); an event after a silent port's
 event must come 18 cycles after the first burst ends, in 1.0 as well; the
-equivalence against 1.0 holds `scan_en` at 0 and does not look inside the
-new registers.
+equivalence against 1.0 does not look inside the new registers. Closed
+since the release: a second equivalence against 1.0 leaves `scan_en` and
+`test_mode` free and lists the 11 scan inputs that the new flip-flops
+changed (`make equiv-eco-diff-shift`, seen to fail on two swapped scan
+inputs; run on netlists with the same SHA-256 as the release run's, not in a release run).
 
 Release 1.0:
 

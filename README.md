@@ -93,8 +93,9 @@ fixed goals, the equivalence against 1.0 at the listed points (`make
 equiv-eco-diff`, seen to fail on `eco/tests/wrong_read_data.patch`), the
 1.1 hand-off (`make handoff`), the integration notes and the release note
 (`doc/release-1.1.rst`). Continuous integration runs the ECO's source
-checks and its layout stage; it passed in 28 minutes on a clean clone of
-`08cbb46`.
+checks, its layout stage, and its equivalence against 1.0 in both modes
+with the fault run of that check; it passed in 25 minutes on a clean clone
+of `0415423` with an empty HOME.
 
 Open in release 1.1: disabling the port that finishes last while events
 come every 16 cycles breaks the spacing rule once, so two events may be

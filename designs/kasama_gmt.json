@@ -24,6 +24,7 @@
     "rtl/merge_sort.sv",
     "rtl/ahb_bridge.sv",
     "rtl/top_regs.sv",
+    "rtl/port_gate.sv",
     "rtl/kasama_gmt.sv"
   ],
   "inc": [],
@@ -67,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=spacing",
-      "+test=outage",
-      "+test=overwrite",
-      "+test=edges",
-      "+test=cancel",
+      "+test=outage,overwrite",
+      "+test=edges,cancel",
       "+test=random",
       "+test=core_reset",
       "+test=hot",
       "+test=limits",
       "+test=ahb",
-      "+test=resets"
+      "+test=resets",
+      "+test=ports",
+      "+test=switch"
     ],
     "timescale": "1ns/1ps"
   },

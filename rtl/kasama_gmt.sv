@@ -254,6 +254,7 @@ module kasama_gmt
   logic [BROADCAST_BITS-1:0] bc_data;
   logic map_miss;
   logic port_miss;
+  logic [PARTITIONS-1:0] port_active;
 
   read_scheduler u_read_scheduler (
     .clk          (clk),
@@ -261,6 +262,7 @@ module kasama_gmt
     .scan_en      (scan_en),
     .need_valid   (need_valid),
     .need_mask    (need_mask),
+    .port_active  (port_active),
     .now          (now),
     .slot_valid   (slot_valid),
     .slot_complete(slot_complete),
@@ -289,6 +291,7 @@ module kasama_gmt
   logic top_access;
   logic [31:0] top_read_data;
   logic top_unmapped;
+  logic [PARTITIONS-1:0] port_enable;
 
   ahb_bridge u_ahb_bridge (
     .hclk          (hclk),
@@ -329,7 +332,8 @@ module kasama_gmt
     .calo_error(calo_error),
     .port_miss (port_miss),
     .event_sent(out_valid),
-    .ring_delay(ring_delay)
+    .ring_delay(ring_delay),
+    .port_enable(port_enable)
   );
 
   // partitions
@@ -344,7 +348,16 @@ module kasama_gmt
   logic [PARTITIONS-1:0] ring_dn_first;
   logic [PARTITIONS-1:0][SUMMARY_BITS-1:0] ring_dn_data;
 
-  assign mu_valid = {mu3_valid, mu2_valid, mu1_valid, mu0_valid};
+  // Beats of a disabled port stop here, at the south edge, and never reach the partition.
+  port_gate u_port_gate (
+    .clk        (clk),
+    .rst_n      (merge_rst_n),
+    .port_enable(port_enable),
+    .link_valid ({mu3_valid, mu2_valid, mu1_valid, mu0_valid}),
+    .mu_valid   (mu_valid),
+    .active     (port_active)
+  );
+
   assign mu_data = {mu3_data, mu2_data, mu1_data, mu0_data};
 
   iso_partition u_part0 (

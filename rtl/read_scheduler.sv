@@ -9,6 +9,7 @@ module read_scheduler
 
   input  logic [PARTITIONS-1:0] need_valid,
   input  logic [PARTITIONS-1:0][BANKS-1:0] need_mask,
+  input  logic [PARTITIONS-1:0] port_active,
 
   input  logic [TIME_BITS-1:0] now,
   input  logic [SLOTS-1:0] slot_valid,
@@ -46,7 +47,23 @@ module read_scheduler
     return (entry == 2'(ENTRIES - 1)) ? 2'd0 : entry + 1'b1;
   endfunction
 
+  // The port gates switch in a gap between events, and the wait follows three cycles later, so that it changes
+  // after the last sweep of the old value and before the first stream of the new one.
+  logic [2:0][PARTITIONS-1:0] active_delay;
+  logic [PARTITIONS-1:0] wait_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_delay <= '1;
+    end else begin
+      active_delay <= {active_delay[1:0], port_active};
+    end
+  end
+
+  assign wait_enable = active_delay[2];
+
   // collection window
+  // A disabled port counts as arrived, so the sweep does not wait for it and no port miss counts it.
   logic window_open;
   logic [1:0] window_age;
   logic [PARTITIONS-1:0] arrived;
@@ -63,10 +80,10 @@ module read_scheduler
     end else if (sweep_start || !window_open) begin
       window_open <= |need_valid;
       window_age <= '0;
-      arrived <= need_valid;
+      arrived <= need_valid | ~wait_enable;
     end else begin
       window_age <= window_age + 1'b1;
-      arrived <= arrived | need_valid;
+      arrived <= arrived | need_valid | ~wait_enable;
     end
   end
 

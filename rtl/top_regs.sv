@@ -18,10 +18,12 @@ module top_regs
   input  logic port_miss,
   input  logic event_sent,
 
-  output logic [DELAY_BITS-1:0] ring_delay
+  output logic [DELAY_BITS-1:0] ring_delay,
+  output logic [PARTITIONS-1:0] port_enable
 );
 
   localparam int COUNT_BITS = 16;
+  localparam logic [9:0] PORT_ENABLE_WORD = 10'h006;
 
   logic [COUNT_BITS-1:0] map_misses;
   logic [COUNT_BITS-1:0] calo_errors;
@@ -29,7 +31,7 @@ module top_regs
   logic [COUNT_BITS-1:0] events;
   logic write_access;
 
-  assign unmapped = word > EVENTS_WORD[6:0];
+  assign unmapped = word > PORT_ENABLE_WORD[6:0];
   assign write_access = access & write;
 
   // ring delay
@@ -38,6 +40,15 @@ module top_regs
       ring_delay <= '0;
     end else if (write_access && word == RING_DELAY_WORD[6:0]) begin
       ring_delay <= write_data;
+    end
+  end
+
+  // port enable, which the port gates take at their next switch point
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= '1;
+    end else if (write_access && word == PORT_ENABLE_WORD[6:0]) begin
+      port_enable <= write_data[PARTITIONS-1:0];
     end
   end
 
@@ -84,6 +95,7 @@ module top_regs
       CALO_ERRORS_WORD[6:0]: read_data = 32'(calo_errors);
       PORT_MISSES_WORD[6:0]: read_data = 32'(port_misses);
       EVENTS_WORD[6:0]: read_data = 32'(events);
+      PORT_ENABLE_WORD[6:0]: read_data = 32'(port_enable);
       default: read_data = '0;
     endcase
   end

@@ -71,7 +71,7 @@
       "+test=outage,overwrite",
       "+test=edges,cancel",
       "+test=random",
-      "+test=core_reset",
+      "+test=core_reset,port_enable",
       "+test=hot",
       "+test=limits",
       "+test=ahb",

@@ -18,6 +18,8 @@ class Case:
         self.rng = random.Random(seed)
         self.lines = []
         self.config = []
+        self.timed = []
+        self.final_extra = []
         self.noise = False
 
     def at(self, cycle):
@@ -35,6 +37,12 @@ class Case:
 
     def write_one(self, partition, offset, data):
         self.write(km.partition_base(partition) + offset, data)
+
+    def timed_write(self, line, address, data):
+        """Have the bench start a write in this stimulus line."""
+        assert not self.at(line).write and all(line > earlier for earlier, _, _ in self.timed)
+        self.at(line).write = True
+        self.timed.append((line, address, data))
 
     def registers(self):
         registers = km.Registers()
@@ -94,14 +102,20 @@ class Case:
                         line.mu_data[port] = self.rng.getrandbits(64)
                 if not line.calo_valid:
                     line.calo_data = self.rng.getrandbits(320)
-        outputs, registers, model = km.run(self.lines, self.config)
-        final = [(address, registers.read(address)) for address in final_addresses()]
+        writes = [(line, address, data) for line, address, data in self.timed]
+        outputs, registers, model = km.run(self.lines, self.config, writes)
+        final = [(address, registers.read(address)) for address in final_addresses() + self.final_extra]
+        if self.timed:
+            late = [(line + km.CASE_WRITE_WINDOW, address, data) for line, address, data in writes]
+            check_write_window(self, model, km.run(self.lines, self.config, late)[2])
+        config = [f"{a:04x}{d:08x}" for a, d in self.config]
+        config += [f"{km.TIMED_WRITE | a:04x}{d:08x}" for _, a, d in self.timed]
 
         directory = Path(root) / self.name
         directory.mkdir(parents=True, exist_ok=True)
         files = {
-            "meta.hex": [f"{n:08x}" for n in (len(self.lines), len(outputs), len(self.config), len(final))],
-            "config.hex": [f"{a:04x}{d:08x}" for a, d in self.config],
+            "meta.hex": [f"{n:08x}" for n in (len(self.lines), len(outputs), len(config), len(final))],
+            "config.hex": config,
             "stim.hex": [km.encode_cycle(line) for line in self.lines],
             "expect.hex": [f"{c:08x}{d:0128x}" for c, d in outputs],
             "final.hex": [f"{a:04x}{d:08x}" for a, d in final],
@@ -110,8 +124,20 @@ class Case:
             (directory / name).write_text("\n".join([HEADER] + lines) + "\n")
         misses = sum(not e.map_good for e in model.events)
         print(f"{self.name}: {len(self.lines)} cycles, {len(outputs)} events, "
-              f"{misses} map misses, {len(self.config)} writes")
+              f"{misses} map misses, {len(config)} writes")
         return model
+
+
+def check_write_window(case, early, late):
+    """Check that writes taken at both ends of the bench's window give the same run.
+
+    The switch cycle grows with the write's cycle, so when both ends switch between the same two
+    events, so does every cycle between them."""
+    assert len(early.switches) == len(late.switches) == len(case.timed), (early.switches, late.switches)
+    assert early.outputs == late.outputs, f"{case.name}: outputs depend on the write cycles"
+    assert [(e.cycle0, e.enabled) for e in early.events] == [(e.cycle0, e.enabled) for e in late.events]
+    for address in final_addresses() + case.final_extra:
+        assert early.registers.read(address) == late.registers.read(address), f"{case.name}: {address:#x}"
 
 
 def final_addresses():
@@ -1126,9 +1152,147 @@ def limits(root):
     assert all(len(e.entries) <= km.PLACES and entries_kept(e) for e in model.events)
 
 
+# Case 11: ports taken out of service and back, switched between events
+
+def port_enable(root):
+    case = Case("port_enable", 1111)
+    rng = case.rng
+    case.noise = True
+    ring_delay = 24
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 28)
+    case.write_all(km.REL_WEIGHT, 48)
+    case.write_all(km.QUIET_THRESHOLD, 8)
+    case.write_all(km.BONUS, 0x24 << 8 | 0x48)
+    case.write(km.PORT_ENABLE, 0xB)
+    case.final_extra = [km.PORT_ENABLE]
+    registers = case.registers()
+
+    def ports_of(value):
+        return [port for port in range(4) if value >> port & 1]
+
+    def stronger_copy(word):
+        """Return a copy that would cancel the muon in either neighbour."""
+        muon = km.decode_muon(word)
+        return km.encode_muon(pt=min(511, muon.pt + rng.randint(0, 20)), eta=muon.eta + rng.randint(-8, 8),
+                              phi=(muon.phi + rng.randint(-8, 8)) % 576, charge_sign=muon.charge_sign,
+                              charge_valid=muon.charge_valid, quality=15, address=rng.getrandbits(30))
+
+    def link_words(ports, port):
+        """Return a burst for a disabled port's link, with copies of its neighbours' muons."""
+        words = [random_muon(rng) for _ in range(L)]
+        for lane, neighbour in enumerate(((port - 1) % 4, (port + 1) % 4, (port + 1) % 4)):
+            if ports[neighbour] and km.decode_muon(ports[neighbour][lane]).quality:
+                words[lane] = stronger_copy(ports[neighbour][lane])
+        return words[:rng.randint(3, L)]
+
+    # Give each phase its value and events: the value is written between phases, where every link
+    # enabled in the old or the new value stays quiet for the whole window of the write.
+    phases = [(0xB, 10), (0xF, 8), (0x7, 8), (0x5, 6), (0x0, 4), (0xE, 8)]
+    plan = []
+    cycle0, calo_free = 60, 0
+    value = 0xB
+    expected_misses = set()
+    would_cancel = 0
+    for phase, (new_value, count) in enumerate(phases):
+        if phase:
+            watched = value | new_value
+            last = max(c for c, line in enumerate(case.lines)
+                       if any(line.mu_valid[p] for p in range(4) if watched >> p & 1))
+            line = last + 1
+            case.timed_write(line, km.PORT_ENABLE, new_value)
+
+            # Keep the links disabled in both values busy over the whole window, since they hold off no switch
+            for port in ports_of(~watched & 0xF):
+                start = max(c for c, entry in enumerate(case.lines) if entry.mu_valid[port]) + 2
+                for c in range(max(start, line - 4), line + km.CASE_WRITE_WINDOW + 3):
+                    case.at(c).mu_valid[port] = True
+                    case.at(c).mu_data[port] = random_muon(rng)
+            cycle0 = max(cycle0, line + km.CASE_WRITE_WINDOW + 3 + L + km.PORT_SKEW)
+        value = new_value
+        enabled = ports_of(value)
+
+        for n in range(count):
+            kind = "normal"
+            if (phase, n) == (0, 3):
+                kind = "extra beat"
+            elif (phase, n) == (0, 5):
+                kind = "long run"
+            elif (phase, n) in ((1, 2), (2, 1)):
+                kind = "late edge"
+            elif (phase, n) in ((1, 4), (2, 3)):
+                kind = "early edge"
+            elif (phase, n) == (2, 5):
+                kind = "silent port"
+
+            # Port 3 ends 2 cycles after the others in phases 1 and 2, and phase 2 disables it. A map at
+            # the late edge of phase 1 misses in phase 2, and one at the early edge of phase 2 pairs
+            # only because cycle 0 moved.
+            offset = rng.randint(-ring_delay - 7, -ring_delay)
+            if kind == "late edge":
+                offset = -ring_delay + (2 if phase == 2 else 0)
+            elif kind == "early edge":
+                offset = -ring_delay - 7
+            cycle0 = max(cycle0, calo_free - offset)
+            sums, spots = occupancy_map(rng, rng.randint(2, 6))
+            calo_free = case.send_map(cycle0 + offset, sums)
+            if not -ring_delay - 7 <= offset <= -ring_delay:
+                expected_misses.add(len(plan))
+
+            ports = occupancy_ports(rng, registers, spots, occupancy=0.7, duplicates=0.1)
+            skew = [rng.randint(0, 2) for _ in range(4)]
+            if phase in (1, 2):
+                skew = [2, 2, 2, 0] if phase == 1 else [0, 0, 0, -2]
+            elif enabled:
+                skew[rng.choice(enabled)] = 0
+            for port in range(4):
+                if port not in enabled:
+                    skew[port] = rng.randint(-2, 2) if phase != 2 else -2
+                    ports[port] = link_words(ports, port) if rng.random() < 0.85 or phase == 2 else None
+            if kind == "silent port":
+                ports[1] = None
+                skew = [2, 2, 2, 0]
+
+            # count the cancels that the disabled ports' copies would make
+            heard = [[km.decode_muon(w) for w in ports[p]] if ports[p] else [] for p in range(4)]
+            kept = [heard[p] if p in enabled else [] for p in range(4)]
+            would_cancel += len({item for item in km.cancelled(heard) if item[0] in enabled}
+                                - km.cancelled(kept))
+
+            case.event(cycle0, ports, skew)
+            if kind == "extra beat":
+                case.at(cycle0 - skew[0] + 1).mu_valid[0] = True
+                case.at(cycle0 - skew[0] + 1).mu_data[0] = random_muon(rng)
+            elif kind == "long run":
+                for c in range(cycle0 - 11, cycle0 + 1):
+                    case.at(c).mu_valid[2] = True
+                    case.at(c).mu_data[2] = random_muon(rng)
+            if enabled:
+                plan.append((cycle0, value))
+            cycle0 += 16
+
+        # Put a stray calorimeter beat between the maps of the phase with every port disabled
+        if value == 0:
+            case.send_beat(calo_free + 1, rng.getrandbits(320))
+            calo_free += 2
+
+    model = case.finish(root)
+    assert [(e.cycle0, e.enabled) for e in model.events] == plan, [(e.cycle0, e.enabled) for e in model.events]
+    assert {n for n, e in enumerate(model.events) if not e.map_good} == expected_misses
+    assert all(entry.partition in ports_of(e.enabled) for e in model.events for entry in e.entries)
+    assert all(cycle == e.cycle0 + km.LATENCY for (cycle, _), e in zip(model.outputs, model.events))
+    registers = model.registers
+    assert (registers.port_misses, registers.calo_errors, registers.port_enable) == (1, 1, 0xE)
+    assert [p.dropped_beats for p in registers.partitions] == [1, 0, 0, 0]
+    assert would_cancel > 10, would_cancel
+    print(f"  switches in cycles {[cycle for cycle, _ in model.switches]}, "
+          f"{would_cancel} cancels that the disabled ports would have made")
+
+
 CASES = {"workload": workload, "spacing": spacing, "outage": outage, "overwrite": overwrite,
          "edges": edges, "cancel": cancel, "random": random_traffic, "core_reset": core_reset,
-         "hot": hot, "limits": limits}
+         "hot": hot, "limits": limits, "port_enable": port_enable}
 
 
 def main():

@@ -15,6 +15,15 @@ LATENCY = 31
 PLACES = 8
 PORT_SKEW = 2
 EVENT_INTERVAL = 16
+ALL_PORTS = (1 << PARTITIONS) - 1
+
+# Port enable switch: four cycles without a beat on the watched links, or 32 cycles after the write
+QUIET_CYCLES = 4
+SWITCH_LIMIT = 32
+
+# A write that a case starts in stimulus line n is taken on the core side in one of cycles n to
+# n + CASE_WRITE_WINDOW. Each case is built so that its outputs are the same for all of them.
+CASE_WRITE_WINDOW = 24
 
 # Rising edges of clk with rst_n high up to the one at which the core takes beats again: two in the
 # reset synchronizer, one in the region's own reset stage, and the fourth takes the first beat.
@@ -46,10 +55,11 @@ class Cycle:
     calo_data: int = 0
     mu_valid: list = field(default_factory=lambda: [False] * PARTITIONS)
     mu_data: list = field(default_factory=lambda: [0] * PARTITIONS)
+    write: bool = False
 
 
 def encode_cycle(cycle):
-    value = int(cycle.reset) << 582
+    value = int(cycle.write) << 583 | int(cycle.reset) << 582
     value |= int(cycle.calo_valid) << 581 | int(cycle.calo_first) << 580
     value |= cycle.calo_data << 260
     for port in range(PARTITIONS):
@@ -60,6 +70,7 @@ def encode_cycle(cycle):
 def decode_cycle(text):
     value = int(text, 16)
     cycle = Cycle()
+    cycle.write = bool(value >> 583 & 1)
     cycle.reset = bool(value >> 582 & 1)
     cycle.calo_valid = bool(value >> 581 & 1)
     cycle.calo_first = bool(value >> 580 & 1)
@@ -122,6 +133,7 @@ MAP_MISSES = 0x008
 CALO_ERRORS = 0x00C
 PORT_MISSES = 0x010
 EVENTS = 0x014
+PORT_ENABLE = 0x018
 
 WRITE_ALIAS = 0xA00
 COUNTERS = {MAP_MISSES: "map_misses", CALO_ERRORS: "calo_errors",
@@ -193,6 +205,7 @@ class Registers:
         self.calo_errors = 0
         self.port_misses = 0
         self.events = 0
+        self.port_enable = ALL_PORTS
         for partition in self.partitions:
             partition.reset()
 
@@ -204,6 +217,8 @@ class Registers:
         self.check(address)
         if address == RING_DELAY:
             self.ring_delay = data & 0x1FF
+        elif address == PORT_ENABLE:
+            self.port_enable = data & ALL_PORTS
         elif address in COUNTERS:
             setattr(self, COUNTERS[address], 0)
         elif WRITE_ALIAS <= address < WRITE_ALIAS + 0x134:
@@ -220,6 +235,8 @@ class Registers:
             return TOP_ID
         if address == RING_DELAY:
             return self.ring_delay
+        if address == PORT_ENABLE:
+            return self.port_enable
         if address in COUNTERS:
             return getattr(self, COUNTERS[address])
         if 0x200 <= address < WRITE_ALIAS and address % 0x200 < 0x134:
@@ -425,6 +442,49 @@ class MapWriter:
         return None
 
 
+# Port gates
+
+class PortGate:
+    """The value in use, the open flag of each port and the last beat on each link."""
+
+    def __init__(self, value, last_beat=-QUIET_CYCLES):
+        self.in_use = value
+        self.written = value
+        self.open = value
+        self.pending_since = None
+        self.last_beat = [last_beat] * PARTITIONS
+
+    def write(self, cycle, value):
+        """Take a write that the core side took in this cycle."""
+        self.written = value & ALL_PORTS
+        if self.written == self.in_use:
+            self.pending_since = None
+        elif self.pending_since is None:
+            self.pending_since = cycle
+
+    def step(self, cycle, link):
+        """Return the beats that pass the gates, and the new value if the switch falls in this cycle."""
+        links = sum(int(valid) << port for port, valid in enumerate(link))
+        taken = links & self.open
+        for port in range(PARTITIONS):
+            if links >> port & 1:
+                self.last_beat[port] = cycle
+
+        # switch once every link enabled in either value is quiet, or at the limit
+        watched = self.in_use | self.written
+        quiet = all(cycle - self.last_beat[port] >= QUIET_CYCLES
+                    for port in range(PARTITIONS) if watched >> port & 1)
+        switched = None
+        if self.pending_since is not None and (quiet or cycle == self.pending_since + SWITCH_LIMIT):
+            switched = self.written
+            self.in_use = self.written
+            self.pending_since = None
+
+        # A port opens only after a cycle without a beat on its link, so a burst in flight is dropped whole.
+        self.open = self.in_use & (self.open | ~links & ALL_PORTS)
+        return [bool(taken >> port & 1) for port in range(PARTITIONS)], switched
+
+
 # Muon bursts and events
 
 class BurstFramer:
@@ -458,6 +518,7 @@ class Event:
     cycle0: int
     bursts: dict
     missed_port: bool
+    enabled: int = ALL_PORTS
     map_start: int = None
     data: int = 0
     entries: list = field(default_factory=list)
@@ -475,8 +536,9 @@ class EventCollector:
     def add(self, end, port, words):
         self.ends.append((end, port, words))
 
-    def collect(self, cycle):
-        """Return the events whose collection window has closed by this cycle."""
+    def collect(self, cycle, in_use):
+        """Return the events whose collection window has closed by this cycle, with in_use[c] the
+        port enable value in use in cycle c."""
         events = []
         while self.ends:
             first = min(end for end, _, _ in self.ends)
@@ -487,60 +549,90 @@ class EventCollector:
             ports = [port for _, port, _ in group]
             if len(set(ports)) != len(ports):
                 raise InterfaceError(f"two bursts on one port near cycle {first}")
-            if len(group) == PARTITIONS:
-                cycle0 = max(end for end, _, _ in group)
-            else:
-                cycle0 = first + PORT_SKEW
+
+            # Every event uses one port enable value on every port.
+            earliest = min(end - len(words) + 1 for end, _, words in group)
+            last = max(end for end, _, _ in group)
+            enabled = in_use[earliest]
+            if any(in_use[c] != enabled for c in range(earliest, last + 1)):
+                raise InterfaceError(f"a port enable switch inside the event of cycles {earliest} to {last}")
+
+            # cycle 0 counts from the enabled ports only
+            missing = enabled & ~sum(1 << port for port in ports)
+            cycle0 = first + PORT_SKEW if missing else last
             if self.last_cycle0 is not None and cycle0 - self.last_cycle0 < EVENT_INTERVAL:
                 raise InterfaceError(f"events at cycles {self.last_cycle0} and {cycle0}")
             self.last_cycle0 = cycle0
             bursts = {port: words for _, port, words in group}
-            events.append(Event(cycle0, bursts, len(group) < PARTITIONS))
+            events.append(Event(cycle0, bursts, bool(missing), enabled))
         return events
 
 
 # Top level
 
 class Model:
-    def __init__(self, config=()):
+    """The top level, fed one stimulus line a cycle. Writes made before the stimulus come in config;
+    writes made during it come in writes as (core-side cycle, address, data), PORT_ENABLE only."""
+
+    def __init__(self, config=(), writes=()):
         self.registers = Registers()
         for address, data in config:
             self.registers.write(address, data)
+        self.writes = sorted(writes)
+        for _, address, _ in self.writes:
+            if address != PORT_ENABLE:
+                raise ValueError(f"the model times writes to PORT_ENABLE only, not to {address:#x}")
         self.outputs = []
         self.events = []
+        self.in_use = []
+        self.switches = []
         self.clear(0)
 
-    def clear(self, accept_from):
+    def clear(self, accept_from, last_beat=-QUIET_CYCLES):
         self.writer = MapWriter(self.registers)
         self.framers = [BurstFramer() for _ in range(PARTITIONS)]
         self.collector = EventCollector()
+        self.gate = PortGate(self.registers.port_enable, last_beat)
         self.pending = []
         self.accept_from = accept_from
 
     def core_reset(self, cycle):
-        # Line cycle + n is sampled at the n-th rising edge with rst_n high.
+        # Line cycle + n is sampled at the n-th rising edge with rst_n high. Until the core takes
+        # beats again the gates see every cycle as one with a beat.
         self.registers.reset()
-        self.clear(cycle + CORE_RELEASE_EDGES)
+        accept_from = cycle + CORE_RELEASE_EDGES
+        self.clear(accept_from, accept_from - 1)
 
     def step(self, cycle, line):
         if line.reset:
             self.core_reset(cycle)
-            return
-
-        self.emit(cycle)
-        if cycle < self.accept_from:
+        else:
+            self.emit(cycle)
+        self.in_use.append(self.gate.in_use)
+        if line.reset or cycle < self.accept_from:
+            if self.writes and self.writes[0][0] <= cycle:
+                raise InterfaceError(f"a write in cycle {self.writes[0][0]}, while the core is in reset")
             return
 
         # take calorimeter and muon beats
         if line.calo_valid:
             self.writer.beat(cycle, line.calo_first, line.calo_data)
+        taken, switched = self.gate.step(cycle, line.mu_valid)
+        if switched is not None:
+            self.switches.append((cycle, switched))
         for port, framer in enumerate(self.framers):
-            burst, dropped = framer.step(cycle, line.mu_valid[port], line.mu_data[port])
+            burst, dropped = framer.step(cycle, taken[port], line.mu_data[port])
             if dropped:
                 self.registers.partitions[port].count_dropped()
             if burst:
                 self.collector.add(burst[0], port, burst[1])
-        self.pending += self.collector.collect(cycle)
+        self.pending += self.collector.collect(cycle, self.in_use)
+
+        # writes that the core side takes in this cycle
+        while self.writes and self.writes[0][0] == cycle:
+            _, address, data = self.writes.pop(0)
+            self.registers.write(address, data)
+            self.gate.write(cycle, self.registers.port_enable)
 
     def emit(self, cycle):
         for event in [e for e in self.pending if e.cycle0 + LATENCY == cycle]:
@@ -576,11 +668,14 @@ class Model:
         busy = any(f.words is not None for f in self.framers)
         if self.pending or self.collector.ends or busy:
             raise InterfaceError(f"events still in flight after cycle {cycles - 1}")
+        if self.writes:
+            raise InterfaceError(f"a write in cycle {self.writes[0][0]}, after the stimulus")
 
 
-def run(stimulus, config=()):
-    """Return (outputs, registers, model) for a list of Cycle and a list of (address, data)."""
-    model = Model(config)
+def run(stimulus, config=(), writes=()):
+    """Return (outputs, registers, model) for a list of Cycle, the writes before it as (address, data)
+    and the writes during it as (core-side cycle, address, data)."""
+    model = Model(config, writes)
     for cycle, line in enumerate(stimulus):
         model.step(cycle, line)
     model.finish(len(stimulus))
@@ -598,6 +693,27 @@ def read_accesses(path):
     return [(int(line, 16) >> 32, int(line, 16) & 0xFFFFFFFF) for line in read_hex(path)]
 
 
+# A config.hex line whose top digit is 1 holds a write made during the stimulus. The bench starts
+# such writes in order, each in the next stimulus line whose write bit (583) is set.
+TIMED_WRITE = 1 << 12
+
+
+def split_config(config, stimulus):
+    """Return the writes before the stimulus, and those during it as (line, address, data)."""
+    before = [(address, data) for address, data in config if not address & TIMED_WRITE]
+    during = [(address & ~TIMED_WRITE, data) for address, data in config if address & TIMED_WRITE]
+    lines = [n for n, line in enumerate(stimulus) if line.write]
+    if len(lines) != len(during):
+        raise InterfaceError(f"{len(during)} writes during the stimulus and {len(lines)} lines that start one")
+    return before, [(line, address, data) for line, (address, data) in zip(lines, during)]
+
+
+def run_case(stimulus, config, delay):
+    """Run a case's stimulus with each write during it taken delay cycles after its line."""
+    before, during = split_config(config, stimulus)
+    return run(stimulus, before, [(line + delay, address, data) for line, address, data in during])
+
+
 def check_case(directory):
     """Run the model on a case's files and return a list of mismatches."""
     directory = Path(directory)
@@ -610,16 +726,25 @@ def check_case(directory):
     problems = []
     if meta != [len(stimulus), len(expect), len(config), len(final)]:
         problems.append(f"meta.hex {meta} does not match the files")
-    outputs, registers, _ = run(stimulus, config)
-    if outputs != expect:
-        problems.append(f"{len(outputs)} outputs from the model, {len(expect)} expected")
-        for got, want in zip(outputs, expect):
-            if got != want:
-                problems.append(f"first difference at cycle {want[0]}")
-                break
-    for address, value in final:
-        if registers.read(address) != value:
-            problems.append(f"register {address:#05x} reads {registers.read(address):#x}, not {value:#x}")
+
+    # Check writes during the stimulus at both ends of the window in which the bench takes them.
+    delays = (0, CASE_WRITE_WINDOW) if any(line.write for line in stimulus) else (0,)
+    for delay in delays:
+        when = f" with writes {delay} cycles after their lines" if len(delays) > 1 else ""
+        try:
+            outputs, registers, _ = run_case(stimulus, config, delay)
+        except InterfaceError as error:
+            problems.append(f"the stimulus leaves the interface{when}: {error}")
+            continue
+        if outputs != expect:
+            problems.append(f"{len(outputs)} outputs from the model{when}, {len(expect)} expected")
+            for got, want in zip(outputs, expect):
+                if got != want:
+                    problems.append(f"first difference at cycle {want[0]}")
+                    break
+        for address, value in final:
+            if registers.read(address) != value:
+                problems.append(f"register {address:#05x} reads {registers.read(address):#x}{when}, not {value:#x}")
     return problems
 
 

@@ -371,12 +371,217 @@ def register_map():
     registers.partitions[3].dropped_beats = 5
     registers.write(0x800 + km.DROPPED_BEATS, 1)
     expect(registers.read(0x800 + km.DROPPED_BEATS), 0)
-    for address, write in ((0xA00, False), (km.ID, True), (0x018, False), (0x334, False), (0xC00, True), (0x202, False)):
+    expect(registers.read(km.PORT_ENABLE), 0xF, "PORT_ENABLE after reset")
+    registers.write(km.PORT_ENABLE, 0x5A5A_A0A5)
+    expect(registers.read(km.PORT_ENABLE), 0x5, "PORT_ENABLE bits 3:0")
+    for address, write in ((0xA00, False), (km.ID, True), (0x01C, False), (0x01C, True), (0x334, False),
+                           (0xC00, True), (0x202, False)):
         try:
             registers.write(address, 0) if write else registers.read(address)
         except km.AccessError:
             continue
         raise AssertionError(f"access to {address:#x} was taken")
+
+
+# Port enable
+
+def event_lines(lines, cycle0, ports, skew=(0, 0, 0, 0), count=km.LANES, base=10):
+    """Drive bursts of count words on the ports given, ending skew[p] cycles before cycle0."""
+    for port in ports:
+        drive(lines, port, cycle0 - skew[port] - count + 1, words(count, base + 20 * port))
+
+
+def run_with(lines, value=None, writes=()):
+    config = [] if value is None else [(km.PORT_ENABLE, value)]
+    return km.run(lines, config, [(cycle, km.PORT_ENABLE, data) for cycle, data in writes])
+
+
+@check
+def disabled_port_gives_empty_entries():
+    # Port 3 sends stronger copies of port 0's muons and leads the other ports by 2
+    lines = stimulus(90)
+    event_lines(lines, 40, range(3), skew=(2, 2, 2, 0))
+    drive(lines, 3, 36, words(5, 11))
+    outputs, registers, model = run_with(lines, 0x7)
+    event = model.events[0]
+    expect((event.cycle0, outputs[0][0]), (38, 38 + km.LATENCY), "cycle 0 and output of the enabled ports")
+    expect(sorted({entry.partition for entry in event.entries}), [0, 1, 2], "partitions with entries")
+    expect(len(event.entries), 15, "entries, none cancelled")
+    expect((registers.port_misses, registers.events), (0, 1))
+
+    outputs, registers, model = run_with(lines)
+    event = model.events[0]
+    expect((event.cycle0, outputs[0][0]), (40, 40 + km.LATENCY), "all ports enabled")
+    expect(sorted({entry.partition for entry in event.entries}), [1, 2, 3], "port 0 cancelled by port 3")
+
+
+@check
+def enabled_port_without_burst_is_a_port_miss():
+    lines = stimulus(90)
+    event_lines(lines, 40, (0, 2))
+    outputs, registers, model = run_with(lines, 0x7)
+    expect((model.events[0].cycle0, registers.port_misses), (42, 1), "port 1 silent")
+    outputs, registers, model = run_with(lines, 0x5)
+    expect((model.events[0].cycle0, registers.port_misses), (40, 0), "port 1 disabled")
+
+
+@check
+def all_ports_disabled():
+    lines = stimulus(100)
+    event_lines(lines, 40, range(4))
+    for cycle in range(20, 36):
+        lines[cycle].calo_valid = True
+        lines[cycle].calo_first = cycle == 20
+    lines[50].calo_valid = True
+    outputs, registers, model = run_with(lines, 0x0)
+    expect(outputs, [], "outputs")
+    expect((registers.map_misses, registers.port_misses, registers.events, registers.calo_errors), (0, 0, 0, 1))
+    expect(len(model.writer.maps), 1, "maps stored")
+
+
+@check
+def disabled_port_counts_no_dropped_beats():
+    lines = stimulus(100)
+    drive(lines, 2, 10, words(12))
+    event_lines(lines, 40, range(4), count=km.LANES)
+    drive(lines, 1, 41, words(2))
+    outputs, registers, _ = run_with(lines, 0xB)
+    expect([p.dropped_beats for p in registers.partitions], [0, 2, 0, 0])
+
+
+@check
+def pairing_window_follows_cycle_0():
+    # Port 3 ends 2 cycles after the others in cycle 60, and RING_DELAY is 20
+    def paired(map_start, value):
+        lines = stimulus(120)
+        for cycle in range(map_start, map_start + km.MAP_BEATS):
+            lines[cycle].calo_valid = True
+            lines[cycle].calo_first = cycle == map_start
+        event_lines(lines, 60, range(4), skew=(2, 2, 2, 0))
+        _, _, model = km.run(lines, [(km.RING_DELAY, 20), (km.PORT_ENABLE, value)])
+        return model.events[0].map_good
+
+    expect(paired(40, 0xF), True, "late edge, every port enabled")
+    expect(paired(40, 0x7), False, "late edge, port 3 disabled")
+    expect(paired(31, 0xF), False, "two cycles before the early edge, every port enabled")
+    expect(paired(31, 0x7), True, "early edge, port 3 disabled")
+
+
+@check
+def switch_with_idle_links():
+    lines = stimulus(120)
+    event_lines(lines, 60, range(4))
+    _, _, model = run_with(lines, writes=[(20, 0x6)])
+    expect(model.switches, [(21, 0x6)], "switch in the cycle after the write")
+    expect(sorted(model.events[0].bursts), [1, 2])
+
+    # A write in the cycle of a beat waits until the beat is four cycles old
+    _, _, model = run_with(lines, writes=[(58, 0x6)])
+    expect(model.switches, [(64, 0x6)], "switch once the last beat is four cycles old")
+    expect((model.events[0].enabled, sorted(model.events[0].bursts)), (0xF, [0, 1, 2, 3]), "event at the write")
+
+
+@check
+def switch_between_events():
+    # Events every 16 cycles: each write lands in the next gap and never cuts an event
+    for write in range(40, 72):
+        lines = stimulus(200)
+        for n in range(6):
+            event_lines(lines, 40 + 16 * n, range(4), skew=(1, 2, 0, 2), base=10 + n)
+        outputs, registers, model = run_with(lines, writes=[(write, 0x5)])
+        cycle, _ = model.switches[0]
+        gap = [c for c in range(cycle - 3, cycle + 1) if any(lines[c].mu_valid)]
+        expect(gap, [], f"beats before the switch in cycle {cycle}")
+        assert cycle - write <= 12, f"switch {cycle - write} cycles after the write"
+        for event in model.events:
+            first = event.cycle0 - km.LANES - 1
+            expect(event.enabled, 0xF if first <= cycle else 0x5, f"event {event.cycle0}, write {write}")
+        expect(registers.port_misses, 0, "port misses")
+
+
+@check
+def switch_waits_for_the_links_being_enabled():
+    # Port 2 is enabled while its link sends, so the switch waits for its gap and drops the burst
+    lines = stimulus(120)
+    drive(lines, 2, 20, words(5))
+    _, _, model = run_with(lines, 0xB, writes=[(21, 0xF)])
+    expect((model.switches, model.events), ([(28, 0xF)], []), "switch four cycles after port 2's last beat")
+    _, _, model = run_with(lines, 0xB, writes=[(21, 0x3)])
+    expect(model.switches, [(22, 0x3)], "port 2 disabled in both values")
+
+    # A link disabled in both values holds off nothing
+    lines = stimulus(120)
+    drive(lines, 2, 10, words(40))
+    _, registers, model = run_with(lines, 0xB, writes=[(15, 0x3)])
+    expect(model.switches, [(16, 0x3)], "port 2 disabled in both values")
+    expect(registers.partitions[2].dropped_beats, 0)
+
+
+@check
+def switch_at_the_limit():
+    # Port 1's link never pauses, so the switch comes at the end of cycle W+32 and the port opens
+    # only after its link has a cycle without a beat
+    lines = stimulus(200)
+    drive(lines, 1, 5, words(60))
+    drive(lines, 1, 70, words(3, 90))
+    for port in (0, 2, 3):
+        drive(lines, port, 70, words(3, 90 + port))
+    _, registers, model = run_with(lines, 0xD, writes=[(10, 0xF)])
+    expect(model.switches, [(42, 0xF)], "switch at the limit")
+    expect(sorted(model.events[0].bursts), [0, 1, 2, 3], "event after the run")
+    expect(registers.partitions[1].dropped_beats, 0, "the run is dropped whole")
+
+
+@check
+def last_of_several_writes_is_taken():
+    lines = stimulus(200)
+    drive(lines, 0, 5, words(100))
+    _, registers, model = run_with(lines, writes=[(10, 0x7), (20, 0x3), (30, 0xF), (40, 0x5)])
+    expect(model.switches, [(72, 0x5)], "one switch, 32 cycles after the write of 0x5")
+    expect(registers.port_enable, 0x5)
+    _, _, model = run_with(lines, writes=[(10, 0x7), (20, 0x3)])
+    expect(model.switches, [(42, 0x3)], "the wait runs from the first write that differs")
+
+
+@check
+def core_reset_enables_every_port():
+    lines = stimulus(130)
+    lines[30].reset = lines[31].reset = True
+    event_lines(lines, 60, range(4))
+    outputs, registers, model = run_with(lines, 0x1)
+    expect((registers.port_enable, model.events[0].enabled, len(model.events[0].bursts)), (0xF, 0xF, 4))
+    try:
+        run_with(lines, 0x1, writes=[(31, 0x3)])
+    except km.InterfaceError:
+        return
+    raise AssertionError("a write during a core reset was taken")
+
+
+@check
+def switch_inside_an_event_is_refused():
+    lines = stimulus(120)
+    drive(lines, 0, 10, words(60))
+    event_lines(lines, 44, (1, 2, 3))
+    try:
+        run_with(lines, writes=[(10, 0x7)])
+    except km.InterfaceError:
+        return
+    raise AssertionError("an event that met a switch was accepted")
+
+
+@check
+def timed_writes_in_case_files():
+    lines = stimulus(40)
+    lines[12].write = True
+    expect(km.decode_cycle(km.encode_cycle(lines[12])).write, True, "write bit")
+    expect(km.encode_cycle(lines[11]), "0" * 148, "a line without the bit")
+    before, during = km.split_config([(km.RING_DELAY, 9), (km.TIMED_WRITE | km.PORT_ENABLE, 0x3)], lines)
+    expect((before, during), ([(km.RING_DELAY, 9)], [(12, km.PORT_ENABLE, 0x3)]))
+    try:
+        km.split_config([], lines)
+    except km.InterfaceError:
+        return
+    raise AssertionError("a write line without its config.hex line was accepted")
 
 
 # Constants that the testbench keeps in its own package
@@ -387,6 +592,8 @@ def bench_constants_match_the_model():
     found = dict(re.findall(r"localparam int (\w+) = (\d+);", text))
     for name, value in (("LANES", km.LANES), ("LATENCY", km.LATENCY), ("CORE_RELEASE_EDGES", km.CORE_RELEASE_EDGES)):
         expect(int(found.get(name, -1)), value, f"{name} in the testbench package")
+    bench = dict(re.findall(r"localparam int (\w+) = (\d+);", (ROOT / "tb" / "kasama_tb.sv").read_text()))
+    expect(int(bench.get("CASE_WRITE_WINDOW", -1)), km.CASE_WRITE_WINDOW, "CASE_WRITE_WINDOW in the testbench")
 
 
 # Generated cases

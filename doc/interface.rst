@@ -727,8 +727,25 @@ transfers get a zero-wait OKAY. A taken transfer is answered as follows.
 
 The write data is taken in the data phase. Transfers are done one at a
 time and in order. ``ahb_rdata`` is 0 after a fabric reset and changes only
-in the last cycle of a transfer that the core side answered, so it is valid
-in the OKAY cycle of a read.
+in the first cycle of the answer to a transfer that the core side answered,
+so it is valid in the OKAY cycle of a read.
+
+A core reset (``rst_n`` low) ends a transfer in flight with the two-cycle
+ERROR unless its OKAY cycle began before ``rst_n`` fell. This holds in every
+phase of a read or a write: while the bridge takes the write data, while
+the transfer waits for the core side, and after the core side has done the
+access but before its answer has reached the bus. Such a transfer does not
+count as answered, so ``ahb_rdata`` keeps the value that it had before the
+transfer. ``ahb_readyout`` is high again, for the second ERROR cycle, by the
+second rising edge of ``hclk`` after ``rst_n`` falls, or by the third if
+``rst_n`` falls in the cycle in which the bridge takes the write data (the
+first cycle after the address phase of a write). A core reset therefore
+never stalls the bus. The reset clears every register that a write can
+reach, and the bridge never passes the write on once the core has left
+reset, so after the reset you read the reset values whether or not the
+core side had done the write. Note that ``rst_n`` reaches the bridge
+through the reset tree, so a fall within that delay before the edge that
+would begin the OKAY cycle can give either answer.
 
 Accesses that meet
 ------------------
@@ -810,13 +827,12 @@ sees clears ``ahb_readyout``, ``ahb_rdata`` and ``out_data`` here while the
 master and the receiver go on, so that a transfer in flight can end with
 OKAY and data 0.
 
-A core reset alone ends any transfer in flight with ERROR, and the fabric
-side answers ERROR until it has seen that the core side is out of reset.
-An address phase up to the third rising edge of ``hclk`` after the edge
-from which the core takes requests can still get ERROR, and a later one is
-answered by the core side. A write that reached the core side before the
-reset may or may not have taken effect, but the reset clears it either
-way. A fabric reset alone drops the transfer in flight. A write in that
+A core reset alone ends any transfer in flight with ERROR, as described
+under AHB-Lite transfers, and the fabric side answers ERROR until it has
+seen that the core side is out of reset. An address phase up to the third
+rising edge of ``hclk`` after the edge from which the core takes requests
+can still get ERROR, and a later one is answered by the core side. A
+fabric reset alone drops the transfer in flight. A write in that
 transfer may still take effect on the core side. After either reset alone
 the next transfer is answered correctly: each side acts on the other
 side's handshake line only after it has seen that line low.

@@ -308,8 +308,8 @@ foreach corner {slow fast} {
 }
 close $stream
 
-# Repair setup and hold at both corners on the built tree
-repair_design
+# Repair slew, load and wire length, then setup and hold at both corners on the built tree
+repair_design -max_wire_length 700
 repair_timing -setup
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.05

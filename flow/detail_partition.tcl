@@ -13,9 +13,43 @@ repair_timing -setup
 
 # Recover area on paths that kept slack
 # The setup repair sizes cells across the whole partition, many of them on paths with over 1 ns to spare.
-# Giving that slack back for area keeps the partition within its utilization.
+# Giving that slack back for area keeps the partition within its utilization. The recovery must be given a setup
+# margin, because with none it resizes no cell on this placement, and neither with 0.2 ns, which lies above the
+# worst placed slack (the sorted words' outputs, about 0.09 ns). It keeps 0.1 ns, the skew that the tree is built to.
 estimate_parasitics -placement
-repair_timing -recover_power 100
+repair_timing -recover_power 100 -setup_margin 0.1
+
+# Set back to their synthesized size the larger cells on paths with over 2 ns of slack
+# The recovery gives back only about 600 um2, while some 3,300 cells that the setup repair made larger keep over
+# 2 ns to spare. A lower bound lets paths fall below the margin, and the setup repair then sizes up thousands of
+# cells again.
+set stream [open $::env(NETLIST)]
+set synthesized [dict create]
+while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\($} $line -> master name]} {
+        dict set synthesized [string map {[ \\[ ] \\]} $name] $master
+    }
+}
+close $stream
+set resized {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $synthesized $name]} continue
+    set original [[ord::get_db] findMaster [dict get $synthesized $name]]
+    if {[$original getWidth] >= [[$inst getMaster] getWidth]} continue
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+    if {![llength $pins]} continue
+    set slack [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin slack_max }]]
+    if {$slack eq "INF" || $slack <= 2.0} continue
+    lappend resized $name [$original getName]
+}
+foreach {name master} $resized { replace_cell [get_cells $name] $master }
+puts "flow: [expr {[llength $resized] / 2}] cells back to their synthesized size"
+
+# Repair the limits and paths that the smaller cells break
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
 source flow/port_buffers.tcl
 source flow/port_diodes.tcl
 detailed_placement

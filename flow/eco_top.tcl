@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports $work/reports
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set block [ord::get_db_block]
 
 set_routing_layers -signal met1-$top_layer -clock met4-$top_layer
 foreach {layer adjustment} {met1 0.5 met2 0.3 met3 0.3 met4 0.3 met5 0.1} {
@@ -48,10 +49,41 @@ check_placement -verbose
 global_route -end_incremental
 
 # Antennas that remain: metal bridges first, which add no cells, then diodes at the gates
+# The later rounds may also put in repeaters and load gates, since a met5 wire of up to 700 um into a small gate
+# breaks the side-area rule even with diodes beside it.
 detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
 lassign [route_counts "after bridges"] markers antennas
-for {set round 1} {$antennas && $round <= 2} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+for {set round 1} {$antennas && $round <= 6} {incr round} {
+    # Before the fourth round, a gate that a long wire still overloads gets a buf_8 beside it, whose larger input
+    # carries the wire
+    if {$round == 4} {
+        check_antennas -report_file $reports/eco_antenna_left.rpt
+        set stream [open $reports/eco_antenna_left.rpt]
+        set pins {}
+        while {[gets $stream line] >= 0} {
+            if {[regexp {^\s*Pin:\s+(\S+)/([A-Z_]+)\s} $line -> cell pin]} { lappend pins [list $cell $pin] }
+        }
+        close $stream
+        global_route -start_incremental
+        set index 0
+        foreach entry [lsort -unique $pins] {
+            lassign $entry cell pin
+            lassign [[sta::sta_to_db_inst [get_cells $cell]] getLocation] x y
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $cell/$pin] \
+                -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+                -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+            incr index
+        }
+        puts "eco: $index gates behind a buffer for the antenna rule"
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+    }
+    if {$round < 3} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    } else {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    }
     detailed_placement
     check_placement -verbose
     detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900

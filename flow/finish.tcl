@@ -38,6 +38,14 @@ if {[info exists ::env(TEST_PINS_FREE)]} {
 # Time both corners on their own parasitics; setup binds at the slow one and hold at the fast one
 read_spef -corner slow $work/final.slow.spef
 read_spef -corner fast $work/final.fast.spef
+
+# Read the partition's constraints again on the extracted wires, so that its port budgets count from the register
+# that the hand-off names, and hold the test pins once more
+if {$level eq "iso_partition"} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(TEST_PINS_FREE)]} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
+}
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/final_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

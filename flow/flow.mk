@@ -88,7 +88,8 @@ $(PART)/layout/2_power.odb: $(PART)/layout/1_floorplan.odb flow/power_partition.
 $(PART)/layout/3_scan.odb: $(PART)/layout/2_power.odb flow/scan_swap.tcl $(part_common)
 	$(part_env) $(call run_layout,flow/scan_swap.tcl,$(@D)/3_scan.log)
 
-$(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/scan_stitch.tcl $(part_common)
+$(PART)/layout/4_place.odb: $(PART)/layout/3_scan.odb flow/place.tcl flow/spares.tcl scripts/spare_plan.py flow/scan_stitch.tcl \
+		$(part_common)
 	$(part_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
 $(PART)/layout/5_detail.odb: $(PART)/layout/4_place.odb flow/detail_partition.tcl flow/port_buffers.tcl \
@@ -161,7 +162,8 @@ $(TOP)/layout/2_power.odb: $(TOP)/layout/1_floorplan.odb flow/power_top.tcl $(to
 $(TOP)/layout/3_scan.odb: $(TOP)/layout/2_power.odb flow/scan_swap.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/scan_swap.tcl,$(@D)/3_scan.log)
 
-$(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/regions_top.tcl flow/scan_stitch.tcl $(top_common)
+$(TOP)/layout/4_place.odb: $(TOP)/layout/3_scan.odb flow/place.tcl flow/regions_top.tcl flow/spares.tcl scripts/spare_plan.py \
+		flow/scan_stitch.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/place.tcl,$(@D)/4_place.log)
 
 $(TOP)/layout/5_detail.odb: $(TOP)/layout/4_place.odb flow/detail.tcl flow/port_buffers.tcl $(top_common)

@@ -44,5 +44,8 @@ if {$level eq "iso_partition"} {
 # Repair setup on the placed wires; hold waits for the clock tree
 repair_timing -setup
 
+# Put in the spare cell groups where the logic and its repeaters now stand
+source flow/spares.tcl
+
 report_design_area
 save_stage 4_place

@@ -3,18 +3,27 @@
 set start 6_cts
 source flow/setup.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 set reports $work/reports
 
 # Route globally
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Read the constraints on the global routes, so that the port budgets count from the register nearest the mean
+# clock arrival on these wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Tighten the sorted words' output budget for the repairs below by 0.25 ns
+# Extraction adds up to 0.1 ns over the global routes' estimate on the long wires from these output buffers to
+# their pins, and the reference register can move by as much again between layouts, so a repair to the plain
+# budget leaves outputs that miss it on the extracted wires. With 0.15 ns, one layout still missed by 20 ps.
+set_output_delay {*}[at_mean_arrival clk] -max 7.25 [get_ports {sort_valid sort_data[*]}]
 
 # Repair timing on the global routes and route what changed
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1

@@ -372,3 +372,79 @@ test or the run that covers it.
      - The test patch in ``eco/`` adds the port-enable runs.
      - Sign-off's bench, coverage and mutant checks of the ECO's
        configuration.
+
+Release 1.2: spare cells in the next base
+-----------------------------------------
+
+The plan of release 1.2, which folds the port enable into the RTL and
+lays out both levels again with groups of spare cells, was reviewed once
+with only the requirements, the specification and interface pages and
+the flow at hand, hunting faults in the spares' reach, their clocks and
+their scan wiring. S1 to S5 are its findings, each fixed in the plan
+before the flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The write channel had no group. It holds the write-side registers of
+       eight banks from x = 220 to 2410 um, one SRAM height from both the
+       broadcast band and the read channel, so none of its cells but those
+       at the west end lay within 300 um of a group.
+     - serious
+     - The write channel is a region of its own, with the groups that its
+       cells need.
+     - The floorplan check's largest distance from a logic cell to a
+       group, on the placed and the routed top.
+   * - S2
+     - The channels between partitions had no spares. The nets that cross
+       the 860 um partition row (the merge's reset, the port enables) keep
+       their repeaters in the 29.84 um channels, and a metal-only fix of
+       such a net would have found spare buffers some 870 um apart.
+     - serious
+     - A group of gates, buffers, a delay cell and diodes at mid-height in
+       each channel.
+     - The floorplan check, and the metal-only trial's net across the
+       partition row.
+   * - S3
+     - Spare flip-flops could stand on the wrong clock branches, and the
+       fabric clock had none. The top's tree assigns sinks by position, so
+       a flip-flop in the west margin or a channel would be a lone sink
+       over 400 um from its leaf, as the 1.1 ECO's were (insertion 7.019 ns
+       and skew across levels 0.985 ns before they were moved). None of the
+       bridge's ``hclk`` flip-flops had a spare on its clock.
+     - serious
+     - Flip-flops only where a leaf tree of their region reaches them, none
+       in the west margin or the channels, and an ``hclk`` flip-flop on
+       chain 20 in each group of the north strip.
+     - Clock targets, and the floorplan check (every spare flip-flop on a
+       chain of its clock).
+   * - S4
+     - Nothing showed that the spares suffice, and the ECO stage could not
+       make a metal-only fix. The fix on record added 142 gates, 37
+       flip-flops and 148 buffers, while a minimum group had one buffer for
+       seven gates, and the stage removes fillers, creates cells, repairs
+       by adding cells and places fill, each of which changes the base
+       layers.
+     - serious
+     - A mix sized from the 1.1 figures with six buffers in each top group,
+       and a metal-only mode of the ECO stage.
+     - The metal-only trial on a copy of the routed top: sign-off's
+       ``frozen`` (base layers), ``equiv`` and ``slack``, and its GDS XOR
+       with changes on the metal and via layers only.
+   * - S5
+     - The spares rule contradicted the scan wiring. "Every spare input
+       tied and every output open" fails on every correct group, since a
+       spare flip-flop takes its scan data from the chain, its scan enable
+       from ``scan_en`` and its clock from the tree, and its output drives
+       the next scan data.
+     - serious
+     - The rule is stated pin by pin (specification, spare cells).
+     - The floorplan check's pin rules, seen to fail on a layout with one
+       spare input moved onto a functional net.

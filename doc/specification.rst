@@ -487,6 +487,83 @@ the neighbour's inputs across the channel. The wrap from partition 3 to
 partition 0 runs in the south band and up the 50 um margin west of
 partition 0.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 both levels carry groups of spare cells in their base
+layers, so that a later fix can be made in metal and vias alone. Such a
+fix may add no cell and change no fill, so every cell that it can need
+must already stand near the logic it changes: gates for the function,
+flip-flops for a new register, buffers as repeaters, a delay cell for
+hold, diodes for the antenna rule and a tie cell for constants. The one
+fix on record, release 1.1, added 142 gates, 37 flip-flops and 148
+buffers (104 repeaters and slew or load buffers, 44 from timing repair),
+so buffers run out first, and each group holds several.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Where
+     - Cells (sky130_fd_sc_hd)
+   * - Top, full
+     - south band, broadcast band, write channel, read channel, north strip
+     - nand2_1, nor2_1, inv_2, mux2_1, xor2_1, a21o_1, o21a_1, four buf_4,
+       two buf_8, dlygate4sd3_1, two diode_2, conb_1 and two sdfrtp_1
+       (19 cells)
+   * - Top, plain
+     - west margin, and at mid-height in each channel between partitions
+     - the same without the flip-flops (17 cells)
+   * - Partition
+     - the five lanes, and the cancel and sort
+     - the seven gates, two buf_4, one buf_8, the delay cell, two diodes,
+       the tie cell and one sdfrtp_1 (15 cells)
+
+The groups are planned on the repaired placement, before detailed
+placement and the clock tree. Each region's cells, and the pins whose
+buffers the detailed placement adds, get the fewest groups that bring
+every one of them within 240 um (Manhattan, centre to centre) of a group
+at the top and 280 um in the partition, and at least one group for every
+600 logic cells at the top. The plan keeps room for the later repairs
+under the limit of 300 um, and the groups stay 20 um from the SRAMs and
+15 um from the fenced read-side and broadcast boxes, which need the space
+for their own repeaters and diodes. In the partition the first group of
+each lane and of the cancel and sort starts where its unit's registers
+are densest, and more groups are added until the spread reaches every
+cell. Every group that a net across the partition row can need stands in
+the channels, since a repeater there is the only way to break such a net
+within 700 um. Flip-flops stand only where a leaf tree of their own region
+reaches them, so the west margin and the channels have none. In the north
+strip the first flip-flop of each group is clocked by ``hclk`` and stitched
+into chain 20, since the bridge's fabric side cannot use a ``clk``
+flip-flop.
+
+Each cell is named ``spare_<region>_<group>_<kind>`` (for example
+``spare_south_3_buf4_1`` or ``spare_lane2_0_ff_0``), with the regions
+``south``, ``broadcast``, ``write``, ``read``, ``north``, ``west`` and
+``channel`` at the top and ``lane0`` to ``lane4`` and ``sort`` in the
+partition. The pins are wired as follows:
+
+* The inputs of the gates, buffers and delay cell are on the group's tie
+  low net ``spare_<region>_<group>_lo``, and their outputs are open.
+* The tie cell drives ``spare_<region>_<group>_lo`` and
+  ``spare_<region>_<group>_hi``, which reach only pins of the same group.
+* The diodes are on no net.
+* A flip-flop has ``D`` on the group's low net, ``RESET_B`` on its high
+  net (reset inactive), ``CLK`` on its region's leaf tree, and ``SCE`` on
+  the branch of the ``scan_en`` tree of the scan flip-flop before it in
+  its chain. It joins the chain after the nearest scan flip-flop of its
+  clock, so its ``SCD`` comes from the chain and its ``Q`` drives only the
+  next scan data input.
+
+The gates and their tie nets are held against the repairs. The flip-flops
+stay free, so that the tree builder takes their clock pins as sinks of
+their region's tree and the scan shift tests them with the rest. The
+floorplan check measures the groups, their mix, the largest distance from
+a logic cell to a group and every spare pin on the placed and the routed
+layout of each level. The cell counts of the mission's estimate are the
+synthesized counts and leave the spares out.
+
 Clock tree
 ----------
 

@@ -520,11 +520,12 @@ so buffers run out first, and each group holds several.
        the tie cell and one sdfrtp_1 (15 cells)
 
 The groups are planned on the repaired placement, before detailed
-placement and the clock tree. Each region's cells, and the pins whose
-buffers the detailed placement adds, get the fewest groups that bring
-every one of them within 240 um (Manhattan, centre to centre) of a group
-at the top and 280 um in the partition, and at least one group for every
-600 logic cells at the top. The plan keeps room for the later repairs
+placement and the clock tree. Each region's cells, the pins whose
+buffers the detailed placement adds, and at the top every point of a 50 um
+grid outside the macros, where later repairs can put repeaters, get the
+fewest groups that bring every one of them within 240 um (Manhattan,
+centre to centre) of a group at the top and 280 um in the partition, and
+at least one group for every 600 logic cells at the top. The plan keeps room for the later repairs
 under the limit of 300 um, and the groups stay 20 um from the SRAMs and
 15 um from the fenced read-side and broadcast boxes, which need the space
 for their own repeaters and diodes. In the partition the first group of

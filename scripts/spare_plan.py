@@ -250,25 +250,12 @@ def top_plan(die, cells, macros, places):
     ]
     channels = [(left[2] + left[4], row_bottom, right[2], row_top) for left, right in zip(partitions, partitions[1:])]
 
-    # Points every 50 um along the strips that long nets take past the macros, where the clock tree's and the route's
-    # repairs put repeaters that the placement does not have yet: the gaps between SRAM columns, the east strip
-    # beside the SRAMs and both ends of the partition row
+    # Points every 50 um over the core outside the macros, so that the repeaters and repair cells that the clock
+    # tree's and the route's repairs add later, wherever they stand, are within reach too
     points = centres(cells)
-    sram_east = max(m[2] + m[4] for m in srams)
-    columns = sorted({(m[2], m[2] + m[4]) for m in srams})
-    strips = [(right, left) for (_, right), (left, _) in zip(columns, columns[1:])] + [(sram_east, width - 5.0)]
-    lanes = [((left + right) / 2, y) for left, right in strips for y in np.arange(row_bottoms[0], height - 40.0, 50.0)]
-    lanes += [(x, y) for x in ((partitions[0][2] + 5.0) / 2, (partitions[-1][2] + partitions[-1][4] + width - 5.0) / 2)
-              for y in np.arange(row_bottom, row_top, 50.0)]
-
-    # And along the middle of the bands and channels, which carry the long nets from end to end
-    sram_height = srams[0][5]
-    bands = [((row_top + row_bottoms[0]) / 2, 0.0)]
-    bands += [((top + sram_height + bottom) / 2, sram_west) for top, bottom in zip(row_bottoms, row_bottoms[1:])]
-    bands += [((row_bottoms[-1] + sram_height + height) / 2, sram_west)]
-    lanes += [(x, y) for y, west in bands for x in np.arange(west + 10.0, width - 10.0, 50.0)]
-    points = np.vstack([points, np.array(lanes)])
-    print(f"spares: {len(lanes)} points along the strips, bands and channels")
+    lanes = free_places(die, macros, step=50.0)
+    points = np.vstack([points, lanes])
+    print(f"spares: {len(lanes)} points over the core besides the cells")
     taken = np.zeros(len(points), bool)
     in_channel = np.zeros(len(points), bool)
     for box in channels:

@@ -12,6 +12,27 @@ clock_tree_synthesis {*}$::clock_tree_options -root_buf sky130_fd_sc_hd__clkbuf_
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 report_cts -out_file $work/reports/cts.txt
 
+# Clock the sorted words and their valid bit earlier
+# These outputs keep only 1.6 ns inside the partition, which sizing can't meet from registers at the full depth of
+# the tree. Each clock pin below is fed from one level nearer the root through a buffer of its own, which sets its
+# registers about 0.1 ns ahead of the mean. Port registers must stay within 0.3 ns of the mean, so the step is small.
+proc advance_clock {pin name} {
+    set leaf [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    set inputs [get_pins -of_objects $driver -filter "direction == input"]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [get_property $driver ref_name]] || [llength $inputs] != 1} {
+        error "cts: [get_full_name $pin] is driven by [get_full_name $driver], which is no buffer of the tree"
+    }
+    set upper [get_nets -of_objects $inputs]
+    disconnect_pin $leaf $pin
+    connect_pin $upper $pin
+    set_dont_touch [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [list $pin] -buffer_name $name \
+        -net_name $name]
+    puts "cts: [get_full_name $pin] fed from [get_full_name $upper] through its own buffer"
+}
+advance_clock [get_pins u_sort.u_sort_gate.u_cell/CLK] sort_clock
+advance_clock [get_pins {u_sort.sort_valid$_DFF_PN0_/CLK}] sort_valid_clock
+
 # Read the constraints again, so that the port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -54,6 +54,12 @@ source flow/port_buffers.tcl
 source flow/port_diodes.tcl
 detailed_placement
 check_placement -verbose
+
+# Hold the spare cells where they stand, so that the legalizations of the clock tree and the repairs move the
+# logic around them; in the crowded partition they had drifted up to 200 um from their groups
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
 save_stage 5_detail
 
 # Time the placement at the slow corner, with variation and uncertainty from the constraints

@@ -54,23 +54,25 @@ global_route -end_incremental
 detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
 lassign [route_counts "after bridges"] markers antennas
 for {set round 1} {$antennas && $round <= 6} {incr round} {
-    # Before the fourth round, a gate that a long wire still overloads gets a buf_8 beside it, whose larger input
-    # carries the wire
+    # Before the fourth round, a gate or partition pin that a long wire still overloads gets a buf_8 beside it,
+    # whose larger input carries the wire
     if {$round == 4} {
         check_antennas -report_file $reports/eco_antenna_left.rpt
         set stream [open $reports/eco_antenna_left.rpt]
         set pins {}
         while {[gets $stream line] >= 0} {
-            if {[regexp {^\s*Pin:\s+(\S+)/([A-Z_]+)\s} $line -> cell pin]} { lappend pins [list $cell $pin] }
+            if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s+\(} $line -> cell pin]} { lappend pins [list $cell $pin] }
         }
         close $stream
         global_route -start_incremental
         set index 0
         foreach entry [lsort -unique $pins] {
             lassign $entry cell pin
-            lassign [[sta::sta_to_db_inst [get_cells $cell]] getLocation] x y
+            if {![llength [get_pins -quiet $cell/$pin]]} { error "eco: no pin $cell/$pin for the antenna buffer" }
+            set box [[sta::sta_to_db_pin [get_pins $cell/$pin]] getBBox]
+            set scale [expr {double([$block getDbUnitsPerMicron])}]
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $cell/$pin] \
-                -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+                -location [list [expr {[$box xCenter] / $scale}] [expr {[$box yCenter] / $scale}]] \
                 -buffer_name antenna_buffer_$index -net_name antenna_net_$index
             incr index
         }

@@ -352,6 +352,37 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --level kasama_gmt --def $(TOP)/layout/5_detail.def \
 		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef
 
+.PHONY: check-spares-routed check-spares-fault
+
+# Spare cells of both routed levels, by the rules that hold for the placement
+check-spares-routed:
+	python3 scripts/check_floorplan.py --level iso_partition --def $(PART)/layout/final.def --routed
+	python3 scripts/check_floorplan.py --level kasama_gmt --def $(TOP)/layout/final.def --routed \
+		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/iso_partition.lef
+
+# The check on the placed partition with one spare input moved onto a functional net, which must fail at that pin
+# and nowhere else
+# The cell is the first spare by name, so that its fault leads the few that the check's line lists.
+SPARE_FAULT := $(PART)/spare_fault
+SPARE_FAULT_CELL := spare_lane0_0_ao21
+SPARE_FAULT_PIN := A1
+
+check-spares-fault: scripts/move_pin_net.py scripts/check_floorplan.py
+	@mkdir -p $(SPARE_FAULT)
+	python3 scripts/move_pin_net.py --def $(PART)/layout/5_detail.def --out $(SPARE_FAULT)/5_detail.def \
+		$(SPARE_FAULT_CELL) $(SPARE_FAULT_PIN)
+	-python3 scripts/check_floorplan.py --level iso_partition --def $(PART)/layout/5_detail.def > $(SPARE_FAULT)/clean.txt
+	@if python3 scripts/check_floorplan.py --level iso_partition --def $(SPARE_FAULT)/5_detail.def > $(SPARE_FAULT)/fault.txt; then \
+		echo "spare fault: FAIL, the check passed on a spare input moved onto a functional net"; exit 1; fi
+	@cat $(SPARE_FAULT)/fault.txt
+	@grep -q '^check: spare pins: FAIL: .*; $(SPARE_FAULT_CELL)/$(SPARE_FAULT_PIN) on [^,]*, not spare_' $(SPARE_FAULT)/fault.txt \
+		|| { echo "spare fault: FAIL, the spare pins check does not name $(SPARE_FAULT_CELL)/$(SPARE_FAULT_PIN)"; exit 1; }
+	@grep '^check: ' $(SPARE_FAULT)/clean.txt | grep -v '^check: spare pins:' > $(SPARE_FAULT)/clean.other.txt
+	@grep '^check: ' $(SPARE_FAULT)/fault.txt | grep -v '^check: spare pins:' > $(SPARE_FAULT)/fault.other.txt
+	@diff $(SPARE_FAULT)/clean.other.txt $(SPARE_FAULT)/fault.other.txt \
+		|| { echo "spare fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
+	@echo "spare fault: PASS, the check failed at $(SPARE_FAULT_CELL)/$(SPARE_FAULT_PIN) only"
+
 # Constraints and taps of the placed levels, before routing
 early-part:
 	signoff run signoff/iso_partition.toml --early $(PART)/layout/5_detail.def
@@ -378,6 +409,8 @@ ci-flow:
 	$(MAKE) route-top
 	$(MAKE) $(TOP)/layout/final.odb
 	$(MAKE) check-routed
+	$(MAKE) check-spares-routed
+	$(MAKE) check-spares-fault
 
 clean-flow:
 	rm -rf $(PART) $(TOP)

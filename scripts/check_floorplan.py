@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed level"""
+"""Floorplan, scan and spare cell check of a level"""
 
 import argparse
 import fnmatch
@@ -19,6 +19,17 @@ TECH_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 PARTITION = "iso_partition"
 
+
+# Kinds and masters of a spare group, with its number of buffers and flip-flops
+def spare_mix(buffers4, buffers8, flops):
+    cells = {"nand2": "nand2_1", "nor2": "nor2_1", "inv": "inv_2", "mux2": "mux2_1", "xor2": "xor2_1", "ao21": "a21o_1",
+             "oa21": "o21a_1", "dly": "dlygate4sd3_1", "diode_0": "diode_2", "diode_1": "diode_2", "tie": "conb_1"}
+    cells.update({f"buf4_{n}": "buf_4" for n in range(buffers4)})
+    cells.update({f"buf8_{n}": "buf_8" for n in range(buffers8)})
+    cells.update({f"ff_{n}": "sdfrtp_1" for n in range(flops)})
+    return {kind: f"sky130_fd_sc_hd__{cell}" for kind, cell in cells.items()}
+
+
 # Floorplan and scan targets of each level
 PARTITION_TARGETS = {
     "utilization": 0.60,
@@ -32,6 +43,12 @@ PARTITION_TARGETS = {
         "west": ["ring_dn_*"],
     },
     "layers": {"north": {"met2", "met4"}, "south": {"met2", "met4"}, "east": {"met3"}, "west": {"met3"}},
+    "spares": {
+        "regions": {region: "partition" for region in ("lane0", "lane1", "lane2", "lane3", "lane4", "sort")},
+        "mixes": {"partition": spare_mix(2, 1, 1)},
+        "clocks": {},
+        "max_distance_um": 300.0,
+    },
 }
 TOP_TARGETS = {
     "utilization": 0.55,
@@ -54,13 +71,25 @@ TOP_TARGETS = {
     "layers": {"north": {"met2", "met4"}, "south": {"met2", "met4"}, "east": {"met3", "met5"}, "west": {"met3", "met5"}},
     "corner_pins": ["clk", "rst_n"],
     "corner_um": 60.0,
+    "spares": {
+        "regions": {"south": "full", "broadcast": "full", "write": "full", "read": "full", "north": "full",
+                    "west": "channel", "channel": "channel"},
+        "mixes": {"full": spare_mix(4, 2, 2), "channel": spare_mix(4, 2, 0)},
+        "clocks": {("north", "ff_0"): "hclk"},
+        "max_distance_um": 300.0,
+    },
 }
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
+SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_(\w+)$")
+REPEATER = re.compile(r"__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+NOT_LOGIC = re.compile(r"__(tap\w*|fill|decap|diode|conb)_\d+$")
+
 
 class Report:
-    def __init__(self, level, pending):
-        self.level = level
+    def __init__(self, scope, pending):
+        self.scope = scope
         self.pending = pending
         self.passed = 0
         self.failed = 0
@@ -69,7 +98,7 @@ class Report:
     def check(self, name, ok, detail):
         # A miss listed in the pending file is printed and not counted, and a
         # listed row whose check passes fails, so that stale rows are removed.
-        key = f"floorplan.{self.level}.{name.replace(' ', '_')}"
+        key = f"{self.scope}.{name.replace(' ', '_')}"
         if key in self.pending:
             if ok:
                 print(f"check: {name}: FAIL: passes, but {key} is listed as pending: {detail}", flush=True)
@@ -86,12 +115,13 @@ class Report:
             self.failed += 1
 
 
-def read_pending(path, level):
+# Rows of one scope, such as floorplan.kasama_gmt for the placed top and floorplan.kasama_gmt.routed for the routed
+def read_pending(path, scope):
     keys = set()
     if os.path.exists(path):
         for line in open(path):
             words = line.split()
-            if words and words[0].startswith(f"floorplan.{level}."):
+            if words and words[0].startswith(f"{scope}.") and "." not in words[0][len(scope) + 1:]:
                 keys.add(words[0])
     return keys
 
@@ -105,13 +135,17 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([A-Z]+(?:\s+[A-Z]+)?)\s*;", body)
             pins = {}
+            supplies = set()
             for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+                if re.search(r"USE\s+(POWER|GROUND)\s*;", pin.group(2)):
+                    supplies.add(pin.group(1))
             macros[name] = {
                 "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "supplies": supplies,
             }
     return macros
 
@@ -153,8 +187,10 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
         if name:
             pins[name.group(1)] = {
+                "direction": direction.group(1) if direction else "INOUT",
                 "layer": layer.group(1) if layer else None,
                 "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", entry)),
                 "x": int(place.group(1)) / scale if place else None,
@@ -454,7 +490,8 @@ def check_layers(report, layout, targets, level):
                  f"VPWR on {sorted(supply['VPWR'])}, VGND on {sorted(supply['VGND'])}, expected {sorted(want)}")
 
 
-def check_scan(report, layout, macros, targets, level):
+# Nets of every pin, the clock of each scan flip-flop and the chains from each scan input
+def trace_scan(layout, macros):
     components = layout["components"]
     pin_net = {}
     net_pins = layout["nets"]
@@ -542,6 +579,18 @@ def check_scan(report, layout, macros, targets, level):
             order.append(flop)
             net = pin_net.get((flop, "Q"))
 
+    return {"pin_net": pin_net, "loads": loads, "flops": flops, "clock_of": clock_of, "chains": chains,
+            "driver": driver, "faults": faults}
+
+
+def check_scan(report, scan, targets, level):
+    chains = scan["chains"]
+    faults = list(scan["faults"])
+    flops = scan["flops"]
+    clock_of = scan["clock_of"]
+    pin_net = scan["pin_net"]
+    driver = scan["driver"]
+
     # Chains through the partitions at the top
     if level != PARTITION:
         through = [i for i, (order, end) in chains.items() if "/" in end]
@@ -588,15 +637,304 @@ def check_scan(report, layout, macros, targets, level):
                  + "".join(f"; {t}" for t in ends_on_first))
 
 
+def centre_of(component, macros):
+    box = box_of(component, macros)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def short(master):
+    return master.replace("sky130_fd_sc_hd__", "")
+
+
+# Spare groups by region and number, read from the instance names
+def spare_groups(layout, plan):
+    groups = defaultdict(dict)
+    misnamed = []
+    for name in layout["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in plan["regions"]:
+            misnamed.append(name)
+            continue
+        groups[(match.group(1), int(match.group(2)))][match.group(3)] = name
+    return groups, misnamed
+
+
+def check_spare_groups(report, layout, macros, plan, groups, misnamed, centres):
+    components = layout["components"]
+    if not groups and not misnamed:
+        report.check("spare groups", False, "no spare cells in the layout")
+        return
+
+    # Mix of each group
+    faults = [f"{name} is named by no rule of the plan" for name in sorted(misnamed)]
+    for (region, number), cells in sorted(groups.items()):
+        mix = plan["mixes"][plan["regions"][region]]
+        label = f"{region}_{number}"
+        missing = sorted(set(mix) - set(cells))
+        extra = sorted(set(cells) - set(mix))
+        if missing:
+            faults.append(f"{label} lacks {', '.join(missing)}")
+        if extra:
+            faults.append(f"{label} has {', '.join(extra)} beyond its mix")
+        for kind in sorted(set(mix) & set(cells)):
+            # The repairs may size a spare flip-flop up for its scan path, which keeps it a spare of its kind
+            master = components[cells[kind]]["master"]
+            if kind.startswith("ff_") and re.fullmatch(r"sky130_fd_sc_hd__sdfrtp_[124]", master):
+                continue
+            if master != mix[kind]:
+                faults.append(f"{label} {kind} is {short(master)}, not {short(mix[kind])}")
+
+    # Regions, each with groups numbered from 0
+    counts = {}
+    for region in plan["regions"]:
+        numbers = sorted(n for r, n in groups if r == region)
+        counts[region] = len(numbers)
+        if not numbers:
+            faults.append(f"no {region} group")
+        elif numbers != list(range(len(numbers))):
+            faults.append(f"{region} groups numbered {', '.join(map(str, numbers))}")
+
+    # One channel group in each channel between partitions, numbered from the west
+    if "channel" in plan["regions"]:
+        parts = sorted(box_of(c, macros) for c in components.values() if c["master"] == PARTITION and PARTITION in macros)
+        channels = list(zip(parts, parts[1:]))
+        if not channels:
+            faults.append("no channels between partitions for the channel groups")
+        elif counts["channel"] != len(channels):
+            faults.append(f"{counts['channel']} channel groups for {len(channels)} channels")
+        for number, (left, right) in enumerate(channels):
+            centre = centres.get(("channel", number))
+            if centre and not (left[2] <= centre[0] <= right[0] and max(left[1], right[1]) <= centre[1] <= min(left[3], right[3])):
+                faults.append(f"channel_{number} centre at ({centre[0]:.1f}, {centre[1]:.1f}) um is outside channel {number} "
+                              f"(x {left[2]:.1f} to {right[0]:.1f} um)")
+
+    # Area of the spares against the level's standard cells
+    area = sum(w * h for w, h in (macros[components[n]["master"]]["size"] for c in groups.values() for n in c.values()
+                                  if components[n]["master"] in macros))
+    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in components.values()
+                    if c["master"] in macros and macros[c["master"]]["class"].startswith("CORE") and not FILLER.search(c["master"]))
+    cells = sum(len(c) for c in groups.values())
+    share = area / cell_area if cell_area else 0.0
+    listed = f"; {len(faults)} {'fault' if len(faults) == 1 else 'faults'}" + "".join(f"; {f}" for f in faults[:8]) if faults else ""
+    report.check("spare groups", not faults,
+                 f"{len(groups)} groups ({', '.join(f'{r} {n}' for r, n in counts.items())}), {cells} cells, {area:.0f} um2, "
+                 f"{100 * share:.2f}% of the level's {cell_area:.0f} um2 of standard cells" + listed)
+
+
+def check_spare_distance(report, layout, macros, plan, centres):
+    limit = plan["max_distance_um"]
+    if not centres:
+        report.check("spare distance", False, "no spare group to measure from")
+        return
+    worst, worst_name, worst_group, beyond, logic = -1.0, None, None, 0, 0
+    for name, component in layout["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["class"] != "CORE" or NOT_LOGIC.search(component["master"]) or name.startswith("spare_"):
+            continue
+        if component["x"] is None:
+            continue
+        x, y = centre_of(component, macros)
+        distance, group = min((abs(x - gx) + abs(y - gy), key) for key, (gx, gy) in centres.items())
+        logic += 1
+        beyond += distance > limit
+        if distance > worst:
+            worst, worst_name, worst_group, worst_at = distance, name, group, (x, y)
+    if worst_name is None:
+        report.check("spare distance", False, "no logic cells in the layout")
+        return
+    report.check("spare distance", worst <= limit,
+                 f"{logic} logic cells, {beyond} beyond {limit:.0f} um of a group centre; farthest {worst_name} at "
+                 f"({worst_at[0]:.1f}, {worst_at[1]:.1f}) um, {worst:.1f} um from {worst_group[0]}_{worst_group[1]}")
+
+
+def check_spare_pins(report, layout, macros, plan, groups, scan):
+    components = layout["components"]
+    ports = layout["pins"]
+    pin_net = scan["pin_net"]
+    loads = scan["loads"]
+    flops = scan["flops"]
+    if not groups:
+        report.check("spare pins", False, "no spare cells to check")
+        return
+
+    def direction(owner, pin):
+        if owner == "PIN":
+            return "OUTPUT" if ports.get(pin, {}).get("direction") == "INPUT" else "INPUT"
+        master = macros.get(components[owner]["master"]) if owner in components else None
+        return master["pins"].get(pin, "INOUT") if master else "INOUT"
+
+    # Driver of a net behind buffers and inverters, and behind clock gates on a clock, with the inversions passed
+    def source(net, clock=False):
+        inversions = 0
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = [(o, p) for o, p in loads.get(net, []) if direction(o, p) == "OUTPUT"]
+            if len(drivers) != 1:
+                return None, inversions
+            owner, pin = drivers[0]
+            if owner == "PIN":
+                return drivers[0], inversions
+            master = components[owner]["master"]
+            if REPEATER.search(master):
+                inversions += pin == "Y"
+                net = pin_net.get((owner, "A"))
+            elif clock and CLOCK_GATE.search(master):
+                net = pin_net.get((owner, "CLK"))
+            else:
+                return drivers[0], inversions
+        return None, inversions
+
+    # Scan inputs and scan outputs that a net reaches through buffers, and any other pin it reaches
+    # Repair buffers a scan net with inverter pairs too, so an even number of inversions counts as a buffer.
+    # The router's antenna diodes belong to the wire and are counted apart.
+    antennas = []
+
+    def scan_loads(net, seen, inversions=0):
+        ends, stray = [], []
+        for owner, pin in loads.get(net, []):
+            if direction(owner, pin) == "OUTPUT":
+                continue
+            output = next((o for o in ("X", "Y") if (owner, o) in pin_net), None) if owner in components else None
+            if owner in components and pin == "DIODE" and not owner.startswith("spare_") \
+                    and re.search(r"__diode_\d+$", components[owner]["master"]):
+                antennas.append(owner)
+            elif owner == "PIN" and pin.startswith("scan_out[") or owner in flops and pin == "SCD":
+                (stray if inversions % 2 else ends).append(pin if owner == "PIN" else f"{owner}/SCD")
+            elif owner != "PIN" and REPEATER.search(components[owner]["master"]) and pin == "A" and output \
+                    and pin_net[(owner, output)] not in seen:
+                seen.add(pin_net[(owner, output)])
+                more, other = scan_loads(pin_net[(owner, output)], seen, inversions + (output == "Y"))
+                ends += more
+                stray += other
+            else:
+                stray.append(pin if owner == "PIN" else f"{owner}/{pin}")
+        return ends, stray
+
+    faults = []
+    checked = 0
+    for (region, number), cells in sorted(groups.items()):
+        low, high = f"spare_{region}_{number}_lo", f"spare_{region}_{number}_hi"
+        clock_port = {kind: plan["clocks"].get((region, kind), "clk") for kind in cells}
+        for kind, name in sorted(cells.items()):
+            master = macros.get(components[name]["master"])
+            if master is None:
+                faults.append(f"{name} has no LEF")
+                continue
+            for pin, way in sorted(master["pins"].items()):
+                if pin in master["supplies"]:
+                    continue
+                checked += 1
+                net = pin_net.get((name, pin))
+                where = f"{name}/{pin} on {net or 'no net'}"
+                if kind.startswith("ff_") and pin == "SCE":
+                    found, inversions = source(net)
+                    if found != ("PIN", "scan_en") or inversions % 2:
+                        faults.append(f"{where}, not the scan_en tree")
+                elif kind.startswith("ff_") and pin == "CLK":
+                    found, _ = source(net, clock=True)
+                    if found != ("PIN", clock_port[kind]):
+                        faults.append(f"{where}, not the {clock_port[kind]} tree")
+                elif kind.startswith("ff_") and pin == "SCD":
+                    found, inversions = source(net)
+                    chained = found is not None and (found[0] == "PIN" and found[1].startswith("scan_in[")
+                                                     or found[0] in flops and found[1] == "Q")
+                    if not chained or inversions % 2:
+                        faults.append(f"{where}, not a scan chain net")
+                elif kind.startswith("ff_") and pin == "Q":
+                    ends, stray = scan_loads(net, {net}) if net else ([], [])
+                    if len(ends) != 1 or stray:
+                        faults.append(f"{where} reaches {', '.join((ends + stray)[:3]) or 'nothing'}, not one scan input")
+                else:
+                    if kind.startswith("ff_"):
+                        wanted = {"D": low, "RESET_B": high}.get(pin)
+                    elif kind == "tie":
+                        wanted = {"LO": low, "HI": high}.get(pin)
+                    elif kind.startswith("diode_"):
+                        wanted = None
+                    else:
+                        wanted = low if way == "INPUT" else None
+                    if net != wanted:
+                        faults.append(f"{where}, not {wanted}" if wanted else f"{where}, which must be open")
+
+        # Tie nets stay inside their group
+        members = set(cells.values())
+        for net in (low, high):
+            for owner, pin in layout["nets"].get(net, []):
+                if owner == "PIN":
+                    faults.append(f"{net} reaches the port {pin}")
+                elif owner not in members:
+                    faults.append(f"{net} reaches {owner}/{pin}")
+    report.check("spare pins", not faults, f"{checked} pins of {sum(len(c) for c in groups.values())} spare cells, "
+                 f"{len(faults)} on a wrong net, {len(antennas)} antenna diodes on the flip-flops' scan outputs"
+                 + "".join(f"; {f}" for f in sorted(faults)[:6]))
+
+
+def check_spare_chains(report, plan, groups, scan):
+    chains = scan["chains"]
+    clock_of = scan["clock_of"]
+    chain_of = {flop: index for index, (order, end) in chains.items() for flop in order}
+    spares = sorted((name, plan["clocks"].get((region, kind), "clk"))
+                    for (region, number), cells in groups.items() for kind, name in cells.items() if kind.startswith("ff_"))
+    if not spares:
+        report.check("spare chains", False, "no spare flip-flops in the layout")
+        return
+    # A flip-flop on a wrong clock also spoils its chain, so its own fault is listed first
+    clocked, chained = [], []
+    used = defaultdict(set)
+    for name, clock in spares:
+        port = clock_of(name)[0]
+        if port != clock:
+            clocked.append(f"{name} is clocked by {port or 'no port'}, not {clock}")
+        index = chain_of.get(name)
+        if index is None:
+            chained.append(f"{name} is on no chain")
+            continue
+        order, end = chains[index]
+        clocks = {clock_of(flop)[0] for flop in order}
+        if end != f"scan_out[{index}]" or clocks != {clock}:
+            chained.append(f"{name} is on chain {index}, which ends at {end} and is clocked by "
+                           f"{', '.join(sorted(map(str, clocks)))}")
+        used[clock].add(index)
+    faults = clocked + chained
+    report.check("spare chains", not faults,
+                 f"{len(spares)} spare flip-flops, {len(spares) - len({f.split()[0] for f in faults})} clocked and on a chain "
+                 f"of their clock; " + ", ".join(f"{c} chains {' '.join(map(str, sorted(i)))}" for c, i in sorted(used.items()))
+                 + "".join(f"; {f}" for f in faults[:6]))
+
+
+def check_spares(report, layout, macros, targets, scan):
+    plan = targets["spares"]
+    groups, misnamed = spare_groups(layout, plan)
+    components = layout["components"]
+    centres = {}
+    for key, cells in groups.items():
+        points = [centre_of(components[n], macros) for n in cells.values()
+                  if components[n]["master"] in macros and components[n]["x"] is not None]
+        if points:
+            centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    check_spare_groups(report, layout, macros, plan, groups, misnamed, centres)
+    check_spare_distance(report, layout, macros, plan, centres)
+    check_spare_pins(report, layout, macros, plan, groups, scan)
+    check_spare_chains(report, plan, groups, scan)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=[PARTITION, "kasama_gmt"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, beside the kit's cells")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one key and reason a line")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed layout: the spare cells' checks alone, under pending keys floorplan.LEVEL.routed")
+    parser.add_argument("--no-spares", action="store_true",
+                        help="layout of a release before 1.2, which must hold no spare cells")
     args = parser.parse_args()
 
-    report = Report(args.level, read_pending(args.pending, args.level))
+    scope = f"floorplan.{args.level}" + ".routed" * args.routed
+    report = Report(scope, read_pending(args.pending, scope))
     targets = PARTITION_TARGETS if args.level == PARTITION else TOP_TARGETS
     print(f"check_floorplan: {args.level} from {args.def_file}", flush=True)
     try:
@@ -607,14 +945,25 @@ def main():
         print(f"{report.passed} passed, {report.failed} failed")
         sys.exit(1)
 
-    check_outline(report, layout, targets, args.level)
-    check_placed(report, layout)
-    check_utilization(report, layout, macros, targets, args.level)
-    check_macros(report, layout, macros, targets, args.level)
-    check_keepouts(report, layout, macros, targets, args.level)
-    check_pins(report, layout, targets, args.level)
-    check_layers(report, layout, targets, args.level)
-    check_scan(report, layout, macros, targets, args.level)
+    # Floorplan and scan, which the routed layout keeps from the placement
+    scan = trace_scan(layout, macros)
+    if not args.routed:
+        check_outline(report, layout, targets, args.level)
+        check_placed(report, layout)
+        check_utilization(report, layout, macros, targets, args.level)
+        check_macros(report, layout, macros, targets, args.level)
+        check_keepouts(report, layout, macros, targets, args.level)
+        check_pins(report, layout, targets, args.level)
+        check_layers(report, layout, targets, args.level)
+        check_scan(report, scan, targets, args.level)
+
+    # Spare cells
+    if args.no_spares:
+        spares = sorted(name for name in layout["components"] if name.startswith("spare_"))
+        report.check("spare groups", not spares, f"{len(spares)} spare cells in a layout from before the spares"
+                     + "".join(f"; {name}" for name in spares[:3]))
+    else:
+        check_spares(report, layout, macros, targets, scan)
 
     # Report pending rows that name no check
     for key in sorted(report.pending):

@@ -170,9 +170,9 @@ Top-level ports
      - north
      - chains 0 to 15 run through partitions 0 to 3 (four each), 16 to 19
        are the top's ``clk`` chains, 20 is the ``hclk`` chain. From release
-       1.1 the top's chains 16 to 19 hold 904, 929, 917 and 904
-       flip-flops and chain 20 holds 85; the partitions' chains hold 1140
-       to 1153
+       1.2, with the spare flip-flops, the top's chains 16 to 19 hold 914,
+       972, 969 and 938 flip-flops and chain 20 holds 92; each partition's
+       chains 0 to 3 hold 1155, 1150, 1147 and 1141
    * - ``scan_out``
      - out
      - 21

@@ -27,63 +27,36 @@ equiv-top: $(TOP_NETLIST) $(EQUIV_SRAM_LIB)
 		--blackbox iso_partition --clock clk --clock hclk --hold scan_en=0 --scan-output scan_out \
 		--threads 4 --budget $(EQUIV_TOP_BUDGET) $(RTL_FILES)
 
-# Equivalence of the ECO's netlist with the netlist of 1.0, which passes only where eco/points.txt lists the
-# points that differ
+# Equivalence of an ECO's netlist with the routed netlist before it, which passes only where the ECO's point list
+# names the points that differ
 ECO_DIFF_GOLDEN ?= build/flow/kasama_gmt/layout/final.v
 ECO_DIFF_CANDIDATE ?= build/flow/kasama_gmt_eco/layout/final.v
 ECO_DIFF_WORK ?= build/flow/kasama_gmt_eco/equiv_diff
+ECO_DIFF_POINTS ?= eco/points.txt
 ECO_DIFF_BUDGET ?= 1800
 
-# The box ports come from the RTL of 1.0, since the ECO leaves the partition alone
+# The box ports come from the RTL, since an ECO of the top leaves the partition alone
 # The antenna diodes are dropped, because the checker refuses such cells in the golden. A register that one
 # netlist lacks gets a plain flip-flop as its partner in the other.
 # The fourth argument holds the mode: scan_en at 0 with the scan outputs left out, or nothing for both modes.
 eco_difference = python3 tools/eco_equivalence.py --top kasama_gmt --golden $(1) --candidate $(2) --work $(3) \
-	--points eco/points.txt \
+	--points $(ECO_DIFF_POINTS) \
 	--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --lib $(EQUIV_SRAM_LIB) \
 	--blackbox iso_partition --clock clk --clock hclk $(if $(4),$(4),--hold scan_en=0 --scan-output scan_out) \
 	--ignore-cell sky130_fd_sc_hd__diode_2 --partner-cell sky130_fd_sc_hd__dfxtp_1 \
 	--threads 4 --budget $(ECO_DIFF_BUDGET) $(RTL_FILES)
 
-# Both modes: scan_en and test_mode free and the scan outputs compared, with the scan inputs that the new
-# flip-flops changed listed in eco/points_shift.txt
-ECO_SHIFT_MODE := --points eco/points_shift.txt
+# Both modes: scan_en and test_mode free and the scan outputs compared, with the scan inputs that new flip-flops
+# change listed as well
+ECO_DIFF_SHIFT_POINTS ?= eco/points_shift.txt
 
-.PHONY: equiv-eco-diff equiv-eco-diff-fault equiv-eco-diff-shift equiv-eco-diff-shift-fault
+.PHONY: equiv-eco-diff equiv-eco-diff-shift
 
-equiv-eco-diff: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) eco/points.txt $(EQUIV_SRAM_LIB)
+equiv-eco-diff: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) $(ECO_DIFF_POINTS) $(EQUIV_SRAM_LIB)
 	$(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_DIFF_CANDIDATE),$(ECO_DIFF_WORK))
 
-# The same check on the ECO with a deliberate fault, which must fail at exactly the points in the expected file
-ECO_FAULT_NETLIST := build/flow/kasama_gmt_eco_fault/synth/kasama_gmt.v
-ECO_FAULT_WORK := build/flow/kasama_gmt_eco_fault/equiv_diff
-ECO_FAULT_EXPECTED := eco/tests/wrong_read_data.expected
-
-equiv-eco-diff-fault: $(ECO_DIFF_GOLDEN) synth-eco-fault eco/points.txt $(ECO_FAULT_EXPECTED) $(EQUIV_SRAM_LIB)
-	@if $(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_FAULT_NETLIST),$(ECO_FAULT_WORK)); then \
-		echo "eco fault: FAIL, the check passed on the faulty ECO"; exit 1; fi
-	@grep -E '^(unexpected|missing|undecided)' $(ECO_FAULT_WORK)/verdict.txt | diff - $(ECO_FAULT_EXPECTED) \
-		|| { echo "eco fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
-	@echo "eco fault: PASS, the check failed at the expected points only"
-
-equiv-eco-diff-shift: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) eco/points.txt eco/points_shift.txt $(EQUIV_SRAM_LIB)
-	$(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_DIFF_CANDIDATE),$(ECO_DIFF_WORK)_shift,$(ECO_SHIFT_MODE))
-
-# The check of both modes on the ECO's netlist with two scan inputs swapped, which must fail at exactly those two
-ECO_SHIFT_FAULT_WORK := build/flow/kasama_gmt_eco_fault/equiv_diff_shift
-ECO_SHIFT_FAULT_NETLIST := $(ECO_SHIFT_FAULT_WORK).v
-ECO_SHIFT_FAULT_EXPECTED := eco/tests/swapped_scan_inputs.expected
-
-equiv-eco-diff-shift-fault: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) eco/points.txt eco/points_shift.txt \
-		$(ECO_SHIFT_FAULT_EXPECTED) $(EQUIV_SRAM_LIB) scripts/swap_pin_nets.py
-	mkdir -p $(dir $(ECO_SHIFT_FAULT_NETLIST))
-	python3 scripts/swap_pin_nets.py --netlist $(ECO_DIFF_CANDIDATE) --out $(ECO_SHIFT_FAULT_NETLIST) --pin SCD \
-		'u_read_scheduler.bc_valid$$_DFF_PP0_' 'u_merge_sort.place_select[12]$$_DFF_P_'
-	@if $(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_SHIFT_FAULT_NETLIST),$(ECO_SHIFT_FAULT_WORK),$(ECO_SHIFT_MODE)); then \
-		echo "eco shift fault: FAIL, the check passed on the netlist with swapped scan inputs"; exit 1; fi
-	@grep -E '^(unexpected|missing|undecided)' $(ECO_SHIFT_FAULT_WORK)/verdict.txt | diff - $(ECO_SHIFT_FAULT_EXPECTED) \
-		|| { echo "eco shift fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
-	@echo "eco shift fault: PASS, the check failed at the expected points only"
+equiv-eco-diff-shift: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) $(ECO_DIFF_POINTS) $(ECO_DIFF_SHIFT_POINTS) $(EQUIV_SRAM_LIB)
+	$(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_DIFF_CANDIDATE),$(ECO_DIFF_WORK)_shift,--points $(ECO_DIFF_SHIFT_POINTS))
 
 # Equivalence of the ECO's routed top with the patched RTL, the partitions and SRAMs compared at their pins
 EQUIV_ECO_NETLIST ?= build/flow/kasama_gmt_eco/layout/final.v

@@ -17,6 +17,9 @@ run_layout = $(LAYOUT) -no_splash -threads $(TOOL_THREADS) -exit $(1) 2>&1 | tee
 # Settings that only the layout tool reads, sourced by the stages after their own
 LAYOUT_HOOK := tools/layout_hook.tcl
 
+# The router's options of the metal-only ECO stage
+METAL_ECO_HOOK := tools/metal_eco_hook.tcl
+
 # Four-state simulation of the testbench, from a random start of the design
 FOUR_STATE_SIM := $(SIMULATOR) sim --top kasama_tb --seed 1 --timescale 1ns/1ps --two-state=random:1 --two-state-module kasama_gmt
 export FOUR_STATE_SIM

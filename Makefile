@@ -34,22 +34,15 @@ help:
 	@echo "ci-flow                  the layout flow at full size through detailed routing, with the routed levels' checks"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
-	@echo "check-eco                the same of release 1.1, the port enable ECO, on the patched copy"
-	@echo "synth-eco eco-layout     synthesis of the patched RTL, and the ECO stage on the routed top of 1.0"
-	@echo "final-eco                final database, parasitics and GDS of the ECO's top"
-	@echo "equiv-eco                equivalence of the ECO's top with the patched RTL"
-	@echo "scan-eco reset-x-eco     scan shift and reset simulations of the ECO's top"
-	@echo "clock-targets-eco        clock targets of the ECO's top; flat-timing-eco the same for flat timing"
-	@echo "eco-compare              XOR of the ECO's GDS against 1.0 by layer, and the H-tree taps of both"
-	@echo "ci-eco                   the ECO's layout and its checks, as continuous integration runs them"
+	@echo "synth-eco eco-layout     synthesis of the patched RTL in eco/, and the functional ECO stage on the routed top"
+	@echo "final-eco equiv-eco      final database, parasitics and GDS of the ECO's top, and its equivalence with the RTL"
+	@echo "eco-compare              XOR of the ECO's GDS against the base by layer, and the H-tree taps of both"
+	@echo "trial-metal              metal-only trial on a copy of the routed top: layout, layer check, frozen, equiv, slack"
 	@echo "equiv-part               equivalence of the routed partition with the RTL"
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
-	@echo "equiv-eco-diff           equivalence of the ECO's netlist with 1.0, differing only at eco/points.txt"
-	@echo "equiv-eco-diff-fault     the same on a deliberately faulty ECO, which must fail at the expected points"
-	@echo "equiv-eco-diff-shift     the same with scan_en free, differing only at eco/points.txt and points_shift.txt"
-	@echo "equiv-eco-diff-shift-fault  the same on the ECO with two scan inputs swapped, which must fail there"
+	@echo "equiv-eco-diff           equivalence of an ECO's netlist with the base, differing only at its listed points"
 	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
 	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"
@@ -57,15 +50,12 @@ help:
 # Sign-off's source checks of each level
 SOURCE_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: check-part check-top check-eco ci
+.PHONY: check-part check-top ci
 check-part:
 	signoff run signoff/iso_partition.toml --only $(SOURCE_CHECKS) --out build/signoff/iso_partition.source
 
 check-top:
 	signoff run signoff/kasama_gmt.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt.source
-
-check-eco: eco-sources
-	signoff run signoff/kasama_gmt_eco.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt_eco.source
 
 # Simulations of the routed partition netlist
 .PHONY: scan-part reset-x-part
@@ -98,20 +88,19 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(TOP_CHECKS)/reset/reset.log
 
-# Every level from a clean build to GDS, the ECO of release 1.1 on the routed top, sign-off of the partition, the
-# top and the ECO, and the project's own checks
-# It runs outside continuous integration and goes on after a failure, so that its log names every miss.
+# Every level from a clean build to GDS and the hand-off, sign-off of the partition and the top, and the project's
+# own checks
+# It runs outside continuous integration and goes on after a failure, so that its log names every miss. The
+# metal-only trial is not part of it.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) layout-part views-part layout-top final-eco handoff
+	$(MAKE) layout-part views-part layout-top handoff
 	status=0; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
-	signoff run signoff/kasama_gmt_eco.toml || status=1; \
-	for check in check-routed equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top clock-targets flat-timing \
-			equiv-eco equiv-eco-diff equiv-eco-diff-fault equiv-eco-diff-shift equiv-eco-diff-shift-fault scan-eco reset-x-eco clock-targets-eco flat-timing-eco \
-			check-floorplan-eco eco-compare; do \
+	for check in check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
+			equiv-top scan-top reset-x-top clock-targets flat-timing; do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
 	done; \
 	exit $$status
@@ -121,8 +110,6 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) check-part
 	$(MAKE) check-top
-	$(MAKE) check-eco
 	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow
 	$(MAKE) equiv-top scan-top reset-x-top
-	$(MAKE) ci-eco

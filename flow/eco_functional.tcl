@@ -1,5 +1,5 @@
 # Functional ECO of the routed top
-# Brings the patched logic that scripts/eco_netlist.py lists into the routed database of 1.0. Every cell of 1.0
+# Brings the patched logic that scripts/eco_netlist.py lists into the routed database of the base. Every cell of the base
 # stays where it is; the new cells take free sites, and only the nets that the change touches are routed again.
 
 set start 0_routed
@@ -23,7 +23,7 @@ foreach {layer adjustment} {met1 0.5 met2 0.3 met3 0.3 met4 0.3 met5 0.1} {
 remove_fillers
 global_route -start_incremental
 
-# Lock every placed cell of 1.0, so that detailed placement moves only the new ones
+# Lock every placed cell of the base, so that detailed placement moves only the new ones
 set locked [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
         dict set locked [$inst getName] $inst
     }
 }
-puts "eco: [dict size $locked] cells of 1.0 locked"
+puts "eco: [dict size $locked] cells of the base locked"
 
 
 source $::env(ECO_PATCH)
@@ -178,7 +178,7 @@ for {set round 0} {$round < 30} {incr round} {
         }
     }
 }
-# Keep each new cell within the region of its unit, the box of the unit's cells of 1.0
+# Keep each new cell within the region of its unit, the box of the unit's cells in the base
 # The port gates are new, so they take the merge's box, the south band, where the muon pins come in.
 set boxes [dict create]
 foreach inst [dict values $locked] {
@@ -331,7 +331,7 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
-# Repeat and repair only the new logic: every cell of 1.0 and every net that the change does not touch stays
+# Repeat and repair only the new logic: every cell of the base and every net that the change does not touch stays
 foreach inst [dict values $locked] { $inst setDoNotTouch 1 }
 foreach net [$block getNets] {
     if {![dict exists $touched [$net getName]]} { $net setDoNotTouch 1 }
@@ -376,7 +376,7 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
     puts "eco: antenna round $round leaves $antennas nets"
 }
 
-# Setup and hold of the new paths again on extracted wires, still with the cells of 1.0 left alone
+# Setup and hold of the new paths again on extracted wires, still with the cells of the base left alone
 # The port gates' registers stand on the south band's leaves, which the tree balances late, so the muon pins reach
 # them with a short path for hold and, through the switch logic across the band, a long one for setup.
 repair_routed_timing -rounds 3 -setup_margin 0.2 -hold_margin 0.05 \
@@ -393,7 +393,7 @@ puts $status "cells [llength $new_cells]"
 puts $status "swept [llength $swept]"
 close $status
 
-# Free the cells of 1.0 again, fill and save
+# Free the cells of the base again, fill and save
 foreach inst [dict values $locked] {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED

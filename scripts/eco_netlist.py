@@ -3,10 +3,12 @@
 
 The patched netlist is cut at nets that match in both: register outputs, ports and macro outputs. The fan-in
 cones of the new registers and of the changed points that eco/points.txt lists are copied as new cells. The
-result is a Tcl file of data that the ECO stage reads into the routed database.
+result is a Tcl file of data that the ECO stage reads into the routed database, or the same patch as JSON, which
+scripts/spare_map.py maps onto spare cells for a metal-only ECO.
 """
 
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -103,8 +105,11 @@ def main():
     parser.add_argument("--points", required=True, help="list of the changed points, one a line")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--top", default="kasama_gmt")
-    parser.add_argument("--tcl", required=True, help="patch data for the ECO stage")
+    parser.add_argument("--tcl", help="patch data for the ECO stage")
+    parser.add_argument("--json", help="the same data for the spare mapper, with the patched netlist's names")
     args = parser.parse_args()
+    if not args.tcl and not args.json:
+        sys.exit("eco: give --tcl, --json or both")
 
     routed, _, _ = read_netlist(args.routed, args.top)
     patched, ports, modules = read_netlist(args.patched, args.top)
@@ -232,6 +237,41 @@ def main():
             for pin in ("RESET_B", "SET_B", "CLK"):
                 if pin in pins:
                     siblings_by_net[(pin == "CLK", pins[pin])].add(name)
+
+    # Patch for the spare mapper: cells with their own masters, no scan twins, and every reference by its raw name
+    if args.json:
+        def raw_reference(net):
+            leaf = leaves.get(net)
+            if leaf is None or leaf[0] == "new":
+                return ["new", net]
+            return list(leaf)
+
+        patch = {"cells": [], "connections": [], "moves": [], "registers": []}
+        for name in cone + new_registers:
+            master, pins = patched[name]
+            patch["cells"].append({"name": name, "master": master, "register": name in new_registers,
+                                   "unit": unit_of[name] if name in unit_of else unit(name, "D")})
+            for pin, net in sorted(pins.items()):
+                if name in new_registers and pin in ("CLK", "RESET_B", "SET_B"):
+                    continue
+                output = direction(master, pin) == "OUTPUT"
+                patch["connections"].append({"cell": name, "pin": pin, "output": output,
+                                             "reference": ["new", net] if output else raw_reference(net)})
+        for name, pin in roots:
+            patch["moves"].append({"instance": name, "pin": pin, "reference": raw_reference(patched[name][1][pin])})
+        for name in new_registers:
+            master, pins = patched[name]
+            reset_pin = "RESET_B" if "RESET_B" in pins else "SET_B" if "SET_B" in pins else None
+            patch["registers"].append({
+                "cell": name, "clock": pins["CLK"], "reset_pin": reset_pin,
+                "reset": pins.get(reset_pin) if reset_pin else None,
+                "clock_siblings": sorted(siblings_by_net[(True, pins["CLK"])]),
+                "reset_siblings": sorted(siblings_by_net[(False, pins[reset_pin])]) if reset_pin else []})
+        with open(args.json, "w") as stream:
+            json.dump(patch, stream, indent=1)
+        print(f"eco: wrote {args.json}")
+    if not args.tcl:
+        return
 
     out = open(args.tcl, "w")
     out.write("# ECO patch data, written by scripts/eco_netlist.py from the patched netlist; do not edit\n\n")

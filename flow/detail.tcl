@@ -11,6 +11,19 @@ buffer_ports
 source flow/port_buffers.tcl
 detailed_placement
 
+# Hold each input port's net to its one buffer
+# A later setup repair rebuffered mu0_valid and left the port driving a gate, which the electrical check refuses.
+foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$term getNet] getITerms] {
+        if {[string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {[llength $loads] == 1 && [string match "*__buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [$term getNet] setDoNotTouch 1
+    }
+}
+
 # Repair setup again on the legal places, since crowded regions move cells far, and legalize what changed
 estimate_parasitics -placement
 repair_timing -setup

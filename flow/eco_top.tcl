@@ -49,14 +49,15 @@ check_placement -verbose
 global_route -end_incremental
 
 # Antennas that remain: metal bridges first, which add no cells, then diodes at the gates
-# The later rounds may also put in repeaters and load gates, since a met5 wire of up to 700 um into a small gate
-# breaks the side-area rule even with diodes beside it.
+# A met5 wire of up to 700 um into a small gate breaks the side-area rule even with diodes beside it, so before
+# the third and fifth rounds such a gate or partition pin gets a buf_8 beside it, whose larger input carries the
+# wire. The repair's own repeaters and load gates are not used: they came after the last slew repair and put a
+# load gate straight on a port.
 detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
 lassign [route_counts "after bridges"] markers antennas
+set index 0
 for {set round 1} {$antennas && $round <= 6} {incr round} {
-    # Before the fourth round, a gate or partition pin that a long wire still overloads gets a buf_8 beside it,
-    # whose larger input carries the wire
-    if {$round == 4} {
+    if {$round == 3 || $round == 5} {
         check_antennas -report_file $reports/eco_antenna_left.rpt
         set stream [open $reports/eco_antenna_left.rpt]
         set pins {}
@@ -65,31 +66,58 @@ for {set round 1} {$antennas && $round <= 6} {incr round} {
         }
         close $stream
         global_route -start_incremental
-        set index 0
+        set scale [expr {double([$block getDbUnitsPerMicron])}]
         foreach entry [lsort -unique $pins] {
             lassign $entry cell pin
             if {![llength [get_pins -quiet $cell/$pin]]} { error "eco: no pin $cell/$pin for the antenna buffer" }
             set box [[sta::sta_to_db_pin [get_pins $cell/$pin]] getBBox]
-            set scale [expr {double([$block getDbUnitsPerMicron])}]
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $cell/$pin] \
                 -location [list [expr {[$box xCenter] / $scale}] [expr {[$box yCenter] / $scale}]] \
                 -buffer_name antenna_buffer_$index -net_name antenna_net_$index
             incr index
         }
-        puts "eco: $index gates behind a buffer for the antenna rule"
+        puts "eco: [llength [lsort -unique $pins]] gates behind a buffer for the antenna rule"
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
     }
-    if {$round < 3} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
-    } else {
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     detailed_placement
     check_placement -verbose
     detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
     lassign [route_counts "after diode round $round"] markers antennas
+}
+
+# Slew and load once more, since the antenna rounds' bridges and buffers lengthen some wires
+# After them a net of 660 um into an SRAM's data pin and a load gate of the route stage's antenna repair had a
+# slew of 2.6 ns. The repair keeps 10% in hand, since one SRAM data pin repaired with 5% read 1.507 ns in
+# sign-off. Its buffers can need diodes, and the diodes' load can break a limit again, so the two alternate until
+# both are clean.
+proc limit_misses {} {
+    extract_parasitics -ext_model_file $::rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults -for_timing
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    return [regexp -all {VIOLATED} $text]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set misses [limit_misses]
+    puts "eco: pass $pass: $misses pins over the slew or load limit, $antennas antenna nets"
+    if {!$misses && !$antennas} break
+    if {$misses} {
+        global_route -start_incremental
+        repair_design -slew_margin 10 -cap_margin 10
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        lassign [route_counts "after slew repair $pass"] markers antennas
+    }
+    if {$antennas} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        detailed_placement
+        check_placement -verbose
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        lassign [route_counts "after diode round of pass $pass"] markers antennas
+    }
 }
 
 # Write the counts that the make rule reads

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Version 1.1 of Kasama-GMT is the commit tagged ``v1.1`` (``dd3d51d``).
+Version 1.1 of Kasama-GMT is commit ``dd3d51d``.
 Its design, flow and layouts are those of commit ``300e05c``; the commits
 between them change only documents and the ECO's row of
 ``runs/signoff.csv``. It adds the register ``PORT_ENABLE`` at 0x018, which
@@ -71,6 +71,79 @@ floorplan check passed on the ECO's top.
 The ECO added 335 cells, removed the 63 gates that it left without a
 load, and moved or resized none. The layers whose shapes changed, the tap
 arrivals against 1.0 and the way there are in the run record.
+
+Targets
+-------
+
+This table stood in the README until release 1.2.
+
+.. list-table:: Targets of release 1.1, release run of dd3d51d (1.0 figures in brackets where they differ)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured, release 1.1
+     - Source
+   * - Throughput
+     - one event per 16 cycles
+     - 16
+     - bench run ``workload``
+   * - Latency
+     - at most 31 cycles, fixed
+     - 31 from the last beat of the enabled ports; a silent enabled port's event goes out 33 cycles after the first burst (link fault)
+     - bench runs ``workload``, ``ports``, ``switch``
+   * - Cells
+     - about 104,000
+     - 22,915 a partition and 19,708 at the top after synthesis (19,605), 111,368 in all
+     - sign-off size
+   * - Setup slack, slow corner
+     - met
+     - partition +0.123 ns, top +0.109 ns (+0.109); flat +0.163 ns (+0.163)
+     - sign-off slack, flat timing
+   * - Hold slack, fast corner
+     - met
+     - partition +0.107 ns, top +0.087 ns (+0.090); flat +0.052 ns (+0.051)
+     - sign-off slack, flat timing
+   * - Outline
+     - at most 6.95 mm2, aspect 1 to 1.25
+     - 6.937 mm2, 1.15, unchanged
+     - floorplan check, sign-off goals
+   * - Utilization
+     - 60% partition, 55% top
+     - 59.8%; top 53.5% placed in 1.0, and 335 cells added by the ECO
+     - floorplan check
+   * - Clock insertion
+     - at most 7.0 ns
+     - 6.543 ns (6.474)
+     - clock targets
+   * - Skew
+     - 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps
+     - 0.214 ns, 0.529 ns (0.471), 19 ps
+     - clock targets
+   * - Hold buffers
+     - under 2% of cell area
+     - 1.59% of the top's own cell area (1.60%), 0.01% of a partition's
+     - clock targets
+   * - Static IR drop
+     - 3% per rail, 2% top
+     - top 0.48% of the supply (8.6 mV) on the worse rail, as in 1.0 (0.48%)
+     - sign-off ir
+   * - Antennas, DRC, LVS
+     - clean
+     - clean at every level
+     - sign-off antenna, decks
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100% (923 lines, 349 branches at the top)
+     - sign-off coverage
+   * - ECO
+     - no cell of 1.0 moved or resized
+     - 0 moved, 0 resized, 335 added (at most 358), 63 swept (at most 63)
+     - sign-off frozen and goals of ``kasama_gmt-eco``
+   * - Top global route
+     - no overflow
+     - 50,072 tracks in 1.0's global-route stage (open, unchanged)
+     - flow
 
 Open items
 ----------

@@ -208,7 +208,7 @@ Release run
 -----------
 
 The release run is ``make signoff`` in a clean clone of ``dd3d51d``, the
-commit tagged ``v1.1`` (68 minutes 44 seconds, 8 threads, exit status 0;
+release commit (68 minutes 44 seconds, 8 threads, exit status 0;
 ``runs/2026-12-25-release-1.1-signoff.txt`` holds the verdict lines):
 
 .. code-block:: text

@@ -555,7 +555,8 @@ partition. The pins are wired as follows:
   the branch of the ``scan_en`` tree of the scan flip-flop before it in
   its chain. It joins the chain after the nearest scan flip-flop of its
   clock, so its ``SCD`` comes from the chain and its ``Q`` drives only the
-  next scan data input.
+  next scan data input (and any antenna diode that the router puts on that
+  net).
 
 The gates and their tie nets are held against the repairs. The flip-flops
 stay free, so that the tree builder takes their clock pins as sinks of

@@ -1,45 +1,30 @@
 name,figure,value
 iso_partition,bench_cycles_per_event,16
 iso_partition,bench_latency_cycles,31
-iso_partition,cell_area_um2,296314
+iso_partition,cell_area_um2,297683
 iso_partition,core_area_um2,489875
 iso_partition,die_area_um2,490200
 iso_partition,excepted_endpoints,0
 iso_partition,exceptions,4
-iso_partition,hold_slack_ns,0.106628
+iso_partition,hold_slack_ns,0.097542
 iso_partition,period_ns,8.889
-iso_partition,power_mw,18.8203
-iso_partition,setup_slack_ns,0.123285
+iso_partition,power_mw,19.493
+iso_partition,setup_slack_ns,0.20662
 iso_partition,synth_cells,22915
-iso_partition,timed_endpoints,22390
-iso_partition,wire_length_um,1.54157e+06
+iso_partition,timed_endpoints,22404
+iso_partition,wire_length_um,1.55167e+06
 kasama_gmt,bench_cycles_per_event,16
 kasama_gmt,bench_latency_cycles,31
-kasama_gmt,cell_area_um2,296493
+kasama_gmt,cell_area_um2,332385
 kasama_gmt,core_area_um2,6.87843e+06
 kasama_gmt,die_area_um2,6.93656e+06
 kasama_gmt,excepted_endpoints,352
 kasama_gmt,exceptions,16
-kasama_gmt,hold_slack_ns,0.089559
+kasama_gmt,hold_slack_ns,0.116021
 kasama_gmt,max_delays_ns,48.889
 kasama_gmt,period_ns,8.889
-kasama_gmt,power_mw,221.092
-kasama_gmt,setup_slack_ns,0.109257
-kasama_gmt,synth_cells,19605
-kasama_gmt,timed_endpoints,22941
-kasama_gmt,wire_length_um,5.61691e+06
-kasama_gmt-eco,bench_cycles_per_event,16
-kasama_gmt-eco,bench_latency_cycles,31
-kasama_gmt-eco,cell_area_um2,299336
-kasama_gmt-eco,core_area_um2,6.87843e+06
-kasama_gmt-eco,die_area_um2,6.93656e+06
-kasama_gmt-eco,excepted_endpoints,352
-kasama_gmt-eco,exceptions,16
-kasama_gmt-eco,hold_slack_ns,0.086931
-kasama_gmt-eco,max_delays_ns,48.889
-kasama_gmt-eco,period_ns,8.889
-kasama_gmt-eco,power_mw,221.517
-kasama_gmt-eco,setup_slack_ns,0.108875
-kasama_gmt-eco,synth_cells,19708
-kasama_gmt-eco,timed_endpoints,23163
-kasama_gmt-eco,wire_length_um,5.68071e+06
+kasama_gmt,power_mw,226.874
+kasama_gmt,setup_slack_ns,0.274612
+kasama_gmt,synth_cells,19708
+kasama_gmt,timed_endpoints,23455
+kasama_gmt,wire_length_um,5.75754e+06

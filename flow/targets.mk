@@ -63,10 +63,16 @@ picture_lefs = $(foreach lef,$(CELL_LEF) $(VIEWS)/$(SRAM).lef $(PART_VIEWS)/iso_
 .PHONY: pictures pictures-top pictures-part
 pictures: pictures-top pictures-part
 
+# The spare cells are marked by group, and the small copy of the top is the README's.
+picture_marks := --mark "spare cell groups=spare_*"
+
 pictures-top: | $(CELL_LEF) $(VIEWS)/$(SRAM).lef
 	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --group "reset stages=u_*reset*" \
-		--png $(PICTURES)/top_routed.png
+		$(picture_marks) --png $(PICTURES)/top_routed.png
+	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --group "reset stages=u_*reset*" \
+		$(picture_marks) --width 480 --png $(PICTURES)/top_small.png
 	python3 scripts/clock_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --tap 'u_part*/clk' --png $(PICTURES)/top_clock.png
 
 pictures-part: | $(CELL_LEF)
-	python3 scripts/layout_picture.py --def $(PICTURE_PART_DEF) --lef $(CELL_LEF) --png $(PICTURES)/partition_routed.png
+	python3 scripts/layout_picture.py --def $(PICTURE_PART_DEF) --lef $(CELL_LEF) $(picture_marks) \
+		--png $(PICTURES)/partition_routed.png

@@ -25,6 +25,7 @@ UNIT_COLORS = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0x76b7b2, 0xedc948, 0xb07
 PIN_COLORS = [0x1f4e79, 0x8b2c0c, 0x2d6a1f, 0x7a1d5e, 0x6b5a00, 0x0b6e6e]
 OTHER_COLOR = 0xd0d0d0
 CLOCK_COLOR = 0x303030
+MARK_COLORS = [0xff00ff, 0x00e5ff, 0xffff00]
 BLACK = 0x000000
 GREY = 0x808080
 
@@ -439,12 +440,13 @@ def place_pin_labels(picture, die, labels, tick):
 
 
 # Nearest place at or after a centre where a label of half width half overlaps none taken in its row
+# A label moves only while its place changes, because rounding can leave it a hair inside the one it moved past.
 def free_place(taken, centre, half):
     moved = True
     while moved:
         moved = False
         for low, high in taken:
-            if centre + half > low and centre - half < high:
+            if centre + half > low and centre - half < high and high + half > centre:
                 centre = high + half
                 moved = True
     return centre
@@ -488,6 +490,30 @@ def draw_legend(picture, entries, left_x, top_y, note):
     picture.text(text_layer, note, left_x, top_y - picture.pixels(rows * (CHAR_HEIGHT + 8) + 10), "left")
 
 
+# Group of a marked instance, its name up to the first number: spare_south_3 for spare_south_3_buf4_1
+def mark_group(name):
+    match = re.match(r".*?_\d+(?=_|$)", name)
+    return match.group(0) if match else name
+
+
+# Filled square over each group, a few pixels larger than the group, on a white rim that parts it from the shading
+def draw_marks(picture, groups, color, masters, margin_pixels=3, least_pixels=10):
+    rim = picture.layer(0xffffff, 0xffffff)
+    mark = picture.layer(color, BLACK)
+    for members in groups.values():
+        boxes = [component_box(member, masters) for member in members]
+        low_x = min(box[0] for box in boxes)
+        low_y = min(box[1] for box in boxes)
+        high_x = max(box[2] for box in boxes)
+        high_y = max(box[3] for box in boxes)
+        middle_x = (low_x + high_x) / 2
+        middle_y = (low_y + high_y) / 2
+        half = max(max(high_x - low_x, high_y - low_y) / 2 + picture.pixels(margin_pixels), picture.pixels(least_pixels / 2))
+        outer = half + picture.pixels(1)
+        picture.rectangle(rim, (middle_x - outer, middle_y - outer, middle_x + outer, middle_y + outer))
+        picture.rectangle(mark, (middle_x - half, middle_y - half, middle_x + half, middle_y + half))
+
+
 def macro_prefix(name):
     return re.sub(r"\d+$", "", re.split(r"[./]", name)[0]) + "*"
 
@@ -505,29 +531,41 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--group", action="append", default=[], metavar="LABEL=PATTERN",
                         help="units whose first name matches PATTERN, shown as one, such as 'reset stages=u_*reset*'")
+    parser.add_argument("--mark", action="append", default=[], metavar="LABEL=PATTERN",
+                        help="instances matching PATTERN, left out of the shading and marked by group, "
+                             "such as 'spare cell groups=spare_*'")
     parser.add_argument("--bin", type=float, default=0.0, help="shading grid in um, by default 4 pixels and at least 5 um")
     parser.add_argument("--min-fill", type=float, default=0.08, help="cell area share below which a grid square stays blank")
     parser.add_argument("--close", type=float, default=1.0, help="gaps in grid squares that a unit's shading closes")
     parser.add_argument("--max-fanout", type=int, default=24)
     args = parser.parse_args()
     groups = [tuple(item.split("=", 1)) for item in args.group]
+    marks = [tuple(item.split("=", 1)) for item in args.mark]
 
     masters = read_lef(args.lef)
     progress(f"reading {args.def_file}")
     design = read_def(args.def_file)
     die = design["die"]
 
-    # Sort the instances into macros, cells of a unit and physical cells
+    # Sort the instances into macros, marked groups, cells of a unit and physical cells
     macros = []
     cells = []
+    marked = {label: collections.defaultdict(list) for label, _ in marks}
     for component in design["components"]:
         master = component["master"]
         if master not in masters:
             raise SystemExit(f"layout_picture: no LEF for {master} of {component['name']}")
+        label = next((label for label, pattern in marks if fnmatch.fnmatchcase(component["name"], pattern)), None)
         if is_macro(master, masters):
             macros.append(component)
+        elif label is not None:
+            marked[label][mark_group(component["name"])].append(component)
         elif not PHYSICAL.search(master):
             cells.append(component)
+    for label, pattern in marks:
+        if not marked[label]:
+            raise SystemExit(f"layout_picture: no instance matches {pattern} for {label}")
+        progress(f"{label}: {len(marked[label])} groups of {sum(map(len, marked[label].values()))} cells")
     macro_names = {re.split(r"[./]", macro["name"])[0] for macro in macros}
 
     # Buffers and inverters of a clock tree have both their pins on clock nets
@@ -561,7 +599,9 @@ def main():
     side = max((len(name) for name in [pin_group(pin["name"]) + "_*" for pin in design["pins"]]), default=4) * CHAR_WIDTH + 16
     entries = [(unit, colors[unit], colors[unit]) for unit in order]
     entries += [(f"{prefix}, {kinds[prefix]}", *macro_colors[prefix]) for prefix in kinds]
-    bottom = EDGE_MARGIN + legend_height(entries, args.width, side)
+    mark_colors = {label: MARK_COLORS[index % len(MARK_COLORS)] for index, (label, _) in enumerate(marks)}
+    entries += [(f"{label} ({len(marked[label])})", mark_colors[label], BLACK) for label, _ in marks]
+    bottom = EDGE_MARGIN + legend_height(entries, args.width, 8)
     picture = Picture(die, args.width, (side, side, bottom, EDGE_MARGIN))
 
     # Shade each grid square by the unit with the most cell area in it
@@ -606,9 +646,13 @@ def main():
     for name, box, fill in labels:
         picture.text(label_layer, name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, "center", under=fill)
 
+    # Mark the groups over the shading and the macros
+    for label, _ in marks:
+        draw_marks(picture, marked[label], mark_colors[label], masters, max(2, args.width // 270), max(6, args.width // 80))
+
     draw_pins(picture, design)
     draw_legend(picture, entries, die[0] - picture.pixels(side - 8), die[1] - picture.pixels(EDGE_MARGIN),
-                "Unnamed gates and buffers take the unit of the cells on their nets.")
+                "Unnamed gates and buffers take the unit of their nets.")
     picture.save(args.png, f"Generated by scripts/layout_picture.py from {design['name']}'s DEF")
 
 

@@ -124,5 +124,7 @@ Open items
   view, derated by 10%.
 * The partition's hold buffers grew from 0.01% to 0.18% of its cell area;
   the cause was not traced.
-* The metal-only trial is not part of the release run; its result on the
-  routed top stands in its run record.
+* The metal-only trial is not part of the release run. On the routed top
+  of the working build it passed its layer check, ``frozen``, ``equiv``
+  and ``slack``, changing only mcon, met1 to met5 and their vias
+  (``runs/2026-12-25-metal-only-trial.rst``).

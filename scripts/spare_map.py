@@ -2,6 +2,7 @@
 """Spare cell mapping of an ECO patch, for a metal-only change of the routed top"""
 
 import argparse
+import heapq
 import json
 import re
 import sys
@@ -219,6 +220,8 @@ def main():
                         help="the same for a driver that is no buffer, a gate or a register of the spares' small sizes")
     parser.add_argument("--over-block", type=float, default=100.0,
                         help="longest run in um over a block between a repeater and its driver")
+    parser.add_argument("--repeater-cost", type=float, default=150.0,
+                        help="wire in um that one more repeater is worth in the search for a chain of them")
     parser.add_argument("--tcl", required=True, help="patch data for the metal-only ECO stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -537,7 +540,48 @@ def main():
             return function_of(layout.master(source[1])) == "buffer"
         return False
 
-    def repeat(key, level):
+    def free_buffers():
+        return [spare for spare, data in spares.items() if data["function"] == "buffer" and data["free"]
+                and spare not in assigned.values()]
+
+    def clear(a, b):
+        return layout.over_blocks(a, b) <= args.over_block
+
+    # Cheapest chain of free buffers from the driver to a buffer within the limit of every far load, by wire length
+    # and a cost for each repeater. A hop may not run far over a block, where only the top metal passes and the
+    # antenna rule bites, so a net across the partition row goes through a channel's group.
+    def chain(start, first_limit, far, free):
+        def done(place):
+            return all(distance(place, term_place(term)) <= args.max_wire and clear(place, term_place(term))
+                       for term in far)
+
+        best = {None: 0.0}
+        before = {}
+        queue = [(0.0, 0, None)]
+        count = 0
+        while queue:
+            cost, _, node = heapq.heappop(queue)
+            if cost > best.get(node, float("inf")):
+                continue
+            place = start if node is None else spares[node]["place"]
+            if node is not None and done(place):
+                path = [node]
+                while before[path[-1]] is not None:
+                    path.append(before[path[-1]])
+                return path[::-1]
+            limit = first_limit if node is None else args.max_wire
+            for spare in free:
+                hop = distance(place, spares[spare]["place"])
+                total = cost + hop + args.repeater_cost
+                if hop > limit or total >= best.get(spare, float("inf")) or not clear(place, spares[spare]["place"]):
+                    continue
+                best[spare] = total
+                before[spare] = node
+                count += 1
+                heapq.heappush(queue, (total, count, spare))
+        return None
+
+    def repeat(key):
         source = source_term(key)
         if source is None:
             return
@@ -546,48 +590,53 @@ def main():
         far = [term for term in loads[key] if distance(start, term_place(term)) > limit]
         if not far:
             return
-        if level > 8:
-            sys.exit(f"spare_map: net {key[1]} still runs over {args.max_wire} um after eight repeaters")
-        # Take the free buffer within the limit of the driver that comes nearest to the far loads, or one of the
-        # buffers nearest to the driver where none stands within the limit
-        free = [spare for spare, data in spares.items() if data["function"] == "buffer" and data["free"]
-                and spare not in assigned.values()]
+        free = free_buffers()
         if not free:
             sys.exit(f"spare_map: no free spare buffer to repeat net {key[1]}")
-        # A hop may not run far over a block, where only the top metal passes and the antenna rule bites
-        free = [spare for spare in free if layout.over_blocks(start, spares[spare]["place"]) <= args.over_block]
-        options = [spare for spare in free if distance(start, spares[spare]["place"]) <= limit]
-        if not options:
-            options = [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire]
+        before = max(distance(start, term_place(term)) for term in far)
 
         def reach(spare):
-            place = spares[spare]["place"]
-            return max(distance(place, term_place(term)) for term in far)
+            return max(distance(spares[spare]["place"], term_place(term)) for term in far)
 
-        # A gate keeps a wire under the buffers' limit where a buffer would gain less than half the gate's limit,
-        # and hands a longer one to a buffer beside it; a buffer hands on only what another buffer shortens
-        before = max(distance(start, term_place(term)) for term in far)
-        best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
-        gate = limit < args.max_wire
-        if best is None or reach(best) > before - (args.gate_wire / 2 if gate else 0) \
-                and not (gate and before > args.max_wire):
-            if before <= args.max_wire:
+        # A gate keeps a wire under the buffers' limit where a buffer would gain less than half the gate's limit.
+        # Its first hop goes to a buffer beside it, or within the buffers' limit where none stands beside it.
+        near = [spare for spare in free if distance(start, spares[spare]["place"]) <= limit
+                and clear(start, spares[spare]["place"])]
+        first_limit = limit if near else args.max_wire
+        if before <= args.max_wire:
+            options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
+                               and clear(start, spares[spare]["place"])]
+            best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
+            if best is None or reach(best) > before - args.gate_wire / 2:
                 return
-            sys.exit(f"spare_map: no spare buffer shortens net {key[1]} ({before:.0f} um)")
-        name = f"repeater{len(repeaters)}"
-        cells[name] = {"name": name, "master": spares[best]["master"], "function": "buffer", "register": False}
-        assigned[name] = best
-        new_key = ("new", f"{key[1]}_repeated{len(repeaters)}")
-        loads[key] = [term for term in loads[key] if term not in far] + [("cell", name, "A")]
-        driver[new_key] = ("cell", name, "X")
-        loads[new_key] = far
-        repeaters.append((name, best, key, new_key, before, reach(best)))
-        print(f"spare_map: net {key[1]} repeated by {best}, {before:.0f} um to {reach(best):.0f} um", flush=True)
-        repeat(new_key, level + 1)
+            path = [best]
+        else:
+            path = chain(start, first_limit, far, free)
+            if path is None:
+                sys.exit(f"spare_map: no chain of free spare buffers repeats net {key[1]} ({before:.0f} um)")
+
+        # Wire the chain: the far loads move to its last buffer, and each buffer drives the next
+        current = key
+        loads[key] = [term for term in loads[key] if term not in far]
+        for spare in path:
+            name = f"repeater{len(repeaters)}"
+            cells[name] = {"name": name, "master": spares[spare]["master"], "function": "buffer", "register": False}
+            assigned[name] = spare
+            new_key = ("new", f"{key[1]}_repeated{len(repeaters)}")
+            loads[current].append(("cell", name, "A"))
+            driver[new_key] = ("cell", name, "X")
+            loads[new_key] = []
+            hop = distance(term_place(source_term(current)), spares[spare]["place"])
+            repeaters.append((name, spare, current, new_key, hop, reach(spare)))
+            print(f"spare_map: net {current[1]} repeated by {spare}, hop {hop:.0f} um, "
+                  f"{reach(spare):.0f} um left to the farthest load", flush=True)
+            current = new_key
+        loads[current] = far
+        repeat(current)
 
     for key in list(loads):
         if key[0] != "tie":
-            repeat(key, 1)
+            repeat(key)
 
     # Pin connections of the spares and moves of the changed points
     # A new register's output is the net that its spare's Q already drives along the scan chain.
@@ -655,9 +704,9 @@ def main():
             report.write(f"{name:48} {spare:28} {cells[name]['function']:8} {x:8.1f} {y:8.1f} {off:7.1f}\n")
         report.write("\nInverters of the patch left out for a routed inverted copy of their input\n")
         report.write("".join(f"    {name}\n" for name in absorbed) or "    none\n")
-        report.write("\nRepeated nets (um from the driver to the farthest load, before and after)\n")
-        for name, spare, key, new_key, before, after in repeaters:
-            report.write(f"    {key[1]}: {spare}, {before:.0f} to {after:.0f}\n")
+        report.write("\nRepeaters (um of the hop from the net's driver, and on to the farthest load)\n")
+        for name, spare, key, new_key, hop, after in repeaters:
+            report.write(f"    {key[1]}: {spare}, {hop:.0f}, {after:.0f}\n")
         if not repeaters:
             report.write("    none\n")
         report.write("\nResets of the new flip-flops, from the nearest routed register on the same reset\n")

@@ -1,7 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 of Kasama-GMT is the next base layers after 1.1. The port
+Release 1.2 of Kasama-GMT is commit ``360b791``, the next base layers
+after 1.1. The port
 enable that release 1.1 added as a functional ECO is now part of the RTL
 of record, with the same function, register map, latency and chain rule
 (interface page, port enable), and both levels are laid out again from
@@ -40,7 +41,15 @@ release 1.0 from commit ``2c38f92``.
 Sign-off
 --------
 
-.. list-table:: Working build of 7450645
+The release run, ``make signoff`` from a clean checkout of ``360b791`` (8
+threads, 38 minutes, exit status 0), gave SIGNOFF PASS at both levels with
+the locked limits compared and the record check passing, and every project
+check passed (``runs/2026-12-25-release-1.2-signoff.txt``). It rebuilt the
+same final DEFs and netlists, by SHA-256, as the working build of
+``7450645`` that the run record describes; the GDS files differ only in
+their header dates.
+
+.. list-table:: Release run of 360b791
    :header-rows: 1
 
    * - Level
@@ -48,11 +57,11 @@ Sign-off
      - Setup, slow corner (ns)
      - Hold, fast corner (ns)
    * - ``iso_partition``
-     - SIGNOFF PASS, 28 checks, recorded
+     - SIGNOFF PASS, 29 checks
      - +0.207
      - +0.098
    * - ``kasama_gmt``
-     - SIGNOFF PASS, 30 checks, recorded
+     - SIGNOFF PASS, 31 checks
      - +0.275
      - +0.116
 
@@ -67,7 +76,7 @@ the floorplan check and the spares check passed on the same layouts.
 Spare cells
 -----------
 
-.. list-table:: Spares of each level, routed layouts of 7450645
+.. list-table:: Spares of each level, release run of 360b791
    :header-rows: 1
 
    * - Level

@@ -141,10 +141,22 @@ run, the routed levels' checks, equivalence of both final netlists with
 the RTL, scan shift through all 21 chains, the four-state reset check,
 clock targets and flat timing.
 
+Release run
+-----------
+
+``make signoff`` in a clean clone of ``360b791``, the release commit
+(38 minutes 0 seconds, 8 threads, exit status 0), gave SIGNOFF PASS for
+``iso_partition`` (29 checks) and ``kasama_gmt`` (31 checks), the record
+check among them, and every project check after them passed
+(``runs/2026-12-25-release-1.2-signoff.txt``). The final DEFs and
+netlists of both levels, the clock-target and flat-timing reports have the
+same SHA-256 as the working build's above, so every figure of this record
+is the release run's too.
+
 Not run here
 ------------
 
 The metal-only trial has its own record
-(``runs/2026-12-25-metal-only-trial.rst``). The whole sign-off and the
-checks were run on the working build; the release run repeats them from a
-clean checkout.
+(``runs/2026-12-25-metal-only-trial.rst``) and is not part of the release
+run. ``make signoff`` does not run the top's global-route stage, whose
+overflow was measured in the working build.

@@ -5,10 +5,11 @@ Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level's last whole run; the command generates it. The verdict lines of the
-release run of 1.1 are an excerpt of its log (``2026-12-25-release-1.1-signoff.txt``, which names the commands that cut it). The tap arrival
+release runs of 1.1 and 1.2 are excerpts of their logs (``2026-12-25-release-1.1-signoff.txt`` and
+``2026-12-25-release-1.2-signoff.txt``). The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
-pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``), and the picture of
-the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
+pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``; the layout pictures of 1.2 mark the spare groups, and ``top_small.png`` is the README's copy),
+and the picture of the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,33 @@ the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
      - global-route stage not run; detailed route clean
      - 0
      - 299,336 (ECO), 296,493 (top of 1.0)
+   * - `release 1.2, spare cells <2026-12-25-release-1.2-spares.rst>`_
+     - 7450645
+     - both, laid out again from synthesis with spare groups
+     - GDS of both levels, sign-off of both with ``--record``, project's checks
+     - +0.275 (top), +0.207 (partition); flat +0.089
+     - 0
+     - +0.116 (top), +0.098 (partition); flat +0.074
+     - 49,201 tracks in the global-route stage (open); detailed route clean
+     - 0
+     - 332,385 (top), 297,683 (partition)
+   * - `metal-only trial <2026-12-25-metal-only-trial.rst>`_
+     - f85a17e layout, mapper of 2804f57
+     - top, copy of the routed top
+     - metal-only ECO routed clean; sign-off's frozen, equiv and slack; GDS XOR on metal and via layers only
+     - +0.276
+     - 0
+     - +0.116
+     - incremental route of the touched nets
+     - not run
+     - unchanged (no cell added)
+   * - `release 1.2, release run <2026-12-25-release-1.2-spares.rst>`_
+     - 360b791, clean checkout
+     - both
+     - ``make signoff``: SIGNOFF PASS at both levels, project's checks, hand-off folder
+     - +0.275 (top), +0.207 (partition); flat +0.089
+     - 0
+     - +0.116 (top), +0.098 (partition); flat +0.074
+     - global-route stage not run; detailed route clean
+     - 0
+     - 332,385 (top), 297,683 (partition)

@@ -20,9 +20,13 @@ the four partitions, and the merge in the south band
 
 ## Targets
 
-Working build of commit `7450645`, signed off with the locked limits
-(`runs/2026-12-25-release-1.2-spares.rst`). The release run from a clean
-checkout is recorded in `doc/release-1.2.rst`.
+Release run of release 1.2: `make signoff` from a clean checkout of the
+release commit `360b791` (8 threads, 38 minutes, exit status 0) gave
+SIGNOFF PASS for `iso_partition` (29 checks) and `kasama_gmt` (31 checks)
+with the locked limits, and every project check passed
+(`runs/2026-12-25-release-1.2-signoff.txt`). It rebuilt the layouts of the
+working build of `7450645` (`runs/2026-12-25-release-1.2-spares.rst`) to
+the same final DEFs and netlists, by SHA-256.
 
 | Target | Specification | Release 1.2 |
 |---|---|---|
@@ -76,7 +80,7 @@ Open, each with its reason in the release note:
 
 | Release | Commit | Note |
 |---|---|---|
-| 1.2, spare cells and the next base layers | the release commit named in `doc/release-1.2.rst` | `doc/release-1.2.rst` |
+| 1.2, spare cells and the next base layers | `360b791` | `doc/release-1.2.rst` |
 | 1.1, port enable as a functional ECO | `dd3d51d` | `doc/release-1.1.rst` |
 | 1.0 | `2c38f92` | `doc/release-1.0.rst` |
 

@@ -192,8 +192,8 @@ partitions need no common timing of their own.
 Port enable
 -----------
 
-Release 1.1 adds ``PORT_ENABLE`` as a functional ECO on the routed top of
-1.0. The change stays in the top: ``top_regs`` holds the register,
+``PORT_ENABLE`` came in with release 1.1 as a functional ECO on the routed
+top of 1.0, and is part of the RTL from release 1.2. It stays in the top: ``top_regs`` holds the register,
 ``port_gate`` in the south band gates the four muon valids on their way
 from the pins to the partitions, and the scheduler stops waiting for a
 disabled port. The partition is not touched. A disabled partition gets no

@@ -69,8 +69,10 @@ Open, each with its reason in the release note:
 - One branch of the port gate (`rtl/port_gate.sv`, the else of the
   timeout count) is never reached, and cannot be: a count at its timeout
   switches in the same cycle. Branch coverage at the top is 99.7%.
-- Two mutants of 1.0 are still alive by design of the bench's time, and
-  the top's draw leaves `events[13]` and others as the release note lists.
+- Mutants above the bars, with survivors that the release note lists:
+  bit 13 of the event counter needs 8,192 events, more than the bench's
+  time allows, and no test can see the bridge's `data_phase` without a
+  reset. The bridge's survivor of 1.0 is now caught.
 - From 1.1: disabling the latest port while events come every 16 cycles
   breaks the spacing once; a silent port's next event must come 18 cycles
   after the first burst ends.

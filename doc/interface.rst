@@ -72,13 +72,14 @@ Top-level ports
      - 1
      - clk
      - east
-     - high for one cycle per event
+     - high for one cycle per output word
    * - ``out_data``
      - out
      - 512
      - clk
      - east
-     - eight output words, place 0 (best) in bits 63:0
+     - eight output words, place 0 (best) in bits 63:0, and the word's status
+       in bit 63 of places 0 to 6
    * - ``hclk``
      - in
      - 1
@@ -341,22 +342,34 @@ valid beat that follows beat L-1 without a low cycle between is dropped and
 counted in the partition's ``DROPPED_BEATS``. Beat ``j`` of the burst is
 muon ``j`` of the partition and goes to lane ``j``.
 
-The four bursts of one event may end up to 2 cycles apart. The port that
-finishes last must finish at least 16 cycles after it finished the previous
-event (a fixed skew between the links satisfies both rules). A burst that
-ends more than 2 cycles after the first burst of its event is outside this
-interface: that event and the next one may be wrong, later events are not
-affected, and ``PORT_MISSES`` counts the event. A port with no burst for an
-event gives L empty entries for it, and cycle 0 of that event is then the
-second cycle after the end of the first burst. This is a link fault, which
-``PORT_MISSES`` reports. The event then goes out 33 cycles after the end
-of the first burst, 31 to 33 cycles after the last beat of the other
-ports, so over the latency limit when they end together. The limit holds for
-events in which every port sends its burst. Such an event's
-cycle 0 lies two cycles after the end of the first burst, so the next
-event must come at least 18 cycles after that end, or both may be wrong.
-After a core reset a burst
-can start in the first cycle in which beats are taken.
+The four bursts of one event may end up to 2 cycles apart, and the skew
+between the ports may change from one event to the next. Cycle 0 of an
+event is the cycle of the last beat of the enabled port that finishes
+last, and an event's cycle 0 must come at least 16 cycles after the cycle 0
+of the event before it. This is the only spacing rule. A rule that counts
+from each port's own previous burst is not enough: with port 0 last in one
+event and port 1 last in the next, each port can finish 16 cycles after its
+own previous burst while the two cycle 0s are only 14 apart.
+
+A burst that ends more than 2 cycles after the first burst of its event is
+outside this interface, and ``PORT_MISSES`` counts the event. The late
+burst's need mask comes after the scheduler has started the event's sweep
+without it, so it starts a second sweep, which can cut the first one short.
+A sweep that is cut gives no output word, so the event can give no word at
+all, or one more word than there are events can come. The next event may be
+wrong as well, and later events are not affected. The status bits of each
+word (see the output word) mark the words that may be wrong.
+
+A port with no burst for an event gives L empty entries for it, and cycle 0
+of that event is then the second cycle after the end of the first burst.
+This is a link fault, which ``PORT_MISSES`` reports. The event then goes out
+33 cycles after the end of the first burst, 31 to 33 cycles after the last
+beat of the other ports, so over the latency limit when they end together.
+The limit holds for events in which every port sends its burst. Because
+such an event's cycle 0 lies two cycles after the end of the first burst,
+the next event must come at least 18 cycles after that end, or both may be
+wrong. After a core reset a burst can start in the first cycle in which
+beats are taken.
 
 .. list-table:: Muon word (input)
    :header-rows: 1
@@ -416,9 +429,9 @@ beat 0 lies in the window ``-(RING_DELAY + 7) <= t <= -RING_DELAY``
 counted from that cycle 0, is complete in cycle 5 and no new map starts in
 its slot in cycles 4 to 19.
 
-The spacing rule of the muon input counts from the same cycle 0: an event
-must come at least 16 cycles after the one before it, each counted from
-the ports enabled for it. The first event after a switch that disables the
+The spacing rule of the muon input counts from this cycle 0: an event's
+cycle 0 must come at least 16 cycles after the one before it, each counted
+from the ports enabled for it. The first event after a switch that disables the
 latest port comes earlier by that port's lead, so with events 16 cycles
 apart it comes only 14 cycles after the last event before the switch. Both
 events may then be wrong, and later events are not affected. To keep every
@@ -444,7 +457,12 @@ after cycle ``t`` uses the new value, and every earlier event the old
 one. With events 16 cycles apart a switch comes within 12 cycles of the
 write. The limit of 32 cycles is reached only if an enabled link sends
 beats without a gap of four cycles, which is outside this interface, and
-the event at the switch may then be wrong.
+the event at the switch may then be wrong. Such a switch is taken beat by
+beat: a beat in cycle ``t`` or earlier uses the old value, and a later one
+the new value, so a burst that the switch cuts reaches its partition only
+in part (a port being disabled) or not at all (a port being enabled). The
+scheduler waits with the value that the port gates held three cycles
+earlier, and an output word reports that value (see the output word).
 
 * With no event in flight, the switch comes in the first cycle after the
   write, or once the last beat is four cycles old.
@@ -549,14 +567,72 @@ Output word
    * - 62:53
      - ``rank``
    * - 63
-     - 0
+     - status bit of the place, see below
 
-An entry is empty, and all of its 64 bits are 0, if its muon has quality 0,
-is cancelled or was not received. Entries are ordered by the sort key
+An entry is empty, and bits 62:0 are 0, if its muon has quality 0, is
+cancelled or was not received. Bit 63 of an empty entry carries status
+like that of any other entry. Entries are ordered by the sort key
 ``{1, rank, 3 - partition, 7 - lane}`` for a non-empty entry and 0 for an
 empty one, greatest first, so ties in rank go to the lower partition and
 then to the lower lane. The partition's ``sort_data`` holds its L entries in
 that order. ``out_data`` holds the eight greatest entries of all 4L.
+
+From release 1.3, bit 63 of places 0 to 6 gives the status of the word,
+that is of the scheduler's sweep that made it. The partition's
+``sort_data`` keeps bit 63 at 0.
+
+.. list-table:: Status bits (bit 63 of each place)
+   :header-rows: 1
+
+   * - Place
+     - Name
+     - Value
+   * - 0 to 3
+     - enable
+     - bit ``p`` of the ``PORT_ENABLE`` value that the word's event used,
+       in place ``p``
+   * - 4
+     - suspect
+     - the word may be wrong: its sweep started less than 16 cycles after
+       the previous sweep, or the next sweep started less than 16 cycles
+       after it
+   * - 5
+     - map miss
+     - the word's map was not good: its entries carry ``map_valid`` 0 and
+       ``MAP_MISSES`` counts it
+   * - 6
+     - port miss
+     - the word's sweep started on a port miss: an enabled port's need
+       mask did not come, and ``PORT_MISSES`` counts it
+   * - 7
+     - reserved
+     - 0
+
+The scheduler starts one sweep per event, in cycle 5, and reads the map's
+14 slots in cycles 5 to 18. Each sweep that reads all 14 slots gives one
+word, 26 cycles after it started. A sweep started less than 14 cycles
+after the one before it cuts that one short, and the sweep that is cut
+gives no word. Within this interface the sweeps come at least 16 cycles
+apart, so every word is the word of one event and no word has the suspect
+bit set. The suspect bit marks every word that the rules of this page call
+possibly wrong, since each of those cases brings two sweeps closer than
+16 cycles:
+
+* a latest port disabled while the events come 16 cycles apart (cycle 0
+  moves earlier by the port's lead),
+* an event whose next event comes less than 18 cycles after the end of
+  its first burst while one of its ports is silent,
+* a late burst, whose need mask starts a second sweep within 16 cycles of
+  the first,
+* a switch that the limit of 32 cycles forces while a link sends without a
+  pause, when it moves cycle 0 of an event.
+
+Map miss and port miss are the conditions that ``MAP_MISSES`` and
+``PORT_MISSES`` count, for this word alone. The enable value is the one
+that the scheduler waited with when the sweep started, which is the value
+of the port gates three cycles earlier. For an event within this interface
+it is the value that every beat of the event used. A core reset clears the
+status, and the first sweep after it has no previous sweep.
 
 Ring delay and map pairing
 --------------------------
@@ -602,8 +678,8 @@ Timing of an event
 
 The latency from cycle 0 to ``out_valid`` is 31 cycles for every event,
 whatever the maps and muons hold. With events 16 cycles apart one event goes
-out every 16 cycles. ``out_data`` and ``sort_data`` keep their values
-between events. ``need_mask`` is 0 outside the 14 cycles of a stream. All
+out every 16 cycles. ``out_data`` (with its status bits) and ``sort_data``
+keep their values between events. ``need_mask`` is 0 outside the 14 cycles of a stream. All
 three are 0 after a core reset.
 
 Register map

@@ -21,6 +21,7 @@ class Case:
         self.timed = []
         self.final_extra = []
         self.noise = False
+        self.strict = True
 
     def at(self, cycle):
         while len(self.lines) <= cycle:
@@ -103,28 +104,33 @@ class Case:
                 if not line.calo_valid:
                     line.calo_data = self.rng.getrandbits(320)
         writes = [(line, address, data) for line, address, data in self.timed]
-        outputs, registers, model = km.run(self.lines, self.config, writes)
+        outputs, registers, model = km.run(self.lines, self.config, writes, self.strict)
         final = [(address, registers.read(address)) for address in final_addresses() + self.final_extra]
         if self.timed:
             late = [(line + km.CASE_WRITE_WINDOW, address, data) for line, address, data in writes]
-            check_write_window(self, model, km.run(self.lines, self.config, late)[2])
+            check_write_window(self, model, km.run(self.lines, self.config, late, self.strict)[2])
+        compared = [(word.cycle, word.data) for word in model.words if word.compare]
         config = [f"{a:04x}{d:08x}" for a, d in self.config]
         config += [f"{km.TIMED_WRITE | a:04x}{d:08x}" for _, a, d in self.timed]
 
         directory = Path(root) / self.name
         directory.mkdir(parents=True, exist_ok=True)
         files = {
-            "meta.hex": [f"{n:08x}" for n in (len(self.lines), len(outputs), len(config), len(final))],
+            "meta.hex": [f"{n:08x}" for n in (len(self.lines), len(compared), len(config), len(final))],
             "config.hex": config,
             "stim.hex": [km.encode_cycle(line) for line in self.lines],
-            "expect.hex": [f"{c:08x}{d:0128x}" for c, d in outputs],
+            "expect.hex": [f"{c:08x}{d:0128x}" for c, d in compared],
             "final.hex": [f"{a:04x}{d:08x}" for a, d in final],
+            "status.hex": [km.status_line(word) for word in model.words],
         }
         for name, lines in files.items():
             (directory / name).write_text("\n".join([HEADER] + lines) + "\n")
         misses = sum(not e.map_good for e in model.events)
         print(f"{self.name}: {len(self.lines)} cycles, {len(outputs)} events, "
               f"{misses} map misses, {len(config)} writes")
+        if not self.strict:
+            suspect = [word.cycle for word in model.words if word.suspect]
+            print(f"  {len(model.words)} words from {len(model.sweeps)} sweeps, suspect in cycles {suspect}")
         return model
 
 
@@ -135,6 +141,7 @@ def check_write_window(case, early, late):
     events, so does every cycle between them."""
     assert len(early.switches) == len(late.switches) == len(case.timed), (early.switches, late.switches)
     assert early.outputs == late.outputs, f"{case.name}: outputs depend on the write cycles"
+    assert early.words == late.words, f"{case.name}: words depend on the write cycles"
     assert [(e.cycle0, e.enabled) for e in early.events] == [(e.cycle0, e.enabled) for e in late.events]
     for address in final_addresses() + case.final_extra:
         assert early.registers.read(address) == late.registers.read(address), f"{case.name}: {address:#x}"
@@ -1290,9 +1297,214 @@ def port_enable(root):
           f"{would_cancel} cancels that the disabled ports would have made")
 
 
+# Case 12: random traffic whose port skews change from event to event under the cycle-0 rule
+
+def random_skew(root):
+    case = Case("random_skew", 1212)
+    rng = case.rng
+    case.noise = True
+    ring_delay = rng.randint(14, 60)
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 27)
+    case.write_all(km.REL_WEIGHT, 44)
+    case.write_all(km.QUIET_THRESHOLD, 8)
+    case.write_all(km.BONUS, 0x26 << 8 | 0x42)
+    registers = case.registers()
+
+    cycle0, calo_free = 40, 0
+    ends = []
+    for n in range(120):
+        offset = rng.randint(-ring_delay - 7, -ring_delay)
+        cycle0 = max(cycle0, calo_free - offset)
+        sums, spots = occupancy_map(rng, rng.randint(0, 6))
+        calo_free = case.send_map(cycle0 + offset, sums, spare=rng.getrandbits(80))
+        ports = occupancy_ports(rng, registers, spots, occupancy=0.7, duplicates=0.1)
+        for port in range(4):
+            ports[port] = ports[port][:rng.randint(1, L)]
+        skew = [rng.randint(0, 2) for _ in range(4)]
+        skew[rng.randrange(4)] = 0
+        case.event(cycle0, ports, skew)
+        ends.append([cycle0 - s for s in skew])
+        cycle0 += rng.choice((16, 16, 16, 16, 17, 18))
+    model = case.finish(root)
+    assert all(e.map_good for e in model.events)
+    assert not any(word.suspect for word in model.words) and len(model.words) == len(ends)
+
+    # Count the bursts that end less than 16 cycles after the same port's burst of the event before
+    gaps = [now[port] - before[port] for before, now in zip(ends, ends[1:]) for port in range(4)]
+    assert min(gaps) == 14 and sum(gap < 16 for gap in gaps) > 20, gaps
+    print(f"  {sum(gap < 16 for gap in gaps)} bursts 14 or 15 cycles after the port's burst before")
+
+
+# Case 13: the latest port disabled while events come every 16 cycles
+
+def disable_latest(root):
+    case = Case("disable_latest", 1313)
+    rng = case.rng
+    case.strict = False
+    ring_delay = 22
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 25)
+    case.write_all(km.REL_WEIGHT, 40)
+    case.write_all(km.QUIET_THRESHOLD, 7)
+    case.final_extra = [km.PORT_ENABLE]
+    registers = case.registers()
+
+    # Port 3 ends 2 cycles after the others. The switch must fall in the gap after event k, which
+    # is quiet from its cycle 4, whichever core-side cycle of the window the write is taken in, so
+    # port 0's link fills the two gaps before with beats that its partition drops.
+    k = 6
+    skew = (2, 2, 2, 0)
+    starts = [60 + 16 * n for n in range(k + 9)]
+    for n, cycle0 in enumerate(starts):
+        spots = []
+        if n != k + 1:
+            sums, spots = occupancy_map(rng, rng.randint(2, 6))
+            case.send_map(cycle0 - ring_delay - 3, sums)
+        ports = occupancy_ports(rng, registers, spots, occupancy=0.8)
+        case.event(cycle0, ports, skew)
+    for n in (k - 2, k - 1):
+        for cycle in range(starts[n] - skew[0] + 1, starts[n + 1] - skew[0] - L):
+            case.at(cycle).mu_valid[0] = True
+            case.at(cycle).mu_data[0] = random_muon(rng)
+    case.timed_write(starts[k] + 3 - km.CASE_WRITE_WINDOW, km.PORT_ENABLE, 0x7)
+    model = case.finish(root)
+
+    # Cycle 0 moves 2 cycles earlier, so the events on either side of the switch are 14 cycles apart,
+    # and their words suspect
+    cycles = [c if n <= k else c - 2 for n, c in enumerate(starts)]
+    assert [e.cycle0 for e in model.events] == cycles
+    assert [w.cycle for w in model.words] == [c + km.LATENCY for c in cycles]
+    assert [w.cycle for w in model.words if w.suspect] == [cycles[k] + km.LATENCY, cycles[k + 1] + km.LATENCY]
+    assert model.words[k].status >> km.STATUS_MAP_MISS & 1 and model.events[k].map_good
+    assert model.switches[0][0] == starts[k] + 4
+
+
+# Case 14: a silent port, and the next event 16, 17 and 18 cycles after the end of the first burst
+
+def silent_port(root):
+    case = Case("silent_port", 1414)
+    rng = case.rng
+    case.strict = False
+    ring_delay = 30
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 24)
+    case.write_all(km.REL_WEIGHT, 36)
+    case.write_all(km.QUIET_THRESHOLD, 8)
+    registers = case.registers()
+
+    first_end = 60
+    starts = []
+    for n, after in enumerate((16, 17, 18, 16, 18)):
+        silent = n % 4
+        for cycle0, silent_port, offset in ((first_end + 2, silent, 7), (first_end + after, None, 0)):
+            sums, spots = occupancy_map(rng, rng.randint(2, 6))
+            case.send_map(cycle0 - ring_delay - offset, sums)
+            ports = occupancy_ports(rng, registers, spots, occupancy=0.8)
+            if silent_port is not None:
+                ports[silent_port] = None
+                case.event(cycle0, ports, (2, 2, 2, 2))
+            else:
+                case.event(cycle0, ports)
+            starts.append(cycle0)
+        first_end += 64
+    model = case.finish(root)
+
+    # Each pair is 14, 15 or 16 cycles apart, counted from the silent event's cycle 0
+    assert [e.cycle0 for e in model.events] == starts
+    suspect = [w.cycle - km.LATENCY for w in model.words if w.suspect]
+    assert suspect == [c for n, c in enumerate(starts) if (n // 2) in (0, 1, 3)], suspect
+    assert all(w.compare for w in model.words if not w.suspect)
+
+
+# Case 15: bursts that end 3 to 16 cycles after the first of their event
+
+def late_burst(root):
+    case = Case("late_burst", 1515)
+    rng = case.rng
+    case.strict = False
+    ring_delay = 26
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 30)
+    case.write_all(km.REL_WEIGHT, 42)
+    case.write_all(km.QUIET_THRESHOLD, 9)
+    registers = case.registers()
+
+    # A late burst by d cycles starts a sweep d cycles after the first one, which it cuts up to 13
+    lateness = (0, 3, 8, 13, 14, 15, 16, 0)
+    first_end = 60
+    for n, late in enumerate(lateness):
+        port = n % 4
+        sums, spots = occupancy_map(rng, rng.randint(2, 6))
+        case.send_map(first_end - ring_delay - rng.randint(0, 7), sums)
+        ports = occupancy_ports(rng, registers, spots, occupancy=0.8)
+        skew = [late] * 4
+        skew[port] = 0
+        case.event(first_end + late, ports, skew)
+        first_end += 64
+    model = case.finish(root)
+
+    words = [(w.start - 60) % 64 for w in model.words]
+    expected = [5, 10, 15, 20, 7, 21, 7, 22, 7, 23, 5]
+    assert words == expected, words
+    assert [w.suspect for w in model.words] == [False, True, True, True, True, True, True, True, False, False, False]
+    print(f"  {len(model.words)} words from {len(lateness)} events")
+
+
+# Case 16: core resets between events, less than 16 cycles after a sweep
+
+def reset_between(root):
+    case = Case("reset_between", 1616)
+    rng = case.rng
+    ring_delay = 20
+    case.write(km.RING_DELAY, ring_delay)
+    physics_tables(case)
+    case.write_all(km.ABS_THRESHOLD, 28)
+    case.write_all(km.REL_WEIGHT, 38)
+    registers = case.registers()
+
+    # Event A at e has its sweep in e + 5. A reset in lines e + 6 and e + 7, or e + 10 and e + 11, drops
+    # its word and the one before, and event B in the first line that the core takes starts its sweep 11
+    # or 15 cycles after A's.
+    e = 40
+    plan = []
+    for reset_at in (6, 10, 10):
+        for n in range(3):
+            sums, spots = occupancy_map(rng, rng.randint(2, 6))
+            case.send_map(e - ring_delay - 3, sums)
+            case.event(e, occupancy_ports(rng, registers, spots))
+            plan.append(e)
+            e += 16
+        e -= 16
+        case.reset(e + reset_at, 2)
+        e = e + reset_at + 1 + km.CORE_RELEASE_EDGES
+        ports = [[random_muon(rng) for _ in range(rng.randint(1, 2))] for _ in range(4)]
+        case.event(e, ports)
+        plan.append(e)
+        e += 16
+        for n in range(2):
+            case.event(e, occupancy_ports(rng, registers, []))
+            plan.append(e)
+            e += 16
+        e += 40
+    model = case.finish(root)
+
+    starts = [s.start for s in model.sweeps]
+    assert starts == [c + km.SWEEP_START for c in plan]
+    after = [w for w in model.words if w.start - 5 in plan[3::6]]
+    assert len(after) == 3 and not any(w.suspect for w in after)
+    assert len(model.words) == len(plan) - 6
+
+
 CASES = {"workload": workload, "spacing": spacing, "outage": outage, "overwrite": overwrite,
          "edges": edges, "cancel": cancel, "random": random_traffic, "core_reset": core_reset,
-         "hot": hot, "limits": limits, "port_enable": port_enable}
+         "hot": hot, "limits": limits, "port_enable": port_enable, "random_skew": random_skew,
+         "disable_latest": disable_latest, "silent_port": silent_port, "late_burst": late_burst,
+         "reset_between": reset_between}
 
 
 def main():

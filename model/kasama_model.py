@@ -17,6 +17,20 @@ PORT_SKEW = 2
 EVENT_INTERVAL = 16
 ALL_PORTS = (1 << PARTITIONS) - 1
 
+# Read scheduler: need_valid 4 cycles after a partition's last beat, a window of 2 cycles, a sweep of 14 slots
+# from cycle 5 of an event and its word 26 cycles after the sweep start
+NEED_DELAY = 4
+WINDOW_AGE = 2
+SWEEP_START = 5
+SWEEP_SLOTS = 14
+SWEEP_TO_OUTPUT = LATENCY - SWEEP_START
+SWEEP_SPACING = 16
+
+# Status bits in bit 63 of places 0 to 6: the enable value, suspect, map miss and port miss
+STATUS_SUSPECT = 4
+STATUS_MAP_MISS = 5
+STATUS_PORT_MISS = 6
+
 # Port enable switch: four cycles without a beat on the watched links, or 32 cycles after the write
 QUIET_CYCLES = 4
 SWITCH_LIMIT = 32
@@ -430,12 +444,17 @@ class MapWriter:
 
     def paired(self, cycle0, ring_delay):
         """Return the good map of the event with this cycle 0, or None."""
+        return self.paired_at(cycle0 + SWEEP_START, ring_delay, cycle0 + SWEEP_START + SWEEP_SLOTS)
+
+    def paired_at(self, start, ring_delay, until):
+        """Return the good map of a sweep that starts in this cycle, with no new map in its slot up to until."""
+        cycle0 = start - SWEEP_START
         for candidate in self.maps:
             if not cycle0 - ring_delay - 7 <= candidate.start <= cycle0 - ring_delay:
                 continue
-            if candidate.complete is None or candidate.complete > cycle0 + 5:
+            if candidate.complete is None or candidate.complete > start:
                 continue
-            if any(other.slot == candidate.slot and candidate.start < other.start <= cycle0 + 19
+            if any(other.slot == candidate.slot and candidate.start < other.start <= until
                    for other in self.maps):
                 continue
             return candidate
@@ -529,7 +548,11 @@ class Event:
 
 
 class EventCollector:
-    def __init__(self):
+    """Group burst ends into events. Outside the interface (strict off) it goes on where it would refuse,
+    so that the scheduler's sweeps can still be followed."""
+
+    def __init__(self, strict=True):
+        self.strict = strict
         self.ends = []
         self.last_cycle0 = None
 
@@ -548,19 +571,24 @@ class EventCollector:
             self.ends = [item for item in self.ends if item[0] > first + PORT_SKEW]
             ports = [port for _, port, _ in group]
             if len(set(ports)) != len(ports):
-                raise InterfaceError(f"two bursts on one port near cycle {first}")
+                if self.strict:
+                    raise InterfaceError(f"two bursts on one port near cycle {first}")
+                later = [item for n, item in enumerate(group) if item[1] in ports[:n]]
+                group = [item for item in group if item not in later]
+                self.ends += later
+                ports = [port for _, port, _ in group]
 
             # Every event uses one port enable value on every port.
             earliest = min(end - len(words) + 1 for end, _, words in group)
             last = max(end for end, _, _ in group)
             enabled = in_use[earliest]
-            if any(in_use[c] != enabled for c in range(earliest, last + 1)):
+            if self.strict and any(in_use[c] != enabled for c in range(earliest, last + 1)):
                 raise InterfaceError(f"a port enable switch inside the event of cycles {earliest} to {last}")
 
             # cycle 0 counts from the enabled ports only
             missing = enabled & ~sum(1 << port for port in ports)
             cycle0 = first + PORT_SKEW if missing else last
-            if self.last_cycle0 is not None and cycle0 - self.last_cycle0 < EVENT_INTERVAL:
+            if self.strict and self.last_cycle0 is not None and cycle0 - self.last_cycle0 < EVENT_INTERVAL:
                 raise InterfaceError(f"events at cycles {self.last_cycle0} and {cycle0}")
             self.last_cycle0 = cycle0
             bursts = {port: words for _, port, words in group}
@@ -568,13 +596,94 @@ class EventCollector:
         return events
 
 
+# Read scheduler sweeps and output words
+
+@dataclass
+class Sweep:
+    start: int
+    epoch: int
+    enabled: int
+    port_miss: bool
+
+
+@dataclass
+class Word:
+    cycle: int
+    start: int
+    status: int
+    data: int = 0
+    compare: bool = False
+
+    @property
+    def suspect(self):
+        return bool(self.status >> STATUS_SUSPECT & 1)
+
+
+def with_status(data, status):
+    """Return an output word with the status bits in bit 63 of places 0 to 6."""
+    for place in range(PLACES - 1):
+        data = data & ~(1 << 64 * place + 63) | (status >> place & 1) << 64 * place + 63
+    return data
+
+
+def scheduler_sweeps(need, wait_of, resets, cycles):
+    """Replay the scheduler's window cycle by cycle and return its sweeps. need maps a cycle to the
+    partitions with need_valid in it, wait_of gives the wait value of a cycle, and resets holds the core
+    reset lines, each of which clears the scheduler."""
+    sweeps = []
+    epoch = 0
+    window_open, age, arrived = False, 0, 0
+    for cycle in range(cycles):
+        if cycle in resets:
+            epoch += cycle - 1 not in resets
+            window_open, age, arrived = False, 0, 0
+            continue
+        absent = ~wait_of(cycle) & ALL_PORTS
+        incoming = need.get(cycle, 0)
+        start = window_open and (arrived == ALL_PORTS or age == WINDOW_AGE)
+        if start:
+            sweeps.append(Sweep(cycle, epoch, wait_of(cycle), arrived != ALL_PORTS))
+        if start or not window_open:
+            window_open, age, arrived = bool(incoming), 0, incoming | absent
+        else:
+            age, arrived = age + 1, arrived | incoming | absent
+    return sweeps
+
+
+def sweep_words(sweeps, resets, map_good):
+    """Return the words of the sweeps as (sweep, cycle, status). A sweep that another starts within
+    its 14 slots is cut and makes none, and a core reset before its word is out loses it. map_good(x, until)
+    tells whether the sweep that starts in cycle x has a good map with no new map in its slot up to until."""
+    words = []
+    for n, sweep in enumerate(sweeps):
+        same = [other.start for other in sweeps if other.epoch == sweep.epoch]
+        after = [start for start in same if start > sweep.start]
+        before = [start for start in same if start < sweep.start]
+        if after and after[0] - sweep.start < SWEEP_SLOTS:
+            continue
+        if any(sweep.start <= line <= sweep.start + SWEEP_TO_OUTPUT for line in resets):
+            continue
+        suspect = (before and sweep.start - before[-1] < SWEEP_SPACING) or \
+            (after and after[0] - sweep.start < SWEEP_SPACING)
+
+        # The map miss is taken two cycles after slot 13, from the sweep that started last by then
+        last = max(start for start in same if sweep.start <= start <= sweep.start + SWEEP_SLOTS + 1)
+        good = map_good(last, sweep.start + SWEEP_SLOTS)
+        status = sweep.enabled | bool(suspect) << STATUS_SUSPECT | (not good) << STATUS_MAP_MISS
+        status |= sweep.port_miss << STATUS_PORT_MISS
+        words.append((sweep, sweep.start + SWEEP_TO_OUTPUT, status))
+    return words
+
+
 # Top level
 
 class Model:
     """The top level, fed one stimulus line a cycle. Writes made before the stimulus come in config;
-    writes made during it come in writes as (core-side cycle, address, data), PORT_ENABLE only."""
+    writes made during it come in writes as (core-side cycle, address, data), PORT_ENABLE only.
+    With strict off it follows a stimulus outside the interface too, for the scheduler's words."""
 
-    def __init__(self, config=(), writes=()):
+    def __init__(self, config=(), writes=(), strict=True):
+        self.strict = strict
         self.registers = Registers()
         for address, data in config:
             self.registers.write(address, data)
@@ -586,12 +695,22 @@ class Model:
         self.events = []
         self.in_use = []
         self.switches = []
+        self.need = []
+        self.resets = []
+        self.delays = []
+        self.writers = []
+        self.sweeps = []
+        self.words = []
         self.clear(0)
 
     def clear(self, accept_from, last_beat=-QUIET_CYCLES):
         self.writer = MapWriter(self.registers)
+        if self.resets and self.resets[-1] - 1 in self.resets:
+            self.writers[-1] = self.writer
+        else:
+            self.writers.append(self.writer)
         self.framers = [BurstFramer() for _ in range(PARTITIONS)]
-        self.collector = EventCollector()
+        self.collector = EventCollector(self.strict)
         self.gate = PortGate(self.registers.port_enable, last_beat)
         self.pending = []
         self.accept_from = accept_from
@@ -600,6 +719,8 @@ class Model:
         # Line cycle + n is sampled at the n-th rising edge with rst_n high. Until the core takes
         # beats again the gates see every cycle as one with a beat.
         self.registers.reset()
+        self.resets.append(cycle)
+        self.need = [(need, port) for need, port in self.need if need < cycle]
         accept_from = cycle + CORE_RELEASE_EDGES
         self.clear(accept_from, accept_from - 1)
 
@@ -609,6 +730,7 @@ class Model:
         else:
             self.emit(cycle)
         self.in_use.append(self.gate.in_use)
+        self.delays.append(self.registers.ring_delay)
         if line.reset or cycle < self.accept_from:
             if self.writes and self.writes[0][0] <= cycle:
                 raise InterfaceError(f"a write in cycle {self.writes[0][0]}, while the core is in reset")
@@ -626,6 +748,7 @@ class Model:
                 self.registers.partitions[port].count_dropped()
             if burst:
                 self.collector.add(burst[0], port, burst[1])
+                self.need.append((burst[0] + NEED_DELAY, port))
         self.pending += self.collector.collect(cycle, self.in_use)
 
         # writes that the core side takes in this cycle
@@ -670,12 +793,78 @@ class Model:
             raise InterfaceError(f"events still in flight after cycle {cycles - 1}")
         if self.writes:
             raise InterfaceError(f"a write in cycle {self.writes[0][0]}, after the stimulus")
+        self.schedule(cycles)
+
+    def wait_value(self, cycle):
+        """The scheduler waits for the ports that the gates held three cycles before, all after a reset."""
+        if any(cycle - 3 <= line <= cycle for line in self.resets):
+            return ALL_PORTS
+        return self.in_use[max(0, min(cycle - 3, len(self.in_use) - 1))]
+
+    def epoch_of(self, cycle):
+        return sum(1 for line in self.resets if line <= cycle and line - 1 not in self.resets)
+
+    def schedule(self, cycles):
+        """Follow the scheduler's sweeps and give each output word its status and, where it is good
+        and not suspect, the data of its event."""
+        need = {}
+        for cycle, port in self.need:
+            need[cycle] = need.get(cycle, 0) | 1 << port
+        resets = set(self.resets)
+        self.sweeps = scheduler_sweeps(need, self.wait_value, resets, cycles)
+
+        def map_good(start, until):
+            delay = self.delays[max(0, min(start - 3, len(self.delays) - 1))]
+            return self.writers[self.epoch_of(start)].paired_at(start, delay, until) is not None
+
+        events = {event.cycle0 + LATENCY: event for event in self.events}
+        self.words = []
+        for sweep, cycle, status in sweep_words(self.sweeps, resets, map_good):
+            word = Word(cycle, sweep.start, status)
+            event = events.get(cycle)
+            if event is not None and not word.suspect:
+                word.data = event.data
+                word.compare = True
+            self.words.append(word)
+        if self.strict:
+            self.check_words()
+        else:
+            self.count_sweeps()
+
+    def check_words(self):
+        """Within the interface every event makes one good word, with the status that the event gives."""
+        events = {event.cycle0 + LATENCY: event for event in self.events}
+        if [word.cycle for word in self.words] != [cycle for cycle, _ in self.outputs]:
+            raise AssertionError(f"sweeps give words in cycles {[w.cycle for w in self.words]}, "
+                                 f"events in {[c for c, _ in self.outputs]}")
+        for word in self.words:
+            event = events[word.cycle]
+            want = event.enabled | (not event.map_good) << STATUS_MAP_MISS | event.missed_port << STATUS_PORT_MISS
+            if word.status != want or not word.compare:
+                raise AssertionError(f"word of cycle {word.cycle}: status {word.status:#04x}, the event gives {want:#04x}")
+        counts = self.sweep_counts()
+        registers = self.registers
+        if counts != (registers.events, registers.map_misses, registers.port_misses):
+            raise AssertionError(f"sweeps count {counts}, events {registers.events, registers.map_misses, registers.port_misses}")
+
+    def sweep_counts(self):
+        """EVENTS, MAP_MISSES and PORT_MISSES since the last core reset, by the sweeps."""
+        epoch = self.epoch_of(len(self.in_use))
+        words = [word for word in self.words if self.epoch_of(word.start) == epoch]
+        events = len(words) & 0xFFFF
+        map_misses = min(0xFFFF, sum(word.status >> STATUS_MAP_MISS & 1 for word in words))
+        port_misses = min(0xFFFF, sum(s.port_miss for s in self.sweeps if s.epoch == epoch))
+        return events, map_misses, port_misses
+
+    def count_sweeps(self):
+        registers = self.registers
+        registers.events, registers.map_misses, registers.port_misses = self.sweep_counts()
 
 
-def run(stimulus, config=(), writes=()):
+def run(stimulus, config=(), writes=(), strict=True):
     """Return (outputs, registers, model) for a list of Cycle, the writes before it as (address, data)
     and the writes during it as (core-side cycle, address, data)."""
-    model = Model(config, writes)
+    model = Model(config, writes, strict)
     for cycle, line in enumerate(stimulus):
         model.step(cycle, line)
     model.finish(len(stimulus))
@@ -708,10 +897,19 @@ def split_config(config, stimulus):
     return before, [(line, address, data) for line, (address, data) in zip(lines, during)]
 
 
-def run_case(stimulus, config, delay):
+def run_case(stimulus, config, delay, strict=True):
     """Run a case's stimulus with each write during it taken delay cycles after its line."""
     before, during = split_config(config, stimulus)
-    return run(stimulus, before, [(line + delay, address, data) for line, address, data in during])
+    return run(stimulus, before, [(line + delay, address, data) for line, address, data in during], strict)
+
+
+# A status.hex line holds a word's out_valid cycle in 8 digits, then 2 digits: bit 7 set where the whole
+# word is compared with its expect.hex line, bits 6:0 its status bits for places 6 to 0.
+STATUS_COMPARE = 7
+
+
+def status_line(word):
+    return f"{word.cycle:08x}{word.compare << STATUS_COMPARE | word.status:02x}"
 
 
 def check_case(directory):
@@ -722,20 +920,25 @@ def check_case(directory):
     config = read_accesses(directory / "config.hex")
     expect = [(int(line[:8], 16), int(line[8:], 16)) for line in read_hex(directory / "expect.hex")]
     final = read_accesses(directory / "final.hex")
+    status = read_hex(directory / "status.hex") if (directory / "status.hex").exists() else None
 
     problems = []
     if meta != [len(stimulus), len(expect), len(config), len(final)]:
         problems.append(f"meta.hex {meta} does not match the files")
+    if status is None:
+        problems.append("no status.hex")
 
     # Check writes during the stimulus at both ends of the window in which the bench takes them.
     delays = (0, CASE_WRITE_WINDOW) if any(line.write for line in stimulus) else (0,)
     for delay in delays:
         when = f" with writes {delay} cycles after their lines" if len(delays) > 1 else ""
         try:
-            outputs, registers, _ = run_case(stimulus, config, delay)
-        except InterfaceError as error:
-            problems.append(f"the stimulus leaves the interface{when}: {error}")
-            continue
+            outputs, registers, model = run_case(stimulus, config, delay)
+        except InterfaceError:
+            outputs, registers, model = run_case(stimulus, config, delay, strict=False)
+            outputs = [(word.cycle, word.data) for word in model.words if word.compare]
+        if status is not None and [status_line(word) for word in model.words] != status:
+            problems.append(f"status.hex differs from the model's {len(model.words)} words{when}")
         if outputs != expect:
             problems.append(f"{len(outputs)} outputs from the model{when}, {len(expect)} expected")
             for got, want in zip(outputs, expect):

@@ -584,6 +584,112 @@ def timed_writes_in_case_files():
     raise AssertionError("a write line without its config.hex line was accepted")
 
 
+# Read scheduler sweeps and status bits
+
+def sweep_run(lines, config=(), writes=()):
+    return km.run(lines, config, writes, strict=False)[2]
+
+
+def word_list(model):
+    return [(word.cycle, word.status) for word in model.words]
+
+
+@check
+def one_sweep_per_event_within_the_interface():
+    lines = stimulus(140)
+    event_lines(lines, 40, range(4), skew=(2, 1, 0, 2))
+    event_lines(lines, 56, range(4), skew=(0, 2, 2, 1))
+    model = sweep_run(lines)
+    expect([s.start for s in model.sweeps], [45, 61])
+    expect(word_list(model), [(71, 0x2F), (87, 0x2F)])
+    expect(model.words[0].compare and model.words[1].compare, True, "words compared whole")
+
+
+@check
+def late_burst_cuts_or_adds_a_sweep():
+    for late, starts, words in ((3, [47, 50], [(76, 0x7F)]), (13, [47, 60], [(86, 0x7F)]),
+                                (14, [47, 61], [(73, 0x7F), (87, 0x7F)]), (16, [47, 63], [(73, 0x6F), (89, 0x6F)])):
+        lines = stimulus(140)
+        event_lines(lines, 40, range(3))
+        event_lines(lines, 40 + late, (3,))
+        model = sweep_run(lines)
+        expect([s.start for s in model.sweeps], starts, f"sweeps with port 3 {late} cycles late")
+        expect(word_list(model), words, f"words with port 3 {late} cycles late")
+        expect(model.registers.port_misses, 2, f"port misses with port 3 {late} cycles late")
+
+
+@check
+def silent_port_and_the_next_event():
+    for after, suspect in ((16, True), (17, True), (18, False)):
+        lines = stimulus(140)
+        event_lines(lines, 40, (0, 2, 3))
+        event_lines(lines, 40 + after, range(4))
+        model = sweep_run(lines)
+        expect([word.suspect for word in model.words], [suspect, suspect], f"next event {after} cycles after")
+        expect([word.compare for word in model.words], [not suspect, not suspect])
+
+
+@check
+def latest_port_disabled_in_traffic():
+    lines = stimulus(160)
+    for cycle0 in (40, 56, 72, 88):
+        event_lines(lines, cycle0, range(4), skew=(2, 2, 2, 0))
+    model = sweep_run(lines, writes=[(62, km.PORT_ENABLE, 0x7)])
+    expect(model.switches, [(63, 0x7)])
+    expect([s.start for s in model.sweeps], [45, 61, 75, 91])
+    expect(word_list(model), [(71, 0x2F), (87, 0x3F), (101, 0x37), (117, 0x27)])
+
+
+@check
+def core_reset_forgets_the_sweeps_before():
+    lines = stimulus(160)
+    event_lines(lines, 40, range(4))
+    lines[50].reset = lines[51].reset = True
+    event_lines(lines, 55, range(4), count=1)
+    event_lines(lines, 80, range(4))
+    model = sweep_run(lines)
+    expect([s.start for s in model.sweeps], [45, 60, 85])
+    expect(word_list(model), [(86, 0x2F), (111, 0x2F)])
+    expect(model.words, km.run(lines)[2].words, "strict and lenient runs")
+
+
+@check
+def map_miss_of_a_word_follows_the_sweep_14_cycles_later():
+    # The map of the sweep in cycle 45 is good, and a sweep 14 cycles later replaces it before the word's
+    # map miss is taken
+    config = [(km.RING_DELAY, 20)]
+    lines = stimulus(160)
+    for cycle in range(17, 33):
+        lines[cycle].calo_valid = True
+        lines[cycle].calo_first = cycle == 17
+    event_lines(lines, 40, range(4))
+    model = sweep_run(lines, config)
+    expect(word_list(model), [(71, 0x0F)])
+    event_lines(lines, 54, range(4))
+    model = sweep_run(lines, config)
+    expect(word_list(model), [(71, 0x3F), (85, 0x3F)])
+    expect(model.registers.map_misses, 2)
+
+
+@check
+def status_line_format():
+    word = km.Word(0x1234, 0x1234 - km.SWEEP_TO_OUTPUT, 0x5B, compare=True)
+    expect(km.status_line(word), "00001234db")
+    data = km.with_status((1 << 512) - 1, 0x05)
+    expect([data >> (64 * place + 63) & 1 for place in range(8)], [1, 0, 1, 0, 0, 0, 0, 1])
+
+
+@check
+def status_file_difference_is_found():
+    case = SCRATCH.parent / "status_fault" / "late_burst"
+    shutil.rmtree(case.parent, ignore_errors=True)
+    shutil.copytree(CASES / "late_burst", case)
+    lines = (case / "status.hex").read_text().splitlines()
+    lines[2] = lines[2][:8] + f"{int(lines[2][8:], 16) ^ 1 << km.STATUS_SUSPECT:02x}"
+    (case / "status.hex").write_text("\n".join(lines) + "\n")
+    expect(km.check_case(case), ["status.hex differs from the model's 11 words"])
+
+
 # Constants that the testbench keeps in its own package
 
 @check

@@ -29,7 +29,8 @@ equiv-top: $(TOP_NETLIST) $(EQUIV_SRAM_LIB)
 
 # Equivalence of an ECO's netlist with the routed netlist before it, which passes only where the ECO's point list
 # names the points that differ
-ECO_DIFF_GOLDEN ?= build/flow/kasama_gmt/layout/final.v
+# The base is the ECO's own copy of the routed top that it started from.
+ECO_DIFF_GOLDEN ?= build/flow/kasama_gmt_eco/start/kasama_gmt/layout/final.v
 ECO_DIFF_CANDIDATE ?= build/flow/kasama_gmt_eco/layout/final.v
 ECO_DIFF_WORK ?= build/flow/kasama_gmt_eco/equiv_diff
 ECO_DIFF_POINTS ?= eco/points.txt
@@ -57,6 +58,25 @@ equiv-eco-diff: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) $(ECO_DIFF_POINTS) $(EQ
 
 equiv-eco-diff-shift: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) $(ECO_DIFF_POINTS) $(ECO_DIFF_SHIFT_POINTS) $(EQUIV_SRAM_LIB)
 	$(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_DIFF_CANDIDATE),$(ECO_DIFF_WORK)_shift,--points $(ECO_DIFF_SHIFT_POINTS))
+
+# The check of both modes on the ECO's netlist with two scan inputs swapped, which must fail at exactly those two
+ECO_SHIFT_FAULT_WORK ?= $(ECO_DIFF_WORK)_shift_fault
+ECO_SHIFT_FAULT_NETLIST = $(ECO_SHIFT_FAULT_WORK).v
+ECO_SHIFT_FAULT_EXPECTED := tests/eco/swapped_scan_inputs.expected
+ECO_SHIFT_FAULT_REGISTERS := u_read_scheduler.bc_valid$$_DFF_PP0_ u_merge_sort.place_select[12]$$_DFF_P_
+
+.PHONY: equiv-eco-diff-shift-fault
+
+equiv-eco-diff-shift-fault: $(ECO_DIFF_GOLDEN) $(ECO_DIFF_CANDIDATE) $(ECO_DIFF_POINTS) $(ECO_DIFF_SHIFT_POINTS) \
+		$(ECO_SHIFT_FAULT_EXPECTED) $(EQUIV_SRAM_LIB) scripts/swap_pin_nets.py
+	@mkdir -p $(dir $(ECO_SHIFT_FAULT_NETLIST))
+	python3 scripts/swap_pin_nets.py --netlist $(ECO_DIFF_CANDIDATE) --out $(ECO_SHIFT_FAULT_NETLIST) --pin SCD \
+		$(foreach register,$(ECO_SHIFT_FAULT_REGISTERS),'$(register)')
+	@if $(call eco_difference,$(ECO_DIFF_GOLDEN),$(ECO_SHIFT_FAULT_NETLIST),$(ECO_SHIFT_FAULT_WORK),--points $(ECO_DIFF_SHIFT_POINTS)); then \
+		echo "eco shift fault: FAIL, the check passed on the netlist with swapped scan inputs"; exit 1; fi
+	@grep -E '^(unexpected|missing|undecided)' $(ECO_SHIFT_FAULT_WORK)/verdict.txt | diff - $(ECO_SHIFT_FAULT_EXPECTED) \
+		|| { echo "eco shift fault: FAIL, the check failed for another reason than the one expected"; exit 1; }
+	@echo "eco shift fault: PASS, the check failed at the two swapped scan inputs only"
 
 # Equivalence of the ECO's routed top with the patched RTL, the partitions and SRAMs compared at their pins
 EQUIV_ECO_NETLIST ?= build/flow/kasama_gmt_eco/layout/final.v

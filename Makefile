@@ -25,24 +25,32 @@ help:
 	@echo "cts-top route-top        H-tree and leaf trees, and routing of the top"
 	@echo "eco-top                  repairs of timing, limits and antennas on the routed top, routed in place"
 	@echo "final-top                final database, parasitics and GDS of the top with the SRAMs and partitions"
-	@echo "handoff                  hand-off folder of both routed levels: GDS, LEF, Liberty, netlists, SPEF, SDC, manifest"
+	@echo "handoff                  hand-off folders of both routed levels (1.2) and of the ECO's top (1.3), each with its manifest"
 	@echo "pictures                 layout and clock-tree pictures of the routed levels into runs/pictures"
 	@echo "check-routed             unconstrained ends, unrouted nets, supplies, macros and slack of both routed levels"
-	@echo "signoff                  every level from a clean build, sign-off of both levels and the project's checks"
+	@echo "signoff                  every level and the ECO from a clean build, sign-off of all three and the project's checks"
 	@echo "check-floorplan          floorplan, scan and spare cell targets of both placed levels"
 	@echo "check-spares-routed      spare cells of both routed levels; check-spares-fault sees the check fail once"
 	@echo "ci-flow                  the layout flow at full size through detailed routing, with the routed levels' checks"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
-	@echo "synth-eco eco-layout     synthesis of the patched RTL in eco/, and the functional ECO stage on the routed top"
-	@echo "final-eco equiv-eco      final database, parasitics and GDS of the ECO's top, and its equivalence with the RTL"
-	@echo "eco-compare              XOR of the ECO's GDS against the base by layer, and the H-tree taps of both"
-	@echo "trial-metal              metal-only trial on a copy of the routed top: layout, layer check, frozen, equiv, slack"
+	@echo "bench-event-count        the bench's run of 8,192 events, which reads the event counter past bit 13"
+	@echo "eco-layout final-eco     ECO of the routed top in ECO_FROM: synthesis, spare mapping, metal-only stage, GDS"
+	@echo "check-eco-layers         GDS XOR of the ECO against its base on the whole die, where only metal may differ"
+	@echo "check-eco-layers-window  the same within the ECO's window, as CI runs it"
+	@echo "check-layers-fault       the layer check on the XOR of release 1.1, which must fail at its base layers"
+	@echo "eco-points check-eco-points point list of the ECO from its mapping, written to eco/points.txt or compared with it"
+	@echo "check-spares-eco         spares of the ECO's routed top; check-spares-eco-fault sees the check fail once"
+	@echo "equiv-eco                equivalence of the ECO's netlist with the patched RTL"
+	@echo "scan-eco reset-x-eco     scan shift and reset simulations of the ECO's netlist"
+	@echo "clock-targets-eco flat-timing-eco  clock targets and flat timing of the ECO's top"
+	@echo "handoff-eco              hand-off folder of release 1.3 alone"
 	@echo "equiv-part               equivalence of the routed partition with the RTL"
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
-	@echo "equiv-eco-diff           equivalence of an ECO's netlist with the base, differing only at its listed points"
+	@echo "equiv-eco-diff           equivalence of the ECO's netlist with the base, differing only at its listed points"
+	@echo "equiv-eco-diff-shift     the same in both modes; equiv-eco-diff-shift-fault sees it fail on two swapped scan inputs"
 	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
 	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"
@@ -88,28 +96,43 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(TOP_CHECKS)/reset/reset.log
 
-# Every level from a clean build to GDS and the hand-off, sign-off of the partition and the top, and the project's
-# own checks
-# It runs outside continuous integration and goes on after a failure, so that its log names every miss. The
-# metal-only trial is not part of it.
+# Every level from a clean build to GDS and the hand-offs, the ECO on the rebuilt top, sign-off of the partition,
+# the top and the ECO, and the project's own checks
+# It runs outside continuous integration and goes on after a failure, so that its log names every miss.
+PROJECT_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
+	equiv-top scan-top reset-x-top clock-targets flat-timing bench-event-count
+ECO_CHECKS := check-eco-points check-eco-layers check-layers-fault equiv-eco-diff equiv-eco-diff-shift \
+	equiv-eco-diff-shift-fault equiv-eco scan-eco reset-x-eco clock-targets-eco flat-timing-eco check-spares-eco \
+	check-spares-eco-fault
+
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) layout-part views-part layout-top handoff
+	$(MAKE) layout-part views-part layout-top
 	status=0; \
+	$(MAKE) final-eco synth-eco || { echo "signoff: the ECO's layout fails"; status=1; }; \
+	$(MAKE) handoff || { echo "signoff: handoff fails"; status=1; }; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
-	for check in check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
-			equiv-top scan-top reset-x-top clock-targets flat-timing; do \
+	signoff run signoff/kasama_gmt-eco.toml || status=1; \
+	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
 	done; \
 	exit $$status
+
+# The event counter past bit 13, which takes 8,192 events and so more time than sign-off's bench allows
+.PHONY: bench-event-count
+bench-event-count:
+	scripts/run_bench.sh event_count
 
 # Continuous integration
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-part
 	$(MAKE) check-top
+	$(MAKE) bench-event-count
 	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow
 	$(MAKE) equiv-top scan-top reset-x-top
+	$(MAKE) final-top
+	$(MAKE) ci-eco

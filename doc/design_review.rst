@@ -448,3 +448,71 @@ before the flow was written.
      - The rule is stated pin by pin (specification, spare cells).
      - The floorplan check's pin rules, seen to fail on a layout with one
        spare input moved onto a functional net.
+
+Release 1.3: word status in metal
+---------------------------------
+
+The plan of release 1.3, which puts the status of each word into bit 63
+of its places as a metal-only change of the routed 1.2 top, was reviewed
+once with the requirements, the interface and specification pages, the
+RTL and the record of the metal-only trial at hand, hunting faults in
+ordinary operation, at the limits and at mode changes. T1 to T4 are its
+findings, each fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The model's new bits would have failed the 1.2 bench. Written into
+       every case's expected words, which continuous integration
+       regenerates and compares, they would fail the 1.2 bench, which
+       compares all 512 bits, on the 1.2 RTL, and with it the bench check
+       of the base.
+     - serious
+     - The 1.2 cases stay byte-identical, and the model writes the status
+       into files of its own (``status.hex``) that only the patched bench
+       reads.
+     - The model's check that every case regenerates identically, and the
+       1.2 top's bench in the release run.
+   * - T2
+     - The equivalence point list could not pass. Every used spare
+       flip-flop keeps its 1.2 name and gets a new next state, which the
+       comparison reports as unexpected, and place 7 keeps its driver, so
+       its output never differs and would be reported as missing.
+     - serious
+     - The list names the output ports of bit 63 in places 0 to 6 and each
+       used spare flip-flop, and the comparison with ``scan_en`` free a
+       list of its own.
+     - The equivalence against 1.2 in both modes, and its run on a netlist
+       with two scan inputs swapped.
+   * - T3
+     - Status per event failed where words and events differ. With ports 0
+       to 2 ending in cycle 0 and port 3 in cycle 3 at 16-cycle spacing,
+       the late stream's sweep cuts the first before slot 13, the next
+       event's sweep cuts the late one, and the event gives no word while
+       ``PORT_MISSES`` counts two.
+     - serious
+     - The status is per word (per sweep), suspect where a sweep starts
+       less than 16 cycles after the one before or is followed by one
+       within 16. The interface page says that a late burst can remove or
+       add a word, and the model predicts words by sweeps.
+     - The bench run ``late_burst``, which compares the status of every
+       word, with words removed and added.
+   * - T4
+     - The interface page had two spacing rules. With port 0 last in cycle
+       0 and port 1 in cycle -2 in one event, and port 1 last in cycle 14
+       and port 0 in cycle 12 in the next, each port finishes 16 cycles
+       after its own previous burst while the cycle 0s are 14 apart, and
+       the sweep clears store entries that the next event has just
+       written.
+     - serious
+     - The page states the cycle-0 rule alone, and the random runs vary
+       the skew under it.
+     - The bench run ``random_skew``, and no suspect bit in any run within
+       the interface.

@@ -172,9 +172,12 @@ are clock-gated per bank and load only after a read of their bank.
 The scheduler opens a collection window with the first ``need_valid`` of
 an event. It starts the sweep in the cycle in which slot 0 of the fourth
 stream arrives, or two cycles after the first, whichever is earlier. A
-stream whose slot 0 arrives after the sweep has started opens a new window, which gives a
-sweep of its own, a second ``PORT_MISSES`` count and an extra event at the
-output. A port without a burst delays its event, which then goes out 33
+stream whose slot 0 arrives after the sweep has started opens a new window,
+which gives a sweep of its own and a second ``PORT_MISSES`` count. A new
+sweep restarts the slot count, so a sweep that another one starts within
+its 14 slots never issues slot 13, its partitions never end the event and
+it gives no word. A late stream therefore removes a word when its sweep
+cuts the first, and adds one when it comes 14 cycles or more after it. A port without a burst delays its event, which then goes out 33
 cycles after the end of the first burst, and so 31 to 33 cycles after the
 last beat of the other ports. That is a link fault, which ``PORT_MISSES``
 reports, and the latency limit of 31 applies to events in which every port
@@ -424,6 +427,62 @@ bundle and each partition's own words, where two merge stages of whole
 words carried 512 bits between stages and an entry-by-place crossbar of
 1,024 inputs. The price is one cycle of latency, which reaches the limit
 of 31.
+
+Word status
+-----------
+
+From release 1.3 bit 63 of places 0 to 6 of ``out_data`` carries the
+status of the word's sweep, as the interface page defines it. The change
+stands as a patch of the RTL of 1.2 (``eco/rtl.patch``) and was made in
+metal alone, from the spare cells of 1.2, so it is written to need few
+cells in few places.
+
+The scheduler gives five signals of its own state, each a register or a
+small cone of registers beside it: the sweep start, whether a sweep started
+in the 15 cycles before (``sweep_valid`` or ``taken_valid``), the ports
+that it waits for, the port miss and the cycle after slot 13 is issued
+(``sweep_done``). ``bc_map_good`` is the sixth. The merge registers all of
+them in the south band, so that only these nine wires cross the partition
+row, each into a flip-flop with a whole cycle for the crossing. The rest
+is in the merge, one cycle behind the scheduler:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loads
+     - Holds
+   * - events
+     - every cycle
+     - the nine scheduler signals, one cycle late
+   * - start
+     - at each sweep start
+     - enables, port miss and closeness of the sweep, until it is done
+   * - word
+     - when a sweep is done (start + 15)
+     - the start stage, and the suspect bit; the map's good bit is added
+       three cycles later, when the partitions take it with slot 13
+   * - output
+     - with the output word (start + 25)
+     - the word stage, until the next word
+
+A sweep can start 14 cycles after the one before and still make a word,
+while its word is loaded 25 cycles after its start, so one stage cannot
+hold the status from start to output. The word stage is loaded at least 14
+cycles apart and read 10 cycles after it is loaded, and the start stage is
+read on the same edge at which the next start can overwrite it. A sweep
+that starts within 15 cycles of the one that is done makes that word
+suspect too. A flag set when a sweep is done and cleared by the next start
+limits this to the first start after it. The output flip-flops run on the
+free clock and hold their value with a multiplexer, because the output
+register's gated clock cannot reach a spare cell without changing the
+clock tree.
+
+Where a sweep starts 14 or 15 cycles after the one before, that start
+reloads the map's good bit before the partitions take it for the earlier
+sweep. The earlier word's map miss, like its entries' ``map_valid`` and
+``MAP_MISSES``, then follows the later sweep's pairing. Such a word is
+suspect.
 
 Floorplan
 ---------

@@ -749,7 +749,7 @@ def check_spare_distance(report, layout, macros, plan, centres):
                  f"({worst_at[0]:.1f}, {worst_at[1]:.1f}) um, {worst:.1f} um from {worst_group[0]}_{worst_group[1]}")
 
 
-def check_spare_pins(report, layout, macros, plan, groups, scan):
+def check_spare_pins(report, layout, macros, plan, groups, scan, used=()):
     components = layout["components"]
     ports = layout["pins"]
     pin_net = scan["pin_net"]
@@ -826,6 +826,9 @@ def check_spare_pins(report, layout, macros, plan, groups, scan):
             for pin, way in sorted(master["pins"].items()):
                 if pin in master["supplies"]:
                     continue
+                # A used spare keeps only its scan pins' rules; its other pins are on the ECO's nets
+                if name in used and not (kind.startswith("ff_") and pin in ("SCE", "CLK", "SCD", "Q")):
+                    continue
                 checked += 1
                 net = pin_net.get((name, pin))
                 where = f"{name}/{pin} on {net or 'no net'}"
@@ -845,6 +848,8 @@ def check_spare_pins(report, layout, macros, plan, groups, scan):
                         faults.append(f"{where}, not a scan chain net")
                 elif kind.startswith("ff_") and pin == "Q":
                     ends, stray = scan_loads(net, {net}) if net else ([], [])
+                    if name in used:
+                        stray = []
                     if len(ends) != 1 or stray:
                         faults.append(f"{where} reaches {', '.join((ends + stray)[:3]) or 'nothing'}, not one scan input")
                 else:
@@ -867,7 +872,8 @@ def check_spare_pins(report, layout, macros, plan, groups, scan):
                     faults.append(f"{net} reaches the port {pin}")
                 elif owner not in members:
                     faults.append(f"{net} reaches {owner}/{pin}")
-    report.check("spare pins", not faults, f"{checked} pins of {sum(len(c) for c in groups.values())} spare cells, "
+    report.check("spare pins", not faults, f"{checked} pins of {sum(len(c) for c in groups.values())} spare cells"
+                 + (f", {len(used)} of them used and held to their scan pins alone" if used else "") + ", "
                  f"{len(faults)} on a wrong net, {len(antennas)} antenna diodes on the flip-flops' scan outputs"
                  + "".join(f"; {f}" for f in sorted(faults)[:6]))
 
@@ -905,7 +911,75 @@ def check_spare_chains(report, plan, groups, scan):
                  + "".join(f"; {f}" for f in faults[:6]))
 
 
-def check_spares(report, layout, macros, targets, scan):
+# Spares that an ECO used, from its mapping report and its delay and diode lists
+MAPPED = re.compile(r"^\S+\s+(spare_\S+)\s+\S+\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+$")
+
+
+def read_used(folder):
+    used = {}
+    mapping = os.path.join(folder, "spare_map.txt")
+    lines = open(mapping).read().splitlines()
+    header = next((i for i, line in enumerate(lines) if line.split()[:2] == ["cell", "spare"]), None)
+    if header is None:
+        raise OSError(f"no table of spares in {mapping}")
+    for line in lines[header + 1:]:
+        if not line.strip():
+            break
+        match = MAPPED.match(line.strip())
+        if not match:
+            raise OSError(f"{mapping}: cannot read '{line.strip()}'")
+        used[match.group(1)] = f"patch cell {line.split()[0]}"
+    for name, what in (("eco_delays.txt", "hold delay"), ("eco_diodes.txt", "antenna diode")):
+        for line in open(os.path.join(folder, name)):
+            if line.strip():
+                used[line.split()[0]] = what
+    return used
+
+
+def check_used_spares(report, layout, macros, plan, groups, scan, used):
+    components = layout["components"]
+    pin_net = scan["pin_net"]
+    spares = {name: (region, kind) for (region, number), cells in groups.items() for kind, name in cells.items()}
+    faults = []
+    for name, what in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name} ({what}) is no spare of the layout")
+            continue
+        region, kind = spares[name]
+        group = re.match(r"^(spare_[a-z]+\d*_\d+)_", name).group(1)
+        master = macros[components[name]["master"]]
+        nets = []
+        for pin in sorted(master["pins"]):
+            if pin in master["supplies"] or kind.startswith("ff_") and pin in ("SCE", "CLK", "SCD"):
+                continue
+            nets.append(f"{pin} {pin_net.get((name, pin), 'open')}")
+        print(f"used: {name} {short(components[name]['master'])}, {what}: {', '.join(nets)}", flush=True)
+        # A used spare has left its tie net, or has a driven output or a wired diode
+        wired = [pin for pin in master["pins"] if pin not in master["supplies"] and pin_net.get((name, pin))
+                 and not pin_net[(name, pin)].startswith(group + "_")
+                 and not (kind.startswith("ff_") and pin in ("SCE", "CLK", "SCD", "Q"))]
+        if not wired:
+            faults.append(f"{name} ({what}) is listed as used, but none of its pins is on a net of the ECO")
+    report.check("spares used", bool(used) and not faults,
+                 f"{len(used)} spares used by the ECO" + "".join(f"; {f}" for f in faults[:6]))
+
+    # Spares left in each region and of each kind
+    left = defaultdict(lambda: defaultdict(int))
+    total = defaultdict(lambda: defaultdict(int))
+    for name, (region, kind) in spares.items():
+        kind = re.sub(r"_\d+$", "", kind)
+        total[region][kind] += 1
+        left[region][kind] += name not in used
+    kinds = sorted({kind for region in total for kind in total[region]})
+    print(f"left: {'region':10}" + "".join(f"{kind:>7}" for kind in kinds))
+    for region in sorted(total):
+        print(f"left: {region:10}" + "".join(f"{f'{left[region][kind]}/{total[region][kind]}':>7}" for kind in kinds))
+    free = sum(sum(counts.values()) for counts in left.values())
+    report.check("spares left", free > 0, f"{free} of {len(spares)} spares free, "
+                 + ", ".join(f"{region} {sum(left[region].values())}" for region in sorted(left)))
+
+
+def check_spares(report, layout, macros, targets, scan, used=None):
     plan = targets["spares"]
     groups, misnamed = spare_groups(layout, plan)
     components = layout["components"]
@@ -917,8 +991,10 @@ def check_spares(report, layout, macros, targets, scan):
             centres[key] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     check_spare_groups(report, layout, macros, plan, groups, misnamed, centres)
     check_spare_distance(report, layout, macros, plan, centres)
-    check_spare_pins(report, layout, macros, plan, groups, scan)
+    check_spare_pins(report, layout, macros, plan, groups, scan, used or {})
     check_spare_chains(report, plan, groups, scan)
+    if used is not None:
+        check_used_spares(report, layout, macros, plan, groups, scan, used)
 
 
 def main():
@@ -931,6 +1007,9 @@ def main():
                         help="routed layout: the spare cells' checks alone, under pending keys floorplan.LEVEL.routed")
     parser.add_argument("--no-spares", action="store_true",
                         help="layout of a release before 1.2, which must hold no spare cells")
+    parser.add_argument("--eco", metavar="FOLDER",
+                        help="reports of a metal-only ECO (spare_map.txt, eco_delays.txt, eco_diodes.txt), whose "
+                             "spares are listed with their nets and held to their scan pins alone")
     args = parser.parse_args()
 
     scope = f"floorplan.{args.level}" + ".routed" * args.routed
@@ -940,6 +1019,7 @@ def main():
     try:
         macros = read_lef([KIT_LEF] + args.lef)
         layout = read_def(args.def_file)
+        used = read_used(args.eco) if args.eco else None
     except (OSError, AttributeError) as error:
         report.check("inputs", False, f"cannot read the layout: {error}")
         print(f"{report.passed} passed, {report.failed} failed")
@@ -963,7 +1043,7 @@ def main():
         report.check("spare groups", not spares, f"{len(spares)} spare cells in a layout from before the spares"
                      + "".join(f"; {name}" for name in spares[:3]))
     else:
-        check_spares(report, layout, macros, targets, scan)
+        check_spares(report, layout, macros, targets, scan, used)
 
     # Report pending rows that name no check
     for key in sorted(report.pending):

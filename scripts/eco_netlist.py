@@ -133,7 +133,14 @@ def main():
             else:
                 loads[net].append((name, pin))
 
-    # Changed points: registers by name, macro input pins as INSTANCE/PIN
+    # Changed points: registers by name, macro input pins as INSTANCE/PIN, and output ports
+    # A port moves the routed cell that drives it, the output buffer, to the net that drives the port in the
+    # patched netlist. Each root is the routed pin that moves and the patched net that it takes.
+    routed_driver = {}
+    for name, (master, pins) in routed.items():
+        for pin, net in pins.items():
+            if (lef.get(master, {}).get(pin) or ("OUTPUT" if pin in OUTPUT_PINS else "INPUT")) == "OUTPUT":
+                routed_driver[net] = (name, pin)
     roots = []
     for line in open(args.points):
         line = line.split("#")[0].strip()
@@ -144,14 +151,23 @@ def main():
             instance, pin = point.rsplit("/", 1)
             if instance not in patched or instance not in routed:
                 sys.exit(f"eco: {point} is not in both netlists")
-            roots.append((instance, pin))
+            roots.append((instance, pin, patched[instance][1][pin]))
+            continue
+        if ports.get(point) == "output":
+            if point not in routed_driver:
+                sys.exit(f"eco: no cell drives the port {point} in the routed netlist")
+            buffer, _ = routed_driver[point]
+            inputs = [pin for pin in routed[buffer][1] if pin not in OUTPUT_PINS]
+            if len(inputs) != 1:
+                sys.exit(f"eco: {buffer}, which drives the port {point}, is not a buffer")
+            roots.append((buffer, inputs[0], point))
             continue
         registers = [name for name in patched if name == point or re.match(re.escape(point) + r"(\[\d+\])?\$", name)]
         if not registers:
             sys.exit(f"eco: no register {point} in the patched netlist")
         for name in registers:
             if name in routed:
-                roots.append((name, "D"))
+                roots.append((name, "D", patched[name][1]["D"]))
 
     new_registers = sorted(name for name, (master, _) in patched.items() if is_register(master) and name not in routed)
     print(f"eco: {len(new_registers)} new registers, {len(roots)} changed points")
@@ -204,8 +220,8 @@ def main():
 
     for name in new_registers:
         visit(patched[name][1]["D"], unit(name, "D"))
-    for name, pin in roots:
-        visit(patched[name][1][pin], unit(name, pin))
+    for name, pin, net in roots:
+        visit(net, unit(name, pin))
     print(f"eco: {len(cone)} gates in the cones, {len(leaves)} matched nets at their inputs")
 
     # Names of the new cells and nets; registers keep their own, gates and their nets get a prefix
@@ -257,8 +273,8 @@ def main():
                 output = direction(master, pin) == "OUTPUT"
                 patch["connections"].append({"cell": name, "pin": pin, "output": output,
                                              "reference": ["new", net] if output else raw_reference(net)})
-        for name, pin in roots:
-            patch["moves"].append({"instance": name, "pin": pin, "reference": raw_reference(patched[name][1][pin])})
+        for name, pin, net in roots:
+            patch["moves"].append({"instance": name, "pin": pin, "reference": raw_reference(net)})
         for name in new_registers:
             master, pins = patched[name]
             reset_pin = "RESET_B" if "RESET_B" in pins else "SET_B" if "SET_B" in pins else None
@@ -298,8 +314,7 @@ def main():
 
     # Changed points, moved from their old nets to the new cones
     out.write("set eco_moves {\n")
-    for name, pin in roots:
-        net = patched[name][1][pin]
+    for name, pin, net in roots:
         out.write(f"    {{{tcl_word(name)} {pin} {reference(net)}}}\n")
     out.write("}\n\n")
 

@@ -2,6 +2,7 @@
 """Spare cell mapping of an ECO patch, for a metal-only change of the routed top"""
 
 import argparse
+import fnmatch
 import heapq
 import json
 import re
@@ -209,6 +210,126 @@ class Layout:
         return None
 
 
+def expand_holds(patch):
+    """Build every other hold multiplexer of the patch from an a21o and an o21a.
+
+    A group has one mux2 and two flip-flops, so half the registers with an enable take the pair of gates that every
+    group also has: (S | A0) & (A1 | !S) is the multiplexer, with one inverter for each select net.
+    """
+    cells = {cell["name"]: cell for cell in patch["cells"]}
+    pins = defaultdict(dict)
+    for connection in patch["connections"]:
+        pins[connection["cell"]][connection["pin"]] = connection
+    holds = []
+    for name, cell in cells.items():
+        if not cell["master"].startswith("sky130_fd_sc_hd__mux2_"):
+            continue
+        output = tuple(pins[name]["X"]["reference"])
+        for flop, flop_pins in pins.items():
+            if cells[flop]["register"] and tuple(flop_pins.get("D", {}).get("reference", ())) == output:
+                looped = [pin for pin in ("A0", "A1") if pins[name][pin]["reference"] == ["new", flop_pins["Q"]["reference"][1]]]
+                if looped:
+                    holds.append((cell["unit"], flop, name, looped[0]))
+    expanded = 0
+    inverted = {}
+    patch.setdefault("holds", {})
+    for index, (_, flop, name, looped) in enumerate(sorted(holds)):
+        if index % 2 == 0:
+            continue
+        patch["holds"][f"{name}_either"] = flop
+        select = tuple(pins[name]["S"]["reference"])
+        if select not in inverted:
+            inverter = f"{name}_select_inverter"
+            inverted[select] = f"{name}_select_n"
+            patch["cells"].append({"name": inverter, "master": "sky130_fd_sc_hd__inv_2", "register": False,
+                                   "unit": cells[name]["unit"]})
+            patch["connections"].append({"cell": inverter, "pin": "A", "output": False, "reference": list(select)})
+            patch["connections"].append({"cell": inverter, "pin": "Y", "output": True,
+                                         "reference": ["new", inverted[select]]})
+        either = f"{name}_either"
+        patch["cells"].append({"name": either, "master": "sky130_fd_sc_hd__a21o_1", "register": False,
+                               "unit": cells[name]["unit"]})
+        # The o21a takes the flip-flop's own output, so that it alone stands in the loop: with the loop on A1 the
+        # select is inverted, since (!S | A1) & (A0 | S) is the same multiplexer
+        a0, a1, x = (pins[name][pin]["reference"] for pin in ("A0", "A1", "X"))
+        kept, loaded, gate, other = (a0, a1, list(select), ["new", inverted[select]])
+        if looped == "A1":
+            kept, loaded, gate, other = (a1, a0, ["new", inverted[select]], list(select))
+        patch["connections"] = [connection for connection in patch["connections"] if connection["cell"] != name]
+        patch["connections"] += [
+            {"cell": either, "pin": "A1", "output": False, "reference": loaded},
+            {"cell": either, "pin": "A2", "output": False, "reference": loaded},
+            {"cell": either, "pin": "B1", "output": False, "reference": other},
+            {"cell": either, "pin": "X", "output": True, "reference": ["new", f"{name}_either"]},
+            {"cell": name, "pin": "A1", "output": False, "reference": gate},
+            {"cell": name, "pin": "A2", "output": False, "reference": kept},
+            {"cell": name, "pin": "B1", "output": False, "reference": ["new", f"{name}_either"]},
+            {"cell": name, "pin": "X", "output": True, "reference": x}]
+        cells[name]["master"] = "sky130_fd_sc_hd__o21a_1"
+        expanded += 1
+    print(f"spare_map: {expanded} of {len(holds)} hold multiplexers built from an a21o and an o21a", flush=True)
+
+
+def merge_inverters(patch):
+    """Fold an inverter into the nand2 or nor2 that feeds it, or two inverters into the gate that they feed.
+
+    A group has one each of nand2, nor2 and inv but also an a21o and an o21a, which with one input on the group's tie
+    net are an AND and an OR: inv(nand2(a, b)) and nor2(inv a, inv b) are a21o(a, b, 0), and inv(nor2(a, b)) and
+    nand2(inv a, inv b) are o21a(a, b, 1). Only nets with a single load are folded.
+    """
+    cells = {cell["name"]: cell for cell in patch["cells"]}
+    pins = defaultdict(dict)
+    loads = defaultdict(list)
+    for connection in patch["connections"]:
+        pins[connection["cell"]][connection["pin"]] = connection
+        if not connection["output"]:
+            loads[tuple(connection["reference"])].append((connection["cell"], connection["pin"]))
+    driver = {tuple(c["reference"]): c["cell"] for c in patch["connections"] if c["output"]}
+
+    def kind(name):
+        return cells[name]["master"].split("__")[1].rsplit("_", 1)[0] if name in cells else None
+
+    tie = {"lo": ["new", "spare_map_tie_lo"], "hi": ["new", "spare_map_tie_hi"]}
+    folded = set()
+    changes = []
+    for name in sorted(cells):
+        if name in folded or kind(name) not in ("nand2", "nor2"):
+            continue
+        a, b = (tuple(pins[name][pin]["reference"]) for pin in ("A", "B"))
+        output = tuple(pins[name]["Y"]["reference"])
+        inverters = [driver.get(net) for net in (a, b)]
+        if (len(loads[output]) == 1 and kind(loads[output][0][0]) == "inv" and loads[output][0][0] not in folded):
+            inverter = loads[output][0][0]
+            changes.append((name, [inverter], a, b, tuple(pins[inverter]["Y"]["reference"]),
+                            "a21o" if kind(name) == "nand2" else "o21a"))
+            folded.update((name, inverter))
+        elif all(inverter and kind(inverter) == "inv" and inverter not in folded and len(loads[net]) == 1
+                 for inverter, net in zip(inverters, (a, b))) and inverters[0] != inverters[1]:
+            sources = [tuple(pins[inverter]["A"]["reference"]) for inverter in inverters]
+            changes.append((name, inverters, sources[0], sources[1], output,
+                            "o21a" if kind(name) == "nand2" else "a21o"))
+            folded.update([name] + inverters)
+    gone = set()
+    for name, inverters, a, b, output, function in changes:
+        gone.update(inverters)
+        cells[name]["master"] = f"sky130_fd_sc_hd__{function}_1"
+        third = ("B1", tie["lo"] if function == "a21o" else tie["hi"])
+        patch["connections"] = [c for c in patch["connections"] if c["cell"] not in [name] + inverters]
+        patch["connections"] += [
+            {"cell": name, "pin": "A1", "output": False, "reference": list(a)},
+            {"cell": name, "pin": "A2", "output": False, "reference": list(b)},
+            {"cell": name, "pin": third[0], "output": False, "reference": third[1]},
+            {"cell": name, "pin": "X", "output": True, "reference": list(output)}]
+    if changes:
+        patch["cells"] = [cell for cell in patch["cells"] if cell["name"] not in gone]
+        patch["cells"].append({"name": "spare_map_tie", "master": "sky130_fd_sc_hd__conb_1", "register": False,
+                               "unit": "-"})
+        patch["connections"] += [
+            {"cell": "spare_map_tie", "pin": "LO", "output": True, "reference": tie["lo"]},
+            {"cell": "spare_map_tie", "pin": "HI", "output": True, "reference": tie["hi"]}]
+    print(f"spare_map: {len(changes)} gates with {len(gone)} inverters folded into an a21o or o21a", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True, help="patch of scripts/eco_netlist.py, as JSON")
@@ -222,12 +343,35 @@ def main():
                         help="longest run in um over a block between a repeater and its driver")
     parser.add_argument("--repeater-cost", type=float, default=150.0,
                         help="wire in um that one more repeater is worth in the search for a chain of them")
+    parser.add_argument("--point-reach", type=float, default=700.0,
+                        help="farthest a flip-flop that drives a changed point directly may stand from it, in um")
+    parser.add_argument("--hold-reach", type=float, default=300.0,
+                        help="farthest the gate that holds a flip-flop's value may stand from it, in um")
+    parser.add_argument("--region", action="append", default=[], metavar="UNIT=REGION[,REGION]",
+                        help="the spare regions whose flip-flops the new registers of a unit take")
+    parser.add_argument("--data-pull", type=float, default=0.05,
+                        help="weight of a net into a new register's data input against the cone's other nets")
+    parser.add_argument("--place", action="append", default=[], metavar="CELLS=GROUPS",
+                        help="the spare groups (patterns, such as south_1[0-4]) whose flip-flops the new registers "
+                             "whose names match CELLS take; the first rule that matches a register counts")
+    parser.add_argument("--beside", type=float, default=40.0,
+                        help="farthest in um a buffer stands from the spare gate whose long net it takes")
     parser.add_argument("--tcl", required=True, help="patch data for the metal-only ECO stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    places = []
+    for rule in args.place:
+        pattern, _, groups = rule.partition("=")
+        places.append((pattern, groups.split(",")))
+    regions = {}
+    for rule in args.region:
+        unit, _, names = rule.partition("=")
+        regions[unit] = set(names.split(","))
     patch = json.load(open(args.patch))
     layout = Layout(args.def_file, args.lef)
+    merge_inverters(patch)
+    expand_holds(patch)
 
     # Spares, and those whose pins still stand as the insertion left them
     spares = {}
@@ -366,10 +510,14 @@ def main():
 
         return {key: (arrival(key) + departure(key) + 1) ** 2 for key in loads}
 
+    # A net into a new register's data input is where a cone may run far: the register stands where its unit keeps
+    # its state, and the cone's gates stay beside the signals that they read
     def find_neighbours():
         neighbours.clear()
         weight = levels()
         for key, terms in loads.items():
+            if any(term[0] == "cell" and term[2] == "D" and cells[term[1]]["function"] == "flop" for term in terms):
+                weight[key] *= args.data_pull
             ends = list(terms) + ([source_term(key)] if source_term(key) else [])
             for term in ends:
                 if term[0] != "cell":
@@ -397,12 +545,47 @@ def main():
                     wanted[name] = (sum(p[0] * weight for p, weight in points) / total,
                                     sum(p[1] * weight for p, weight in points) / total)
 
+    # A flip-flop that drives a changed point itself, such as an output port's buffer, stands beside it, so that
+    # the point keeps the timing of the register that drove it before
+    point_of = {}
+    for key, terms in loads.items():
+        source = driver.get(key)
+        if source and cells[source[1]]["function"] == "flop":
+            for term in terms:
+                if term[0] == "fixed":
+                    point_of[source[1]] = layout.place(term[1], term[2])
+
+    # A gate that feeds a flip-flop its own output back, the hold of a register with an enable, stands beside it, so
+    # that the loop does not run across the die
+    hold_of = {}
+    for key, terms in loads.items():
+        source = driver.get(key)
+        if not source or cells[source[1]]["function"] != "flop":
+            continue
+        for term in terms:
+            if term[0] != "cell" or cells[term[1]]["function"] == "flop":
+                continue
+            output = next((out for out, other in driver.items() if other[1] == term[1]), None)
+            if output and ("cell", source[1], "D") in loads.get(output, []):
+                hold_of[term[1]] = source[1]
+
     def candidates(name):
         cell = cells[name]
         result = [spare for spare, data in spares.items() if data["function"] == cell["function"] and data["free"]
                   and spare not in assigned.values()]
         if cell["function"] == "flop":
             result = [spare for spare in result if spares[spare]["clock"] == registers[name]["clock"]]
+            if cell["unit"] in regions:
+                result = [spare for spare in result if spares[spare]["group"][0] in regions[cell["unit"]]]
+            rule = next((groups for cells_pattern, groups in places if fnmatch.fnmatchcase(name, cells_pattern)), None)
+            if rule is not None:
+                result = [spare for spare in result
+                          if any(fnmatch.fnmatchcase("_".join(spares[spare]["group"]), group) for group in rule)]
+        if name in point_of:
+            result = [spare for spare in result if distance(spares[spare]["place"], point_of[name]) <= args.point_reach]
+        if name in hold_of and hold_of[name] in assigned:
+            flop = spares[assigned[hold_of[name]]]["place"]
+            result = [spare for spare in result if distance(spares[spare]["place"], flop) <= args.hold_reach]
         return result
 
     def cost(name, spare):
@@ -419,23 +602,58 @@ def main():
     order = sorted((name for name in cells if cells[name]["function"] != "tie"),
                    key=lambda name: (cells[name]["function"] != "flop", name))
 
+    hold_of.update(patch.get("holds", {}))
+    holds_for = defaultdict(list)
+    for gate, flop in hold_of.items():
+        holds_for[flop].append(gate)
+
     def improve(keep=()):
         for _ in range(4):
             for name in order:
-                if name in keep:
+                if name in keep or name in holds_for:
                     continue
                 current = assigned.pop(name)
                 assigned[name] = min(candidates(name) + [current], key=lambda spare: (cost(name, spare), spare))
 
+    # A flip-flop takes the nearest spare beside which its hold gates find spares too, and they are placed with it
+    def place_holds(flop):
+        for gate in holds_for.get(flop, []):
+            if gate in assigned:
+                continue
+            options = candidates(gate)
+            if not options:
+                return False
+            assigned[gate] = min(options, key=lambda spare: distance(spares[spare]["place"], spares[assigned[flop]]["place"]))
+        return True
+
     def place_rest(keep=()):
         for name in order:
             if name in assigned:
+                if name in holds_for and not place_holds(name):
+                    sys.exit(f"spare_map: no free spare for the hold gates of {name} beside {assigned[name]}")
+                continue
+            if name in hold_of:
                 continue
             options = candidates(name)
             if not options:
                 sys.exit(f"spare_map: no free spare for {name} ({cells[name]['master']})")
             target = wanted.get(name, spares[options[0]]["place"])
-            assigned[name] = min(options, key=lambda spare: distance(spares[spare]["place"], target))
+            for spare in sorted(options, key=lambda spare: (distance(spares[spare]["place"], target), spare)):
+                assigned[name] = spare
+                if place_holds(name):
+                    break
+                for gate in holds_for[name]:
+                    assigned.pop(gate, None)
+                del assigned[name]
+            else:
+                sys.exit(f"spare_map: no free spare for {name} ({cells[name]['master']}) with its hold gates beside it")
+        for name in order:
+            if name in hold_of and name not in assigned:
+                options = candidates(name)
+                if not options:
+                    sys.exit(f"spare_map: no free spare for {name} ({cells[name]['master']})")
+                target = wanted.get(name, spares[options[0]]["place"])
+                assigned[name] = min(options, key=lambda spare: distance(spares[spare]["place"], target))
         improve(keep)
         return sum(cost(name, assigned[name]) for name in order)
 
@@ -514,9 +732,15 @@ def main():
             assigned.clear()
             assigned.update(fixed)
             assigned[name] = spare
-            total = place_rest(keep=set(fixed) | {name})
+            try:
+                total = place_rest(keep=set(fixed) | {name})
+            except SystemExit as failure:
+                print(f"spare_map: {name} on {spare}: {failure}", flush=True)
+                continue
             if best is None or total < best[0]:
                 best = (total, spare)
+        if best is None:
+            sys.exit(f"spare_map: no spare of {name} leaves room for the rest of the patch")
         assigned.clear()
         assigned.update(fixed)
         assigned[name] = best[1]
@@ -581,6 +805,8 @@ def main():
                 heapq.heappush(queue, (total, count, spare))
         return None
 
+    # Far loads that no one chain end can reach, such as a register's own hold gate and a load across the die, are
+    # split into clusters, each with a chain of its own
     def repeat(key):
         source = source_term(key)
         if source is None:
@@ -588,8 +814,18 @@ def main():
         start = term_place(source)
         limit = args.max_wire if driven_by_buffer(source) else args.gate_wire
         far = [term for term in loads[key] if distance(start, term_place(term)) > limit]
-        if not far:
-            return
+        clusters = []
+        for term in sorted(far, key=lambda term: (-distance(start, term_place(term)), term)):
+            for cluster in clusters:
+                if all(distance(term_place(term), term_place(other)) <= args.max_wire for other in cluster):
+                    cluster.append(term)
+                    break
+            else:
+                clusters.append([term])
+        for cluster in clusters:
+            repeat_cluster(key, source, start, limit, cluster)
+
+    def repeat_cluster(key, source, start, limit, far):
         free = free_buffers()
         if not free:
             sys.exit(f"spare_map: no free spare buffer to repeat net {key[1]}")
@@ -604,16 +840,28 @@ def main():
                 and clear(start, spares[spare]["place"])]
         first_limit = limit if near else args.max_wire
         if before <= args.max_wire:
-            options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
-                               and clear(start, spares[spare]["place"])]
-            best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
-            if best is None or reach(best) > before - args.gate_wire / 2:
-                return
-            path = [best]
+            # A spare gate or register drives the far loads through a buffer beside it, since its own small output
+            # stage gives slews of a nanosecond and more over a few hundred um at the slow corner
+            beside = [spare for spare in near if distance(start, spares[spare]["place"]) <= args.beside]
+            if beside and not driven_by_buffer(source) and source[0] == "cell":
+                path = [min(beside, key=lambda spare: (distance(start, spares[spare]["place"]), spare))]
+            else:
+                options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
+                                   and clear(start, spares[spare]["place"])]
+                best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
+                if best is None or reach(best) > before - args.gate_wire / 2:
+                    return
+                path = [best]
         else:
             path = chain(start, first_limit, far, free)
             if path is None:
-                sys.exit(f"spare_map: no chain of free spare buffers repeats net {key[1]} ({before:.0f} um)")
+                ends = ", ".join(f"{term[1]} at {term_place(term)[0]:.0f} {term_place(term)[1]:.0f}" for term in far)
+                print("spare_map: free buffers within 800 um: " + ", ".join(
+                    f"{spare} {distance(start, spares[spare]['place']):.0f}" for spare in free
+                    if distance(start, spares[spare]["place"]) <= 800), flush=True)
+                print(f"spare_map: near {near}, first limit {first_limit}", flush=True)
+                sys.exit(f"spare_map: no chain of free spare buffers repeats net {key[1]} ({before:.0f} um) "
+                         f"from {start[0]:.0f} {start[1]:.0f} to {ends}")
 
         # Wire the chain: the far loads move to its last buffer, and each buffer drives the next
         current = key
@@ -634,9 +882,18 @@ def main():
         loads[current] = far
         repeat(current)
 
-    for key in list(loads):
-        if key[0] != "tie":
-            repeat(key)
+    # The nets into new registers cross the partition row through its channels, whose groups have few buffers, so
+    # they take their repeaters first, the longest first
+    def crossing(key):
+        source = source_term(key)
+        start = term_place(source) if source else None
+        into_register = any(term[0] == "cell" and term[2] == "D" and cells[term[1]]["function"] == "flop"
+                            for term in loads[key])
+        reach = max((distance(start, term_place(term)) for term in loads[key]), default=0.0) if start else 0.0
+        return (not into_register, -reach, str(key))
+
+    for key in sorted((key for key in loads if key[0] != "tie"), key=crossing):
+        repeat(key)
 
     # Pin connections of the spares and moves of the changed points
     # A new register's output is the net that its spare's Q already drives along the scan chain.

@@ -1,29 +1,30 @@
-# Kasama-GMT top sign-off, the metal-only trial on the routed top of 1.2
+# Kasama-GMT top sign-off, release 1.3: the metal-only ECO on the routed top of 1.2
 include = "signoff/kasama_gmt.limits.toml"
-name = "kasama_gmt-trial"
-design = "designs/kasama_gmt_trial.json"
+name = "kasama_gmt-eco"
+design = "designs/kasama_gmt_eco.json"
 
-# The trial's layout and the routed top that it started from, which -D layout=FOLDER and -D start=FOLDER can point
-# at saved copies
+# The ECO's layout and its copy of the routed top that it started from, which -D layout=FOLDER and -D start=FOLDER
+# can point at saved copies
 [vars]
-layout = "build/flow/kasama_gmt_trial/layout"
-start = "build/flow/kasama_gmt/layout"
+layout = "build/flow/kasama_gmt_eco/layout"
+start = "build/flow/kasama_gmt_eco/start/kasama_gmt/layout"
+base = "build/flow/kasama_gmt_eco/start"
 
 [files]
-synth = "build/flow/kasama_gmt_trial/synth/kasama_gmt.v"
+synth = "build/flow/kasama_gmt_eco/synth/kasama_gmt.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
 # The SRAM's abstract gives every input pin a gate area, so that antenna repair protects the nets into it
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$base/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "iso_partition"
-lef = "build/flow/iso_partition/views/iso_partition.lef"
-gds = "build/flow/iso_partition/layout/final.gds"
-lib = { slow = "build/flow/iso_partition/views/iso_partition.slow.lib", typical = "build/flow/iso_partition/views/iso_partition.typical.lib", fast = "build/flow/iso_partition/views/iso_partition.fast.lib" }
+lef = "$base/iso_partition/views/iso_partition.lef"
+gds = "$base/iso_partition/layout/final.gds"
+lib = { slow = "$base/iso_partition/views/iso_partition.slow.lib", typical = "$base/iso_partition/views/iso_partition.typical.lib", fast = "$base/iso_partition/views/iso_partition.fast.lib" }
 
 # Port budgets of the test ports, and of the functional ports during scan shift
 # The scan ports are idle in the functional mode, so their budget there only keeps the paths timed.
@@ -136,8 +137,8 @@ scheme = "qualified"
 from = ["u_ahb_bridge.core_error", "u_ahb_bridge.core_read_data"]
 reason = "held by the core side until the request drops, and taken by the fabric side on the synchronised acknowledge"
 
-# The trial wires spare cells that the routed top of 1.2 already holds, so every cell, filler and decap stays in
-# its place with its master, and only wires and vias change
+# The ECO wires spare cells that the routed top of 1.2 already holds, so every cell, filler and decap stays in its
+# place with its master, and only wires and vias change
 [frozen]
 start = "$start/final.def"
 keep = ["base_layers", "placement", "clock_tree", "outline", "pins", "pin_order"]
@@ -152,9 +153,16 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
+figure = "cells_moved"
 max = 0
+
+# The router reroutes the neighbours of the nets that it routes again: 17 nets for each touched one in the trial of
+# 1.2 (560 for 33) and 20 in its first try (709 for 36). The patch's mapping wires 191 spares, and the stage touches
+# 271 nets (its own count, in eco_status.txt), which at 20 each gives 5,420.
+[[goal]]
+figure = "nets_rerouted"
+max = 5420

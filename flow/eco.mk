@@ -11,6 +11,7 @@ ECO_START := $(ECO)/start
 ECO_SOURCES := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_CHANGES ?= eco/changes.txt
+ECO_LIMIT_NETS ?= eco/limit_nets.txt
 
 # Stage of the layout: metal (spare cells and wiring alone) or functional (new cells, placed and routed)
 ECO_MODE ?= metal
@@ -106,11 +107,11 @@ $(ECO)/layout/patch.json: $(ECO)/synth_spares/kasama_gmt.v $(ECO_START)/inputs.s
 # The scheduler's events are registered where the merge keeps the word status, in the south band between the
 # channel of partitions 1 and 2 and the output registers, and the status's last flip-flops stand within reach of
 # the output buffers (specification, word status)
-ECO_MAP_OPTIONS := --region u_merge_sort=south \
+ECO_MAP_OPTIONS := --crossing-first --region u_merge_sort=south \
 	--place 'u_merge_sort.out_status*=south_1[6-9],south_2?' \
 	--place 'u_merge_sort.event_*=south_[3-9],south_1[0-4]' \
 	--place 'u_merge_sort.start_*=south_[3-9],south_1[0-4]' \
-	--place 'u_merge_sort.*=south_[5-9],south_1?,south_2?'
+	--place 'u_merge_sort.*=south_[3-9],south_1?,south_2?'
 
 $(ECO)/layout/patch.tcl: $(ECO)/layout/patch.json scripts/spare_map.py
 	@mkdir -p $(@D)/reports
@@ -139,8 +140,10 @@ eco-layout: $(ECO)/layout/7_eco.odb
 
 # The metal-only stage fails unless the route is clean and every cell stands as it stood
 ifeq ($(ECO_MODE),metal)
-$(ECO)/layout/7_eco.odb: $(ECO)/layout/0_routed.odb $(ECO)/layout/patch.tcl flow/eco_metal.tcl $(METAL_ECO_HOOK) $(top_common)
-	$(eco_env) ECO_PATCH=$(ECO)/layout/patch.tcl $(call run_layout,flow/eco_metal.tcl,$(@D)/7_eco.log)
+$(ECO)/layout/7_eco.odb: $(ECO)/layout/0_routed.odb $(ECO)/layout/patch.tcl flow/eco_metal.tcl $(METAL_ECO_HOOK) \
+		$(ECO_LIMIT_NETS) $(top_common)
+	$(eco_env) ECO_PATCH=$(ECO)/layout/patch.tcl ECO_LIMIT_NETS=$(ECO_LIMIT_NETS) \
+		$(call run_layout,flow/eco_metal.tcl,$(@D)/7_eco.log)
 	@grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt \
 		&& grep -qx "cells_changed 0" $(@D)/reports/eco_status.txt \
 		|| { rm -f $@; echo "eco: the metal-only stage is not clean, see $(@D)/reports/eco_status.txt"; exit 1; }
@@ -234,7 +237,8 @@ SPARE_ECO_FAULT_PIN := B
 check-spares-eco-fault: $(ECO)/layout/final.def scripts/move_pin_net.py scripts/check_floorplan.py
 	@mkdir -p $(SPARE_ECO_FAULT)
 	@! grep -qw '$(SPARE_ECO_FAULT_CELL)' $(ECO)/layout/reports/spare_map.txt $(ECO)/layout/reports/eco_delays.txt \
-		$(ECO)/layout/reports/eco_diodes.txt || { echo "spare eco fault: FAIL, the ECO uses $(SPARE_ECO_FAULT_CELL)"; exit 1; }
+		$(ECO)/layout/reports/eco_diodes.txt $(ECO)/layout/reports/eco_buffers.txt \
+		|| { echo "spare eco fault: FAIL, the ECO uses $(SPARE_ECO_FAULT_CELL)"; exit 1; }
 	python3 scripts/move_pin_net.py --def $< --out $(SPARE_ECO_FAULT)/final.def $(SPARE_ECO_FAULT_CELL) $(SPARE_ECO_FAULT_PIN)
 	-$(call spares_eco,$<) > $(SPARE_ECO_FAULT)/clean.txt
 	@if $(call spares_eco,$(SPARE_ECO_FAULT)/final.def) > $(SPARE_ECO_FAULT)/fault.txt; then \

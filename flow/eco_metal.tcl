@@ -134,13 +134,13 @@ set stream [open $reports/eco_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
 close $stream
 
-# Nearest free spare of a master to a point: gates, buffers and delay cells with an open output, diodes open
-proc free_spare {master x y} {
+# Nearest free spare of some masters to a point: gates, buffers and delay cells with an open output, diodes open
+proc free_spare {masters x y} {
     global block
     set best {}
     set distance 1e30
     foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ni $masters} continue
         set open 1
         foreach iterm [$inst getITerms] {
             if {([$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "DIODE") && [$iterm getNet] ne "NULL"} {
@@ -155,7 +155,7 @@ proc free_spare {master x y} {
             set best $inst
         }
     }
-    if {$best eq {}} { error "eco: no free spare $master is left" }
+    if {$best eq {}} { error "eco: no free spare of $masters is left" }
     return $best
 }
 
@@ -227,6 +227,75 @@ foreach endpoint $endpoints {
 if {[llength $repaired]} { reroute [lsort -unique $repaired] }
 set stream [open $reports/eco_delays.txt w]
 puts $stream [join $delays \n]
+close $stream
+
+# Slew and load on extracted wires at the maximum RC, with 10% in hand on the slew, since sign-off's extraction reads
+# up to 8% more load than this one on some nets
+# The router lengthens some neighbours of the nets that it routes again, and one such net, a buf_2 into 600 um of
+# wire, read 199.8 fF in sign-off against a limit of 198.7. The driver of a net over a limit gets the nearest free
+# spare buffer beside it, which takes the net's loads, and the net is routed again.
+# Sign-off's extraction can read more than this margin above the stage's, so the nets that sign-off found over a
+# limit are listed (ECO_LIMIT_NETS, one net and its reason a line) and get their buffer in the first round.
+set slew_limit 1.35
+set_max_transition $slew_limit [current_design]
+set buffered {}
+set listed {}
+if {[info exists ::env(ECO_LIMIT_NETS)]} {
+    set stream [open $::env(ECO_LIMIT_NETS)]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        set name [lindex $line 0]
+        if {[$block findNet $name] eq "NULL"} { error "eco: no net $name, which ECO_LIMIT_NETS lists" }
+        lappend listed $name
+    }
+    close $stream
+}
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set drivers {}
+    if {$round == 1} {
+        foreach name $listed {
+            foreach driver [[$block findNet $name] getITerms] {
+                if {[$driver isOutputSignal]} { dict set drivers $name $driver }
+            }
+        }
+    }
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set iterm [[find_instance [string map {\\ {}} $name]] findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { dict set drivers [$net getName] $driver }
+        }
+    }
+    puts "eco: limit round $round finds [dict size $drivers] nets over the slew or load limit or listed"
+    if {![dict size $drivers]} break
+    global_route -start_incremental
+    set changed {}
+    dict for {name driver} $drivers {
+        set net [$block findNet $name]
+        lassign [$driver getAvgXY] found x y
+        set buffer [free_spare {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8} $x $y]
+        $buffer setDoNotTouch 0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        set driven [odb::dbNet_create $block eco_limit[llength $buffered]]
+        lappend changed {*}[move_pin $buffer A $net] {*}[move_pin $buffer X $driven]
+        foreach iterm $loads {
+            lappend changed {*}[move_pin [$iterm getInst] [[$iterm getMTerm] getName] $driven]
+        }
+        lappend buffered "[$buffer getName] [[$driver getInst] getName] [$net getName]"
+        lappend used $buffer
+    }
+    reroute [lsort -unique $changed]
+}
+set_max_transition 1.5 [current_design]
+set stream [open $reports/eco_buffers.txt w]
+puts $stream [join $buffered \n]
 close $stream
 
 # Count what the route leaves on the whole die

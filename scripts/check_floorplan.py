@@ -929,7 +929,8 @@ def read_used(folder):
         if not match:
             raise OSError(f"{mapping}: cannot read '{line.strip()}'")
         used[match.group(1)] = f"patch cell {line.split()[0]}"
-    for name, what in (("eco_delays.txt", "hold delay"), ("eco_diodes.txt", "antenna diode")):
+    for name, what in (("eco_delays.txt", "hold delay"), ("eco_diodes.txt", "antenna diode"),
+                       ("eco_buffers.txt", "slew and load buffer")):
         for line in open(os.path.join(folder, name)):
             if line.strip():
                 used[line.split()[0]] = what
@@ -1008,7 +1009,8 @@ def main():
     parser.add_argument("--no-spares", action="store_true",
                         help="layout of a release before 1.2, which must hold no spare cells")
     parser.add_argument("--eco", metavar="FOLDER",
-                        help="reports of a metal-only ECO (spare_map.txt, eco_delays.txt, eco_diodes.txt), whose "
+                        help="reports of a metal-only ECO (spare_map.txt, eco_delays.txt, eco_diodes.txt, "
+                             "eco_buffers.txt), whose "
                              "spares are listed with their nets and held to their scan pins alone")
     args = parser.parse_args()
 

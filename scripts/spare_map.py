@@ -354,12 +354,24 @@ def main():
     parser.add_argument("--place", action="append", default=[], metavar="CELLS=GROUPS",
                         help="the spare groups (patterns, such as south_1[0-4]) whose flip-flops the new registers "
                              "whose names match CELLS take; the first rule that matches a register counts")
-    parser.add_argument("--beside", type=float, default=40.0,
-                        help="farthest in um a buffer stands from the spare gate whose long net it takes")
+    parser.add_argument("--pin-wire", type=float, default=300.0,
+                        help="the same for a routed cell, whose own sizes drive a longer wire than the spares' gates")
+    parser.add_argument("--crossing-first", action="store_true",
+                        help="give the long nets into new registers their repeaters before all but the small gates' "
+                             "long nets")
+    parser.add_argument("--reset-loads", type=int, default=2,
+                        help="new flip-flops that one net of the routed reset tree may take")
+    parser.add_argument("--reset-reach", type=float, default=60.0,
+                        help="how much further in um than the nearest one a new flip-flop's reset net may stand")
     parser.add_argument("--tcl", required=True, help="patch data for the metal-only ECO stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    # Wire that each spare kind drives before a buffer takes its net: about what its largest load at the slow corner
+    # (0.05 pF for the nor2 and xor2, 0.09 for the nand2, 0.1 for the others, 0.2 for the inverter) allows at some
+    # 0.2 fF a um with a few pins, and less for the flip-flop, whose output also drives the next scan input
+    wire_limits = {"nor2": args.gate_wire, "xor2": args.gate_wire, "nand2": 250.0, "a21o": 300.0, "o21a": 300.0,
+                   "mux2": 300.0, "flop": 200.0, "inv": 500.0}
     places = []
     for rule in args.place:
         pattern, _, groups = rule.partition("=")
@@ -569,9 +581,14 @@ def main():
             if output and ("cell", source[1], "D") in loads.get(output, []):
                 hold_of[term[1]] = source[1]
 
+    # An inverter may take a group's xor2 too, with its second input on the group's tie high net, since every group
+    # has one inverter and one xor2
+    def takes(function, spare_function):
+        return spare_function == function or (function == "inv" and spare_function == "xor2")
+
     def candidates(name):
         cell = cells[name]
-        result = [spare for spare, data in spares.items() if data["function"] == cell["function"] and data["free"]
+        result = [spare for spare, data in spares.items() if takes(cell["function"], data["function"]) and data["free"]
                   and spare not in assigned.values()]
         if cell["function"] == "flop":
             result = [spare for spare in result if spares[spare]["clock"] == registers[name]["clock"]]
@@ -684,8 +701,11 @@ def main():
         moved = 0
         for key in [key for key in loads if key[0] == "pin"]:
             taps = copies(key[1], key[2])
+            # An inverter of the patch gives way only to an inverted copy whose driver has drive to spare, since a
+            # weak one already carries its own loads
             even = [tap for tap, odd in taps.items() if not odd]
-            odd = [tap for tap, odd in taps.items() if odd]
+            odd = [tap for tap, odd in taps.items() if odd and tap[0] != "PIN"
+                   and int(CELL.match(layout.master(tap[0])).group(2)) >= 2]
             for term in list(loads[key]):
                 output = next((out for out, source in driver.items() if source[1] == term[1]), None)
                 if term[0] == "cell" and cells[term[1]]["function"] == "inv" and odd and output and all(
@@ -757,11 +777,10 @@ def main():
     # ns at the slow corner; a buffer near it takes the long wire.
     repeaters = []
 
+    # A routed cell counts as a gate, whatever its kind, since the routed design may leave it no drive to spare
     def driven_by_buffer(source):
         if source[0] == "cell":
             return cells[source[1]]["function"] == "buffer"
-        if source[0] == "pin":
-            return function_of(layout.master(source[1])) == "buffer"
         return False
 
     def free_buffers():
@@ -812,7 +831,9 @@ def main():
         if source is None:
             return
         start = term_place(source)
-        limit = args.max_wire if driven_by_buffer(source) else args.gate_wire
+        limit = args.max_wire if driven_by_buffer(source) else args.pin_wire if source[0] == "pin" else \
+            wire_limits.get(spares[assigned[source[1]]]["function"], args.gate_wire) if source[0] == "cell" else \
+            args.gate_wire
         far = [term for term in loads[key] if distance(start, term_place(term)) > limit]
         clusters = []
         for term in sorted(far, key=lambda term: (-distance(start, term_place(term)), term)):
@@ -839,19 +860,22 @@ def main():
         near = [spare for spare in free if distance(start, spares[spare]["place"]) <= limit
                 and clear(start, spares[spare]["place"])]
         first_limit = limit if near else args.max_wire
-        if before <= args.max_wire:
-            # A spare gate or register drives the far loads through a buffer beside it, since its own small output
-            # stage gives slews of a nanosecond and more over a few hundred um at the slow corner
-            beside = [spare for spare in near if distance(start, spares[spare]["place"]) <= args.beside]
-            if beside and not driven_by_buffer(source) and source[0] == "cell":
-                path = [min(beside, key=lambda spare: (distance(start, spares[spare]["place"]), spare))]
-            else:
-                options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
-                                   and clear(start, spares[spare]["place"])]
-                best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
-                if best is None or reach(best) > before - args.gate_wire / 2:
-                    return
-                path = [best]
+        if before <= args.max_wire and not driven_by_buffer(source):
+            # A spare gate or register, or a routed cell whose load the ECO adds to, drives the far loads through the
+            # free buffer nearest to it, since a small output stage gives slews of a nanosecond and more over a few
+            # hundred um at the slow corner
+            options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
+                               and clear(start, spares[spare]["place"])]
+            if not options:
+                sys.exit(f"spare_map: no free spare buffer within {args.max_wire:.0f} um of the driver of net {key[1]}")
+            path = [min(options, key=lambda spare: (distance(start, spares[spare]["place"]), reach(spare), spare))]
+        elif before <= args.max_wire:
+            options = near or [spare for spare in free if distance(start, spares[spare]["place"]) <= args.max_wire
+                               and clear(start, spares[spare]["place"])]
+            best = min(options, key=lambda spare: (reach(spare), spare)) if options else None
+            if best is None or reach(best) > before - args.gate_wire / 2:
+                return
+            path = [best]
         else:
             path = chain(start, first_limit, far, free)
             if path is None:
@@ -882,15 +906,21 @@ def main():
         loads[current] = far
         repeat(current)
 
-    # The nets into new registers cross the partition row through its channels, whose groups have few buffers, so
-    # they take their repeaters first, the longest first
+    # The long nets of the small gates (nor2, xor2, nand2) take the buffers beside them first, then the nets into new
+    # registers, which cross the partition row through its channels, take their repeaters, the longest first, and
+    # then the rest
     def crossing(key):
         source = source_term(key)
         start = term_place(source) if source else None
         into_register = any(term[0] == "cell" and term[2] == "D" and cells[term[1]]["function"] == "flop"
                             for term in loads[key])
         reach = max((distance(start, term_place(term)) for term in loads[key]), default=0.0) if start else 0.0
-        return (not into_register, -reach, str(key))
+        long_crossing = into_register and reach > args.max_wire
+        small = source is not None and source[0] == "cell" and source[1] in assigned and \
+            spares[assigned[source[1]]]["function"] in ("nor2", "xor2", "nand2") and reach > args.gate_wire
+        if not args.crossing_first:
+            return (2 if long_crossing else 1, -reach, str(key))
+        return (0 if small else 1 if long_crossing else 2, -reach, str(key))
 
     for key in sorted((key for key in loads if key[0] != "tie"), key=crossing):
         repeat(key)
@@ -912,18 +942,27 @@ def main():
             return f"port {{{key[1]}}}"
         return f"tie {key[1]}"
 
+    def spare_pin(name, pin):
+        if cells[name]["function"] == "inv" and spares[assigned[name]]["function"] == "xor2":
+            return {"Y": "X"}.get(pin, pin)
+        return pin
+
     pins = []
     moves = []
     for key, terms in loads.items():
         for term in terms:
             if term[0] == "cell":
-                pins.append(f"    {{{{{assigned[term[1]]}}} {term[2]} {reference(key)}}}")
+                pins.append(f"    {{{{{assigned[term[1]]}}} {spare_pin(term[1], term[2])} {reference(key)}}}")
             else:
                 moves.append(f"    {{{{{term[1]}}} {term[2]} {reference(key)}}}")
     for key, source in driver.items():
         if cells[source[1]]["function"] != "flop":
-            pins.append(f"    {{{{{assigned[source[1]]}}} {source[2]} {reference(key)}}}")
+            pins.append(f"    {{{{{assigned[source[1]]}}} {spare_pin(source[1], source[2])} {reference(key)}}}")
+    for name in order:
+        if cells[name]["function"] == "inv" and spares[assigned[name]]["function"] == "xor2":
+            pins.append(f"    {{{{{assigned[name]}}} B tie hi}}")
     resets = []
+    reset_loads = defaultdict(int)
     for name, register in registers.items():
         if register["reset_pin"] is None:
             continue
@@ -931,7 +970,17 @@ def main():
         siblings = [sibling for sibling in register["reset_siblings"] if sibling in layout.components]
         if not siblings:
             sys.exit(f"spare_map: no routed register shares the reset of {name}")
-        sibling = min(siblings, key=lambda other: distance(place, layout.place(other)))
+        # Each reset net of the routed tree takes few new loads, so that its slew stays within the limit
+        def reset_net(other):
+            pin = next((pin for pin in ("RESET_B", "SET_B") if (other, pin) in layout.net_of), None)
+            return layout.net_of.get((other, pin)) if pin else None
+
+        siblings.sort(key=lambda other: (distance(place, layout.place(other)), other))
+        close = [other for other in siblings
+                 if distance(place, layout.place(other)) <= distance(place, layout.place(siblings[0])) + args.reset_reach]
+        sibling = min(close, key=lambda other: (reset_loads[reset_net(other)] >= args.reset_loads,
+                                                distance(place, layout.place(other)), other))
+        reset_loads[reset_net(sibling)] += 1
         pin = next((pin for pin in ("RESET_B", "SET_B") if (sibling, pin) in layout.net_of), None)
         if pin is None:
             sys.exit(f"spare_map: {sibling} has no reset net in the routed DEF")

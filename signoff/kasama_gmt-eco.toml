@@ -161,8 +161,8 @@ figure = "cells_moved"
 max = 0
 
 # The router reroutes the neighbours of the nets that it routes again: 17 nets for each touched one in the trial of
-# 1.2 (560 for 33) and 20 in its first try (709 for 36). The patch's mapping wires 191 spares, and the stage touches
-# 271 nets (its own count, in eco_status.txt), which at 20 each gives 5,420.
+# 1.2 (560 for 33) and 20 in its first try (709 for 36). The patch wires 183 spares, and the stage touches 265 nets
+# (its own count, in eco_status.txt), which at 20 each gives 5,300.
 [[goal]]
 figure = "nets_rerouted"
-max = 5420
+max = 5300

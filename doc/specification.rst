@@ -478,6 +478,63 @@ free clock and hold their value with a multiplexer, because the output
 register's gated clock cannot reach a spare cell without changing the
 clock tree.
 
+The synthesis of the patched RTL with the spare kinds alone gives 33
+flip-flops and 51 gates: 18 ``mux2``, 13 ``inv``, 9 ``nor2``, 7 ``nand2``,
+2 ``a21o`` and 2 ``o21a``. A group has one ``mux2`` but two flip-flops, so
+the mapping builds every other hold multiplexer from the group's ``a21o``
+and ``o21a`` and one inverter for each select net, folds an inverter into
+the ``nand2`` or ``nor2`` before it where that gives an ``a21o`` or
+``o21a`` with one input on the group's tie net, and lets an inverter take
+a group's ``xor2`` with its other input tied high. Each hold gate stands
+within 300 um of its flip-flop, the flip-flops of the merge stand in the
+south band, and the output flip-flops within 700 um of the output
+buffers. A spare drives its net through a buffer beside it once the net
+runs further than its kind allows at the slow corner (150 um for the
+``nor2`` and ``xor2``, 200 um for a flip-flop, 250 um for the ``nand2``,
+300 um for the other gates), and a routed cell takes new loads within
+300 um only. The cones of the scheduler's signals stay beside the
+scheduler's registers. The long nets of the small gates take the buffers
+beside them first, and then the nets into the merge's event registers
+take their repeaters, since the channel between partitions 1 and 2 holds
+only 12 spare buffers. The spares used in each region, against the spares
+of the region (the spares check on the routed ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Flip-flops
+     - Gates
+     - Buffers
+     - What stands there
+   * - broadcast band
+     - 0 of 42
+     - 14 of 147
+     - 16 of 126
+     - the cones of the sweep start, port miss, closeness and done
+   * - channels
+     - none
+     - 2 of 21
+     - 7 of 18
+     - the sweep start's cone and the repeaters across the partition row
+   * - south band
+     - 33 of 46
+     - 46 of 161
+     - 65 of 138
+     - the event, start, word and output stages, their holds, repeaters
+       and one buffer of a routed net (below)
+
+Delay cells and diodes were not needed. In all 183 of the top's 1,591
+spares are used, and every region keeps at least a quarter of each kind.
+
+The router moves some neighbours of the nets that it routes again. One of
+them, a ``buf_2`` of 1.2 into 600 um of wire along the south band, came
+out 1 fF over its load limit in sign-off's extraction, which reads that
+net 8% above the stage's own. The stage gives every net that it finds
+over the slew or load limit, with 10% in hand on the slew, and every net
+that ``eco/limit_nets.txt`` lists, a spare buffer beside its driver, and
+that list names this net.
+
 Where a sweep starts 14 or 15 cycles after the one before, that start
 reloads the map's good bit before the partitions take it for the earlier
 sweep. The earlier word's map miss, like its entries' ``map_valid`` and

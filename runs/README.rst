@@ -224,3 +224,23 @@ and the picture of the ECO of release 1.1 from ``scripts/eco_picture.py`` (``mak
      - global-route stage not run; detailed route clean
      - 0
      - 332,385 (top), 297,683 (partition)
+   * - `release 1.2, trace of the review items <2026-12-25-release-1.2-trace.rst>`_
+     - 360b791 and dd3d51d release runs, read only
+     - both
+     - reports of the 1.2 and 1.1 layouts; the event-count bench run
+     - +0.089 flat (``limit_full[12]``), +0.278 there in 1.1
+     - not run
+     - partition hold buffers 10 (1.1) and 136 (1.2)
+     - not run
+     - not run
+     - unchanged
+   * - `release 1.3, word status as a metal-only ECO <2026-12-25-release-1.3-eco.rst>`_
+     - working build of the 1.2 levels
+     - top, ECO of the routed 1.2 top
+     - ``make final-eco``: 183 spares wired, 0 cells changed; sign-off of ``kasama_gmt-eco`` with ``--record``
+     - +0.266; flat +0.061
+     - 0
+     - +0.115; flat +0.078
+     - incremental route of 265 touched nets, 1,498 rerouted
+     - 0
+     - unchanged (no cell added)

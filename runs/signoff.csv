@@ -28,3 +28,18 @@ kasama_gmt,setup_slack_ns,0.274612
 kasama_gmt,synth_cells,19708
 kasama_gmt,timed_endpoints,23455
 kasama_gmt,wire_length_um,5.75754e+06
+kasama_gmt-eco,bench_cycles_per_event,16
+kasama_gmt-eco,bench_latency_cycles,31
+kasama_gmt-eco,cell_area_um2,332385
+kasama_gmt-eco,core_area_um2,6.87843e+06
+kasama_gmt-eco,die_area_um2,6.93656e+06
+kasama_gmt-eco,excepted_endpoints,352
+kasama_gmt-eco,exceptions,16
+kasama_gmt-eco,hold_slack_ns,0.115391
+kasama_gmt-eco,max_delays_ns,48.889
+kasama_gmt-eco,period_ns,8.889
+kasama_gmt-eco,power_mw,226.973
+kasama_gmt-eco,setup_slack_ns,0.265587
+kasama_gmt-eco,synth_cells,19762
+kasama_gmt-eco,timed_endpoints,23587
+kasama_gmt-eco,wire_length_um,5.80915e+06

@@ -1,7 +1,8 @@
 Release 1.3
 ===========
 
-Release 1.3 of Kasama-GMT keeps the base layers of release 1.2 and changes only the contact-to-metal, metal and via
+Release 1.3 of Kasama-GMT is commit ``cc9642f``. It keeps the base layers
+of release 1.2 and changes only the contact-to-metal, metal and via
 masks of the top: bit 63 of places 0 to 6 of each output word now carries
 the status of the word (interface page, output word), made from the spare
 cells of 1.2 and wiring alone. The partition is that of 1.2, file for file.
@@ -59,15 +60,23 @@ rebuilds its levels from synthesis before the ECO. Release 1.1 builds from
 Sign-off
 --------
 
-Sign-off of the ECO (``signoff run signoff/kasama_gmt-eco.toml --record``)
-in the working build of ``ac12b22`` gave SIGNOFF PASS with 31 checks and
-the locked limits: DRC, LVS, antennas, timing in both modes at three
+The release run, ``make signoff`` from a clean checkout of ``cc9642f`` (8
+threads, 74 minutes, exit status 0), rebuilt both levels of 1.2 from
+synthesis to the final DEFs of the release run of 1.2 by SHA-256, laid
+out the ECO on them, wrote both hand-off folders and gave SIGNOFF PASS
+for ``iso_partition`` (29 checks), ``kasama_gmt`` (31) and
+``kasama_gmt-eco`` (32, the record check among them), with the locked
+limits (``runs/2026-12-25-release-1.3-signoff.txt``). The ECO's final DEF
+and netlist have the same SHA-256 as the working build of ``ac12b22``,
+whose sign-off with ``--record`` the configuration's record holds. For
+``kasama_gmt-eco`` it covers DRC, LVS, antennas, timing in both modes at three
 corners, IR, the bench and gate-level simulation on the final netlist,
 ``equiv`` against the patched RTL, ``rtl``, ``frozen`` with the base
 layers kept, and the goals (0 cells added, removed, resized or moved,
-1,498 nets rerouted against a bound of 5,300). The project's checks on
-the same layout passed: the point list, the GDS layer check on the whole
-die and on the window and its fault run on the 1.1 XOR, the equivalence
+1,498 nets rerouted against a bound of 5,300). Every project check
+passed: the checks of both 1.2 levels and the bench's event-count run,
+and for the ECO the point list, the GDS layer check on the whole die and
+its fault run on the 1.1 XOR, the equivalence
 against 1.2 in both modes at its 40 listed points and its swapped-scan
 fault run, equivalence with the patched RTL, scan shift through 21 chains,
 the four-state reset check, clock targets, flat timing and the spares
@@ -78,7 +87,7 @@ check with its fault run.
 
    * - Figure
      - 1.2, release run of 360b791
-     - 1.3, working build of ac12b22
+     - 1.3, release run of cc9642f
    * - Setup, slow corner (ns)
      - +0.275
      - +0.266
@@ -101,8 +110,14 @@ check with its fault run.
      - 90%, 80%
      - 90%, 80%, the same survivors
 
-The release run, ``make signoff`` from a clean checkout of the release
-commit, is recorded once it is made.
+
+Layers
+------
+
+The GDS XOR of the 1.3 top against the 1.2 top differs on 10 of 54
+layer and datatype pairs: mcon (67/44), met1 to met5 (68/20 to 72/20) and
+via to via4 (68/44 to 71/44). Every cell, filler, pin and the outline stay
+as they were, as sign-off's ``frozen`` shows with ``base_layers``.
 
 Spares
 ------
@@ -139,6 +154,11 @@ Open items
 * Continuous integration runs the layer check on the ECO's window (the
   changed area and a 20 um margin) and ``make signoff`` on the whole die;
   the window misses shapes of rerouted neighbours beyond the margin.
+* From 1.1, unchanged in function and now marked: disabling the port
+  whose bursts end last while events come every 16 cycles breaks the
+  spacing once, and the event after a silent port's event must come 18
+  cycles after its first burst ends. The words of both cases carry the
+  suspect bit.
 * The trace of the 1.2 review items (``runs/2026-12-25-release-1.2-trace.rst``):
   the partition's hold buffers grew from 10 to 136 with the new tree's
   skew of about 30 ps more on transfers between the lanes' gated clocks;

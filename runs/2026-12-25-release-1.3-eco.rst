@@ -63,6 +63,53 @@ stage's (0.198 against 0.183 pF of wire). The stage now checks slew with
 driver. The list names that net, and ``spare_south_8_buf4_1`` now drives
 it.
 
+The bench
+---------
+
+The bench patch compares the status bits of every word of every run with
+the model's ``status.hex`` (case runs) or with the bench's own sweep
+reference (``ports``, ``switch``, ``ahb``, ``resets``, ``event_count``),
+the whole word where the word is not suspect, and each word's cycle. The
+twelve entries of the 1.3 configuration pass on the patched RTL in 22 s
+(Verilator), and ``event_count`` in 18 s. With the bench patch alone on the
+1.2 RTL, whose bit 63 is always 0, every run fails, with 2 to 7 suspect-bit
+errors in the runs that make the suspect cases:
+
+.. list-table:: Bench patch on the 1.2 RTL, errors per run
+   :header-rows: 1
+
+   * - Run
+     - Errors
+     - Status errors
+     - Of them on the suspect bit
+   * - ``disable_latest``
+     - 28
+     - 15
+     - 2
+   * - ``silent_port``
+     - 14
+     - 10
+     - 6
+   * - ``late_burst``
+     - 15
+     - 11
+     - 7
+   * - ``switch`` (with the switch that the limit forces)
+     - 712
+     - 387
+     - 62
+   * - ``reset_between``
+     - 24
+     - 12
+     - 0
+   * - ``random_skew``
+     - 240
+     - 120
+     - 0
+
+``random_skew`` and the 1.2 cases show no suspect bit on the patched RTL,
+as the interface page asks of runs within it.
+
 Result
 ------
 
@@ -153,6 +200,17 @@ Run time
 two syntheses 40 s each, the patch and mapping 35 s, the metal-only stage
 20 s, the final stage 15 s and the GDS 10 s. The whole-die XOR takes 5
 minutes and the window XOR that continuous integration runs 3 minutes.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of ``cc9642f``, the release commit (73
+minutes 48 seconds, 8 threads, exit status 0), rebuilt the 1.2 levels to
+their release DEFs, laid out the ECO to the same final DEF and netlist as
+above, by SHA-256, and gave SIGNOFF PASS for ``iso_partition``,
+``kasama_gmt`` and ``kasama_gmt-eco`` and every project check
+(``runs/2026-12-25-release-1.3-signoff.txt``), so every figure of this
+record is the release run's too.
 
 Not checked
 -----------

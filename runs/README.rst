@@ -5,11 +5,11 @@ Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level's last whole run; the command generates it. The verdict lines of the
-release runs of 1.1 and 1.2 are excerpts of their logs (``2026-12-25-release-1.1-signoff.txt`` and
-``2026-12-25-release-1.2-signoff.txt``). The tap arrival
+release runs of 1.1, 1.2 and 1.3 are excerpts of their logs (``2026-12-25-release-1.1-signoff.txt``,
+``2026-12-25-release-1.2-signoff.txt`` and ``2026-12-25-release-1.3-signoff.txt``). The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
 pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``; the layout pictures of 1.2 mark the spare groups, and ``top_small.png`` is the README's copy),
-and the picture of the ECO of release 1.1 from ``scripts/eco_picture.py`` (``make pictures-eco``).
+and the pictures of the ECOs of releases 1.1 (``top_eco_1.1.png``) and 1.3 (``top_eco.png``) from ``scripts/eco_picture.py`` (``make pictures-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,13 @@ and the picture of the ECO of release 1.1 from ``scripts/eco_picture.py`` (``mak
      - incremental route of 265 touched nets, 1,498 rerouted
      - 0
      - unchanged (no cell added)
+   * - `release 1.3, release run <2026-12-25-release-1.3-eco.rst>`_
+     - cc9642f, clean checkout
+     - both levels of 1.2, and the ECO's top
+     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt and kasama_gmt-eco, project's checks, both hand-off folders
+     - +0.266 (ECO), +0.275 (top of 1.2), +0.207 (partition); flat +0.061
+     - 0
+     - +0.115 (ECO), +0.116 (top of 1.2), +0.098 (partition); flat +0.078
+     - global-route stage not run; detailed route clean
+     - 0
+     - 332,385 (top and ECO), 297,683 (partition)

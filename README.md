@@ -22,14 +22,15 @@ spares (`runs/pictures/top_eco.png`).
 
 ## Targets
 
-Figures of release 1.3 come from sign-off of the ECO (`kasama_gmt-eco`,
-SIGNOFF PASS, 31 checks, with the locked limits) in the working build of
-commit `ac12b22`, whose levels of 1.2 have the final DEFs of the release
-run of 1.2 by SHA-256, and from the project's checks on the same layout
-(`runs/2026-12-25-release-1.3-eco.rst`). Figures marked 1.2 are those of
-the partition and base, which 1.3 keeps, from the release run of
-`360b791`. The release run of 1.3 is named in `doc/release-1.3.rst` once
-it is made.
+Release run of release 1.3: `make signoff` from a clean checkout of the
+release commit `cc9642f` (8 threads, 74 minutes, exit status 0) rebuilt
+both levels of 1.2 from synthesis to the final DEFs of the release run of
+1.2 by SHA-256, laid out the ECO, and gave SIGNOFF PASS for
+`iso_partition` (29 checks), `kasama_gmt` (31) and `kasama_gmt-eco` (32),
+with the locked limits, and every project check passed
+(`runs/2026-12-25-release-1.3-signoff.txt`). Figures marked 1.2 are those
+of the partition and base, which 1.3 keeps; the ECO's layout record is
+`runs/2026-12-25-release-1.3-eco.rst`, with the same final DEF.
 
 | Target | Specification | Release 1.3 |
 |---|---|---|
@@ -85,7 +86,7 @@ Open, each with its reason in the release note:
 
 | Release | Commit | Note |
 |---|---|---|
-| 1.3, word status as a metal-only ECO of 1.2 | the commit that `doc/release-1.3.rst` names | `doc/release-1.3.rst` |
+| 1.3, word status as a metal-only ECO of 1.2 | `cc9642f` | `doc/release-1.3.rst` |
 | 1.2, spare cells and the next base layers | `360b791` | `doc/release-1.2.rst` |
 | 1.1, port enable as a functional ECO | `dd3d51d` | `doc/release-1.1.rst` |
 | 1.0 | `2c38f92` | `doc/release-1.0.rst` |

@@ -516,3 +516,81 @@ findings, each fixed in the plan before the work.
        the skew under it.
      - The bench run ``random_skew``, and no suspect bit in any run within
        the interface.
+
+Release 1.4: the two-lane derivative
+------------------------------------
+
+The plan of release 1.4, a derivative of the block at L = 2 hardened in an
+outline of its own beside the released L = 5 design, was reviewed once
+with the requirements, the locked limits of both derivative levels, the
+specification and interface pages, the RTL, the README and the ECO build
+at hand, hunting faults in ordinary operation, at the limits and mode
+changes, and against the budgets. Only the validation of the two limits
+files was run, and they match the requirements at L = 2. U1 to U4 are its
+findings, each fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - The south band was too low for the output pins. ``out_valid`` and
+       ``out_data`` are 513 pins on the east edge, which on met3 need at
+       least 350 um of edge (the released top places them from y = 10 to
+       420 um). A band of 200 um leaves about 115 vertical tracks east of
+       partition 3 for some 250 output nets and the 68 nets of the ring
+       wrap.
+     - serious
+     - The first cut keeps the band at 352 um, which gives about 2460 x
+       2340 um (5.76 mm2, aspect 1.05) and about 52% at the top before any
+       band grows (specification, two-lane derivative).
+     - The derivative's first global route and the floorplan check's
+       utilization at the top.
+   * - U2
+     - The plan stated no overflow as a result. The derivative keeps the
+       west strip, the calorimeter pins, the broadcast band and the
+       partitions' x positions, so the L = 5 map's hot spots at the
+       calorimeter entry (up to 500%) and at the broadcast band's mouths
+       come back. The south band's half-word bundle, ring wrap and output
+       registers do not shrink with L, and the plan described the
+       two-stage merge that the rank merge replaced.
+     - serious
+     - No overflow is a goal that the first global route must show. The
+       band heights come from the derivative's own map, starting at those
+       hot spots, and the merge is described as released.
+     - The first global route's overflow and its congestion map.
+   * - U3
+     - Sharing the source could break the released L = 5 design. The ECO
+       build applies every patch in ``eco/`` to a copy of ``rtl/`` and
+       ``tb/``. Folding the status function into ``rtl/`` would keep the
+       1.2 netlists but stop the 1.3 patch from applying, a derivative
+       patch in ``eco/`` would be swept into the ECO, a read-once check
+       written into the bench file would break the 1.3 bench patch, and
+       the top's floorplan script names ``iso_partition``, the band
+       heights and the output pin range.
+     - serious
+     - The derivative builds from a copy of ``rtl/`` with the 1.3 patch
+       applied, and its own settings stay out of ``eco/``. The read-once
+       check stands in a checker of its own, bound to the bench. The shared scripts take
+       the derivative's values without changing those of L = 5.
+     - The release run, which rebuilds the 1.2 levels' final DEFs and the
+       1.3 ECO's final DEF and netlist by SHA-256, and the 1.3 bench on the
+       ECO's netlist.
+   * - U4
+     - The earliest next burst is cycle 13, not 15. Bursts are 1 to L
+       beats and the four bursts of an event may end up to 2 cycles apart,
+       with a skew that may change between events. A port that ends in
+       cycle 0 and ends its next burst 2 cycles early does so 14 cycles
+       later, so at L = 2 its next first beat is in cycle 13. There the
+       need decoder's first mask of the next event meets its last shift,
+       in the ``g_no_tail`` branch that no L = 5 build uses.
+     - serious
+     - The plan and the pages state bursts of 1 to 2 beats and cycle 13
+       (specification and interface, two-lane derivative).
+     - A bench run at L = 2 with one port's two-beat bursts 14 cycles
+       apart, and one with bursts of one beat.

@@ -6,7 +6,8 @@ returns the best eight muons, each marked isolated or not. This page gives
 everything that can be seen at the ports and registers of the top level
 (``kasama_gmt``) and of the hardened partition (``iso_partition``). The
 number of isolation lanes in each partition is ``L = 5``. Widths that depend
-on it are written with ``L``.
+on it are written with ``L``. The two-lane derivative of release 1.4
+(``kasama_gmt_l2``) differs only where the last section says.
 
 Cycle numbers on this page count periods of ``clk``. A port or register
 value "in cycle n" is the value that it holds from rising edge n to rising
@@ -916,3 +917,51 @@ side's handshake line only after it has seen that line low.
 When ``test_mode`` is high both synchronizers and the region stages are
 bypassed, so each domain takes input from the first rising edge of its
 clock at which its reset is high, and ``scan_en`` opens every clock gate.
+
+Two-lane derivative
+-------------------
+
+Release 1.4 adds ``kasama_gmt_l2``, the same block with ``L = 2`` lanes
+in each partition (``iso_partition_l2``). An event carries at most eight
+muons, and every one that is not cancelled reaches ``out_data``. Every
+rule of this page holds for the derivative with ``L = 2``. What you see
+differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kasama_gmt``
+     - ``kasama_gmt_l2``
+   * - Burst on a muon port
+     - 1 to 5 beats, to lanes 0 to 4
+     - 1 to 2 beats, to lanes 0 and 1. A third valid beat in a row is
+       dropped and counted in ``DROPPED_BEATS``
+   * - Earliest first beat of a port's next burst, with events 16 cycles
+       apart
+     - cycle 10
+     - cycle 13
+   * - Partition's ``sort_data``
+     - 320 bits, 5 entries
+     - 128 bits, 2 entries
+   * - ``out_data``
+     - the best 8 of 20 entries
+     - all 8 entries, best first, with empty entries (no muon, or a
+       cancelled one) last
+   * - ``ID``
+     - 0x4B470005
+     - 0x4B470002
+   * - Scan chain lengths
+     - as given for ``scan_in``
+     - shorter, in step with the flip-flops
+
+The earliest next burst follows from the spacing rule of the muon input.
+A port whose burst ends in cycle 0 of one event may end its next burst 2
+cycles early, in cycle 14, and a two-beat burst then starts in cycle 13.
+
+The ports and their edges, the register map with its addresses and reset
+values, the output word with its status bits of release 1.3, the
+latency of 31 cycles, the throughput of one event every 16 cycles, the
+clocks, the resets and the modes stay as they are. In the derivative the
+status bits are part of the RTL, and they mean what the output word
+section gives.

@@ -13,7 +13,8 @@ The block is one top level (``kasama_gmt``) with twelve SRAMs and four
 copies of one hardened partition (``iso_partition``, instances ``u_part0``
 to ``u_part3``). Each partition holds L = 5 isolation lanes. The ports,
 formats, register map and the outcome of every event are given in the
-interface page. This page gives the structure and its timing.
+interface page. This page gives the structure and its timing. The
+two-lane derivative of release 1.4 has a section of its own near the end.
 
 Units
 -----
@@ -798,6 +799,179 @@ Scan has four chains in each partition and five at the top (four on
 ``clk`` and one on ``hclk``). No chain mixes clocks, and no chain ends on
 the first stage of a synchronizer. Every register captures on the rising
 edge.
+
+Two-lane derivative (release 1.4)
+---------------------------------
+
+Release 1.4 adds a derivative of the block with L = 2 isolation lanes in
+each partition, so an event carries at most eight muons. It is hardened in
+an outline of its own, beside the L = 5 design, which stays as released
+with the base layers of release 1.2 and the metal change of release 1.3.
+Every other section of this page holds for the derivative with L = 2,
+except where this section says otherwise.
+
+Names
+~~~~~
+
+The derivative carries its own cell names in every view, so that both
+designs can stand in one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - L = 5 (released)
+     - Derivative
+   * - Levels and sign-off configurations
+     - ``iso_partition``, ``kasama_gmt``, ``kasama_gmt-eco``
+     - ``iso_partition_l2``, ``kasama_gmt_l2``
+   * - Locked limits
+     - ``iso_partition.limits.toml``, ``kasama_gmt.limits.toml``
+     - ``iso_partition_l2.limits.toml``, ``kasama_gmt_l2.limits.toml``
+   * - Cell names in the netlist, LEF, GDS, Liberty and DEF
+     - ``iso_partition``, ``kasama_gmt``
+     - ``iso_partition_l2``, ``kasama_gmt_l2``
+   * - Other modules
+     - ``iso_lane``, ``merge_rank`` and the rest
+     - the same names with ``_l2`` (``iso_lane_l2``, ``merge_rank_l2``)
+   * - Instances, clocks, modes and ports
+     - ``u_part0`` to ``u_part3``, ``clk``, ``hclk``, ``func``, ``shift``,
+       the ports of the interface page
+     - the same
+
+Sources
+~~~~~~~
+
+The derivative's RTL is the RTL of record with the release 1.3 patch
+applied to a copy, as the 1.3 ECO builds it. ``scripts/derive_sources.py``
+copies ``rtl/`` and ``tb/``, applies the patches of release 1.3 to the
+copy, sets ``LANES`` to 2 in the design's and the bench's packages and
+gives every module the suffix ``_l2``. The word status of release 1.3 is
+therefore ordinary logic in the derivative, synthesized and placed with the
+rest, not a mapping onto spare cells. The derivative's own settings stay
+out of ``eco/``, because the ECO build applies every patch there as a set,
+so the files in ``eco/`` remain the ECO's alone.
+
+The L = 5 design keeps building from the same checkout as before.
+``make signoff`` rebuilds the 1.2 levels to their final DEFs and the 1.3
+ECO to its final DEF and netlist, each checked by SHA-256. The layout
+scripts that both designs share (the partition's cell name in the top's
+floorplan, the band heights and the output pin range) take the
+derivative's values without changing those of L = 5, and the SHA-256 sums
+of the release run show it.
+
+Function
+~~~~~~~~
+
+The derivative has the same units, memories, pairing, port enable and word
+status as the L = 5 design. What L = 2 changes:
+
+* Each muon port sends a burst of 1 to 2 beats an event, to lanes 0 and
+  1. A third valid beat in a row is dropped and counted in
+  ``DROPPED_BEATS``.
+* The bursts of one event may end up to 2 cycles apart, and the skew may
+  change between events. A port that ends in cycle 0 can therefore end its
+  next burst 2 cycles early, 14 cycles later, and a two-beat burst then
+  starts in cycle 13. Its first window origin reaches the need decoder in
+  cycle 16, 13 cycles after the origin of the last beat before it, which
+  is the cycle of the accumulation register's last shift (slot 13 is on
+  ``need_mask`` in cycle 17). At L = 2 the tail register would hold
+  L - 2 = 0 slots, so the decoder is built in its ``g_no_tail`` branch,
+  which keeps slots 1 to 13 in the accumulation register and which no
+  L = 5 build contains. The first mask of the next burst is ORed into the
+  slots that the last shift empties.
+* ``sort_data`` is 128 bits a partition, its two entries in rank order.
+  The rank merge of L = 5 (rank stage, place selects and ``merge_place``
+  slices) takes the 8 entries of the four partitions and puts all 8 into
+  ``out_data``, best first. A cancelled muon is an empty entry with key 0,
+  so it sorts last, as at L = 5.
+* ``ID`` reads 0x4B470002 (bits 7:0 are L), so that software can tell the
+  two designs apart.
+
+The ports, the register map, the output word with its status bits, the
+clocks, the resets and the modes stay as they are. The derivative keeps
+the pipeline of L = 5 cycle for cycle from cycle 0, so the latency stays
+31 cycles and the throughput one event every 16 cycles. The next event's
+first beat comes in cycle 13 at the earliest, later than the cycle 9 for
+which the event contexts are built, so the contexts hold as they are.
+
+The model and the case generator take L. The derivative has cases of its
+own at L = 2, and the cases of L = 5 stay byte-identical. The bench runs
+at L = 2 every run of the L = 5 bench that has a meaning there, the status
+and suspect-case runs included. One run sends one port's two-beat bursts
+14 cycles apart, so that the next burst's first mask meets the last shift,
+and one sends bursts of one beat. Sign-off's bench, mutant and coverage
+checks run in the derivative's configurations.
+
+Scan keeps four chains in each partition and five at the top (four on
+``clk`` and one on ``hclk``), on the same ports ``scan_in[20:0]`` and
+``scan_out[20:0]`` and with the same numbering, so a tester sees the same
+pins. The chains are shorter, in step with the flip-flops.
+
+Sizes and floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The derivative is planned at about 10,000 cells a partition and 24,000 at
+the top, 64,000 in all, spare cells apart. The L = 5 partition placed
+297,683 um2 for 22,915 synthesized cells, about 13 um2 a cell, so 10,000
+cells at 60% need a core of about 570 x 380 um.
+
+The twelve SRAMs (480 x 397.5 um each) stay in three rows of four with the
+column and channel spacing of L = 5, so the die keeps the width of the SRAM
+array, 2460 um, and the derivative is shorter. The first cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um, first cut)
+     - Contents and reason
+   * - South band
+     - y 0 to 352.24, as at L = 5
+     - the rank stage and place selects, the ``merge_place`` slices, the
+       256-bit half-word bundle, the low-half and output registers and the
+       ring wrap. The bundle, the wrap and the registers do not shrink with
+       L, and the 513 output pins need 350 um of the east edge (met3, y 10
+       to 420), so a lower band would leave too few tracks east of
+       partition 3 for the output nets and the wrap
+   * - Partitions
+     - 570 x about 380 each, at the x positions of L = 5 (from 50.60 with
+       29.84 um channels)
+     - ``u_part0`` to ``u_part3``, all R0. The north edge keeps its width
+       for the same broadcast, need-mask and configuration pins
+   * - Broadcast band
+     - 210 high, as at L = 5
+     - scheduler and broadcast registers
+   * - SRAM rows, write and read channels, north strip
+     - as at L = 5, about 480 um lower
+     - as at L = 5
+
+That is about 2460 x 2340 um (5.76 mm2, aspect 1.05). The SRAMs take 2.29
+mm2 of it, so with about 0.25 mm2 of top cells the top's utilization comes
+out near 52%, below the 55% target before any band grows. The global-route
+congestion map of the L = 5 top has its hot spots at the calorimeter entry
+and at the broadcast band's mouths over partitions 0 and 1, and the derivative
+keeps those regions and the partitions' x positions, so these hot spots
+come back unless they get room. A band grows only where the derivative's
+own global-route map shows overflow, starting there, and the SRAM array or
+the bands shrink toward 55% where the map allows. The first global route
+must show no overflow. Where it does, its map gives the band that needs
+room.
+
+Clock, power, spares and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The H-tree is scripted for the derivative's outline in the same way as at
+L = 5. Its root stands in the middle of the broadcast band, and its taps
+at the middle of each partition's north edge. It must meet the same
+limits: insertion at most 7.0 ns from the corner pin, skew at most
+0.5 ns in a partition and 0.8 ns across levels, and the four taps within
+150 ps of one another. The power grid is that of L = 5, and the 3% static
+drop is shared in the same way, 1% in a partition and 2% at the top, with
+5 mW for each SRAM. The spare groups are planned as in release 1.2 (spare
+cells), in the derivative's regions, which in the partition are
+``lane0``, ``lane1`` and ``sort``. Full scan and clock gating are as at
+L = 5.
 
 References
 ----------

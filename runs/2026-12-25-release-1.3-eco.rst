@@ -193,6 +193,19 @@ fault run swaps.
    The spares that the ECO wired (red) and the wires of their nets
    (``make pictures-eco``).
 
+   The picture counts every routed cell of 1.2 whose pins are on other
+   nets after the ECO, which gives 191: the 183 spares, the 7 output
+   buffers whose inputs moved to the changed points, and the one load of
+   the listed net (``max_length21921``), which ``spare_south_8_buf4_1``
+   now drives. Its 281 nets are all the nets with a pin on one of those
+   cells.
+   They include 221 of the 265 nets that the stage touched, and 60 that it
+   did not touch (the clock leaves, scan-enable branches and scan data
+   nets of the spare flip-flops, the 7 output ports and the output of
+   ``max_length21921``). The other 44 nets that the stage touched are 37
+   tie nets that the spares left and the 7 nets that fed the output
+   buffers before the ECO.
+
 Run time
 --------
 

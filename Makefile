@@ -6,9 +6,10 @@ SHELL := /bin/bash
 
 # Netlists and work folder of the top's netlist checks, the final netlists unless given
 # They stand ahead of the includes, because the equivalence include names TOP_NETLIST as a prerequisite.
-TOP_NETLIST ?= build/flow/kasama_gmt/layout/final.v
-PART_NETLIST ?= build/flow/iso_partition/layout/final.v
-TOP_CHECKS ?= build/flow/kasama_gmt
+include flow/design.mk
+TOP_NETLIST ?= build/flow/$(TOP_CELL)/layout/final.v
+PART_NETLIST ?= build/flow/$(PART_CELL)/layout/final.v
+TOP_CHECKS ?= build/flow/$(TOP_CELL)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -60,21 +61,25 @@ SOURCE_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: check-part check-top ci
 check-part:
-	signoff run signoff/iso_partition.toml --only $(SOURCE_CHECKS) --out build/signoff/iso_partition.source
+	signoff run signoff/$(PART_CELL).toml --only $(SOURCE_CHECKS) --out build/signoff/$(PART_CELL).source
 
 check-top:
-	signoff run signoff/kasama_gmt.toml --only $(SOURCE_CHECKS) --out build/signoff/kasama_gmt.source
+	signoff run signoff/$(TOP_CELL).toml --only $(SOURCE_CHECKS) --out build/signoff/$(TOP_CELL).source
+
+# Any target of the two-lane derivative, as l2-TARGET
+l2-%:
+	$(MAKE) DESIGN=l2 $*
 
 # Simulations of the routed partition netlist
 .PHONY: scan-part reset-x-part
-scan-part: $(PART)/layout/final.v
-	python3 scripts/scan_shift.py --netlist $< --work $(PART)/scan
+scan-part: $(PART)/layout/final.v $(DESIGN_SOURCES)
+	python3 scripts/scan_shift.py --netlist $< --work $(PART)/scan --bench $(TB_DIR)/scan/scan_shift_tb.sv
 
 # Unit delay in the flip-flops and latches, so that the clock tree cannot race the data
-reset-x-part: $(PART)/layout/final.v
+reset-x-part: $(PART)/layout/final.v $(DESIGN_SOURCES)
 	@mkdir -p $(PART)/reset
 	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' $(CELLS)/verilog/primitives.v $(CELLS)/verilog/sky130_fd_sc_hd.v \
-		$(abspath $<) $(abspath tb/netlist/partition_reset_tb.sv) > $(PART)/reset/files.f
+		$(abspath $<) $(abspath $(TB_DIR)/netlist/partition_reset_tb.sv) > $(PART)/reset/files.f
 	$(RESET_X_SIM) -f $(PART)/reset/files.f > $(PART)/reset/reset.log 2>&1; status=$$?; \
 		grep -E '^(reset:|RESET )' $(PART)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(PART)/reset/reset.log
@@ -83,14 +88,14 @@ reset-x-part: $(PART)/layout/final.v
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 
 .PHONY: scan-top reset-x-top
-scan-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
+scan-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL) $(DESIGN_SOURCES)
 	SCAN_SHIFT_SIM="$(TOP_SCAN_SHIFT_SIM)" python3 scripts/scan_shift.py --netlist $(TOP_NETLIST) --work $(TOP_CHECKS)/scan \
-		--partition $(PART_NETLIST) --sram-model $(SRAM_MODEL) --bench tb/scan/top_scan_shift_tb.sv --chains 21
+		--partition $(PART_NETLIST) --sram-model $(SRAM_MODEL) --bench $(TB_DIR)/scan/top_scan_shift_tb.sv --chains 21
 
-reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL)
+reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL) $(DESIGN_SOURCES)
 	@mkdir -p $(TOP_CHECKS)/reset
 	printf '%s\n' +define+FUNCTIONAL '+define+UNIT_DELAY=#1' $(CELLS)/verilog/primitives.v $(CELLS)/verilog/sky130_fd_sc_hd.v \
-		$(SRAM_MODEL) $(abspath $(PART_NETLIST)) $(abspath $(TOP_NETLIST)) $(abspath tb/netlist/top_reset_tb.sv) \
+		$(SRAM_MODEL) $(abspath $(PART_NETLIST)) $(abspath $(TOP_NETLIST)) $(abspath $(TB_DIR)/netlist/top_reset_tb.sv) \
 		> $(TOP_CHECKS)/reset/files.f
 	$(TOP_RESET_X_SIM) -f $(TOP_CHECKS)/reset/files.f > $(TOP_CHECKS)/reset/reset.log 2>&1; status=$$?; \
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
@@ -105,18 +110,29 @@ ECO_CHECKS := check-eco-points check-eco-layers check-layers-fault equiv-eco-dif
 	equiv-eco-diff-shift-fault equiv-eco scan-eco reset-x-eco clock-targets-eco flat-timing-eco check-spares-eco \
 	check-spares-eco-fault
 
+# The two-lane derivative's levels, sign-off and checks follow the released design's.
+L2_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
+	equiv-top scan-top reset-x-top clock-targets flat-timing
+
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) DESIGN=l2 clean-flow
 	$(MAKE) layout-part views-part layout-top
 	status=0; \
 	$(MAKE) final-eco synth-eco || { echo "signoff: the ECO's layout fails"; status=1; }; \
 	$(MAKE) handoff || { echo "signoff: handoff fails"; status=1; }; \
+	$(MAKE) DESIGN=l2 layout-part views-part layout-top || { echo "signoff: the derivative's layout fails"; status=1; }; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
 	signoff run signoff/kasama_gmt-eco.toml || status=1; \
+	signoff run signoff/iso_partition_l2.toml || status=1; \
+	signoff run signoff/kasama_gmt_l2.toml || status=1; \
 	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
+	done; \
+	for check in $(L2_CHECKS); do \
+		$(MAKE) DESIGN=l2 $$check || { echo "signoff: $$check of the derivative fails"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -28,7 +28,7 @@ proc clock_buffer {name master x y input} {
 # Partition clock pins, west to east
 set taps {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "iso_partition"} continue
+    if {[[$inst getMaster] getName] ne $::partition_cell} continue
     set pin [[$inst findITerm clk] getBBox]
     lappend taps [list [microns [$pin xCenter]] [microns [$pin yMax]] $inst]
 }
@@ -50,7 +50,7 @@ puts [format "cts: root at %.1f %.1f um, branches at %.1f and %.1f um" $root_x $
 set clock_net [$block findNet clk]
 set top_sinks {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "iso_partition"} { lappend top_sinks $iterm }
+    if {[[[$iterm getInst] getMaster] getName] ne $::partition_cell} { lappend top_sinks $iterm }
 }
 foreach iterm $top_sinks { $iterm disconnect }
 foreach tap $taps { [[lindex $tap 2] findITerm clk] disconnect }
@@ -206,7 +206,7 @@ set pad_cells {}
 # Balance the regions of the top to the latest of them
 # Delay cells go in ahead of each earlier region's root until its registers' mean arrival at the slow corner is
 # within 0.1 ns of the latest region's.
-set registers [get_cells -quiet -filter "ref_name !~ sky130_fd_sc_hd__sdlclkp_* && ref_name != iso_partition" [all_registers -edge_triggered -clock clk]]
+set registers [get_cells -quiet -filter "ref_name !~ sky130_fd_sc_hd__sdlclkp_* && ref_name != $::partition_cell" [all_registers -edge_triggered -clock clk]]
 set region_pins [dict create]
 foreach cell $registers {
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
@@ -274,7 +274,8 @@ while {1} {
     if {$side == 0} { set side [expr {$missing > 0 ? 1 : -1}] }
     if {$missing * $side < max(0.03, $step / 2.0) || $pads >= 40} break
     set before $missing
-    set pad_cell [expr {abs($missing) > 0.4 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+    # The delay cell adds some 0.9 ns at the slow corner, so a smaller gap takes a buffer, as between the regions
+    set pad_cell [expr {abs($missing) > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
     if {$missing > 0} {
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins $top_loads -location [list $root_x [expr {$tree_y + 20.0}]] \
             -buffer_name clock_pad_top -net_name clock_pad_top_net]

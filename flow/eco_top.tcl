@@ -67,16 +67,26 @@ for {set round 1} {$antennas && $round <= 6} {incr round} {
         close $stream
         global_route -start_incremental
         set scale [expr {double([$block getDbUnitsPerMicron])}]
+        set held 0
         foreach entry [lsort -unique $pins] {
             lassign $entry cell pin
             if {![llength [get_pins -quiet $cell/$pin]]} { error "eco: no pin $cell/$pin for the antenna buffer" }
+            # A port's net is held against repairs, and a diode cannot protect a delay cell's small gate at the end of
+            # a long one, so the hold is lifted for the buffer alone
+            set net [get_nets -of_objects [get_pins $cell/$pin]]
+            set port_net [[sta::sta_to_db_net $net] isDoNotTouch]
+            if {$port_net} {
+                unset_dont_touch $net
+                incr held
+            }
             set box [[sta::sta_to_db_pin [get_pins $cell/$pin]] getBBox]
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [get_pins $cell/$pin] \
                 -location [list [expr {[$box xCenter] / $scale}] [expr {[$box yCenter] / $scale}]] \
                 -buffer_name antenna_buffer_$index -net_name antenna_net_$index
+            if {$port_net} { set_dont_touch $net }
             incr index
         }
-        puts "eco: [llength [lsort -unique $pins]] gates behind a buffer for the antenna rule"
+        puts "eco: [llength [lsort -unique $pins]] gates behind a buffer for the antenna rule, $held of them on port nets"
         detailed_placement
         check_placement -verbose
         global_route -end_incremental

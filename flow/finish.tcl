@@ -23,7 +23,7 @@ puts "flow: saved $work/final"
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # The top's route still has shorts, which signoff/pending lists, so its extraction keeps the nets that touch
 set extract_options {}
-if {$level eq "kasama_gmt"} { set extract_options -allow_connection_faults }
+if {$base eq "kasama_gmt"} { set extract_options -allow_connection_faults }
 foreach {corner extreme} {slow max typical nom fast min} {
     extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre {*}$extract_options
     write_spef $work/final.$corner.spef
@@ -41,7 +41,7 @@ read_spef -corner fast $work/final.fast.spef
 
 # Read the partition's constraints again on the extracted wires, so that its port budgets count from the register
 # that the hand-off names, and hold the test pins once more
-if {$level eq "iso_partition"} {
+if {$base eq "iso_partition"} {
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     if {[info exists ::env(TEST_PINS_FREE)]} { set_case_analysis 0 [get_ports {scan_en test_mode}] }

@@ -7,8 +7,11 @@ suppress_message PPL 70
 # Set the die of 570 by 860 um, with the rows over all of it
 # At 530 by 790 um the first synthesis placed at 65%. The added width comes out of the top's east strip,
 # and the added height is what the top can take within 7 mm2. The top keeps its own cells 5 um away.
+# The two-lane derivative keeps the width, which its north pins need, and sets its own height.
 set width 570.0
 set height 860.0
+if {[info exists ::env(PARTITION_WIDTH)]} { set width $::env(PARTITION_WIDTH) }
+if {[info exists ::env(PARTITION_HEIGHT)]} { set height $::env(PARTITION_HEIGHT) }
 initialize_floorplan -site unithd -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_tracks
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer

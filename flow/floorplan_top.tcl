@@ -7,7 +7,7 @@ suppress_message PPL 70
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$block getDbUnitsPerMicron]
-set partition_master [[ord::get_db] findMaster iso_partition]
+set partition_master [[ord::get_db] findMaster $partition_cell]
 set sram_master [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set partition_width [expr {[$partition_master getWidth] / double($scale)}]
 set partition_height [expr {[$partition_master getHeight] / double($scale)}]
@@ -22,12 +22,17 @@ set sram_height [expr {[$sram_master getHeight] / double($scale)}]
 # The global route's congestion map sets the band heights. The merge of whole words first filled the
 # south band's horizontal tracks, while the broadcast band uses two thirds of its own and the read channel holds
 # only the read-side registers of rows 2 and 3, so the south band takes 40 um from each of the other two.
-set step_y [expr {[[$tech findLayer met3] getPitch] / double($scale)}]
-set partition_y [expr {ceil(352.0 / $step_y) * $step_y}]
+# The two-lane derivative sets its own heights from its congestion map, where it gives them.
+set south_band 352.0
 set broadcast_band 210.0
 set write_channel 100.0
 set read_channel 70.0
 set north_strip 35.0
+foreach {name variable} {SOUTH_BAND south_band BROADCAST_BAND broadcast_band WRITE_CHANNEL write_channel READ_CHANNEL read_channel NORTH_STRIP north_strip} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+set step_y [expr {[[$tech findLayer met3] getPitch] / double($scale)}]
+set partition_y [expr {ceil($south_band / $step_y) * $step_y}]
 set row_1 [expr {$partition_y + $partition_height + $broadcast_band}]
 set row_2 [expr {$row_1 + $sram_height + $write_channel}]
 set row_3 [expr {$row_2 + $sram_height + $read_channel}]
@@ -55,7 +60,7 @@ proc instances_of {master} {
 # The four copies stand in one row from x = 50 um, all upright, between the south band and the broadcast band.
 # Each is put on the pitch of its met4 pins, and the step is rounded down, so that no channel is wider than 30 um.
 set step_x [expr {[[$tech findLayer met4] getPitch] / double($scale)}]
-set partitions [instances_of iso_partition]
+set partitions [instances_of $partition_cell]
 set pitch [expr {floor(($partition_width + 30.0) / $step_x) * $step_x}]
 set x [expr {ceil(50.0 / $step_x) * $step_x}]
 foreach entry $partitions {

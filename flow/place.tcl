@@ -15,11 +15,13 @@ puts "place: $replaced and2_0 cells replaced by and2_1"
 # The partition is bound by area, so its timing is left to the repairs below, which spend less than the timed placer.
 # Its target density stands just above its fill of about 60%, so that the cells cover the whole core and the
 # routing demand is even.
-if {$level eq "iso_partition"} {
+if {$base eq "iso_partition"} {
     global_placement -routability_driven -density 0.62
 } else {
     source flow/regions_top.tcl
-    global_placement -timing_driven -routability_driven -density 0.60
+    set density 0.60
+    if {[info exists ::env(TOP_DENSITY)]} { set density $::env(TOP_DENSITY) }
+    global_placement -timing_driven -routability_driven -density $density
 }
 
 # Stitch the chains by the places found
@@ -27,7 +29,7 @@ source flow/scan_stitch.tcl
 
 # Buffer every port of the partition at its pin, scan ports included, so that no port meets logic directly
 # and the wire from each pin stays short for the antenna rule
-if {$level eq "iso_partition"} {
+if {$base eq "iso_partition"} {
     buffer_ports
 }
 
@@ -35,7 +37,7 @@ if {$level eq "iso_partition"} {
 # At the top no wire runs longer than the specification's 700 um between repeaters, so that the slew stays within
 # the limit and no net carries millimetres of metal into one gate.
 estimate_parasitics -placement
-if {$level eq "iso_partition"} {
+if {$base eq "iso_partition"} {
     repair_design
 } else {
     repair_design -max_wire_length 700

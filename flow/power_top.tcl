@@ -18,7 +18,7 @@ add_pdn_connect -grid top -layers {met4 met5}
 # The met5 straps join the SRAMs' vccd1 and vssd1 and the partitions' power pins, all on met4
 define_pdn_grid -name sram -macro -cells {sky130_sram_1kbyte_1rw1r_32x256_8} -halo 5.0
 add_pdn_connect -grid sram -layers {met4 met5}
-define_pdn_grid -name partition -macro -cells {iso_partition} -halo 5.0
+define_pdn_grid -name partition -macro -cells [list $partition_cell] -halo 5.0
 add_pdn_connect -grid partition -layers {met4 met5}
 pdngen
 

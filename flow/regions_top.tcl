@@ -39,7 +39,7 @@ proc fence {name box insts} {
 # Top of the partition row, under the broadcast band
 set partition_top 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "iso_partition"} {
+    if {[[$inst getMaster] getName] eq $::partition_cell} {
         set partition_top [expr {max($partition_top, [microns [[$inst getBBox] yMax]])}]
     }
 }
@@ -96,7 +96,7 @@ foreach {column_x column_banks} [lsort -stride 2 -integer -index 0 $columns] {
 
 # Reset stage of each partition beside the partition's reset pin
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "iso_partition"} continue
+    if {[[$inst getMaster] getName] ne $::partition_cell} continue
     regexp {(\d+)$} [$inst getName] -> number
     set pin [[$inst findITerm rst_n] getBBox]
     set x [microns [$pin xCenter]]

@@ -1,6 +1,9 @@
 # Libraries, design and constraints
 
 set level $::env(LEVEL)
+# Kind of level and the design's suffix, empty for the released design and _l2 for the two-lane derivative
+if {![regexp {^(iso_partition|kasama_gmt)(.*)$} $level -> base variant]} { error "setup: no level $level" }
+set partition_cell iso_partition$variant
 set work $::env(WORK)
 file mkdir $work $work/reports
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -8,7 +11,7 @@ set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 # Routing layers and scan chains of each level, the chains as clock and scan port bits
 # Each chain walks its stripe of the level in columns, down and up in turn. The partition's 1,200 flip-flops a chain
 # on 860 um of height are nearest in 8 columns of about 18 um, where a link is some 6 um across and 6 um along.
-if {$level eq "iso_partition"} {
+if {$base eq "iso_partition"} {
     set top_layer met4
     set clock_layers {met3 met4}
     set chains {clk {0 1 2 3}}

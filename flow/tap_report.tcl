@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "iso_partition"} continue
+    if {[[$inst getMaster] getName] ne $::partition_cell} continue
     set pin [$inst findITerm clk]
     set driver ""
     foreach iterm [[$pin getNet] getITerms] {

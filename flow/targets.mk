@@ -9,7 +9,7 @@ HOLD_BUFFER_AREA_MAX_PCT := 2.0
 
 # Level, inputs and results
 # TARGET_LEVEL=iso_partition measures the routed partition alone, from its own clock pin.
-TARGET_LEVEL ?= kasama_gmt
+TARGET_LEVEL ?= $(TOP_CELL)
 TARGET_FLOW ?= $(FLOW)
 TARGET_CONSTRAINTS ?= constraints
 TARGETS ?= $(FLOW)/targets
@@ -25,7 +25,7 @@ target_lefs = $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(CELLS)/lef/sky130_fd_
 # One session of a mode and corner, with $(1) the script, $(2) the mode, $(3) the corner and $(4) the log
 # The sessions time the sign-off modes, so the flow's switches for free test pins and driverless views stay unset.
 target_session = env -u TEST_PINS_FREE -u VIEWS_WITHOUT_DRIVERS TARGET_FLOW=$(TARGET_FLOW) LEVEL=$(TARGET_LEVEL) \
-	MODE=$(2) CORNER=$(3) SDC=$(TARGET_CONSTRAINTS)/$(TARGET_LEVEL).$(2).sdc OUT=$(TARGETS)/$(TARGET_LEVEL) \
+	MODE=$(2) CORNER=$(3) SDC=$(TARGET_CONSTRAINTS)/$(patsubst %$(SUFFIX),%,$(TARGET_LEVEL)).$(2).sdc OUT=$(TARGETS)/$(TARGET_LEVEL) \
 	PARTITIONS="$(TARGET_PARTITIONS)" LEFS="$(target_lefs)" \
 	LIBERTY="$(TARGET_LIBERTY_$(3)) $(TARGET_FLOW)/views/$(SRAM).lib" $(call run_layout,$(1),$(4))
 
@@ -58,7 +58,7 @@ flat-timing:
 PICTURES := runs/pictures
 PICTURE_TOP_DEF ?= $(TOP)/layout/final.def
 PICTURE_PART_DEF ?= $(PART)/layout/final.def
-picture_lefs = $(foreach lef,$(CELL_LEF) $(VIEWS)/$(SRAM).lef $(PART_VIEWS)/iso_partition.lef,--lef $(lef))
+picture_lefs = $(foreach lef,$(CELL_LEF) $(VIEWS)/$(SRAM).lef $(PART_VIEWS)/$(PART_CELL).lef,--lef $(lef))
 
 .PHONY: pictures pictures-top pictures-part
 pictures: pictures-top pictures-part
@@ -68,11 +68,11 @@ picture_marks := --mark "spare cell groups=spare_*"
 
 pictures-top: | $(CELL_LEF) $(VIEWS)/$(SRAM).lef
 	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --group "reset stages=u_*reset*" \
-		$(picture_marks) --png $(PICTURES)/top_routed.png
+		$(picture_marks) --png $(PICTURES)/top$(SUFFIX)_routed.png
 	python3 scripts/layout_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --group "reset stages=u_*reset*" \
-		$(picture_marks) --width 480 --png $(PICTURES)/top_small.png
-	python3 scripts/clock_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --tap 'u_part*/clk' --png $(PICTURES)/top_clock.png
+		$(picture_marks) --width 480 --png $(PICTURES)/top$(SUFFIX)_small.png
+	python3 scripts/clock_picture.py --def $(PICTURE_TOP_DEF) $(picture_lefs) --tap 'u_part*/clk' --png $(PICTURES)/top$(SUFFIX)_clock.png
 
 pictures-part: | $(CELL_LEF)
 	python3 scripts/layout_picture.py --def $(PICTURE_PART_DEF) --lef $(CELL_LEF) $(picture_marks) \
-		--png $(PICTURES)/partition_routed.png
+		--png $(PICTURES)/partition$(SUFFIX)_routed.png

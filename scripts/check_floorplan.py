@@ -79,6 +79,21 @@ TOP_TARGETS = {
         "max_distance_um": 300.0,
     },
 }
+
+
+# The two-lane derivative: two lanes in the partition, and the outline that its height gives at the released width
+DERIVATIVE_PARTITION_MAX_AREA_MM2 = 0.2481
+
+
+def derivative_targets(targets, partition):
+    targets = dict(targets)
+    if partition:
+        targets["max_area_mm2"] = DERIVATIVE_PARTITION_MAX_AREA_MM2
+        targets["spares"] = dict(targets["spares"],
+                                 regions={region: "partition" for region in ("lane0", "lane1", "sort")})
+    return targets
+
+
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_(\d+)_(\w+)$")
@@ -236,10 +251,10 @@ def number_in(name):
 
 def flow_top_layer(level):
     text = open("flow/setup.tcl").read()
-    block = re.search(r'if \{\$level eq "iso_partition"\} \{(.*?)\} else \{(.*?)\}', text, re.S)
+    block = re.search(r'if \{\$base eq "iso_partition"\} \{(.*?)\} else \{(.*?)\}', text, re.S)
     part = re.search(r"set top_layer (\S+)", block.group(1)).group(1)
     top = re.search(r"set top_layer (\S+)", block.group(2)).group(1)
-    return part if level == PARTITION else top
+    return part if level.startswith(PARTITION) else top
 
 
 def check_outline(report, layout, targets, level):
@@ -247,7 +262,7 @@ def check_outline(report, layout, targets, level):
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = max(width, height) / min(width, height)
     area = width * height / 1e6
-    if level == PARTITION:
+    if level.startswith(PARTITION):
         report.check("outline", area <= targets["max_area_mm2"],
                      f"die {width:.2f} by {height:.2f} um, {area:.4f} mm2 (at most {targets['max_area_mm2']})")
         return
@@ -281,12 +296,12 @@ def check_utilization(report, layout, macros, targets, level):
             cells += width * height
         elif component["master"] == SRAM:
             srams += width * height
-        elif component["master"] == PARTITION:
+        elif component["master"].startswith(PARTITION):
             partitions.append(box_of(component, macros))
     if unknown:
         report.check("utilization", False, f"no LEF for {', '.join(sorted(unknown))}")
         return
-    if level == PARTITION:
+    if level.startswith(PARTITION):
         utilization = cells / core_area
         report.check("utilization", utilization <= targets["utilization"],
                      f"cells and taps {cells:.0f} um2 over the core {core_area:.0f} um2 = {100 * utilization:.1f}% "
@@ -358,7 +373,7 @@ def check_pins(report, layout, targets, level):
     report.check("pin pitch", not crowded, "; ".join(crowded[:5] + spans))
 
     pins = layout["pins"]
-    if level == PARTITION:
+    if level.startswith(PARTITION):
         clock = pins.get("clk")
         middle = (die[0] + die[2]) / 2
         report.check("clock pin", clock is not None and abs(clock["x"] - middle) <= 5.0,
@@ -383,7 +398,7 @@ def check_macros(report, layout, macros, targets, level):
     die = layout["die"]
     grid = 1.0 / layout["scale"] * 5
     blocks = {n: c for n, c in components.items() if macros.get(c["master"], {}).get("class", "").startswith("BLOCK")}
-    if level == PARTITION:
+    if level.startswith(PARTITION):
         report.check("macros", not blocks, f"{len(blocks)} macros in the partition")
         return
     outside, off_grid, overlapping = [], [], []
@@ -402,7 +417,7 @@ def check_macros(report, layout, macros, targets, level):
                  f"{len(blocks)} macros, {len(outside)} outside the die, {len(off_grid)} off the grid, {len(overlapping)} overlaps")
 
     # Partitions: one upright row, numbered west to east
-    parts = sorted((number_in(n), n) for n, c in blocks.items() if c["master"] == PARTITION)
+    parts = sorted((number_in(n), n) for n, c in blocks.items() if c["master"].startswith(PARTITION))
     orients = {components[n]["orient"] for _, n in parts}
     xs = [components[n]["x"] for _, n in parts]
     ys = {components[n]["y"] for _, n in parts}
@@ -464,7 +479,7 @@ def check_keepouts(report, layout, macros, targets, level):
     report.check("keep-outs", not inside, f"{len(inside)} cells within {halo} um of a macro" + "".join(f"; {n}" for n in inside[:3]))
 
     # The gaps between SRAMs keep logic out softly: the registers of the macros' side pins may stand there
-    if level != PARTITION:
+    if not level.startswith(PARTITION):
         gap_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in soft)
         logic_area = sum(macros[components[n]["master"]]["size"][0] * macros[components[n]["master"]]["size"][1] for n in in_gaps)
         share = logic_area / gap_area if gap_area else 1.0
@@ -485,7 +500,7 @@ def check_layers(report, layout, targets, level):
     report.check("layers used", not above, f"pins and supply wires on {', '.join(sorted(used))}"
                  + (f"; above {expected}: {', '.join(above)}" if above else ""))
     supply = {n: layout["pins"].get(n, {}).get("layers", set()) for n in ("VPWR", "VGND")}
-    want = {"met4"} if level == PARTITION else {"met5"}
+    want = {"met4"} if level.startswith(PARTITION) else {"met5"}
     report.check("power pins", all(layers == want for layers in supply.values()),
                  f"VPWR on {sorted(supply['VPWR'])}, VGND on {sorted(supply['VGND'])}, expected {sorted(want)}")
 
@@ -548,7 +563,7 @@ def trace_scan(layout, macros):
                     out.append(pin)
                 elif owner in flops and pin == "SCD":
                     nexts.append(owner)
-                elif owner in components and components[owner]["master"] == PARTITION and pin.startswith("scan_in["):
+                elif owner in components and components[owner]["master"].startswith(PARTITION) and pin.startswith("scan_in["):
                     into.append(f"{owner}/{pin}")
                 elif owner in components and repeater.search(components[owner]["master"]):
                     for output in ("X", "Y"):
@@ -592,7 +607,7 @@ def check_scan(report, scan, targets, level):
     driver = scan["driver"]
 
     # Chains through the partitions at the top
-    if level != PARTITION:
+    if not level.startswith(PARTITION):
         through = [i for i, (order, end) in chains.items() if "/" in end]
         report.check("partition chains", len(through) == targets["partition_chains"],
                      f"{len(through)} scan inputs lead into partitions (expected {targets['partition_chains']})")
@@ -698,7 +713,7 @@ def check_spare_groups(report, layout, macros, plan, groups, misnamed, centres):
 
     # One channel group in each channel between partitions, numbered from the west
     if "channel" in plan["regions"]:
-        parts = sorted(box_of(c, macros) for c in components.values() if c["master"] == PARTITION and PARTITION in macros)
+        parts = sorted(box_of(c, macros) for c in components.values() if c["master"].startswith(PARTITION) and any(m.startswith(PARTITION) for m in macros))
         channels = list(zip(parts, parts[1:]))
         if not channels:
             faults.append("no channels between partitions for the channel groups")
@@ -1000,7 +1015,8 @@ def check_spares(report, layout, macros, targets, scan, used=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=[PARTITION, "kasama_gmt"])
+    parser.add_argument("--level", required=True,
+                        choices=[PARTITION, "kasama_gmt", f"{PARTITION}_l2", "kasama_gmt_l2"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro, beside the kit's cells")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one key and reason a line")
@@ -1016,7 +1032,9 @@ def main():
 
     scope = f"floorplan.{args.level}" + ".routed" * args.routed
     report = Report(scope, read_pending(args.pending, scope))
-    targets = PARTITION_TARGETS if args.level == PARTITION else TOP_TARGETS
+    targets = PARTITION_TARGETS if args.level.startswith(PARTITION) else TOP_TARGETS
+    if args.level.endswith("_l2"):
+        targets = derivative_targets(targets, args.level.startswith(PARTITION))
     print(f"check_floorplan: {args.level} from {args.def_file}", flush=True)
     try:
         macros = read_lef([KIT_LEF] + args.lef)

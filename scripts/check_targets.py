@@ -79,7 +79,7 @@ def read_constraints(path):
 
 
 def check_clock(args, judge, lines):
-    top = args.level == TOP
+    top = args.level.startswith(TOP)
     partitions = args.partitions.split() if top else []
     hold = None
     lines += [
@@ -123,7 +123,7 @@ def check_clock(args, judge, lines):
                 spread = max(taps) - min(taps)
                 judge.at_most(spread, args.tap_spread, "tap spread", session)
                 tap_spread = f"{spread:.3f}"
-            for name in ("registers", "insertion_late_ns", f"group.{TOP}.skew_ns"):
+            for name in ("registers", "insertion_late_ns", f"group.{args.level}.skew_ns"):
                 judge.figure(figures, f"{FABRIC_CLOCK}.{name}", session)
 
         slews, limits = [], []
@@ -153,7 +153,7 @@ def check_clock(args, judge, lines):
 
         if top and number(figures.get(f"{FABRIC_CLOCK}.insertion_late_ns")) is not None:
             notes.append(f"{session}: {FABRIC_CLOCK} insertion {figures[f'{FABRIC_CLOCK}.insertion_late_ns']} ns, "
-                         f"skew {figures.get(f'{FABRIC_CLOCK}.group.{TOP}.skew_ns', '?')} ns over "
+                         f"skew {figures.get(f'{FABRIC_CLOCK}.group.{args.level}.skew_ns', '?')} ns over "
                          f"{figures.get(f'{FABRIC_CLOCK}.registers', '?')} registers")
         data = int(figures.get(f"{clock}.clock_as_data", "0"))
         if data:
@@ -197,7 +197,7 @@ def check_clock(args, judge, lines):
 
 
 def check_timing(args, judge, lines):
-    top = args.level == TOP
+    top = args.level.startswith(TOP)
     partitions = args.partitions.split() if top else []
     header = ["session", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "worst setup endpoint", "worst hold endpoint"]
     rows, boundary, conditions = [], [], []

@@ -10,13 +10,14 @@ file mkdir $out
 puts "targets: $session from $flow"
 
 # Name the netlists and parasitics, the partition's once for each of its instances
+regexp {^(iso_partition|kasama_gmt)(.*)$} $level -> base variant
 set partitions {}
-if {$level ne "iso_partition"} { set partitions $::env(PARTITIONS) }
+if {$base ne "iso_partition"} { set partitions $::env(PARTITIONS) }
 set netlists [list $flow/$level/layout/final.v]
 set parasitics [dict create {} $flow/$level/layout/final.$corner.spef]
 if {[llength $partitions]} {
-    lappend netlists $flow/iso_partition/layout/final.v
-    foreach instance $partitions { dict set parasitics $instance $flow/iso_partition/layout/final.$corner.spef }
+    lappend netlists $flow/iso_partition$variant/layout/final.v
+    foreach instance $partitions { dict set parasitics $instance $flow/iso_partition$variant/layout/final.$corner.spef }
 }
 
 # Stop on a missing input, which would otherwise time as an ideal wire or an unlinked cell

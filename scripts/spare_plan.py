@@ -22,7 +22,7 @@ PLAN_REACH_UM = 240.0
 PARTITION_REACH_UM = 280.0
 
 # Logic cells that one group stands for, which sets the least number of groups of a region
-CELLS_PER_GROUP = {"kasama_gmt": 600, PARTITION: 4000}
+CELLS_PER_GROUP = {"top": 600, "partition": 4000}
 
 # Cells of each mix, by kind
 GATES = [("nand2", "nand2_1"), ("nor2", "nor2_1"), ("inv", "inv_2"), ("mux2", "mux2_1"), ("xor2", "xor2_1"),
@@ -68,7 +68,7 @@ def read_def(path, sizes):
             width, height = height, width
         left, bottom = int(x) / scale, int(y) / scale
         entry = (name.replace("\\", ""), master, left, bottom, width, height)
-        if master in (PARTITION, SRAM):
+        if master.startswith(PARTITION) or master == SRAM:
             macros.append(entry)
         elif not NOT_LOGIC.search(master) and not name.startswith("spare_"):
             cells.append(entry)
@@ -215,7 +215,7 @@ def free_places(die, macros, step=10.0):
     grid = np.array([(x, y) for x in xs for y in ys])
     free = np.ones(len(grid), bool)
     for _, master, left, bottom, width, height in macros:
-        keep = KEEP_UM[master]
+        keep = KEEP_UM[PARTITION if master.startswith(PARTITION) else master]
         inside = ((grid[:, 0] > left - keep) & (grid[:, 0] < left + width + keep)
                   & (grid[:, 1] > bottom - keep) & (grid[:, 1] < bottom + height + keep))
         free &= ~inside
@@ -229,7 +229,7 @@ def within(points, box):
 
 def top_plan(die, cells, macros, places):
     """Groups of each region of the top, and one at mid-height in each channel between partitions"""
-    partitions = sorted(m for m in macros if m[1] == PARTITION)
+    partitions = sorted(m for m in macros if m[1].startswith(PARTITION))
     srams = [m for m in macros if m[1] == SRAM]
     row_bottoms = sorted({m[3] for m in srams})
     row_middles = [y + srams[0][5] / 2 for y in row_bottoms]
@@ -280,7 +280,7 @@ def top_plan(die, cells, macros, places):
             continue
         region_points = points[mine]
         region_places = places[room]
-        least = math.ceil(len(region_points) / CELLS_PER_GROUP["kasama_gmt"])
+        least = math.ceil(len(region_points) / CELLS_PER_GROUP["top"])
         chosen = greedy_cover(region_points, region_places, PLAN_REACH_UM, placed)
         fewer = fewest(region_points, placed, region_places, PLAN_REACH_UM, least, len(chosen) - 1)
         if fewer is not None:
@@ -312,7 +312,8 @@ def partition_plan(die, cells, places):
     points = centres(cells)
     units = [partition_unit(cell[0]) for cell in cells]
     groups = []
-    for unit in [f"lane{n}" for n in range(5)] + ["sort"]:
+    lanes = sorted({unit for unit in units if unit and unit.startswith("lane")}, key=lambda unit: int(unit[4:]))
+    for unit in lanes + ["sort"]:
         mine = np.array([u == unit for u in units])
         if not mine.any():
             raise SystemExit(f"spares: no cells of {unit} in the partition")
@@ -323,7 +324,7 @@ def partition_plan(die, cells, places):
     labels = [g[0] for g in groups]
     seeds = [g[3] for g in groups]
     named = np.array([u is not None for u in units])
-    least = math.ceil(len(points) / CELLS_PER_GROUP[PARTITION])
+    least = math.ceil(len(points) / CELLS_PER_GROUP["partition"])
     while True:
         chosen, reach = minimax(points, [], seeds, places)
         if reach <= PARTITION_REACH_UM and len(chosen) >= least:
@@ -367,7 +368,8 @@ def cluster(group, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=[PARTITION, "kasama_gmt"])
+    parser.add_argument("--level", required=True,
+                        choices=[PARTITION, "kasama_gmt", f"{PARTITION}_l2", "kasama_gmt_l2"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True, help="table of the spare cells, one a line")
@@ -386,7 +388,7 @@ def main():
         cells = [cell for cell, out in zip(cells, over) if not out]
     # Groups stand clear of the macros' pins and of the fenced boxes, which leave no room for a later diode
     places = free_places(die, macros + fences)
-    if args.level == PARTITION:
+    if args.level.startswith(PARTITION):
         groups = partition_plan(die, cells, places)
     else:
         groups = top_plan(die, cells, macros, places)

@@ -36,6 +36,8 @@ help:
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
 	@echo "bench-event-count        the bench's run of 8,192 events, which reads the event counter past bit 13"
+	@echo "bench-read-once          the bench with the read-once check on the released, 1.3 and derivative sources"
+	@echo "l2-TARGET                any target for the two-lane derivative (iso_partition_l2, kasama_gmt_l2)"
 	@echo "eco-layout final-eco     ECO of the routed top in ECO_FROM: synthesis, spare mapping, metal-only stage, GDS"
 	@echo "check-eco-layers         GDS XOR of the ECO against its base on the whole die, where only metal may differ"
 	@echo "check-eco-layers-window  the same within the ECO's window, as CI runs it"
@@ -105,7 +107,7 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL) $(DESIGN_SOURCES)
 # the top and the ECO, and the project's own checks
 # It runs outside continuous integration and goes on after a failure, so that its log names every miss.
 PROJECT_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
-	equiv-top scan-top reset-x-top clock-targets flat-timing bench-event-count
+	equiv-top scan-top reset-x-top clock-targets flat-timing bench-read-once
 ECO_CHECKS := check-eco-points check-eco-layers check-layers-fault equiv-eco-diff equiv-eco-diff-shift \
 	equiv-eco-diff-shift-fault equiv-eco scan-eco reset-x-eco clock-targets-eco flat-timing-eco check-spares-eco \
 	check-spares-eco-fault
@@ -141,14 +143,26 @@ signoff:
 bench-event-count:
 	scripts/run_bench.sh event_count
 
+# The bench's runs with the read-once check, which watches the SRAMs' read ports and so stays out of sign-off's
+# bench: the released sources with the event-count run, the 1.3 sources, and the derivative's with its own
+# event-count run
+.PHONY: bench-read-once
+bench-read-once: eco-sources l2-sources
+	scripts/run_bench.sh workload spacing outage edges cancel random core_reset overwrite hot limits ahb resets event_count
+	scripts/run_bench.sh --sources $(ECO_SOURCES)
+	scripts/run_bench.sh --sources $(L2_SOURCES) $$(ls tests/cases_l2) ahb resets ports switch event_count
+
 # Continuous integration
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-part
 	$(MAKE) check-top
-	$(MAKE) bench-event-count
+	$(MAKE) bench-read-once
 	$(MAKE) equiv-part scan-part reset-x-part
 	$(MAKE) ci-flow
 	$(MAKE) equiv-top scan-top reset-x-top
 	$(MAKE) final-top
 	$(MAKE) ci-eco
+	$(MAKE) DESIGN=l2 check-part check-top
+	$(MAKE) DESIGN=l2 ci-flow
+	$(MAKE) DESIGN=l2 equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top

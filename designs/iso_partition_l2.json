@@ -55,17 +55,17 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=spacing",
-      "+test=outage",
-      "+test=overwrite",
-      "+test=edges",
-      "+test=cancel",
-      "+test=random",
-      "+test=core_reset",
+      "+test=spacing,disable_latest,short_bursts",
+      "+test=outage,overwrite,late_burst",
+      "+test=edges,cancel,silent_port",
+      "+test=random,random_skew,early_burst",
+      "+test=core_reset,port_enable,reset_between",
       "+test=hot",
       "+test=limits",
       "+test=ahb",
-      "+test=resets"
+      "+test=resets",
+      "+test=ports",
+      "+test=switch"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,5 +1,6 @@
 # Kasama-GMT reference model
 
+import argparse
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -26,6 +27,11 @@ SWEEP_SLOTS = 14
 SWEEP_TO_OUTPUT = LATENCY - SWEEP_START
 SWEEP_SPACING = 16
 
+# Map banks, the local words of an event in each, and the scheduler's store of slot masks
+BANKS = 12
+BANK_WORDS = 14
+STORE_ENTRIES = 3
+
 # Status bits in bit 63 of places 0 to 6: the enable value, suspect, map miss and port miss
 STATUS_SUSPECT = 4
 STATUS_MAP_MISS = 5
@@ -44,6 +50,15 @@ CASE_WRITE_WINDOW = 24
 CORE_RELEASE_EDGES = 4
 
 TOP_ID = 0x4B470005
+
+
+def set_lanes(lanes):
+    """Set the lane count of a partition, 5 as released or 2 for the derivative, and with it the ID register."""
+    global LANES, TOP_ID
+    if not 1 <= lanes <= 6:
+        raise ValueError(f"{lanes} lanes, the design takes 1 to 6")
+    LANES = lanes
+    TOP_ID = 0x4B470000 | lanes
 
 
 class InterfaceError(Exception):
@@ -299,6 +314,17 @@ def needed_words(row, column):
     first = ((column - 2) % COLUMNS) // 6
     rows = [r for r in range(row - 2, row + 3) if 0 <= r < ROWS]
     return {word_location(r, w) for r in rows for w in (first, (first + 1) % 6)}
+
+
+def need_slots(words, registers):
+    """Return the need mask of a burst for each local word, bit b for bank b, from its muons of quality above 0."""
+    slots = [0] * BANK_WORDS
+    for word in words:
+        muon = decode_muon(word)
+        if muon.quality:
+            for bank, local in needed_words(*extrapolate(muon, registers)):
+                slots[local] |= 1 << bank
+    return slots
 
 
 def window_sums(sums, row, column):
@@ -604,6 +630,12 @@ class Sweep:
     epoch: int
     enabled: int
     port_miss: bool
+    reads: list = field(default_factory=list)
+    ring_slot: int = None
+
+    @property
+    def read_mask(self):
+        return sum(mask << BANKS * local for local, mask in enumerate(self.reads))
 
 
 @dataclass
@@ -648,6 +680,50 @@ def scheduler_sweeps(need, wait_of, resets, cycles):
         else:
             age, arrived = age + 1, arrived | incoming | absent
     return sweeps
+
+
+def sweep_reads(streams, sweeps, resets, cycles):
+    """Replay the scheduler's slot store and give each sweep the banks that it reads in each slot it issues.
+
+    streams holds (need_valid cycle, partition, need mask of each local word). A partition's stream writes local
+    word k into store entry k mod 3 in the k-th cycle after its need_valid, and a sweep issues slot k in the k-th
+    cycle after its start from entry k mod 3, which it clears in the same edge. The SRAM takes each read two edges
+    after its issue, so a core reset in the line after the issue loses it, and the reset clears store and streams."""
+    starts = {sweep.start: sweep for sweep in sweeps}
+    arriving = {}
+    for cycle, port, slots in streams:
+        arriving.setdefault(cycle, []).append((port, slots))
+    active = {}
+    store = [0] * STORE_ENTRIES
+    issuing = None
+    for cycle in range(cycles):
+        if cycle in resets:
+            active, store, issuing = {}, [0] * STORE_ENTRIES, None
+            continue
+
+        # issue the slot of this cycle
+        if cycle in starts:
+            issuing = starts[cycle]
+        if issuing is not None:
+            local = len(issuing.reads)
+            entry = local % STORE_ENTRIES
+            if cycle + 1 in resets:
+                issuing = None
+            else:
+                issuing.reads.append(store[entry])
+                if len(issuing.reads) == SWEEP_SLOTS:
+                    issuing = None
+            store[entry] = 0
+
+        # write the streams' masks
+        for port, slots in arriving.get(cycle, []):
+            active[port] = (cycle, slots)
+        for port, (first, slots) in list(active.items()):
+            local = cycle - first
+            if local >= BANK_WORDS:
+                del active[port]
+            else:
+                store[local % STORE_ENTRIES] |= slots[local]
 
 
 def sweep_words(sweeps, resets, map_good):
@@ -696,6 +772,8 @@ class Model:
         self.in_use = []
         self.switches = []
         self.need = []
+        self.streams = []
+        self.burst_slots = {}
         self.resets = []
         self.delays = []
         self.writers = []
@@ -721,6 +799,7 @@ class Model:
         self.registers.reset()
         self.resets.append(cycle)
         self.need = [(need, port) for need, port in self.need if need < cycle]
+        self.streams = [stream for stream in self.streams if stream[0] < cycle]
         accept_from = cycle + CORE_RELEASE_EDGES
         self.clear(accept_from, accept_from - 1)
 
@@ -749,6 +828,9 @@ class Model:
             if burst:
                 self.collector.add(burst[0], port, burst[1])
                 self.need.append((burst[0] + NEED_DELAY, port))
+                slots = need_slots(burst[1], self.registers.partitions[port])
+                self.streams.append((burst[0] + NEED_DELAY, port, slots))
+                self.burst_slots[id(burst[1])] = slots
         self.pending += self.collector.collect(cycle, self.in_use)
 
         # writes that the core side takes in this cycle
@@ -812,10 +894,19 @@ class Model:
             need[cycle] = need.get(cycle, 0) | 1 << port
         resets = set(self.resets)
         self.sweeps = scheduler_sweeps(need, self.wait_value, resets, cycles)
+        sweep_reads(self.streams, self.sweeps, resets, cycles)
+
+        def paired(start, until):
+            delay = self.delays[max(0, min(start - 3, len(self.delays) - 1))]
+            return self.writers[self.epoch_of(start)].paired_at(start, delay, until)
 
         def map_good(start, until):
-            delay = self.delays[max(0, min(start - 3, len(self.delays) - 1))]
-            return self.writers[self.epoch_of(start)].paired_at(start, delay, until) is not None
+            return paired(start, until) is not None
+
+        # The scheduler reads the slot of the map that pairs at the sweep start, or slot 0 where none does
+        for sweep in self.sweeps:
+            found = paired(sweep.start, sweep.start)
+            sweep.ring_slot = found.slot if found else None
 
         events = {event.cycle0 + LATENCY: event for event in self.events}
         self.words = []
@@ -842,10 +933,32 @@ class Model:
             want = event.enabled | (not event.map_good) << STATUS_MAP_MISS | event.missed_port << STATUS_PORT_MISS
             if word.status != want or not word.compare:
                 raise AssertionError(f"word of cycle {word.cycle}: status {word.status:#04x}, the event gives {want:#04x}")
+        self.check_reads()
         counts = self.sweep_counts()
         registers = self.registers
         if counts != (registers.events, registers.map_misses, registers.port_misses):
             raise AssertionError(f"sweeps count {counts}, events {registers.events, registers.map_misses, registers.port_misses}")
+
+    def check_reads(self):
+        """Within the interface each sweep issues all 14 slots, unless a core reset cuts it, and reads in them
+        the words that its event's lanes need. A core reset before the word is out takes the event away."""
+        starts = {event.cycle0 + SWEEP_START: event for event in self.events}
+        for sweep in self.sweeps:
+            issued = len(sweep.reads)
+            cut = any(sweep.start < line <= sweep.start + SWEEP_SLOTS for line in self.resets)
+            if issued > SWEEP_SLOTS or (issued < SWEEP_SLOTS and not cut):
+                raise AssertionError(f"the sweep of cycle {sweep.start} issues {issued} slots")
+            event = starts.get(sweep.start)
+            if event is None:
+                if not any(sweep.start < line <= sweep.start + SWEEP_TO_OUTPUT for line in self.resets):
+                    raise AssertionError(f"no event has the sweep of cycle {sweep.start}")
+                continue
+            want = [0] * BANK_WORDS
+            for words in event.bursts.values():
+                for local, mask in enumerate(self.burst_slots[id(words)]):
+                    want[local] |= mask
+            if sweep.reads != want[:issued]:
+                raise AssertionError(f"the sweep of cycle {sweep.start} reads other words than its event needs")
 
     def sweep_counts(self):
         """EVENTS, MAP_MISSES and PORT_MISSES since the last core reset, by the sweeps."""
@@ -912,6 +1025,17 @@ def status_line(word):
     return f"{word.cycle:08x}{word.compare << STATUS_COMPARE | word.status:02x}"
 
 
+# A need.hex line holds a sweep's start cycle in 8 digits, the number of slots it issues in 1, then 2 digits
+# with bit 4 set where the ring slot that it reads is known and that slot in bits 3:0, then 42 digits with
+# the banks it reads in each slot, bit 12k + b for bank b in slot k.
+RING_SLOT_KNOWN = 4
+
+
+def need_line(sweep):
+    slot = 0 if sweep.ring_slot is None else 1 << RING_SLOT_KNOWN | sweep.ring_slot
+    return f"{sweep.start:08x}{len(sweep.reads):x}{slot:02x}{sweep.read_mask:042x}"
+
+
 def check_case(directory):
     """Run the model on a case's files and return a list of mismatches."""
     directory = Path(directory)
@@ -921,12 +1045,15 @@ def check_case(directory):
     expect = [(int(line[:8], 16), int(line[8:], 16)) for line in read_hex(directory / "expect.hex")]
     final = read_accesses(directory / "final.hex")
     status = read_hex(directory / "status.hex") if (directory / "status.hex").exists() else None
+    need = read_hex(directory / "need.hex") if (directory / "need.hex").exists() else None
 
     problems = []
     if meta != [len(stimulus), len(expect), len(config), len(final)]:
         problems.append(f"meta.hex {meta} does not match the files")
     if status is None:
         problems.append("no status.hex")
+    if need is None:
+        problems.append("no need.hex")
 
     # Check writes during the stimulus at both ends of the window in which the bench takes them.
     delays = (0, CASE_WRITE_WINDOW) if any(line.write for line in stimulus) else (0,)
@@ -939,6 +1066,8 @@ def check_case(directory):
             outputs = [(word.cycle, word.data) for word in model.words if word.compare]
         if status is not None and [status_line(word) for word in model.words] != status:
             problems.append(f"status.hex differs from the model's {len(model.words)} words{when}")
+        if need is not None and [need_line(sweep) for sweep in model.sweeps] != need:
+            problems.append(f"need.hex differs from the model's {len(model.sweeps)} sweeps{when}")
         if outputs != expect:
             problems.append(f"{len(outputs)} outputs from the model{when}, {len(expect)} expected")
             for got, want in zip(outputs, expect):
@@ -952,8 +1081,13 @@ def check_case(directory):
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Check case folders against the model.")
+    parser.add_argument("--lanes", type=int, default=LANES, help="lanes a partition (default 5)")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    set_lanes(arguments.lanes)
     failed = 0
-    for name in sys.argv[1:]:
+    for name in arguments.cases:
         problems = check_case(name)
         print(f"{name}: {'ok' if not problems else 'FAILED'}")
         for problem in problems:

@@ -12,8 +12,19 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import kasama_model as km
 
 ROOT = Path(__file__).resolve().parent.parent
+
+# Lane counts of the released design and of the derivative; the checks run at each in turn
+LANE_COUNTS = (5, 2)
 CASES = ROOT / "tests" / "cases"
 SCRATCH = ROOT / "build" / "model" / "regenerated"
+
+
+def use_lanes(lanes):
+    global CASES, SCRATCH
+    import gen_cases
+    gen_cases.set_lanes(lanes)
+    CASES = gen_cases.case_folder(lanes)
+    SCRATCH = ROOT / "build" / "model" / f"regenerated_l{lanes}"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--expect-window-sum", type=int, default=31,
@@ -179,7 +190,8 @@ def isolation_and_rank():
 # Cancel and sort
 
 def cancel_of(placed):
-    muons = [[muon(quality=0)] * km.LANES for _ in range(4)]
+    # The cancel rule does not depend on the lane count, so five lanes serve both
+    muons = [[muon(quality=0)] * 5 for _ in range(4)]
     for partition, lane, item in placed:
         muons[partition][lane] = item
     return km.cancelled(muons)
@@ -224,8 +236,11 @@ def sort_order_and_output_word():
     entries = [km.Entry(p, lane, muon(pt=30 + (p + lane) % 2, quality=1), rank=30 + (p + lane) % 2)
                for p in range(4) for lane in range(km.LANES)]
     order = [(e.partition, e.lane) for e in km.sort_entries(entries)]
-    expect(order[:6], [(0, 1), (0, 3), (1, 0), (1, 2), (1, 4), (2, 1)])
-    expect(order[-1], (3, 3))
+    if km.LANES == 5:
+        expect(order[:6], [(0, 1), (0, 3), (1, 0), (1, 2), (1, 4), (2, 1)])
+        expect(order[-1], (3, 3))
+    else:
+        expect(order, [(0, 1), (1, 0), (2, 1), (3, 0), (0, 0), (1, 1), (2, 0), (3, 1)])
 
     entry = km.Entry(2, 4, muon(pt=0x1AB, eta=-3, phi=575, charge_sign=1, charge_valid=1, quality=9),
                      window_sum=0x2CD, iso_abs=1, iso_rel=0, quiet=1, map_valid=1, rank=0x3EF)
@@ -233,7 +248,26 @@ def sort_order_and_output_word():
            | 1 << 34 | 1 << 36 | 1 << 37 | 0x2CD << 38 | 2 << 48 | 4 << 50 | 0x3EF << 53)
     expect(entry.key, 1 << 15 | 0x3EF << 5 | 1 << 3 | 3)
     expect(km.pack_output([entry]) >> 64, 0, "empty places")
-    expect(km.pack_output(entries) >> 448 & 0xFFFF_FFFF_FFFF_FFFF, entries[3 * 5 + 0].word, "place 7")
+    place_7 = entries[3 * 5 + 0] if km.LANES == 5 else entries[3 * 2 + 1]
+    expect(km.pack_output(entries) >> 448 & 0xFFFF_FFFF_FFFF_FFFF, place_7.word, "place 7")
+
+
+@check
+def merge_of_all_entries():
+    # Every lane of every partition holds a muon, and one of them is cancelled by its stronger copy next door
+    lines = stimulus(90)
+    ports = [[km.encode_muon(pt=20 + 4 * lane + port, eta=-200 + 50 * lane + 5 * port, phi=30 + 140 * port,
+                             quality=3) for lane in range(km.LANES)] for port in range(4)]
+    ports[1][0] = km.encode_muon(pt=60, eta=-200, phi=30, quality=2)
+    for port in range(4):
+        drive(lines, port, 41 - km.LANES, ports[port])
+    outputs, _, model = km.run(lines)
+    entries = model.events[0].entries
+    expect(len(entries), 4 * km.LANES - 1, "entries with one cancelled")
+    placed = [outputs[0][1] >> 64 * place & (1 << 64) - 1 for place in range(km.PLACES)]
+    expect(sum(word != 0 for word in placed), min(km.PLACES, 4 * km.LANES - 1), "places filled")
+    expect([word >> 48 & 3 for word in placed if word][:2], [3, 2], "best first")
+    assert (1, 0) not in {(e.partition, e.lane) for e in entries}, "the cancelled muon reached an entry"
 
 
 # Pairing
@@ -300,17 +334,17 @@ def words(count, base=10):
 
 @check
 def bursts_skew_and_dropped_beats():
+    # Port 0 sends two beats past a full burst, port 3 ends last; lengths and starts for each lane count
+    plan = {5: ((10, 7), (11, 5), (12, 3), (14, 2)), 2: ((10, 4), (11, 2), (12, 1), (12, 2))}[km.LANES]
     lines = stimulus(80)
-    drive(lines, 0, 10, words(7))
-    drive(lines, 1, 11, words(5, 40))
-    drive(lines, 2, 12, words(3, 60))
-    drive(lines, 3, 14, words(2, 80))
+    for port, (first, count) in enumerate(plan):
+        drive(lines, port, first, words(count, (10, 40, 60, 80)[port]))
     outputs, registers, model = km.run(lines)
-    expect([cycle for cycle, _ in outputs], [15 + km.LATENCY])
+    last = max(first + min(count, km.LANES) - 1 for first, count in plan)
+    expect([cycle for cycle, _ in outputs], [last + km.LATENCY])
     expect(registers.partitions[0].dropped_beats, 2)
     expect(sorted((e.partition, e.lane) for e in model.events[0].entries),
-           [(0, 0), (0, 1), (0, 2), (0, 3), (0, 4), (1, 0), (1, 1), (1, 2), (1, 3), (1, 4),
-            (2, 0), (2, 1), (2, 2), (3, 0), (3, 1)])
+           [(port, lane) for port, (_, count) in enumerate(plan) for lane in range(min(count, km.LANES))])
     expect((registers.port_misses, registers.map_misses, registers.events), (0, 1, 1))
 
 
@@ -318,9 +352,9 @@ def bursts_skew_and_dropped_beats():
 def silent_port_starts_two_cycles_late():
     lines = stimulus(80)
     for port in range(3):
-        drive(lines, port, 10, words(5))
+        drive(lines, port, 10, words(km.LANES))
     outputs, registers, _ = km.run(lines)
-    expect([cycle for cycle, _ in outputs], [16 + km.LATENCY])
+    expect([cycle for cycle, _ in outputs], [10 + km.LANES + 1 + km.LATENCY])
     expect(registers.port_misses, 1)
 
 
@@ -328,8 +362,8 @@ def silent_port_starts_two_cycles_late():
 def late_burst_is_refused():
     lines = stimulus(80)
     for port in range(3):
-        drive(lines, port, 10, words(5))
-    drive(lines, 3, 13, words(5))
+        drive(lines, port, 10, words(km.LANES))
+    drive(lines, 3, 13, words(km.LANES))
     try:
         km.run(lines)
     except km.InterfaceError:
@@ -349,7 +383,7 @@ def core_reset_drops_beats_and_configuration():
     for cycle in range(48, 53):
         lines[cycle].calo_valid = True
     outputs, registers, model = km.run(lines, config)
-    expect([cycle for cycle, _ in outputs], [14 + km.LATENCY, 52 + km.LATENCY])
+    expect([cycle for cycle, _ in outputs], [10 + km.LANES - 1 + km.LATENCY, 52 + km.LATENCY])
 
     # Line 51 is the first taken: its beats meet the fourth rising edge with rst_n high.
     expect(sorted(e.muon.pt for e in model.events[1].entries),
@@ -366,7 +400,7 @@ def register_map():
     registers.write(km.RING_DELAY, 0xFFFF)
     expect([registers.read(km.partition_base(p) + 0xFC) for p in range(4)], [0x85, 0x85, 0x17, 0x85])
     expect(registers.read(km.RING_DELAY), 0x1FF)
-    expect(registers.read(km.ID), 0x4B470005)
+    expect(registers.read(km.ID), {5: 0x4B470005, 2: 0x4B470002}[km.LANES])
     expect(registers.read(0x600 + km.ABS_THRESHOLD), 0x3FF)
     registers.partitions[3].dropped_beats = 5
     registers.write(0x800 + km.DROPPED_BEATS, 1)
@@ -385,8 +419,9 @@ def register_map():
 
 # Port enable
 
-def event_lines(lines, cycle0, ports, skew=(0, 0, 0, 0), count=km.LANES, base=10):
-    """Drive bursts of count words on the ports given, ending skew[p] cycles before cycle0."""
+def event_lines(lines, cycle0, ports, skew=(0, 0, 0, 0), count=None, base=10):
+    """Drive bursts of count words, L by default, on the ports given, ending skew[p] cycles before cycle0."""
+    count = count or km.LANES
     for port in ports:
         drive(lines, port, cycle0 - skew[port] - count + 1, words(count, base + 20 * port))
 
@@ -401,12 +436,12 @@ def disabled_port_gives_empty_entries():
     # Port 3 sends stronger copies of port 0's muons and leads the other ports by 2
     lines = stimulus(90)
     event_lines(lines, 40, range(3), skew=(2, 2, 2, 0))
-    drive(lines, 3, 36, words(5, 11))
+    drive(lines, 3, 41 - km.LANES, words(km.LANES, 11))
     outputs, registers, model = run_with(lines, 0x7)
     event = model.events[0]
     expect((event.cycle0, outputs[0][0]), (38, 38 + km.LATENCY), "cycle 0 and output of the enabled ports")
     expect(sorted({entry.partition for entry in event.entries}), [0, 1, 2], "partitions with entries")
-    expect(len(event.entries), 15, "entries, none cancelled")
+    expect(len(event.entries), 3 * km.LANES, "entries, none cancelled")
     expect((registers.port_misses, registers.events), (0, 1))
 
     outputs, registers, model = run_with(lines)
@@ -476,7 +511,7 @@ def switch_with_idle_links():
     expect(sorted(model.events[0].bursts), [1, 2])
 
     # A write in the cycle of a beat waits until the beat is four cycles old
-    _, _, model = run_with(lines, writes=[(58, 0x6)])
+    _, _, model = run_with(lines, writes=[(60 - min(2, km.LANES - 1), 0x6)])
     expect(model.switches, [(64, 0x6)], "switch once the last beat is four cycles old")
     expect((model.events[0].enabled, sorted(model.events[0].bursts)), (0xF, [0, 1, 2, 3]), "event at the write")
 
@@ -523,9 +558,9 @@ def switch_at_the_limit():
     # only after its link has a cycle without a beat
     lines = stimulus(200)
     drive(lines, 1, 5, words(60))
-    drive(lines, 1, 70, words(3, 90))
+    drive(lines, 1, 70, words(min(3, km.LANES), 90))
     for port in (0, 2, 3):
-        drive(lines, port, 70, words(3, 90 + port))
+        drive(lines, port, 70, words(min(3, km.LANES), 90 + port))
     _, registers, model = run_with(lines, 0xD, writes=[(10, 0xF)])
     expect(model.switches, [(42, 0xF)], "switch at the limit")
     expect(sorted(model.events[0].bursts), [0, 1, 2, 3], "event after the run")
@@ -561,7 +596,7 @@ def core_reset_enables_every_port():
 def switch_inside_an_event_is_refused():
     lines = stimulus(120)
     drive(lines, 0, 10, words(60))
-    event_lines(lines, 44, (1, 2, 3))
+    event_lines(lines, min(44, 41 + km.LANES), (1, 2, 3))
     try:
         run_with(lines, writes=[(10, 0x7)])
     except km.InterfaceError:
@@ -690,13 +725,115 @@ def status_file_difference_is_found():
     expect(km.check_case(case), ["status.hex differs from the model's 11 words"])
 
 
+# Read scheduler reads
+
+def read_model(lines, config=()):
+    return km.run(lines, config, strict=False)[2]
+
+
+@check
+def need_slots_of_a_window():
+    registers = km.PartitionRegisters()
+    word = km.encode_muon(pt=20, eta=-224 + 16 * 9, phi=16 * 20, quality=4)
+    expect(km.extrapolate(km.decode_muon(word), registers), (9, 20))
+    slots = km.need_slots([word, km.encode_muon(pt=90, eta=100, phi=7, quality=0)], registers)
+
+    # rows 7 to 11 and phi words 3 and 4: banks 3*(row % 4) + word % 3 in local 2*(row // 4) + word // 3
+    want = [0] * 14
+    for row in range(7, 12):
+        for phi_word in (3, 4):
+            want[2 * (row // 4) + 1] |= 1 << 3 * (row % 4) + phi_word % 3
+    expect(slots, want)
+
+
+@check
+def sweep_reads_the_words_of_its_event():
+    lines = stimulus(140)
+    event_lines(lines, 40, range(4), skew=(2, 1, 0, 2))
+    event_lines(lines, 56, range(4), skew=(0, 2, 2, 1))
+    model = read_model(lines)
+    expect([len(s.reads) for s in model.sweeps], [14, 14])
+    for sweep, event in zip(model.sweeps, model.events):
+        want = [0] * 14
+        for port, burst in event.bursts.items():
+            for local, mask in enumerate(km.need_slots(burst, model.registers.partitions[port])):
+                want[local] |= mask
+        expect(sweep.reads, want, f"reads of the sweep of cycle {sweep.start}")
+        assert any(sweep.reads), "a sweep that reads nothing"
+
+
+@check
+def cut_sweep_issues_the_slots_before_the_next():
+    # Port 3 ends 8 cycles late: its stream starts a second sweep 8 cycles after the first, which stops after slot 7.
+    # Port 3's local words 0 and 1 reach their store entries while the first sweep still issues slots 6 and 7 from
+    # them, so the first sweep reads them there.
+    lines = stimulus(140)
+    event_lines(lines, 40, range(3))
+    event_lines(lines, 48, (3,), base=90)
+    model = read_model(lines)
+    expect([(s.start, len(s.reads)) for s in model.sweeps], [(47, 8), (55, 14)])
+    slots = {port: stream for _, port, stream in model.streams}
+    want = [slots[0][local] | slots[1][local] | slots[2][local] for local in range(8)]
+    want[6] |= slots[3][0]
+    want[7] |= slots[3][1]
+    expect(model.sweeps[0].reads, want, "reads of the cut sweep")
+
+
+@check
+def reset_after_an_issue_loses_the_read():
+    lines = stimulus(140)
+    event_lines(lines, 40, range(4))
+    lines[50].reset = lines[51].reset = True
+    model = read_model(lines)
+    expect([len(s.reads) for s in model.sweeps], [4], "slots read before the reset in line 50")
+
+
+@check
+def next_burst_in_cycle_13_meets_the_last_slot():
+    # Port 0 ends in cycle 40 and again 14 cycles later, so its second stream's first slot comes in the cycle after
+    # the first stream's last, and each sweep reads its own event's words alone
+    lines = stimulus(160)
+    event_lines(lines, 40, range(4), count=2, base=30)
+    event_lines(lines, 56, range(4), skew=(2, 0, 0, 0), count=2, base=60)
+    model = read_model(lines)
+    starts = sorted(cycle for cycle, port, _ in model.streams if port == 0)
+    expect(starts[1] - starts[0], 14, "cycles between port 0's streams")
+    expect([(s.start, len(s.reads)) for s in model.sweeps], [(45, 14), (61, 14)])
+    for sweep, event in zip(model.sweeps, model.events):
+        want = [0] * 14
+        for burst in event.bursts.values():
+            for local, mask in enumerate(model.burst_slots[id(burst)]):
+                want[local] |= mask
+        expect(sweep.reads, want, f"reads of the sweep of cycle {sweep.start}")
+
+
+@check
+def need_line_format():
+    sweep = km.Sweep(0x1234, 0, 0xF, False, [0x801] + [0] * 12 + [0x3], 9)
+    expect(km.need_line(sweep), "00001234e19" + f"{3 << 156 | 0x801:042x}")
+    sweep.reads, sweep.ring_slot = sweep.reads[:5], None
+    expect(km.need_line(sweep)[8:11], "500")
+
+
+@check
+def need_file_difference_is_found():
+    case = SCRATCH.parent / "need_fault" / "workload"
+    shutil.rmtree(case.parent, ignore_errors=True)
+    shutil.copytree(CASES / "workload", case)
+    lines = (case / "need.hex").read_text().splitlines()
+    lines[5] = lines[5][:-1] + f"{int(lines[5][-1], 16) ^ 1:x}"
+    (case / "need.hex").write_text("\n".join(lines) + "\n")
+    expect(km.check_case(case), ["need.hex differs from the model's 160 sweeps"])
+
+
 # Constants that the testbench keeps in its own package
 
 @check
 def bench_constants_match_the_model():
+    # The derivative's copy of the package sets its own LANES, so the one in tb/ holds the released count
     text = (ROOT / "tb" / "kasama_tb_pkg.sv").read_text()
     found = dict(re.findall(r"localparam int (\w+) = (\d+);", text))
-    for name, value in (("LANES", km.LANES), ("LATENCY", km.LATENCY), ("CORE_RELEASE_EDGES", km.CORE_RELEASE_EDGES)):
+    for name, value in (("LANES", 5), ("LATENCY", km.LATENCY), ("CORE_RELEASE_EDGES", km.CORE_RELEASE_EDGES)):
         expect(int(found.get(name, -1)), value, f"{name} in the testbench package")
     bench = dict(re.findall(r"localparam int (\w+) = (\d+);", (ROOT / "tb" / "kasama_tb.sv").read_text()))
     expect(int(bench.get("CASE_WRITE_WINDOW", -1)), km.CASE_WRITE_WINDOW, "CASE_WRITE_WINDOW in the testbench")
@@ -718,9 +855,11 @@ def case_files_match_the_model():
 def cases_regenerate_identically():
     import gen_cases
     shutil.rmtree(SCRATCH, ignore_errors=True)
-    for name, generate in gen_cases.CASES.items():
+    cases = gen_cases.cases_of(km.LANES)
+    for name, generate in cases.items():
         generate(SCRATCH)
-    for name in gen_cases.CASES:
+    expect(sorted(p.name for p in CASES.iterdir() if p.is_dir()), sorted(cases), f"cases in {CASES}")
+    for name in cases:
         compare = filecmp.dircmp(SCRATCH / name, CASES / name)
         assert not (compare.diff_files or compare.left_only or compare.right_only), \
             f"{name}: {compare.diff_files + compare.left_only + compare.right_only}"
@@ -728,17 +867,20 @@ def cases_regenerate_identically():
 
 def main():
     passed = failed = 0
-    for function in checks:
-        try:
-            function()
-        except Exception as error:
-            failed += 1
-            print(f"FAIL {function.__name__}: {error}")
-            if not isinstance(error, AssertionError):
-                traceback.print_exc()
-        else:
-            passed += 1
-            print(f"PASS {function.__name__}")
+    for lanes in LANE_COUNTS:
+        use_lanes(lanes)
+        print(f"checks at L = {lanes}, cases in {CASES.relative_to(ROOT)}")
+        for function in checks:
+            try:
+                function()
+            except Exception as error:
+                failed += 1
+                print(f"FAIL {function.__name__} (L = {lanes}): {error}")
+                if not isinstance(error, AssertionError):
+                    traceback.print_exc()
+            else:
+                passed += 1
+                print(f"PASS {function.__name__} (L = {lanes})")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

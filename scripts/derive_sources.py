@@ -33,6 +33,7 @@ def main():
     args = parser.parse_args()
 
     # Copy the sources of record and apply the release patches to the copy
+    args.out.parent.mkdir(parents=True, exist_ok=True)
     work = pathlib.Path(tempfile.mkdtemp(prefix="derive.", dir=args.out.parent))
     for folder in ("rtl", "tb"):
         shutil.copytree(folder, work / folder)

@@ -895,13 +895,30 @@ the pipeline of L = 5 cycle for cycle from cycle 0, so the latency stays
 first beat comes in cycle 13 at the earliest, later than the cycle 9 for
 which the event contexts are built, so the contexts hold as they are.
 
-The model and the case generator take L. The derivative has cases of its
-own at L = 2, and the cases of L = 5 stay byte-identical. The bench runs
-at L = 2 every run of the L = 5 bench that has a meaning there, the status
-and suspect-case runs included. One run sends one port's two-beat bursts
-14 cycles apart, so that the next burst's first mask meets the last shift,
-and one sends bursts of one beat. Sign-off's bench, mutant and coverage
-checks run in the derivative's configurations.
+The model and the case generator take L (``--lanes``). The derivative
+has cases of its own in ``tests/cases_l2``, and the cases of L = 5 stay
+byte-identical. The bench runs at L = 2 every run of the 1.3 bench, with
+the status bits compared on every word and the suspect-case runs
+included, so no run is dropped. Where a run placed muons in lanes 2 to 4
+or sent bursts of five beats, its L = 2 case folds those muons into the
+two lanes or spreads them over more events. Two runs are new.
+``short_bursts`` sends events 16 cycles apart with every mix of one- and
+two-beat bursts. ``early_burst`` ends one port's bursts 14 cycles apart,
+so that its next two-beat burst starts in cycle 13 and the first mask of
+the next event meets the last shift of the one before, in the decoder's
+``g_no_tail`` branch. Sign-off's bench, mutant and coverage checks run in
+the derivative's configurations. You run the bench at L = 2 with
+``scripts/run_bench.sh --sources build/l2/src``.
+
+The read-once check (``tb/read_once_check.sv``) is bound into every map
+SRAM. In each cycle it compares ``csb1`` and ``addr1`` with the sweeps
+that the model writes to each case's ``need.hex``, so the scheduler must
+read each needed word of the event's lanes once and no other. It runs at
+both L and on the 1.3 sources (``make bench-read-once``), and it fails on
+the need decoder's row-19 mutant. It cannot see a read-side or broadcast
+clock gate's enable held at 1, since such a register then loads data that
+nobody takes and no SRAM pin changes. Because it reaches into the design,
+sign-off's bench, which must not, leaves it out.
 
 Scan keeps four chains in each partition and five at the top (four on
 ``clk`` and one on ``hclk``), on the same ports ``scan_in[20:0]`` and
@@ -957,6 +974,104 @@ own global-route map shows overflow, starting there, and the SRAM array or
 the bands shrink toward 55% where the map allows. The first global route
 must show no overflow. Where it does, its map gives the band that needs
 room.
+
+Measured sizes and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at its first full pass: the sources are
+those that ``scripts/derive_sources.py`` makes from the RTL of record and
+the patches of release 1.3, and the figures below come from that pass's
+synthesis and layout. Cell counts leave out fill, decap and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``iso_partition_l2``
+     - ``kasama_gmt_l2``
+   * - Planned cells
+     - about 10,000
+     - about 24,000
+   * - Cells after synthesis
+     - 10,121 (116,443 um2)
+     - 11,371 standard cells, with the 12 SRAMs and 4 partitions
+   * - Cells after layout, spares included
+     - 12,316
+     - 26,854
+   * - Placed cells and taps (um2)
+     - 146,971
+     - 279,498, and 2,289,600 of SRAMs
+   * - Scan flip-flops (chains)
+     - 2,814 (706, 719, 693, 696)
+     - 3,845 (chains 16 to 19: 928, 939, 975, 928; chain 20: 93)
+   * - Outline (um)
+     - 570 x 435.2
+     - 2460 x 2819.94
+   * - Die area (mm2) and aspect
+     - 0.2481, 1.31
+     - 6.937, 1.15
+   * - Utilization when placed
+     - 59.3% (at most 60%)
+     - 43.9% (at most 55%)
+
+The partition matches the plan. At 60% its cells and taps need 244,952
+um2 of core, which at the 570 um that its north pins need is 430 um of
+height. The outline takes 160 rows (435.2 um), so the partition is 0.2481
+mm2, and this is its die-area goal.
+
+The top has half the planned cells. The rank merge compares every pair of
+entries, so it shrinks with the square of their number (6,462 cells at
+L = 5, 657 at L = 2), and the ``merge_place`` slices shrink with L (3,514
+to 1,514 cells), while the map storage, the scheduler, the bridge and the
+registers (9,748 to 9,216 cells with the macros) keep their size. The
+planned size of the top is therefore about 11,400 cells after synthesis,
+and about 52,000 in all with the four partitions. Layout adds the port
+and repair buffers, the long wires' repeaters, the hold buffers and the
+spares, which give 26,854 cells at the top.
+
+The top's outline does not follow from 55%. The SRAM array fixes the
+width at 2460 um, and with the bands of L = 5 the die is 2460 x 2399.94
+um (5.904 mm2) at 52.9%, already under 55%. Its global route then
+overflowed by 49,858 tracks, with the hot spots of L = 5 at the
+calorimeter entry, in the broadcast band and in the write channel. The
+broadcast band grew to 450 um and the write channel to 280 um, and the
+placement density went from 0.60 to 0.35, which took the overflow to
+2,329 tracks at 6.937 mm2, the top's own bound of 6.95 mm2. The rest sits
+in clusters of logic that no band moves: the output registers and pins at
+the east end of the south band, the map writer's cut logic at the west
+end of the write channel, the scheduler in the middle of the broadcast
+band and the partitions' north pins. The top's die-area goal is its
+outline, 6.937 mm2, within the 7 mm2 of the requirements, and the next
+release is to take the remaining overflow out of those clusters, not out
+of more area.
+
+.. list-table:: Top bands of the derivative at the freeze
+   :header-rows: 1
+
+   * - Region
+     - Height (um)
+     - Set by
+   * - South band
+     - 352.24
+     - the 513 output pins and the traffic that does not shrink with L
+   * - Partitions
+     - 435.2
+     - the partition's area at 60%
+   * - Broadcast band
+     - 450
+     - the congestion map (210 at L = 5)
+   * - SRAM rows
+     - 3 x 397.5
+     - the macros
+   * - Write channel
+     - 280
+     - the congestion map (100 at L = 5)
+   * - Read channel
+     - 70
+     - as at L = 5
+   * - North strip
+     - 40
+     - the spares plan's candidate grid, which has no point in 35 um
 
 Clock, power, spares and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

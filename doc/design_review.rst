@@ -550,7 +550,11 @@ findings, each fixed in the plan before the work.
        2340 um (5.76 mm2, aspect 1.05) and about 52% at the top before any
        band grows (specification, two-lane derivative).
      - The derivative's first global route and the floorplan check's
-       utilization at the top.
+       utilization at the top (first pass of the derivative): the band
+       keeps 352.24 um, the top places at 43.9%, and the global route's
+       hottest gcells (356%) still sit at the output registers and pins
+       at the east end of the band, a cluster of logic that the band's
+       height does not move. Open.
    * - U2
      - The plan stated no overflow as a result. The derivative keeps the
        west strip, the calorimeter pins, the broadcast band and the
@@ -563,7 +567,11 @@ findings, each fixed in the plan before the work.
      - No overflow is a goal that the first global route must show. The
        band heights come from the derivative's own map, starting at those
        hot spots, and the merge is described as released.
-     - The first global route's overflow and its congestion map.
+     - The first global route's overflow and its congestion map (first
+       pass of the derivative): 49,858 tracks with the released band
+       heights, the L = 5 hot spots back as the review said; 2,329 tracks
+       with the bands that the map asked for, at 6.937 mm2. Open, in the
+       pending list with the clusters that the map names.
    * - U3
      - Sharing the source could break the released L = 5 design. The ECO
        build applies every patch in ``eco/`` to a copy of ``rtl/`` and
@@ -580,7 +588,10 @@ findings, each fixed in the plan before the work.
        the derivative's values without changing those of L = 5.
      - The release run, which rebuilds the 1.2 levels' final DEFs and the
        1.3 ECO's final DEF and netlist by SHA-256, and the 1.3 bench on the
-       ECO's netlist.
+       ECO's netlist. With the shared scripts of the derivative the layout
+       targets rebuilt 82415a41 (partition), e1d804f6 (top), 87ac0e2b (ECO
+       DEF) and the ECO's netlist unchanged; the renewed bench patch passes
+       sign-off's bench and gatesim checks of ``kasama_gmt-eco``.
    * - U4
      - The earliest next burst is cycle 13, not 15. Bursts are 1 to L
        beats and the four bursts of an event may end up to 2 cycles apart,
@@ -593,4 +604,7 @@ findings, each fixed in the plan before the work.
      - The plan and the pages state bursts of 1 to 2 beats and cycle 13
        (specification and interface, two-lane derivative).
      - A bench run at L = 2 with one port's two-beat bursts 14 cycles
-       apart, and one with bursts of one beat.
+       apart, and one with bursts of one beat: ``early_burst`` (24 bursts
+       14 cycles after the port's last, 16 of them two beats from cycle
+       13) and ``short_bursts`` (every mix of one- and two-beat bursts)
+       pass in sign-off's bench of both derivative levels.

@@ -10,6 +10,8 @@ release runs of 1.1, 1.2 and 1.3 are excerpts of their logs (``2026-12-25-releas
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
 pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``; the layout pictures of 1.2 mark the spare groups, and ``top_small.png`` is the README's copy),
 and the pictures of the ECOs of releases 1.1 (``top_eco_1.1.png``) and 1.3 (``top_eco.png``) from ``scripts/eco_picture.py`` (``make pictures-eco``).
+The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictures``), and its top's congestion map
+(``top_l2_congestion.png``) is a copy of the one that ``make l2-groute-top`` draws.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,23 @@ and the pictures of the ECOs of releases 1.1 (``top_eco_1.1.png``) and 1.3 (``to
      - global-route stage not run; detailed route clean
      - 0
      - 332,385 (top and ECO), 297,683 (partition)
+   * - `release 1.4, first pass of the two-lane derivative <2026-12-25-derivative-first-pass.rst>`_
+     - eb611b7
+     - iso_partition_l2
+     - whole flow to GDS; sign-off with ``--record``: SIGNOFF PASS, 27 checks
+     - +0.202
+     - 0
+     - +0.104
+     - 0 after the route stage
+     - 0
+     - 150,512
+   * - `release 1.4, first pass of the two-lane derivative <2026-12-25-derivative-first-pass.rst>`_
+     - eb611b7
+     - kasama_gmt_l2
+     - whole flow to GDS; sign-off with ``--record``: 28 checks passed, ``antenna`` and ``clocks`` failed (pending)
+     - +0.013; flat +0.127
+     - 0
+     - +0.079; flat +0.082
+     - 2,329 tracks at the first global route (49,858 with the released bands)
+     - 0
+     - 256,141

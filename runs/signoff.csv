@@ -13,6 +13,20 @@ iso_partition,setup_slack_ns,0.20662
 iso_partition,synth_cells,22915
 iso_partition,timed_endpoints,22404
 iso_partition,wire_length_um,1.55167e+06
+iso_partition_l2,bench_cycles_per_event,16
+iso_partition_l2,bench_latency_cycles,31
+iso_partition_l2,cell_area_um2,150512
+iso_partition_l2,core_area_um2,248038
+iso_partition_l2,die_area_um2,248064
+iso_partition_l2,excepted_endpoints,0
+iso_partition_l2,exceptions,4
+iso_partition_l2,hold_slack_ns,0.103856
+iso_partition_l2,period_ns,8.889
+iso_partition_l2,power_mw,11.4006
+iso_partition_l2,setup_slack_ns,0.201904
+iso_partition_l2,synth_cells,10121
+iso_partition_l2,timed_endpoints,14186
+iso_partition_l2,wire_length_um,646383
 kasama_gmt,bench_cycles_per_event,16
 kasama_gmt,bench_latency_cycles,31
 kasama_gmt,cell_area_um2,332385
@@ -43,3 +57,18 @@ kasama_gmt-eco,setup_slack_ns,0.265587
 kasama_gmt-eco,synth_cells,19762
 kasama_gmt-eco,timed_endpoints,23587
 kasama_gmt-eco,wire_length_um,5.80915e+06
+kasama_gmt_l2,bench_cycles_per_event,16
+kasama_gmt_l2,bench_latency_cycles,31
+kasama_gmt_l2,cell_area_um2,256141
+kasama_gmt_l2,core_area_um2,6.87843e+06
+kasama_gmt_l2,die_area_um2,6.93705e+06
+kasama_gmt_l2,excepted_endpoints,352
+kasama_gmt_l2,exceptions,16
+kasama_gmt_l2,hold_slack_ns,0.079347
+kasama_gmt_l2,max_delays_ns,48.889
+kasama_gmt_l2,period_ns,8.889
+kasama_gmt_l2,power_mw,191.431
+kasama_gmt_l2,setup_slack_ns,0.013162
+kasama_gmt_l2,synth_cells,11371
+kasama_gmt_l2,timed_endpoints,23387
+kasama_gmt_l2,wire_length_um,5.41379e+06

@@ -10,7 +10,10 @@ SRAMs and four copies of one hardened partition of five isolation lanes.
 The register `PORT_ENABLE` takes a muon port and its partition out of
 service, and from release 1.3 bit 63 of each output place tells readout
 how the word was taken. Both levels carry groups of spare cells, so that a
-fix can be made in metal and vias alone, as release 1.3 was.
+fix can be made in metal and vias alone, as release 1.3 was. Release 1.4
+adds a derivative with two lanes a partition (`kasama_gmt_l2`, eight
+muons an event) in an outline of its own; it has had its first full pass
+and its RTL freeze, and its closure is still to come.
 
 ![Routed top level](runs/pictures/top_small.png)
 
@@ -52,7 +55,72 @@ of the partition and base, which 1.3 keeps; the ECO's layout record is
 | Mutants caught | 85% of all, 70% of control | partition 90% and 95% (1.2); top 90% and 80%, the same 7 survivors as 1.2 |
 | Top global route | no overflow | 49,201 tracks over capacity in the global-route stage of 1.2 (open) |
 
+## Two-lane derivative (release 1.4, first pass)
+
+The derivative's RTL is the RTL of record with the 1.3 patches applied to
+a copy, `LANES` set to 2 and every module given the suffix `_l2`
+(`make l2-sources`, into `build/l2/src`), so its cells are
+`iso_partition_l2` and `kasama_gmt_l2` in every view and `rtl/` and
+`eco/` stay as the L = 5 releases need them. `make l2-TARGET` runs any
+target for it. The specification's section on the derivative gives its
+function, floorplan and RTL freeze; the first pass is recorded in
+`runs/2026-12-25-derivative-first-pass.rst`. Figures come from commit
+`eb611b7` (layout) and the sign-off runs of both derivative
+configurations on it, with the locked limits:
+
+- `iso_partition_l2`: SIGNOFF PASS, 27 checks passed.
+- `kasama_gmt_l2`: SIGNOFF FAIL, 28 checks passed; `antenna` (one net) and `clocks` (one port register's skew) failed, and both were then listed in `signoff/pending`.
+
+| Target | Specification | First pass |
+|---|---|---|
+| Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
+| Bursts of 1 to 2 beats, next burst in cycle 13 | bench runs at L = 2 | `short_bursts` and `early_burst` pass, with every released run |
+| Cells | planned about 10,000 a partition and 24,000 at the top | 10,121 a partition and 11,371 at the top after synthesis (51,855 in all); the top's plan is corrected in the specification |
+| Setup slack, slow corner | met | partition +0.202 ns, top +0.013 ns (the bridge's `cfg_wdata[0]` into partition 0), flat across both levels +0.127 ns |
+| Hold slack | met | partition +0.104 ns, top +0.079 ns; flat +0.082 ns at ff and +0.311 ns at ss |
+| Outline | within 7 mm2, aspect 1 to 1.25 | partition 570 x 435.2 um; top 2460 x 2819.94 um, 6.937 mm2, 1.15 |
+| Utilization | 60% partition, 55% top, channels at most 30 um | 59.3% and 43.9% placed; 29.84 um |
+| Top global route | no overflow | 2,329 tracks over capacity (open; 49,858 with the released bands) |
+| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.269 ns; 0.253 ns, 0.676 ns, 9 ps |
+| Hold buffers | under 2% of cell area | 0.384% in all, none in a partition |
+| Static IR drop | 1% partition, 2% top | 0.047% and 0.460% |
+| Coverage | 90% of lines and branches | partition 99.6% and 99.4%, top 99.8% and 99.5% |
+| Mutants caught | 85% of all, 70% of control | partition 86.7% and 85%, top 86.7% and 80% |
+
+Closed for the derivative: its specification and interface differences;
+the derived sources and both levels' synthesis against the estimate; the
+model, cases and bench at L = 2 with the two new runs; the read-once check
+at both L and on the 1.3 sources; both floorplans from the measured areas
+and the congestion map; the first full pass through GDS and sign-off at
+both levels; flat timing, clock targets, floorplan, spares, scan shift,
+reset and equivalence checks; the RTL freeze; `make signoff` and CI build
+it.
+
+Open for the derivative, each in `signoff/pending` with its figure but the
+last two:
+
+- The top's first global route overflows by 2,329 tracks, at the clusters
+  of logic that no band moves (output registers and pins, the map
+  writer's cut logic, the scheduler, the partitions' north pins).
+- Sign-off of the top: one antenna net into `u_bank7.u_sram/csb1` and one
+  port register's clock 0.042 ns over the port-skew bound, both left to
+  the closure.
+- One repair buffer in the strip east of partition 3 stands 367 um from a
+  spare group.
+- `ahb_trans[0]` is unconstrained, as in the released top.
+- The read-once check watches the SRAMs inside the design, so it runs in
+  the project's bench (`make bench-read-once`) and not in sign-off's,
+  whose mutants it therefore cannot kill. It cannot see the read-side and
+  broadcast clock-gate enables held at 1 (`read_taken[6]`,
+  `read_loaded[10]`), which load data that nobody takes and change no
+  pin, so those stay survivors.
+- Coverage misses the need decoder's tail branch, which has no slots at
+  L = 2, and the port gate's unreachable branch.
+
 ## Status
+
+The released design (L = 5) stays as released in 1.3, with its open items
+below.
 
 Closed in release 1.3: the word status of the change request, as a
 metal-only ECO of the routed 1.2 top (specification, word status; run
@@ -104,23 +172,28 @@ is:
 
     make ci
 
-It runs the reference model's self-checks, sign-off's lock, design, bench
-and mutant checks of both levels, the bench's event-count run, the
-partition's netlist checks, the layout of both levels at full size through
+It runs the reference model's self-checks at both lane counts, sign-off's
+lock, design, bench and mutant checks of both levels, the bench with the
+read-once check on the released, 1.3 and derivative sources with the
+event-count runs, the partition's netlist checks, the layout of both levels at full size through
 detailed routing with sign-off's early checks, the floorplan and spares
 checks (and the spares check's fault run) and the routed levels' checks,
 the top's equivalence, scan shift and reset checks, and then the 1.3 ECO
 on the routed top through its point list, the GDS layer check on the ECO's
 window and its fault run, and the equivalence against 1.2 in both modes
-with its fault run. `make signoff` rebuilds both levels, the ECO and the
-hand-offs, runs sign-off of all three configurations and every project
-check, with the layer check on the whole die; `make help` lists the other
-targets.
+with its fault run. For the derivative it then runs sign-off's lock,
+design, bench and mutant checks of both levels, the layout of both levels
+through detailed routing with the same layout checks, and the netlist
+checks of both levels. `make signoff` rebuilds every level of both
+designs, the ECO and the hand-offs, runs the whole sign-off of all five
+configurations, the clock targets and flat timing of both tops and every
+project check, with the layer check on the whole die; these are what CI
+leaves to it. `make help` lists the other targets.
 
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/` | SystemVerilog, one module per file, and the testbench |
-| `model/`, `tests/cases/` | the reference model, its case generator and the cases |
+| `model/`, `tests/cases/`, `tests/cases_l2/` | the reference model, its case generator and the cases at L = 5 and L = 2 |
 | `constraints/`, `flow/` | SDC of each level and mode, layout stages |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |

@@ -588,10 +588,12 @@ findings, each fixed in the plan before the work.
        the derivative's values without changing those of L = 5.
      - The release run, which rebuilds the 1.2 levels' final DEFs and the
        1.3 ECO's final DEF and netlist by SHA-256, and the 1.3 bench on the
-       ECO's netlist. With the shared scripts of the derivative the layout
-       targets rebuilt 82415a41 (partition), e1d804f6 (top), 87ac0e2b (ECO
-       DEF) and the ECO's netlist unchanged; the renewed bench patch passes
-       sign-off's bench and gatesim checks of ``kasama_gmt-eco``.
+       ECO's netlist. ``make signoff`` of ``48e8648`` from a clean checkout,
+       with the shared scripts of the derivative, rebuilt 82415a41
+       (partition), e1d804f6 (top), 87ac0e2b (ECO DEF) and 157bef0e (ECO
+       netlist), and ``kasama_gmt-eco`` with the renewed bench patch, its
+       gatesim on the ECO's netlist included, gave SIGNOFF PASS with 32
+       checks.
    * - U4
      - The earliest next burst is cycle 13, not 15. Bursts are 1 to L
        beats and the four bursts of an event may end up to 2 cycles apart,

@@ -268,3 +268,16 @@ store (every sweep reloads it). Both reasons are argued from the RTL, not
 proved, and no run was found that tells either mutant from the design. Coverage misses the need decoder's tail
 branch, which has no slots at L = 2, and the port gate's unreachable
 branch.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` from a clean checkout of ``48e8648`` (8 threads, 87 min
+19 s, exit status 0) rebuilt both derivative levels to the same final
+DEFs as the working build (``24ee1010`` partition, ``8d0b311c`` top), the
+released 1.2 levels to the final DEFs of the 1.2 release run and the 1.3
+ECO to its final DEF and netlist. Its sign-off of ``iso_partition_l2``
+passed 28 checks (``record`` now reads the rows of the first pass), and
+that of ``kasama_gmt_l2`` ended SIGNOFF OPEN with 29 passed and the two
+pending misses open. Every project check of both designs passed
+(``runs/2026-12-25-release-1.4-first-pass-signoff.txt``).

@@ -276,3 +276,13 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - 2,329 tracks at the first global route (49,858 with the released bands)
      - 0
      - 256,141
+   * - `release 1.4, rebuild and sign-off of both designs <2026-12-25-derivative-first-pass.rst>`_
+     - 48e8648, clean checkout
+     - all five configurations
+     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt, kasama_gmt-eco and iso_partition_l2, OPEN for kasama_gmt_l2 (antenna, clocks pending); every project check; L = 5 final DEFs by SHA-256
+     - as the rows above
+     - 0
+     - as the rows above
+     - global-route stage not run
+     - 0
+     - unchanged

@@ -66,10 +66,14 @@ target for it. The specification's section on the derivative gives its
 function, floorplan and RTL freeze; the first pass is recorded in
 `runs/2026-12-25-derivative-first-pass.rst`. Figures come from commit
 `eb611b7` (layout) and the sign-off runs of both derivative
-configurations on it, with the locked limits:
+configurations on it, with the locked limits. `make signoff` from a clean
+checkout of `48e8648` (87 minutes, exit status 0) then rebuilt the same
+layouts of both derivative levels by SHA-256 and gave
+(`runs/2026-12-25-release-1.4-first-pass-signoff.txt`):
 
-- `iso_partition_l2`: SIGNOFF PASS, 27 checks passed.
-- `kasama_gmt_l2`: SIGNOFF FAIL, 28 checks passed; `antenna` (one net) and `clocks` (one port register's skew) failed, and both were then listed in `signoff/pending`.
+- `iso_partition_l2`: SIGNOFF PASS, 28 checks passed.
+- `kasama_gmt_l2`: SIGNOFF OPEN, 29 checks passed; `antenna` (one net) and
+  `clocks` (one port register's skew) are open in `signoff/pending`.
 
 | Target | Specification | First pass |
 |---|---|---|
@@ -120,7 +124,11 @@ last two:
 ## Status
 
 The released design (L = 5) stays as released in 1.3, with its open items
-below.
+below. The same `make signoff` of `48e8648` rebuilt its 1.2 levels to the
+final DEFs of the 1.2 release run and the 1.3 ECO to its final DEF and
+netlist by SHA-256, gave SIGNOFF PASS for `iso_partition` (29 checks),
+`kasama_gmt` (31) and `kasama_gmt-eco` (32), and passed every project
+check of both designs.
 
 Closed in release 1.3: the word status of the change request, as a
 metal-only ECO of the routed 1.2 top (specification, word status; run

@@ -59,14 +59,22 @@ proc instances_of {master} {
 # Partitions
 # The four copies stand in one row from x = 50 um, all upright, between the south band and the broadcast band.
 # Each is put on the pitch of its met4 pins, and the step is rounded down, so that no channel is wider than 30 um.
+# The derivative lowers partitions 0 to 2 into the south band, whose west part holds little more than the merge
+# chain, so that the broadcast band over them grows by the step. The band's 390 broadcast nets and the
+# configuration bus cross it from partition 0 to partition 3, and partition 3 keeps the full south band for the
+# output register and pins at the east end.
 set step_x [expr {[[$tech findLayer met4] getPitch] / double($scale)}]
 set partitions [instances_of $partition_cell]
 set pitch [expr {floor(($partition_width + 30.0) / $step_x) * $step_x}]
 set x [expr {ceil(50.0 / $step_x) * $step_x}]
+set step 0.0
+if {[info exists ::env(PARTITION_STEP)]} { set step [expr {floor($::env(PARTITION_STEP) / $step_y) * $step_y}] }
 foreach entry $partitions {
     lassign $entry number inst
-    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
-    puts [format "floorplan: partition %d at %.2f %.2f, channel %.2f um" $number $x $partition_y [expr {$pitch - $partition_width}]]
+    set y $partition_y
+    if {$number < [llength $partitions] - 1} { set y [expr {$partition_y - $step}] }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    puts [format "floorplan: partition %d at %.2f %.2f, channel %.2f um" $number $x $y [expr {$pitch - $partition_width}]]
     set x [expr {$x + $pitch}]
 }
 
@@ -134,6 +142,14 @@ for {set bit 0} {$bit < 64} {incr bit} {
     for {set place 0} {$place < $places} {incr place} { lappend output_pins "out_data\[[expr {64 * $place + $bit}]\]" }
 }
 spread_pins $output_pins east 10 420 met3
+set above 0
+foreach port $output_pins {
+    foreach bpin [[$block findBTerm $port] getBPins] {
+        if {[[$bpin getBBox] yMin] > $partition_y * $scale} { incr above }
+    }
+}
+puts [format "pins: %d of %d output pins above the south band (%.2f um), beside partition %d" $above [llength $output_pins] \
+    $partition_y [expr {[llength $partitions] - 1}]]
 
 # Fabric side and test pins on the north edge, above the bridge
 spread_pins [ports_named {hclk hresetn ahb_sel ahb_addr ahb_trans ahb_write ahb_size ahb_wdata ahb_ready ahb_rdata ahb_readyout ahb_resp}] north 900 1500 met2

@@ -81,12 +81,20 @@ TOP_TARGETS = {
 }
 
 
-# The two-lane derivative: two lanes in the partition, and the outline that its height gives at the released width
+# Utilization targets size the outline, so a level may stand at most this far under its target
+UTILIZATION_BAND = 0.03
+
+# The two-lane derivative: two lanes in the partition, the partition's outline at its freeze and the top's goal,
+# 55% at the freeze's cells with a reserve for closure
 DERIVATIVE_PARTITION_MAX_AREA_MM2 = 0.2481
+DERIVATIVE_TOP_MAX_AREA_MM2 = 5.9
 
 
 def derivative_targets(targets, partition):
     targets = dict(targets)
+    if not partition:
+        targets["max_area_mm2"] = DERIVATIVE_TOP_MAX_AREA_MM2
+        targets["stepped_partitions"] = True
     if partition:
         targets["max_area_mm2"] = DERIVATIVE_PARTITION_MAX_AREA_MM2
         targets["spares"] = dict(targets["spares"],
@@ -271,6 +279,14 @@ def check_outline(report, layout, targets, level):
                  f"aspect {aspect:.3f} (at most {targets['max_aspect']})")
 
 
+def sizing(utilization, targets):
+    return targets["utilization"] - UTILIZATION_BAND <= utilization <= targets["utilization"]
+
+
+def bounds(targets):
+    return f"{100 * (targets['utilization'] - UTILIZATION_BAND):.0f}% to {100 * targets['utilization']:.0f}%"
+
+
 def check_utilization(report, layout, macros, targets, level):
     rows = layout["rows"]
     if not rows:
@@ -303,9 +319,9 @@ def check_utilization(report, layout, macros, targets, level):
         return
     if level.startswith(PARTITION):
         utilization = cells / core_area
-        report.check("utilization", utilization <= targets["utilization"],
+        report.check("utilization", sizing(utilization, targets),
                      f"cells and taps {cells:.0f} um2 over the core {core_area:.0f} um2 = {100 * utilization:.1f}% "
-                     f"(at most {100 * targets['utilization']:.0f}%)")
+                     f"({bounds(targets)})")
         return
     footprint = sum((b[2] - b[0]) * (b[3] - b[1]) for b in partitions)
     partitions.sort()
@@ -314,9 +330,9 @@ def check_utilization(report, layout, macros, targets, level):
         channels += max(0.0, right[0] - left[2]) * max(0.0, min(left[3], right[3]) - max(left[1], right[1]))
     free = core_area - footprint - channels
     utilization = (cells + srams) / free
-    report.check("utilization", utilization <= targets["utilization"],
+    report.check("utilization", sizing(utilization, targets),
                  f"cells, taps and SRAMs {cells + srams:.0f} um2 over the core less partitions and channels "
-                 f"{free:.0f} um2 = {100 * utilization:.1f}% (at most {100 * targets['utilization']:.0f}%)")
+                 f"{free:.0f} um2 = {100 * utilization:.1f}% ({bounds(targets)})")
 
 
 def check_placed(report, layout):
@@ -416,14 +432,18 @@ def check_macros(report, layout, macros, targets, level):
     report.check("macros legal", not outside and not off_grid and not overlapping,
                  f"{len(blocks)} macros, {len(outside)} outside the die, {len(off_grid)} off the grid, {len(overlapping)} overlaps")
 
-    # Partitions: one upright row, numbered west to east
+    # Partitions: one upright row, numbered west to east; the derivative may raise the last one to the full south band
     parts = sorted((number_in(n), n) for n, c in blocks.items() if c["master"].startswith(PARTITION))
     orients = {components[n]["orient"] for _, n in parts}
     xs = [components[n]["x"] for _, n in parts]
-    ys = {components[n]["y"] for _, n in parts}
-    report.check("partition placement", len(parts) == 4 and orients == {"N"} and len(ys) == 1 and xs == sorted(xs),
-                 f"{len(parts)} partitions, orientations {sorted(orients)}, {len(ys)} row(s), "
-                 f"{'west to east' if xs == sorted(xs) else 'out of order'}")
+    ys = [components[n]["y"] for _, n in parts]
+    rows = len(set(ys))
+    stepped = (targets.get("stepped_partitions", False) and len(ys) > 1 and len(set(ys[:-1])) == 1
+               and ys[-1] > ys[0])
+    report.check("partition placement", len(parts) == 4 and orients == {"N"} and (rows == 1 or stepped)
+                 and xs == sorted(xs),
+                 f"{len(parts)} partitions, orientations {sorted(orients)}, {rows} row(s)"
+                 f"{', the last raised' if stepped else ''}, {'west to east' if xs == sorted(xs) else 'out of order'}")
     part_boxes = [boxes[n] for _, n in parts]
     channels = [right[0] - left[2] for left, right in zip(part_boxes, part_boxes[1:])]
     report.check("channels", bool(channels) and max(channels) <= targets["max_channel_um"],

@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 
 import numpy as np
@@ -35,6 +36,12 @@ MIXES = {
     "partition": GATES + [("buf4_0", "buf_4"), ("buf4_1", "buf_4"), ("buf8_0", "buf_8")] + COMMON
     + [("ff_0", "sdfrtp_1")],
 }
+
+# Points along every strip that the grids miss, for the two-lane derivative; the released plan keeps its grids alone
+STRIP_POINTS = os.environ.get("SPARE_STRIP_POINTS") == "1"
+
+# A fence larger than this, such as a whole strip given to one unit, leaves room for groups inside it
+ROOMY_FENCE_UM2 = 100000.0
 
 # Width of a group's cluster; its cells stand in rows of this width with a site between them
 CLUSTER_UM = 26.0
@@ -87,7 +94,8 @@ def read_def(path, sizes):
         for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
                               text[text.index("\nREGIONS"):text.index("END REGIONS")]):
             left, bottom, right, top = (int(v) / scale for v in box)
-            fences.append(("fence", "fence", left, bottom, right - left, top - bottom))
+            if (right - left) * (top - bottom) <= ROOMY_FENCE_UM2:
+                fences.append(("fence", "fence", left, bottom, right - left, top - bottom))
     return die, cells, macros, fences
 
 
@@ -222,6 +230,34 @@ def free_places(die, macros, step=10.0):
     return grid[free]
 
 
+def strip_points(die, macros, fences, grid, step):
+    """Points along the middle of each strip between a macro and its neighbour or the die edge that the grid misses"""
+    boxes = [(left, bottom, left + width, bottom + height) for _, _, left, bottom, width, height in macros]
+    strips = []
+    for left, bottom, right, top in boxes:
+        east = min([b[0] for b in boxes if b[0] >= right and b[1] < top and b[3] > bottom] + [die[2]])
+        west = max([b[2] for b in boxes if b[2] <= left and b[1] < top and b[3] > bottom] + [die[0]])
+        north = min([b[1] for b in boxes if b[1] >= top and b[0] < right and b[2] > left] + [die[3]])
+        south = max([b[3] for b in boxes if b[3] <= bottom and b[0] < right and b[2] > left] + [die[1]])
+        strips += [(right, bottom, east, top), (west, bottom, left, top), (left, top, right, north), (left, south, right, bottom)]
+    found = []
+    for left, bottom, right, top in strips:
+        if right - left <= 0 or top - bottom <= 0 or within(grid, (left, bottom, right, top)).any():
+            continue
+        if right - left < top - bottom:
+            line = [((left + right) / 2, y) for y in np.arange(bottom + step / 2, top, step)]
+        else:
+            line = [(x, (bottom + top) / 2) for x in np.arange(left + step / 2, right, step)]
+        found += [(x, y) for x, y in line if die[0] + 15.0 <= x <= die[2] - 14.0 and die[1] + 15.0 <= y <= die[3] - 14.0]
+    if not found:
+        return np.zeros((0, 2))
+    found = np.unique(np.round(np.array(found), 3), axis=0)
+    clear = np.ones(len(found), bool)
+    for _, _, left, bottom, width, height in macros + fences:
+        clear &= ~within(found, (left, bottom, left + width, bottom + height))
+    return found[clear]
+
+
 def within(points, box):
     left, bottom, right, top = box
     return (points[:, 0] >= left) & (points[:, 0] < right) & (points[:, 1] >= bottom) & (points[:, 1] < top)
@@ -254,8 +290,10 @@ def top_plan(die, cells, macros, places):
     # tree's and the route's repairs add later, wherever they stand, are within reach too
     points = centres(cells)
     lanes = free_places(die, macros, step=50.0)
-    points = np.vstack([points, lanes])
-    print(f"spares: {len(lanes)} points over the core besides the cells")
+    strips = strip_points(die, macros, [], lanes, 50.0) if STRIP_POINTS else np.zeros((0, 2))
+    points = np.vstack([points, lanes, strips])
+    print(f"spares: {len(lanes) + len(strips)} points over the core besides the cells, {len(strips)} of them in strips "
+          f"that the grid misses")
     taken = np.zeros(len(points), bool)
     in_channel = np.zeros(len(points), bool)
     for box in channels:
@@ -388,6 +426,10 @@ def main():
         cells = [cell for cell, out in zip(cells, over) if not out]
     # Groups stand clear of the macros' pins and of the fenced boxes, which leave no room for a later diode
     places = free_places(die, macros + fences)
+    strips = strip_points(die, macros, fences, places, 10.0) if STRIP_POINTS else np.zeros((0, 2))
+    if len(strips):
+        print(f"spares: {len(strips)} candidate centres in strips that the grid misses")
+        places = np.vstack([places, strips])
     if args.level.startswith(PARTITION):
         groups = partition_plan(die, cells, places)
     else:

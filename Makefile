@@ -26,6 +26,7 @@ help:
 	@echo "cts-top route-top        H-tree and leaf trees, and routing of the top"
 	@echo "eco-top                  repairs of timing, limits and antennas on the routed top, routed in place"
 	@echo "final-top                final database, parasitics and GDS of the top with the SRAMs and partitions"
+	@echo "check-antennas-top       antenna check of the routed top by the open tool's own check (ANTENNA_DEF=FILE)"
 	@echo "handoff                  hand-off folders of both routed levels (1.2) and of the ECO's top (1.3), each with its manifest"
 	@echo "pictures                 layout and clock-tree pictures of the routed levels into runs/pictures"
 	@echo "check-routed             unconstrained ends, unrouted nets, supplies, macros and slack of both routed levels"

@@ -98,6 +98,58 @@ for {set round 1} {$antennas && $round <= 6} {incr round} {
     lassign [route_counts "after diode round $round"] markers antennas
 }
 
+# Put a buf_8 beside each gate pin, whose short net then takes the pin off the long wire
+proc buffer_gate_pins {pins} {
+    global block rule_buffers
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    foreach entry $pins {
+        lassign $entry cell pin
+        set load [get_pins -quiet $cell/$pin]
+        if {![llength $load]} { error "eco: no pin $cell/$pin for the antenna buffer" }
+
+        # Lift a port net's hold for the buffer alone
+        set net [get_nets -of_objects $load]
+        set port_net [[sta::sta_to_db_net $net] isDoNotTouch]
+        if {$port_net} { unset_dont_touch $net }
+        set box [[sta::sta_to_db_pin $load] getBBox]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load \
+            -location [list [expr {[$box xCenter] / $scale}] [expr {[$box yCenter] / $scale}]] \
+            -buffer_name rule_antenna_buffer_$rule_buffers -net_name rule_antenna_net_$rule_buffers
+        if {$port_net} { set_dont_touch $net }
+        incr rule_buffers
+    }
+}
+
+# Cure the antenna nets of sign-off's rule, where ANTENNA_SIGNOFF_RULE is set
+# Sign-off's check fails a macro pin that a via enters inside its shape, on the pin's own small gate area, where
+# the router's check and repair pass it. A buffer beside the pin passes both, and the slew and load repairs below
+# see it.
+if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+    source flow/antenna_check.tcl
+    set rule_buffers 0
+    for {set round 1} {$round <= 3} {incr round} {
+        lassign [signoff_antenna_check $reports/eco_antenna_signoff.rpt] rule_nets pins
+        puts "eco: sign-off's antenna rule, round $round: $rule_nets antenna nets, [llength $pins] gate pins over the ratio"
+        if {!$rule_nets} break
+        if {![llength $pins]} { error "eco: sign-off's antenna rule lists $rule_nets nets but no pin over the ratio" }
+        global_route -start_incremental
+        buffer_gate_pins $pins
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        lassign [route_counts "after sign-off's antenna rule, round $round"] markers antennas
+        if {$antennas} {
+            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+            detailed_placement
+            check_placement -verbose
+            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            lassign [route_counts "after diodes of sign-off's antenna rule, round $round"] markers antennas
+        }
+    }
+    puts "eco: $rule_buffers gates behind a buffer for sign-off's antenna rule"
+}
+
 # Slew and load once more, since the antenna rounds' bridges and buffers lengthen some wires
 # After them a net of 660 um into an SRAM's data pin and a load gate of the route stage's antenna repair had a
 # slew of 2.6 ns. The repair keeps 10% in hand, since one SRAM data pin repaired with 5% read 1.507 ns in
@@ -128,6 +180,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
         lassign [route_counts "after diode round of pass $pass"] markers antennas
     }
+}
+
+# Count the antenna nets of sign-off's rule after the last repairs
+if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+    lassign [signoff_antenna_check $reports/eco_antenna_signoff.rpt] rule_nets pins
+    puts "eco: sign-off's antenna rule: $rule_nets antenna nets, [llength $pins] gate pins over the ratio"
+    incr antennas $rule_nets
 }
 
 # Write the counts that the make rule reads

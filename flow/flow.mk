@@ -201,18 +201,35 @@ layout-top: final-top
 # The route stage saves its database with the router's violations. The ECO stage repairs timing, slew and load on
 # extracted wires and the antennas, and routes its changes; it fails unless its counts are clean or signoff/pending
 # lists them.
-$(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl $(top_common)
+$(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl flow/antenna_check.tcl scripts/check_antennas.tcl \
+		$(top_common)
 	$(top_env) $(call run_layout,flow/route_top.tcl,$(@D)/7_route.log)
 	@echo "flow: the top's route stage left $$(tr '\n' ' ' < $(@D)/reports/route_status.txt)"
 
 eco-top: $(TOP)/layout/7_eco.odb
 
-$(TOP)/layout/7_eco.odb: $(TOP)/layout/7_route.odb flow/eco_top.tcl $(top_common)
+$(TOP)/layout/7_eco.odb: $(TOP)/layout/7_route.odb flow/eco_top.tcl flow/antenna_check.tcl scripts/check_antennas.tcl \
+		$(top_common)
 	$(top_env) $(call run_layout,flow/eco_top.tcl,$(@D)/7_eco.log)
 	@if grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt; then \
 		echo "flow: the top routes clean"; \
 	elif grep -q "^flow\.$(TOP_CELL)\.route " signoff/pending; then echo "flow: the top's route has violations, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's route has violations"; exit 1; fi
+
+# Antenna check of the routed top by the open layout tool's own check, which sign-off runs, on ANTENNA_DEF
+# The route and ECO stages run it too where ANTENNA_SIGNOFF_RULE is set, since the router's check passes some
+# macro pins that it fails.
+ANTENNA_DEF ?= $(TOP)/layout/final.def
+ANTENNA_WORK := $(TOP)/antenna
+.PHONY: check-antennas-top
+check-antennas-top: $(ANTENNA_DEF) $(SRAM_VIEWS) $(CELL_LEF) $(PART_VIEWS)/$(PART_CELL).lef scripts/check_antennas.tcl
+	@mkdir -p $(ANTENNA_WORK)
+	ANTENNA_LEFS="$(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_LEF) $(VIEWS)/$(SRAM).lef $(PART_VIEWS)/$(PART_CELL).lef" \
+		ANTENNA_DEF=$(ANTENNA_DEF) ANTENNA_REPORT=$(ANTENNA_WORK)/antenna.rpt \
+		openroad -no_splash -threads $(TOOL_THREADS) -exit scripts/check_antennas.tcl 2>&1 | tee $(ANTENNA_WORK)/antenna.log
+	@grep -qx 'antenna: 0 nets over the ratio, report .*' $(ANTENNA_WORK)/antenna.log \
+		|| { echo "antenna: FAIL, $(ANTENNA_DEF) has nets over the ratio or was not checked"; exit 1; }
+	@echo "antenna: PASS, $(ANTENNA_DEF)"
 
 TOP_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(TOP)/layout/final.$(file))
 $(TOP_FINAL): $(TOP)/layout/final.odb ;

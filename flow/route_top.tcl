@@ -75,6 +75,16 @@ puts $status "violations $violations"
 puts $status "antennas $antennas"
 close $status
 
+# Count the antenna nets of sign-off's rule too, which the ECO stage repairs, when ANTENNA_SIGNOFF_RULE is set
+if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+    source flow/antenna_check.tcl
+    lassign [signoff_antenna_check $reports/antenna_signoff.rpt] rule_nets pins
+    puts "flow: antenna violations by sign-off's rule: $rule_nets nets, [llength $pins] gate pins"
+    set status [open $reports/route_status.txt a]
+    puts $status "signoff_rule_antennas $rule_nets"
+    close $status
+}
+
 # Fill the rows, decoupling capacitors first
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -37,6 +37,38 @@ repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.03 \
     -design_args {-slew_margin 10 -cap_margin 10} \
     -route_args {-or_seed 0 -skip_antennas -droute_time_limit 2400}
 
+# Repair setup on sign-off's extraction
+# The router's own extraction reads the top's long data wires and double-width clock trunks more kindly than the
+# open extractor that sign-off runs, by 0.39 ns on the worst path of the derivative's first pass. With
+# SIGNOFF_PARASITICS set, the slow corner is extracted again by that extractor from a DEF of the layout, and setup
+# is repaired on it to the route stage's margin of 0.3 ns in up to three rounds.
+proc signoff_setup_slack {} {
+    write_def $::work/eco_signoff.def
+    set ::env(EXTRACT_DEF) $::work/eco_signoff.def
+    set ::env(EXTRACT_RULES) $::rules/rules.openrcx.sky130A.max.calibre
+    set ::env(EXTRACT_SPEF) $::work/eco_signoff.slow.spef
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $::work/eco_signoff.log 2>@1
+    read_spef -corner slow $::work/eco_signoff.slow.spef
+    with_output_to_variable text { report_worst_slack -max -digits 3 }
+    if {![regexp {(-?[\d.]+)\s*$} [string trim $text] -> slack]} { error "eco: unread worst slack: $text" }
+    return $slack
+}
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+    set margin 0.3
+    for {set round 1} {1} {incr round} {
+        set slack [signoff_setup_slack]
+        puts "eco: setup worst slack on sign-off's extraction before round $round: $slack ns"
+        if {$slack >= $margin || $round > 3} break
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $margin
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+    }
+    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $reports/eco_signoff_setup.txt
+}
+
 # Slew and load once more, with 5% in hand, since sign-off's extraction reads up to 3% above the flow's
 # On the routed top one net, a buffer into 400 um of wire and six diodes, was at 1.48 ns here and at 1.53 ns in
 # sign-off, against a limit of 1.5 ns. The repair takes the detailed wires off the nets it changes, and the

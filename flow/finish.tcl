@@ -24,9 +24,19 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # The top's route still has shorts, which signoff/pending lists, so its extraction keeps the nets that touch
 set extract_options {}
 if {$base eq "kasama_gmt"} { set extract_options -allow_connection_faults }
+# With SIGNOFF_PARASITICS set, the top's final DEF is extracted by the open extractor that sign-off runs, since the
+# router's own extraction read the derivative's worst path 0.39 ns more kindly than sign-off did.
+set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] && $base eq "kasama_gmt"}]
 foreach {corner extreme} {slow max typical nom fast min} {
-    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre {*}$extract_options
-    write_spef $work/final.$corner.spef
+    if {$signoff_parasitics} {
+        set ::env(EXTRACT_DEF) $work/final.def
+        set ::env(EXTRACT_RULES) $rules/rules.openrcx.sky130A.$extreme.calibre
+        set ::env(EXTRACT_SPEF) $work/final.$corner.spef
+        exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $work/final.$corner.extract.log 2>@1
+    } else {
+        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre {*}$extract_options
+        write_spef $work/final.$corner.spef
+    }
     puts "flow: wrote $work/final.$corner.spef"
 }
 

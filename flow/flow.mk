@@ -209,7 +209,7 @@ $(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl flow/anten
 eco-top: $(TOP)/layout/7_eco.odb
 
 $(TOP)/layout/7_eco.odb: $(TOP)/layout/7_route.odb flow/eco_top.tcl flow/antenna_check.tcl scripts/check_antennas.tcl \
-		$(top_common)
+		flow/extract.tcl $(top_common)
 	$(top_env) $(call run_layout,flow/eco_top.tcl,$(@D)/7_eco.log)
 	@if grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt; then \
 		echo "flow: the top routes clean"; \
@@ -234,7 +234,7 @@ check-antennas-top: $(ANTENNA_DEF) $(SRAM_VIEWS) $(CELL_LEF) $(PART_VIEWS)/$(PAR
 TOP_FINAL := $(foreach file,def v sdc slow.spef typical.spef fast.spef,$(TOP)/layout/final.$(file))
 $(TOP_FINAL): $(TOP)/layout/final.odb ;
 
-$(TOP)/layout/final.odb: $(TOP)/layout/7_eco.odb flow/finish.tcl $(top_common)
+$(TOP)/layout/final.odb: $(TOP)/layout/7_eco.odb flow/finish.tcl flow/extract.tcl $(top_common)
 	$(top_env) FINISH_START=7_eco $(call run_layout,flow/finish.tcl,$(@D)/8_final.log)
 
 # GDS of the top with the SRAMs' and the partition's layouts

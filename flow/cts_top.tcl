@@ -104,8 +104,24 @@ lappend tree_cells $top_root
 
 # Region of a sink: the south band, the broadcast band and the channels west or east of the root, and the SRAM
 # rows and north strip in four columns
-set partition_bottom 1e9
-foreach tap $taps { set partition_bottom [expr {min($partition_bottom, [microns [[[lindex $tap 2] getBBox] yMin]])}] }
+# The south band ends under the nearest partition, since the derivative steps partitions 0 to 2 down.
+set partition_bottoms {}
+foreach tap $taps {
+    set box [[lindex $tap 2] getBBox]
+    lappend partition_bottoms [list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]]
+}
+proc partition_bottom {x} {
+    set nearest 1e9
+    foreach entry $::partition_bottoms {
+        lassign $entry left right bottom
+        set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0.0)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set found $bottom
+        }
+    }
+    return $found
+}
 set sram_bottom 1e9
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
@@ -114,7 +130,7 @@ foreach inst [$block getInsts] {
 }
 set die_width [microns [[$block getDieArea] xMax]]
 proc sink_region {x y} {
-    if {$y < $::partition_bottom} { return south }
+    if {$y < [partition_bottom $x]} { return south }
     if {$y < $::sram_bottom} { return [expr {$x < $::root_x ? "band_west" : "band_east"}] }
     return "north_[expr {min(3, int(4.0 * $x / $::die_width))}]"
 }
@@ -145,7 +161,22 @@ dict for {region iterms} $regions {
     set feed [clock_buffer clock_feed_${region}_0 sky130_fd_sc_hd__clkbuf_16 $top_x [expr {$top_y + 10.0}] $top_net]
     set run [expr {abs($x - $top_x)}]
     set rise [expr {abs($y - $top_y)}]
-    if {$run + $rise > 1200.0} {
+    if {[info exists ::env(CLOCK_FEED_SPAN)]} {
+        # The derivative's feeds get a buffer every CLOCK_FEED_SPAN um along the band and then north or south,
+        # since the routed clock wires carried 30 to 70% more capacitance than the placement's estimate, and the
+        # two longest feeds, of some 1,800 um with one buffer halfway, came out 0.3 ns later than the regions
+        # balanced to them.
+        set stages [expr {int(ceil(($run + $rise) / $::env(CLOCK_FEED_SPAN)))}]
+        for {set stage 1} {$stage < $stages} {incr stage} {
+            set along [expr {($run + $rise) * $stage / $stages}]
+            if {$along <= $run} {
+                set point [list [expr {$top_x + ($x > $top_x ? $along : -$along)}] $top_y]
+            } else {
+                set point [list $x [expr {$top_y + ($y > $top_y ? 1 : -1) * ($along - $run)}]]
+            }
+            set feed [clock_buffer clock_feed_${region}_$stage sky130_fd_sc_hd__clkbuf_16 {*}$point $feed]
+        }
+    } elseif {$run + $rise > 1200.0} {
         set half [expr {($run + $rise) / 2.0}]
         if {$half <= $run} {
             set middle [list [expr {$top_x + ($x > $top_x ? $half : -$half)}] $top_y]
@@ -272,7 +303,10 @@ while {1} {
     set missing [expr {$partition_arrival - $top_arrival}]
     puts [format "cts: top registers at %.3f ns, partition registers at %.3f ns" $top_arrival $partition_arrival]
     if {$side == 0} { set side [expr {$missing > 0 ? 1 : -1}] }
-    if {$missing * $side < max(0.03, $step / 2.0) || $pads >= 40} break
+    # The derivative's levels end within LEVEL_BALANCE_MARGIN, since half a cell's delay left 0.19 ns between them.
+    if {[info exists ::env(LEVEL_BALANCE_MARGIN)]} {
+        if {$missing * $side < $::env(LEVEL_BALANCE_MARGIN) || $pads >= 40} break
+    } elseif {$missing * $side < max(0.03, $step / 2.0) || $pads >= 40} break
     set before $missing
     # The delay cell adds some 0.9 ns at the slow corner, so a smaller gap takes a buffer, as between the regions
     set pad_cell [expr {abs($missing) > 0.9 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]

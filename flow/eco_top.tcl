@@ -53,21 +53,25 @@ proc signoff_setup_slack {} {
     if {![regexp {(-?[\d.]+)\s*$} [string trim $text] -> slack]} { error "eco: unread worst slack: $text" }
     return $slack
 }
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+proc signoff_setup_repair {label floor} {
     set margin 0.3
+    set rounds 0
     for {set round 1} {1} {incr round} {
         set slack [signoff_setup_slack]
-        puts "eco: setup worst slack on sign-off's extraction before round $round: $slack ns"
-        if {$slack >= $margin || $round > 3} break
+        puts "eco: setup worst slack on sign-off's extraction $label, before round $round: $slack ns"
+        if {$slack >= $floor || $round > 3} break
         global_route -start_incremental
         repair_timing -setup -setup_margin $margin
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
-        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        incr rounds
     }
-    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $reports/eco_signoff_setup.txt
+    report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $::reports/eco_signoff_setup.txt
+    return $rounds
 }
+if {[info exists ::env(SIGNOFF_PARASITICS)]} { signoff_setup_repair "after the timing repair" 0.3 }
 
 # Slew and load once more, with 5% in hand, since sign-off's extraction reads up to 3% above the flow's
 # On the routed top one net, a buffer into 400 um of wire and six diodes, was at 1.48 ns here and at 1.53 ns in
@@ -156,12 +160,11 @@ proc buffer_gate_pins {pins} {
 # Sign-off's check fails a macro pin that a via enters inside its shape, on the pin's own small gate area, where
 # the router's check and repair pass it. A buffer beside the pin passes both, and the slew and load repairs below
 # see it.
-if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
-    source flow/antenna_check.tcl
-    set rule_buffers 0
+proc signoff_antenna_rounds {label} {
+    global markers antennas
     for {set round 1} {$round <= 3} {incr round} {
-        lassign [signoff_antenna_check $reports/eco_antenna_signoff.rpt] rule_nets pins
-        puts "eco: sign-off's antenna rule, round $round: $rule_nets antenna nets, [llength $pins] gate pins over the ratio"
+        lassign [signoff_antenna_check $::reports/eco_antenna_signoff.rpt] rule_nets pins
+        puts "eco: sign-off's antenna rule $label, round $round: $rule_nets antenna nets, [llength $pins] gate pins over the ratio"
         if {!$rule_nets} break
         if {![llength $pins]} { error "eco: sign-off's antenna rule lists $rule_nets nets but no pin over the ratio" }
         global_route -start_incremental
@@ -169,16 +172,21 @@ if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
-        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
         lassign [route_counts "after sign-off's antenna rule, round $round"] markers antennas
         if {$antennas} {
             repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
             detailed_placement
             check_placement -verbose
-            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
             lassign [route_counts "after diodes of sign-off's antenna rule, round $round"] markers antennas
         }
     }
+}
+if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+    source flow/antenna_check.tcl
+    set rule_buffers 0
+    signoff_antenna_rounds "after the diode rounds"
     puts "eco: $rule_buffers gates behind a buffer for sign-off's antenna rule"
 }
 
@@ -212,6 +220,44 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
         lassign [route_counts "after diode round of pass $pass"] markers antennas
     }
+}
+
+# Setup once more on sign-off's extraction, since the slew, load and antenna repairs after the first rounds
+# lengthen some paths: on the stepped outline they put three more buffers on the merge's reset chain and took its
+# recovery slack from +0.314 to -0.412 ns. Each pass repairs setup, then the antennas and limits that its
+# changes break, until a pass changes nothing.
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set changed [signoff_setup_repair "after the last repairs, pass $pass" 0.1]
+        lassign [route_counts "after the last setup repair, pass $pass"] markers antennas
+        for {set round 1} {$antennas && $round <= 3} {incr round} {
+            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+            detailed_placement
+            check_placement -verbose
+            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            lassign [route_counts "after diodes of the last setup repair, pass $pass, round $round"] markers antennas
+            incr changed
+        }
+        if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+            set before $rule_buffers
+            signoff_antenna_rounds "after the last setup repair, pass $pass"
+            incr changed [expr {$rule_buffers - $before}]
+        }
+        set misses [limit_misses]
+        puts "eco: last repairs, pass $pass: $misses pins over the slew or load limit, $antennas antenna nets"
+        if {$misses} {
+            global_route -start_incremental
+            repair_design -slew_margin 10 -cap_margin 10
+            detailed_placement
+            check_placement -verbose
+            global_route -end_incremental
+            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            lassign [route_counts "after the last slew repair, pass $pass"] markers antennas
+            incr changed
+        }
+        if {!$changed && !$antennas} break
+    }
+    puts "eco: setup worst slack on sign-off's extraction at the end: [signoff_setup_slack] ns"
 }
 
 # Count the antenna nets of sign-off's rule after the last repairs

@@ -115,7 +115,7 @@ ECO_CHECKS := check-eco-points check-eco-layers check-layers-fault equiv-eco-dif
 
 # The two-lane derivative's levels, sign-off and checks follow the released design's.
 L2_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
-	equiv-top scan-top reset-x-top clock-targets flat-timing
+	equiv-top scan-top reset-x-top clock-targets flat-timing check-antennas-top
 
 .PHONY: signoff
 signoff:
@@ -126,6 +126,7 @@ signoff:
 	$(MAKE) final-eco synth-eco || { echo "signoff: the ECO's layout fails"; status=1; }; \
 	$(MAKE) handoff || { echo "signoff: handoff fails"; status=1; }; \
 	$(MAKE) DESIGN=l2 layout-part views-part layout-top || { echo "signoff: the derivative's layout fails"; status=1; }; \
+	$(MAKE) DESIGN=l2 handoff || { echo "signoff: the derivative's handoff fails"; status=1; }; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
 	signoff run signoff/kasama_gmt-eco.toml || status=1; \

@@ -311,7 +311,10 @@ HANDOFF_ECO_FILES := $(HANDOFF_ECO_TOP) $(HANDOFF_ECO_SDC) $(HANDOFF_ECO_PART) $
 
 .PHONY: handoff-eco check-handoff-eco
 
+# The ECO's hand-off belongs to the released design
+ifeq ($(DESIGN),released)
 handoff: handoff-eco
+endif
 handoff-eco: $(HANDOFF_ECO)/MANIFEST
 
 $(HANDOFF_ECO_TOP): $(HANDOFF_ECO)/kasama_gmt.%: $(ECO)/layout/final.%

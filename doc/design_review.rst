@@ -610,3 +610,57 @@ findings, each fixed in the plan before the work.
        14 cycles after the port's last, 16 of them two beats from cycle
        13) and ``short_bursts`` (every mix of one- and two-beat bursts)
        pass in sign-off's bench of both derivative levels.
+
+Release 1.4: closure at the 55% outline
+---------------------------------------
+
+The closure plan of release 1.4, which sizes the derivative's top by its
+55% target instead of by its congestion map, was reviewed once with the
+plan's derivative section, the requirements, the specification, the first
+pass's record, sign-off excerpts and pictures, the pending list, the
+floorplan, region and pin scripts, the floorplan check and the locked
+limits at hand. Nothing was run but arithmetic. V1 and V2 are its
+findings, each fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The south band could not give up height. At 5.76 mm2 with the other
+       bands at their released heights the south band is at most 298.5
+       um, whose east edge has 439 met3 tracks and about 70 free met5
+       tracks, fewer than the 513 output pins. The rest would climb the 40
+       um strip east of partition 3, about 129 vertical tracks, which
+       already carries partition 3's 68 ring-wrap nets.
+     - serious
+     - The south band keeps 352 um where the output pins are, and the
+       outline comes from the released heights of the other bands.
+     - The floorplan log of the closed top: ``pins: 85 of 513 output pins
+       above the south band (352.24 um), beside partition 3``, as at the
+       first pass. Its first global route leaves 80 tracks of vertical
+       overflow in the strip east of partition 3 (83 at the released
+       heights) and about 550 in the south band east of x = 1850 um. The
+       floorplan check's pin and utilization items pass. Partitions 0 to 2
+       stand 190 um lower, in the south band's west part, so the band
+       keeps its 352.24 um only under partition 3, where the pins are
+       (``runs/2026-12-26-derivative-closure.rst``).
+   * - V2
+     - A goal at exactly 55% left no room for closure. 55% at the freeze's
+       cells and SRAMs gives a die 2339.2 to 2341.5 um high, 0.24 um over
+       the band budget, and some 1,700 um2 more cells, about 50 scan
+       flip-flops, would take the top over the target.
+     - serious
+     - The goal is a die of at most 5,900,000 um2, about 53.3% at the
+       freeze's cells, and a band grows only with room taken from another.
+     - The floorplan check on the placed top: 52.8% of the core less the
+       partitions and channels, within 52% to 55%, and 5.899 mm2 against
+       5.9. Sign-off's goal on ``die_area_um2`` on the closed layout:
+       5,898,932 um2 against at most 5,900,000 (``kasama_gmt_l2`` sign-off,
+       see the release note). The read channel gave 20 um to the write
+       channel, which its map allowed.

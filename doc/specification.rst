@@ -1011,8 +1011,8 @@ synthesis and layout. Cell counts leave out fill, decap and tap cells.
      - 0.2481, 1.31
      - 6.937, 1.15
    * - Utilization when placed
-     - 59.3% (at most 60%)
-     - 43.9% (at most 55%)
+     - 59.3% (57% to 60%)
+     - 43.9% (replaced, see the outline at 55%)
 
 The partition matches the plan. At 60% its cells and taps need 244,952
 um2 of core, which at the 570 um that its north pins need is 430 um of
@@ -1029,49 +1029,64 @@ and about 52,000 in all with the four partitions. Layout adds the port
 and repair buffers, the long wires' repeaters, the hold buffers and the
 spares, which give 26,854 cells at the top.
 
-The top's outline does not follow from 55%. The SRAM array fixes the
-width at 2460 um, and with the bands of L = 5 the die is 2460 x 2399.94
-um (5.904 mm2) at 52.9%, already under 55%. Its global route then
-overflowed by 49,858 tracks, with the hot spots of L = 5 at the
-calorimeter entry, in the broadcast band and in the write channel. The
-broadcast band grew to 450 um and the write channel to 280 um, and the
-placement density went from 0.60 to 0.35, which took the overflow to
-2,329 tracks at 6.937 mm2, the top's own bound of 6.95 mm2. The rest sits
-in clusters of logic that no band moves: the output registers and pins at
-the east end of the south band, the map writer's cut logic at the west
-end of the write channel, the scheduler in the middle of the broadcast
-band and the partitions' north pins. The top's die-area goal is its
-outline, 6.937 mm2, within the 7 mm2 of the requirements, and the next
-release is to take the remaining overflow out of those clusters, not out
-of more area.
+At the freeze the top's outline was 2460 x 2819.94 um (6.937 mm2) at
+43.9%, with bands grown until its global route fell to 2,329 tracks over
+capacity. That outline is replaced by the one below.
 
-.. list-table:: Top bands of the derivative at the freeze
+Outline at 55%
+~~~~~~~~~~~~~~
+
+The utilization targets size both outlines, and congestion is treated at
+its cause. The partition keeps its freeze outline, whose die-area goal is
+248,100 um2. The top's goal is 5,900,000 um2: exactly 55% at the freeze's
+cells, taps and SRAMs (279,498 and 2,289,600 um2) would be a die of about
+5.76 mm2 with no room for the cells that closure adds, so the goal keeps
+a reserve, as the released top keeps at 53.8%.
+
+The width stays 2460 um. Partitions 0 to 2 stand 190 um lower than
+partition 3, in the south band's west part, which at the released heights
+held 1.2% of its area in cells. The broadcast band, whose 390 broadcast
+nets and configuration bus cross from partition 0 to partition 3, is then
+363 um high over partitions 0 to 2 and 173 um over partition 3. Partition
+3 keeps the full south band of 352.24 um beside the 513 output pins on
+met3 (y 10 to 420 um, 85 of them beside partition 3). The floorplan check
+takes this as one row with the last partition raised.
+
+.. list-table:: Top bands of the derivative
    :header-rows: 1
 
    * - Region
      - Height (um)
      - Set by
    * - South band
-     - 352.24
-     - the 513 output pins and the traffic that does not shrink with L
+     - 352.24 under partition 3, 162.52 under partitions 0 to 2
+     - the output pins at the east end; the merge chain and the ring wrap
+       in the west part
    * - Partitions
      - 435.2
      - the partition's area at 60%
    * - Broadcast band
-     - 450
-     - the congestion map (210 at L = 5)
+     - 173 over partition 3, 363 over partitions 0 to 2
+     - the broadcast bus over partitions 0 to 2
    * - SRAM rows
      - 3 x 397.5
      - the macros
    * - Write channel
-     - 280
-     - the congestion map (100 at L = 5)
+     - 160
+     - the writer's outputs to eight banks and its cut logic (100 at L = 5)
    * - Read channel
-     - 70
-     - as at L = 5
+     - 50
+     - the read-side registers of rows 2 and 3 (70 at L = 5, where its map
+       showed no overflow)
    * - North strip
-     - 40
-     - the spares plan's candidate grid, which has no point in 35 um
+     - 35
+     - as at L = 5
+
+The die is 2460 x 2397.94 um (5.899 mm2, aspect 1.03), and the top places
+at 52.8%. Its first global route overflows by 17,195 tracks, against
+52,515 at the released heights; the rest stays at the map writer, the
+broadcast band over partition 3, the scheduler and the channels, and the
+layout routes with no violation (``signoff/pending`` lists it).
 
 Clock, power, spares and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1085,8 +1100,11 @@ limits: insertion at most 7.0 ns from the corner pin, skew at most
 drop is shared in the same way, 1% in a partition and 2% at the top, with
 5 mW for each SRAM. The spare groups are planned as in release 1.2 (spare
 cells), in the derivative's regions, which in the partition are
-``lane0``, ``lane1`` and ``sort``. Full scan and clock gating are as at
-L = 5.
+``lane0``, ``lane1`` and ``sort``. At the top the plan also takes points
+along the middle of every strip between two macros, or between a macro and
+the die edge, that its grids miss, such as the 40 um strip east of
+partition 3 and the 35 um north strip. Full scan and clock gating are as
+at L = 5.
 
 References
 ----------

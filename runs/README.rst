@@ -286,3 +286,13 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - global-route stage not run
      - 0
      - unchanged
+   * - `release 1.4, the derivative's top at its 55% outline <2026-12-26-derivative-closure.rst>`_
+     - df6964f
+     - kasama_gmt_l2
+     - whole flow to GDS at 5.899 mm2; sign-off of both derivative levels: SIGNOFF PASS for iso_partition_l2 (29 checks), kasama_gmt_l2 30 checks with ``record`` failing on the new outline's figures, renewed by ``--record`` on placement, macros, routing and slack
+     - +0.351; flat +0.127
+     - 0
+     - +0.078; flat +0.078
+     - 17,195 tracks at the first global route (52,515 at the released heights)
+     - 0
+     - 251,686

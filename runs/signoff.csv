@@ -59,16 +59,16 @@ kasama_gmt-eco,timed_endpoints,23587
 kasama_gmt-eco,wire_length_um,5.80915e+06
 kasama_gmt_l2,bench_cycles_per_event,16
 kasama_gmt_l2,bench_latency_cycles,31
-kasama_gmt_l2,cell_area_um2,256141
-kasama_gmt_l2,core_area_um2,6.87843e+06
-kasama_gmt_l2,die_area_um2,6.93705e+06
+kasama_gmt_l2,cell_area_um2,251686
+kasama_gmt_l2,core_area_um2,5.84533e+06
+kasama_gmt_l2,die_area_um2,5.89893e+06
 kasama_gmt_l2,excepted_endpoints,352
 kasama_gmt_l2,exceptions,16
-kasama_gmt_l2,hold_slack_ns,0.079347
+kasama_gmt_l2,hold_slack_ns,0.078354
 kasama_gmt_l2,max_delays_ns,48.889
 kasama_gmt_l2,period_ns,8.889
 kasama_gmt_l2,power_mw,191.431
-kasama_gmt_l2,setup_slack_ns,0.013162
+kasama_gmt_l2,setup_slack_ns,0.351468
 kasama_gmt_l2,synth_cells,11371
 kasama_gmt_l2,timed_endpoints,23387
-kasama_gmt_l2,wire_length_um,5.41379e+06
+kasama_gmt_l2,wire_length_um,4.99329e+06

@@ -12,8 +12,7 @@ service, and from release 1.3 bit 63 of each output place tells readout
 how the word was taken. Both levels carry groups of spare cells, so that a
 fix can be made in metal and vias alone, as release 1.3 was. Release 1.4
 adds a derivative with two lanes a partition (`kasama_gmt_l2`, eight
-muons an event) in an outline of its own; it has had its first full pass
-and its RTL freeze, and its closure is still to come.
+muons an event) in an outline of its own, signed off at 5.9 mm2.
 
 ![Routed top level](runs/pictures/top_small.png)
 
@@ -55,76 +54,68 @@ of the partition and base, which 1.3 keeps; the ECO's layout record is
 | Mutants caught | 85% of all, 70% of control | partition 90% and 95% (1.2); top 90% and 80%, the same 7 survivors as 1.2 |
 | Top global route | no overflow | 49,201 tracks over capacity in the global-route stage of 1.2 (open) |
 
-## Two-lane derivative (release 1.4, first pass)
+## Two-lane derivative (release 1.4)
 
 The derivative's RTL is the RTL of record with the 1.3 patches applied to
 a copy, `LANES` set to 2 and every module given the suffix `_l2`
 (`make l2-sources`, into `build/l2/src`), so its cells are
-`iso_partition_l2` and `kasama_gmt_l2` in every view and `rtl/` and
-`eco/` stay as the L = 5 releases need them. `make l2-TARGET` runs any
-target for it. The specification's section on the derivative gives its
-function, floorplan and RTL freeze; the first pass is recorded in
-`runs/2026-12-25-derivative-first-pass.rst`. Figures come from commit
-`eb611b7` (layout) and the sign-off runs of both derivative
-configurations on it, with the locked limits. `make signoff` from a clean
-checkout of `48e8648` (87 minutes, exit status 0) then rebuilt the same
-layouts of both derivative levels by SHA-256 and gave
-(`runs/2026-12-25-release-1.4-first-pass-signoff.txt`):
+`iso_partition_l2` and `kasama_gmt_l2` in every view. `make l2-TARGET`
+runs any target for it, and `make DESIGN=l2 handoff` writes its hand-off
+to `build/handoff_l2`. The specification's section on the derivative gives
+its function, RTL freeze and outline; the closure is recorded in
+`runs/2026-12-26-derivative-closure.rst` and the release in
+`doc/release-1.4.rst`. Figures come from the layouts of commit `df6964f`
+(top final DEF c51170cf, the partition's of the first pass) and the whole
+sign-off of both derivative configurations on them, with the locked
+limits.
 
-- `iso_partition_l2`: SIGNOFF PASS, 28 checks passed.
-- `kasama_gmt_l2`: SIGNOFF OPEN, 29 checks passed; `antenna` (one net) and
-  `clocks` (one port register's skew) are open in `signoff/pending`.
+![Routed derivative top](runs/pictures/top_l2_small.png)
 
-| Target | Specification | First pass |
+The routed derivative top: partitions 0 to 2 stand 190 um lower than
+partition 3, under a broadcast band of 363 um (`runs/pictures/top_l2_routed.png`).
+
+| Target | Specification | Release 1.4 |
 |---|---|---|
+| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31, after `--record` renewed its row) |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
-| Bursts of 1 to 2 beats, next burst in cycle 13 | bench runs at L = 2 | `short_bursts` and `early_burst` pass, with every released run |
-| Cells | planned about 10,000 a partition and 24,000 at the top | 10,121 a partition and 11,371 at the top after synthesis (51,855 in all); the top's plan is corrected in the specification |
-| Setup slack, slow corner | met | partition +0.202 ns, top +0.013 ns (the bridge's `cfg_wdata[0]` into partition 0), flat across both levels +0.127 ns |
-| Hold slack | met | partition +0.104 ns, top +0.079 ns; flat +0.082 ns at ff and +0.311 ns at ss |
-| Outline | within 7 mm2, aspect 1 to 1.25 | partition 570 x 435.2 um; top 2460 x 2819.94 um, 6.937 mm2, 1.15 |
-| Utilization | 60% partition, 55% top, channels at most 30 um | 59.3% and 43.9% placed; 29.84 um |
-| Top global route | no overflow | 2,329 tracks over capacity (open; 49,858 with the released bands) |
-| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.269 ns; 0.253 ns, 0.676 ns, 9 ps |
-| Hold buffers | under 2% of cell area | 0.384% in all, none in a partition |
-| Static IR drop | 1% partition, 2% top | 0.047% and 0.460% |
+| Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,371 after synthesis |
+| Die area | at most 248,100 and 5,900,000 um2 | 570 x 435.2 um (248,064 um2); 2460 x 2397.94 um (5,898,932 um2, aspect 1.03) |
+| Utilization | 57% to 60% partition, 52% to 55% top | 59.3% and 52.8% placed |
+| Setup slack, slow corner | met | partition +0.202 ns, top +0.351 ns, flat +0.127 ns |
+| Hold slack | met | partition +0.104 ns, top +0.078 ns; flat +0.078 ns at ff and +0.340 ns at ss |
+| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.359 ns; 0.253 ns, 0.753 ns, 59 ps; port skew 0.266 ns |
+| Hold buffers | under 2% of cell area | 0.404% in all, 1.249% of the top's, none in a partition |
+| Static IR drop | 1% partition, 2% top | 0.047% and 0.481% |
+| Antennas, DRC, LVS, slew and load | clean | clean at both levels |
 | Coverage | 90% of lines and branches | partition 99.6% and 99.4%, top 99.8% and 99.5% |
 | Mutants caught | 85% of all, 70% of control | partition 86.7% and 85%, top 86.7% and 80% |
+| Top global route | no overflow | 17,195 tracks over capacity (open; 52,515 at the released heights) |
 
-Closed for the derivative: its specification and interface differences;
-the derived sources and both levels' synthesis against the estimate; the
-model, cases and bench at L = 2 with the two new runs; the read-once check
-at both L and on the 1.3 sources; both floorplans from the measured areas
-and the congestion map; the first full pass through GDS and sign-off at
-both levels; flat timing, clock targets, floorplan, spares, scan shift,
-reset and equivalence checks; the RTL freeze; `make signoff` and CI build
-it.
+Closed for the derivative: the top at its 5.9 mm2 goal; the antenna net
+and port-register skew of the first pass; the flow's setup read on
+sign-off's extraction; the spares plan's points in every strip; the
+floorplan check's utilization from both sides; clock targets, flat
+timing, floorplan, spares, scan shift, reset and equivalence checks; the
+hand-off and integration notes; the design review's V1 and V2.
 
-Open for the derivative, each in `signoff/pending` with its figure but the
-last two:
+Open for the derivative, the first two in `signoff/pending`:
 
-- The top's first global route overflows by 2,329 tracks, at the clusters
-  of logic that no band moves (output registers and pins, the map
-  writer's cut logic, the scheduler, the partitions' north pins).
-- Sign-off of the top: one antenna net into `u_bank7.u_sram/csb1` and one
-  port register's clock 0.042 ns over the port-skew bound, both left to
-  the closure.
-- One repair buffer in the strip east of partition 3 stands 367 um from a
-  spare group.
+- The top's first global route overflows by 17,195 tracks, most at the
+  map writer's cut logic at the west end of the write channel; the detailed
+  route closes with no violation.
 - `ahb_trans[0]` is unconstrained, as in the released top.
-- The read-once check watches the SRAMs inside the design, so it runs in
-  the project's bench (`make bench-read-once`) and not in sign-off's,
-  whose mutants it therefore cannot kill. It cannot see the read-side and
-  broadcast clock-gate enables held at 1 (`read_taken[6]`,
-  `read_loaded[10]`), which load data that nobody takes and change no
-  pin, so those stay survivors.
+- The read-once check runs in the project's bench only, and the mutant
+  survivors listed in the release note have no new test, since the bench
+  is locked for this release.
 - Coverage misses the need decoder's tail branch, which has no slots at
   L = 2, and the port gate's unreachable branch.
+- The release run of 1.4 (`make signoff` from a clean checkout of the
+  release commit) is still to be recorded here.
 
 ## Status
 
 The released design (L = 5) stays as released in 1.3, with its open items
-below. The same `make signoff` of `48e8648` rebuilt its 1.2 levels to the
+below. `make signoff` of `48e8648` rebuilt its 1.2 levels to the
 final DEFs of the 1.2 release run and the 1.3 ECO to its final DEF and
 netlist by SHA-256, gave SIGNOFF PASS for `iso_partition` (29 checks),
 `kasama_gmt` (31) and `kasama_gmt-eco` (32), and passed every project

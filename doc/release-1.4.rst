@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 of Kasama-GMT is the commit that its release run below names. It adds the two-lane
+Release 1.4 of Kasama-GMT is commit ``1d34102``. It adds the two-lane
 derivative, the same block at L = 2 (eight muons an event) hardened as
 ``kasama_gmt_l2`` with four copies of ``iso_partition_l2``, beside the
 released L = 5 block, which stays as released: the base layers of 1.2 and
@@ -37,7 +37,7 @@ Contents
 Targets
 -------
 
-.. list-table:: Both derivative levels, sign-off of the layouts of df6964f (top final DEF c51170cf)
+.. list-table:: Both derivative levels, release run of 1d34102
    :header-rows: 1
 
    * - Figure
@@ -97,7 +97,7 @@ Targets
      - \-
      - 17,195 (pending)
 
-Every project check of both derivative levels passes on those layouts:
+Every project check of both derivative levels passes in the release run:
 the floorplan check (20 and 25 items), spares on the routed levels and
 the fault run, the routed checks, equivalence of both netlists with the
 derived RTL, scan shift through the 21 chains, four-state reset, clock
@@ -189,7 +189,17 @@ are argued from the RTL only.
 Release run
 -----------
 
-``make signoff`` from a clean checkout of the release commit, with the
-lock beside it, is to rebuild the 1.2 levels and the 1.3 ECO by SHA-256
-and sign off all five configurations; its record follows here once it
-has run.
+``make signoff`` from a clean checkout of ``1d34102``, with the lock
+beside it (8 threads, 98 min 24 s, exit status 0;
+``runs/2026-12-26-release-1.4-signoff.txt``):
+
+* It rebuilt the 1.2 levels to the final DEFs of the 1.2 release run
+  (82415a41 partition, e1d804f6 top) and the 1.3 ECO to its final DEF and
+  netlist (87ac0e2b, 157bef0e) by SHA-256, and both derivative levels to
+  the working build's final DEFs (24ee1010 partition, c51170cf top).
+* SIGNOFF PASS for ``iso_partition`` (29 checks), ``kasama_gmt`` (31),
+  ``kasama_gmt-eco`` (32), ``iso_partition_l2`` (29) and ``kasama_gmt_l2``
+  (31), with the locked limits.
+* Every project check of both designs passed, and it wrote the hand-offs
+  ``build/handoff``, ``build/handoff-1.3`` and ``build/handoff_l2``
+  (26 files).

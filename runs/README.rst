@@ -296,3 +296,13 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - 17,195 tracks at the first global route (52,515 at the released heights)
      - 0
      - 251,686
+   * - `release 1.4, release run <2026-12-26-release-1.4-signoff.txt>`_
+     - 1d34102, clean checkout
+     - all five configurations
+     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt, kasama_gmt-eco, iso_partition_l2 and kasama_gmt_l2; every project check of both designs; L = 5 and derivative final DEFs by SHA-256; three hand-offs
+     - as the rows above
+     - 0
+     - as the rows above
+     - global-route stage not run
+     - 0
+     - unchanged

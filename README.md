@@ -64,10 +64,13 @@ runs any target for it, and `make DESIGN=l2 handoff` writes its hand-off
 to `build/handoff_l2`. The specification's section on the derivative gives
 its function, RTL freeze and outline; the closure is recorded in
 `runs/2026-12-26-derivative-closure.rst` and the release in
-`doc/release-1.4.rst`. Figures come from the layouts of commit `df6964f`
-(top final DEF c51170cf, the partition's of the first pass) and the whole
-sign-off of both derivative configurations on them, with the locked
-limits.
+`doc/release-1.4.rst`. Figures come from the release run: `make signoff`
+from a clean checkout of the release commit `1d34102` (8 threads, 98
+minutes, exit status 0) rebuilt both derivative levels to the working
+build's final DEFs (top c51170cf, from the layouts of `df6964f`), gave
+SIGNOFF PASS for all five configurations with the locked limits and
+passed every project check of both designs
+(`runs/2026-12-26-release-1.4-signoff.txt`).
 
 ![Routed derivative top](runs/pictures/top_l2_small.png)
 
@@ -76,7 +79,7 @@ partition 3, under a broadcast band of 363 um (`runs/pictures/top_l2_routed.png`
 
 | Target | Specification | Release 1.4 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31, after `--record` renewed its row) |
+| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31) |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
 | Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,371 after synthesis |
 | Die area | at most 248,100 and 5,900,000 um2 | 570 x 435.2 um (248,064 um2); 2460 x 2397.94 um (5,898,932 um2, aspect 1.03) |
@@ -109,13 +112,11 @@ Open for the derivative, the first two in `signoff/pending`:
   is locked for this release.
 - Coverage misses the need decoder's tail branch, which has no slots at
   L = 2, and the port gate's unreachable branch.
-- The release run of 1.4 (`make signoff` from a clean checkout of the
-  release commit) is still to be recorded here.
 
 ## Status
 
 The released design (L = 5) stays as released in 1.3, with its open items
-below. `make signoff` of `48e8648` rebuilt its 1.2 levels to the
+below. The release run of 1.4 (`1d34102`) rebuilt its 1.2 levels to the
 final DEFs of the 1.2 release run and the 1.3 ECO to its final DEF and
 netlist by SHA-256, gave SIGNOFF PASS for `iso_partition` (29 checks),
 `kasama_gmt` (31) and `kasama_gmt-eco` (32), and passed every project
@@ -153,6 +154,7 @@ Open, each with its reason in the release note:
 
 | Release | Commit | Note |
 |---|---|---|
+| 1.4, the two-lane derivative `kasama_gmt_l2` | `1d34102` | `doc/release-1.4.rst` |
 | 1.3, word status as a metal-only ECO of 1.2 | `cc9642f` | `doc/release-1.3.rst` |
 | 1.2, spare cells and the next base layers | `360b791` | `doc/release-1.2.rst` |
 | 1.1, port enable as a functional ECO | `dd3d51d` | `doc/release-1.1.rst` |

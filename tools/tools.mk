@@ -14,6 +14,9 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(1)
 # One layout stage; $(1) is the script, $(2) the log
 run_layout = $(LAYOUT) -no_splash -threads $(TOOL_THREADS) -exit $(1) 2>&1 | tee $(2)
 
+# Tracks over capacity at the end of a global route; $(1) is the stage's log
+global_route_overflow = grep -o 'GRT-9038\] Overflow: [0-9]* tracks' $(1) | tail -n 1 | grep -o '[0-9][0-9]*' | tail -n 1
+
 # Settings that only the layout tool reads, sourced by the stages after their own
 LAYOUT_HOOK := tools/layout_hook.tcl
 

@@ -365,13 +365,13 @@ foreach name [dict keys $touched] {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
-detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -droute_time_limit 900
+detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_limit
 set antennas [check_antennas]
 for {set round 1} {$antennas && $round <= 3} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     detailed_placement
     check_placement -verbose
-    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -droute_time_limit 900
+    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_limit
     set antennas [check_antennas]
     puts "eco: antenna round $round leaves $antennas nets"
 }
@@ -379,12 +379,9 @@ for {set round 1} {$antennas && $round <= 3} {incr round} {
 # Setup and hold of the new paths again on extracted wires, still with the cells of the base left alone
 # The port gates' registers stand on the south band's leaves, which the tree balances late, so the muon pins reach
 # them with a short path for hold and, through the switch logic across the band, a long one for setup.
-repair_routed_timing -rounds 3 -setup_margin 0.2 -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults] \
-    -design_args {-slew_margin 10 -cap_margin 10} \
-    -route_args {-or_seed 0 -droute_time_limit 900}
+routed_timing_repair 0.2 0.05 $rules/rules.openrcx.sky130A.max.calibre $::route_limit
 set antennas [check_antennas]
-set markers [finish_route]
+set markers [route_markers]
 
 set status [open $reports/eco_status.txt w]
 puts $status "violations $markers"

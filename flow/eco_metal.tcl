@@ -127,7 +127,7 @@ proc reroute {nets} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -droute_time_limit 900 {*}$::metal_route_options
+    detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 {*}$::route_limit {*}$::metal_route_options
 }
 reroute [dict values $touched]
 set stream [open $reports/eco_nets.txt w]
@@ -206,7 +206,7 @@ foreach move $metal_moves {
     lassign $move name pin
     lappend endpoints [list [find_instance $name] $pin]
 }
-extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre -allow_connection_faults
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre {*}$::extract_faults
 set repaired {}
 foreach endpoint $endpoints {
     lassign $endpoint inst pin
@@ -251,7 +251,7 @@ if {[info exists ::env(ECO_LIMIT_NETS)]} {
     close $stream
 }
 for {set round 1} {$round <= 2} {incr round} {
-    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre {*}$::extract_faults
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     set drivers {}
     if {$round == 1} {

@@ -20,7 +20,7 @@ foreach {layer adjustment} {met1 0.5 met2 0.3 met3 0.3 met4 0.3 met5 0.1} {
 
 # Count the router's markers and the antenna nets
 proc route_counts {label} {
-    set markers [finish_route]
+    set markers [route_markers]
     set antennas [check_antennas]
     puts "eco: $label: $markers router violations, $antennas antenna nets"
     return [list $markers $antennas]
@@ -32,10 +32,7 @@ remove_fillers
 # Timing and electrical limits on extracted wires, at the maximum RC of the slow corner
 # The slew and load repairs keep 10% in hand against the sign-off derates, and hold keeps 30 ps.
 # Each round routes its changes in detail and cures the antennas that its changes make.
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.03 \
-    -extract_args [list -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults] \
-    -design_args {-slew_margin 10 -cap_margin 10} \
-    -route_args {-or_seed 0 -skip_antennas -droute_time_limit 2400}
+routed_timing_repair 0.05 0.03 $rules/rules.openrcx.sky130A.max.calibre $::route_repair
 
 # Repair setup on sign-off's extraction
 # The router's own extraction reads the top's long data wires and double-width clock trunks more kindly than the
@@ -65,7 +62,7 @@ proc signoff_setup_repair {label floor} {
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
-        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 {*}$::route_again
         incr rounds
     }
     report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $::reports/eco_signoff_setup.txt
@@ -77,7 +74,7 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} { signoff_setup_repair "after the t
 # On the routed top one net, a buffer into 400 um of wire and six diodes, was at 1.48 ns here and at 1.53 ns in
 # sign-off, against a limit of 1.5 ns. The repair takes the detailed wires off the nets it changes, and the
 # incremental global route gives them new guides for the detailed route below.
-extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre {*}$::extract_for_repair
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
@@ -89,7 +86,7 @@ global_route -end_incremental
 # the third and fifth rounds such a gate or partition pin gets a buf_8 beside it, whose larger input carries the
 # wire. The repair's own repeaters and load gates are not used: they came after the last slew repair and put a
 # load gate straight on a port.
-detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -bridge_antennas -droute_time_limit 900
+detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_bridges
 lassign [route_counts "after bridges"] markers antennas
 set index 0
 for {set round 1} {$antennas && $round <= 6} {incr round} {
@@ -130,7 +127,7 @@ for {set round 1} {$antennas && $round <= 6} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
     detailed_placement
     check_placement -verbose
-    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
     lassign [route_counts "after diode round $round"] markers antennas
 }
 
@@ -172,13 +169,13 @@ proc signoff_antenna_rounds {label} {
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
-        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 {*}$::route_again
         lassign [route_counts "after sign-off's antenna rule, round $round"] markers antennas
         if {$antennas} {
             repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
             detailed_placement
             check_placement -verbose
-            detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            detailed_route -or_seed 0 -output_drc $::reports/eco_drc.rpt -verbose 1 {*}$::route_again
             lassign [route_counts "after diodes of sign-off's antenna rule, round $round"] markers antennas
         }
     }
@@ -196,7 +193,7 @@ if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
 # sign-off. Its buffers can need diodes, and the diodes' load can break a limit again, so the two alternate until
 # both are clean.
 proc limit_misses {} {
-    extract_parasitics -ext_model_file $::rules/rules.openrcx.sky130A.max.calibre -allow_connection_faults -for_timing
+    extract_parasitics -ext_model_file $::rules/rules.openrcx.sky130A.max.calibre {*}$::extract_for_repair
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     return [regexp -all {VIOLATED} $text]
 }
@@ -210,14 +207,14 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         detailed_placement
         check_placement -verbose
         global_route -end_incremental
-        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
         lassign [route_counts "after slew repair $pass"] markers antennas
     }
     if {$antennas} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
         detailed_placement
         check_placement -verbose
-        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
         lassign [route_counts "after diode round of pass $pass"] markers antennas
     }
 }
@@ -234,7 +231,7 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} {
             repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
             detailed_placement
             check_placement -verbose
-            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
             lassign [route_counts "after diodes of the last setup repair, pass $pass, round $round"] markers antennas
             incr changed
         }
@@ -251,7 +248,7 @@ if {[info exists ::env(SIGNOFF_PARASITICS)]} {
             detailed_placement
             check_placement -verbose
             global_route -end_incremental
-            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 -skip_antennas -droute_time_limit 900
+            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
             lassign [route_counts "after the last slew repair, pass $pass"] markers antennas
             incr changed
         }

@@ -23,7 +23,7 @@ puts "flow: saved $work/final"
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 # The top's route still has shorts, which signoff/pending lists, so its extraction keeps the nets that touch
 set extract_options {}
-if {$base eq "kasama_gmt"} { set extract_options -allow_connection_faults }
+if {$base eq "kasama_gmt"} { set extract_options $::extract_faults }
 # With SIGNOFF_PARASITICS set, the top's final DEF is extracted by the open extractor that sign-off runs, since the
 # router's own extraction read the derivative's worst path 0.39 ns more kindly than sign-off did.
 set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] && $base eq "kasama_gmt"}]

@@ -252,7 +252,7 @@ $(TOP)/layout/6_groute.odb: $(TOP)/layout/5_detail.odb flow/groute_top.tcl scrip
 		--lef $(VIEWS)/$(SRAM).lef --lef $(PART_VIEWS)/$(PART_CELL).lef \
 		--report $(@D)/reports/congestion.rpt --log $(@D)/6_groute.log \
 		--png $(@D)/reports/congestion.png --summary $(@D)/reports/congestion_summary.txt
-	@tracks=$$(grep -o 'GRT-9038\] Overflow: [0-9]* tracks' $(@D)/6_groute.log | tail -n 1 | grep -o '[0-9][0-9]*' | tail -n 1); \
+	@tracks=$$($(call global_route_overflow,$(@D)/6_groute.log)); \
 	if grep -q "^overflow 0" $(@D)/reports/groute_status.txt && [ "$${tracks:-0}" = 0 ]; then echo "flow: the top's global route has no overflow"; \
 	elif grep -q "^flow\.$(TOP_CELL)\.global_route " signoff/pending; then echo "flow: the top's global route overflows, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's global route overflows"; exit 1; fi

@@ -49,7 +49,7 @@ check_placement -verbose
 # Route in detail with a fixed seed and a time limit, since the top still overflows in places
 # The router's own cure of antennas puts buffers on long wires, whose slew then breaks the limit, so diodes
 # from the repair below take its place.
-detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 2400 -skip_antennas
+detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 {*}$::route_first
 
 # Repair the antennas that the detailed routes left, and route again what the diodes changed
 # Long met5 wires over the partitions broke the ratio at gates near their ends after the first detailed route.
@@ -59,7 +59,7 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "route: antenna repair round $round on $antennas nets"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_placement
-    detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 900 -skip_antennas
+    detailed_route -or_seed 0 -output_drc $reports/route_drc.rpt -verbose 1 {*}$::route_retry
 }
 
 # Count the violations in the router's report, which is empty on a clean route

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $work/final.$corner.spef
-write_timing_model -corner $corner -library_name ${level}_$corner $out/$level.$corner.lib
+write_corner_model $corner ${level}_$corner $out/$level.$corner.lib
 puts "flow: wrote $out/$level.$corner.lib"
 
 # Abstract with every routing layer blocked but for the pins

@@ -160,7 +160,12 @@ Open, each with its reason in the release note:
 | 1.1, port enable as a functional ECO | `dd3d51d` | `doc/release-1.1.rst` |
 | 1.0 | `2c38f92` | `doc/release-1.0.rst` |
 
-Each release builds from its commit with `make signoff`. Release 1.2's
+Each release builds from its commit with `make signoff`. After 1.4's
+release commit, `d199486` moved the layout tool's own commands and
+options out of `flow/` into `tools/`; every level rebuilt from a clean
+checkout to the same final DEFs, netlist, timing views and parasitics
+(the functional ECO stage of 1.1, which no release builds now, was
+changed the same way and not rebuilt). Release 1.2's
 levels are also the base that `make signoff` rebuilds from synthesis for
 1.3, to the same final DEFs by SHA-256.
 

@@ -13,7 +13,6 @@ TOP_CHECKS ?= build/flow/$(TOP_CELL)
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/targets.mk
 include model/cases.mk
 
@@ -27,34 +26,22 @@ help:
 	@echo "eco-top                  repairs of timing, limits and antennas on the routed top, routed in place"
 	@echo "final-top                final database, parasitics and GDS of the top with the SRAMs and partitions"
 	@echo "check-antennas-top       antenna check of the routed top by the open tool's own check (ANTENNA_DEF=FILE)"
-	@echo "handoff                  hand-off folders of both routed levels (1.2) and of the ECO's top (1.3), each with its manifest"
+	@echo "handoff                  hand-off folder of both routed levels, with its manifest"
 	@echo "pictures                 layout and clock-tree pictures of the routed levels into runs/pictures"
 	@echo "check-routed             unconstrained ends, unrouted nets, supplies, macros and slack of both routed levels"
-	@echo "signoff                  every level and the ECO from a clean build, sign-off of all three and the project's checks"
+	@echo "signoff                  every level of both designs from a clean build, sign-off of all four and the project's checks"
 	@echo "check-floorplan          floorplan, scan and spare cell targets of both placed levels"
 	@echo "check-spares-routed      spare cells of both routed levels; check-spares-fault sees the check fail once"
 	@echo "ci-flow                  the layout flow at full size through detailed routing, with the routed levels' checks"
 	@echo "cases model-test         test cases from the reference model, and its self-checks"
 	@echo "check-part check-top     sign-off's lock, design, bench and mutant checks of each level"
 	@echo "bench-event-count        the bench's run of 8,192 events, which reads the event counter past bit 13"
-	@echo "bench-read-once          the bench with the read-once check on the released, 1.3 and derivative sources"
+	@echo "bench-read-once          the bench with the read-once check and the crossing model on both designs' sources"
 	@echo "l2-TARGET                any target for the two-lane derivative (iso_partition_l2, kasama_gmt_l2)"
-	@echo "eco-layout final-eco     ECO of the routed top in ECO_FROM: synthesis, spare mapping, metal-only stage, GDS"
-	@echo "check-eco-layers         GDS XOR of the ECO against its base on the whole die, where only metal may differ"
-	@echo "check-eco-layers-window  the same within the ECO's window, as CI runs it"
-	@echo "check-layers-fault       the layer check on the XOR of release 1.1, which must fail at its base layers"
-	@echo "eco-points check-eco-points point list of the ECO from its mapping, written to eco/points.txt or compared with it"
-	@echo "check-spares-eco         spares of the ECO's routed top; check-spares-eco-fault sees the check fail once"
-	@echo "equiv-eco                equivalence of the ECO's netlist with the patched RTL"
-	@echo "scan-eco reset-x-eco     scan shift and reset simulations of the ECO's netlist"
-	@echo "clock-targets-eco flat-timing-eco  clock targets and flat timing of the ECO's top"
-	@echo "handoff-eco              hand-off folder of release 1.3 alone"
 	@echo "equiv-part               equivalence of the routed partition with the RTL"
 	@echo "scan-part reset-x-part   scan shift and reset simulations of the routed partition"
 	@echo "equiv-top                equivalence of the top's netlist with the RTL (TOP_NETLIST=FILE)"
 	@echo "scan-top reset-x-top     scan shift and reset simulations of the top's netlist (TOP_NETLIST=FILE)"
-	@echo "equiv-eco-diff           equivalence of the ECO's netlist with the base, differing only at its listed points"
-	@echo "equiv-eco-diff-shift     the same in both modes; equiv-eco-diff-shift-fault sees it fail on two swapped scan inputs"
 	@echo "clock-targets            clock insertion, skew, taps, slew and hold buffers of the routed top"
 	@echo "flat-timing              setup and hold across both levels, each mode and corner"
 	@echo "ci                       everything that continuous integration runs"
@@ -104,14 +91,11 @@ reset-x-top: $(TOP_NETLIST) $(PART_NETLIST) $(SRAM_MODEL) $(DESIGN_SOURCES)
 		grep -E '^(reset:|RESET )' $(TOP_CHECKS)/reset/reset.log; \
 		test $$status -eq 0 && grep -qx 'RESET PASS' $(TOP_CHECKS)/reset/reset.log
 
-# Every level from a clean build to GDS and the hand-offs, the ECO on the rebuilt top, sign-off of the partition,
-# the top and the ECO, and the project's own checks
+# Every level of both designs from a clean build to GDS and the hand-offs, sign-off of each level, and the
+# project's own checks
 # It runs outside continuous integration and goes on after a failure, so that its log names every miss.
 PROJECT_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
-	equiv-top scan-top reset-x-top clock-targets flat-timing bench-read-once
-ECO_CHECKS := check-eco-points check-eco-layers check-layers-fault equiv-eco-diff equiv-eco-diff-shift \
-	equiv-eco-diff-shift-fault equiv-eco scan-eco reset-x-eco clock-targets-eco flat-timing-eco check-spares-eco \
-	check-spares-eco-fault
+	equiv-top scan-top reset-x-top clock-targets flat-timing check-antennas-top bench-read-once
 
 # The two-lane derivative's levels, sign-off and checks follow the released design's.
 L2_CHECKS := check-routed check-floorplan check-spares-routed check-spares-fault equiv-part scan-part reset-x-part \
@@ -123,16 +107,14 @@ signoff:
 	$(MAKE) DESIGN=l2 clean-flow
 	$(MAKE) layout-part views-part layout-top
 	status=0; \
-	$(MAKE) final-eco synth-eco || { echo "signoff: the ECO's layout fails"; status=1; }; \
 	$(MAKE) handoff || { echo "signoff: handoff fails"; status=1; }; \
 	$(MAKE) DESIGN=l2 layout-part views-part layout-top || { echo "signoff: the derivative's layout fails"; status=1; }; \
 	$(MAKE) DESIGN=l2 handoff || { echo "signoff: the derivative's handoff fails"; status=1; }; \
 	signoff run signoff/iso_partition.toml || status=1; \
 	signoff run signoff/kasama_gmt.toml || status=1; \
-	signoff run signoff/kasama_gmt-eco.toml || status=1; \
 	signoff run signoff/iso_partition_l2.toml || status=1; \
 	signoff run signoff/kasama_gmt_l2.toml || status=1; \
-	for check in $(PROJECT_CHECKS) $(ECO_CHECKS); do \
+	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: $$check fails"; status=1; }; \
 	done; \
 	for check in $(L2_CHECKS); do \
@@ -145,14 +127,13 @@ signoff:
 bench-event-count:
 	scripts/run_bench.sh event_count
 
-# The bench's runs with the read-once check, which watches the SRAMs' read ports and so stays out of sign-off's
-# bench: the released sources with the event-count run, the 1.3 sources, and the derivative's with its own
-# event-count run
+# The bench's runs with the read-once check and the crossing model, which reach into the design and so stay out
+# of sign-off's bench: every case and run of the released sources, the derivative's, and each design's event-count
+# and crossing runs
 .PHONY: bench-read-once
-bench-read-once: eco-sources l2-sources
-	scripts/run_bench.sh workload spacing outage edges cancel random core_reset overwrite hot limits ahb resets event_count
-	scripts/run_bench.sh --sources $(ECO_SOURCES)
-	scripts/run_bench.sh --sources $(L2_SOURCES) $$(ls tests/cases_l2) ahb resets ports switch event_count
+bench-read-once: l2-sources
+	scripts/run_bench.sh $$(ls tests/cases) ahb resets ports switch event_count crossing
+	scripts/run_bench.sh --sources $(L2_SOURCES) $$(ls tests/cases_l2) ahb resets ports switch event_count crossing
 
 # Continuous integration
 ci:
@@ -164,7 +145,6 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-top scan-top reset-x-top
 	$(MAKE) final-top
-	$(MAKE) ci-eco
 	$(MAKE) DESIGN=l2 check-part check-top
 	$(MAKE) DESIGN=l2 ci-flow
 	$(MAKE) DESIGN=l2 equiv-part scan-part reset-x-part equiv-top scan-top reset-x-top

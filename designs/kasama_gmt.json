@@ -67,11 +67,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=spacing",
-      "+test=outage,overwrite",
-      "+test=edges,cancel",
-      "+test=random",
-      "+test=core_reset,port_enable",
+      "+test=spacing,disable_latest",
+      "+test=outage,overwrite,late_burst",
+      "+test=edges,cancel,silent_port",
+      "+test=random,random_skew",
+      "+test=core_reset,port_enable,reset_between",
       "+test=hot",
       "+test=limits",
       "+test=ahb",

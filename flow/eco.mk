@@ -1,5 +1,10 @@
 # ECO of the routed top
 
+# The metal-only ECO of release 1.3 on the routed top of 1.2, with its equivalence targets. The Makefile no
+# longer includes this file, since the top is laid out from the RTL that holds the change, and it runs at commit
+# d786460, where the Makefile includes it.
+include tools/eco_equivalence.mk
+
 # Base, folders and patches
 # The ECO takes the routed levels that stand in ECO_FROM and never builds them, so it can run on another build's
 # folders as they are. Its inputs are copied by content into its own folder, and its layout, GDS and checks stay

@@ -254,6 +254,10 @@ module kasama_gmt
   logic [BROADCAST_BITS-1:0] bc_data;
   logic map_miss;
   logic port_miss;
+  logic sweep_begin;
+  logic sweep_close;
+  logic [PARTITIONS-1:0] sweep_enable;
+  logic sweep_done;
   logic [PARTITIONS-1:0] port_active;
 
   read_scheduler u_read_scheduler (
@@ -278,7 +282,11 @@ module kasama_gmt
     .bc_map_good  (bc_map_good),
     .bc_data      (bc_data),
     .map_miss     (map_miss),
-    .port_miss    (port_miss)
+    .port_miss    (port_miss),
+    .sweep_begin  (sweep_begin),
+    .sweep_close  (sweep_close),
+    .sweep_enable (sweep_enable),
+    .sweep_done   (sweep_done)
   );
 
   // configuration
@@ -513,14 +521,32 @@ module kasama_gmt
   );
 
   // merge sort and output register
+  logic [OUTPUT_PLACES*64-1:0] sorted_data;
+  logic [OUTPUT_PLACES-2:0] out_status;
+
   merge_sort u_merge_sort (
     .clk       (clk),
     .rst_n     (merge_rst_n),
     .scan_en   (scan_en),
     .sort_valid(sort_valid),
     .sort_data (sort_data),
+    .sweep_begin    (sweep_begin),
+    .sweep_close    (sweep_close),
+    .sweep_enable   (sweep_enable),
+    .sweep_port_miss(port_miss),
+    .sweep_done     (sweep_done),
+    .sweep_map_good (bc_map_good),
+    .out_status(out_status),
     .out_valid (out_valid),
-    .out_data  (out_data)
+    .out_data  (sorted_data)
   );
+
+  // Bit 63 of places 0 to 6 carries the word's status; place 7 keeps the sorted word's bit 63, which is 0
+  always_comb begin
+    out_data = sorted_data;
+    for (int place = 0; place < OUTPUT_PLACES - 1; place++) begin
+      out_data[64*place + 63] = out_status[place];
+    end
+  end
 
 endmodule

@@ -10,6 +10,15 @@ module merge_sort
   input  logic [PARTITIONS-1:0] sort_valid,
   input  logic [PARTITIONS-1:0][LANES*64-1:0] sort_data,
 
+  // sweep events of the read scheduler, and the word's status as loaded with it
+  input  logic sweep_begin,
+  input  logic sweep_close,
+  input  logic [PARTITIONS-1:0] sweep_enable,
+  input  logic sweep_port_miss,
+  input  logic sweep_done,
+  input  logic sweep_map_good,
+  output logic [OUTPUT_PLACES-2:0] out_status,
+
   output logic out_valid,
   output logic [OUTPUT_PLACES*64-1:0] out_data
 );
@@ -168,6 +177,106 @@ module merge_sort
       out_data <= '0;
     end else begin
       out_data <= merged;
+    end
+  end
+
+  // Word status
+  // The scheduler's events are registered here, so that only their own wires cross the partition row, each with a
+  // whole cycle. The merge loads a sweep's word 25 cycles after the sweep starts, and a sweep can start 14 cycles
+  // after the one before, so the status passes through two stages: one taken at the sweep start, and one taken
+  // when the sweep is done, before the next start can overwrite the first.
+  logic event_begin;
+  logic event_close;
+  logic [PARTITIONS-1:0] event_enable;
+  logic event_port_miss;
+  logic event_done;
+  logic event_map_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_begin <= 1'b0;
+      event_close <= 1'b0;
+      event_enable <= '0;
+      event_port_miss <= 1'b0;
+      event_done <= 1'b0;
+      event_map_good <= 1'b0;
+    end else begin
+      event_begin <= sweep_begin;
+      event_close <= sweep_close;
+      event_enable <= sweep_enable;
+      event_port_miss <= sweep_port_miss;
+      event_done <= sweep_done;
+      event_map_good <= sweep_map_good;
+    end
+  end
+
+  // The partitions take the map's good bit with slot 13 on the broadcast ports, three cycles after the sweep is
+  // done, and the word's map miss is that bit
+  logic [2:0] done_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_delay <= '0;
+    end else begin
+      done_delay <= {done_delay[1:0], event_done};
+    end
+  end
+
+  logic [PARTITIONS-1:0] start_enable;
+  logic start_port_miss;
+  logic start_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_enable <= '0;
+      start_port_miss <= 1'b0;
+      start_close <= 1'b0;
+    end else if (event_begin) begin
+      start_enable <= event_enable;
+      start_port_miss <= event_port_miss;
+      start_close <= event_close;
+    end
+  end
+
+  // A start that follows the done sweep within 16 cycles makes its word suspect too. word_open marks that no sweep
+  // has started since the done one, so that only the next start counts.
+  logic [PARTITIONS-1:0] word_enable;
+  logic word_port_miss;
+  logic word_suspect;
+  logic word_map_miss;
+  logic word_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_enable <= '0;
+      word_port_miss <= 1'b0;
+      word_suspect <= 1'b0;
+      word_map_miss <= 1'b0;
+      word_open <= 1'b0;
+    end else begin
+      word_open <= (event_done | word_open) & !event_begin;
+      if (event_done) begin
+        word_enable <= start_enable;
+        word_port_miss <= start_port_miss;
+        word_suspect <= start_close | event_begin;
+        word_map_miss <= 1'b0;
+      end else begin
+        if (event_begin && event_close && word_open) begin
+          word_suspect <= 1'b1;
+        end
+        if (done_delay[2] && !event_map_good) begin
+          word_map_miss <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The status bits load with the word and hold until the next one, on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_status <= '0;
+    end else if (high_valid) begin
+      out_status <= {word_port_miss, word_map_miss, word_suspect, word_enable};
     end
   end
 

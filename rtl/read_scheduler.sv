@@ -29,7 +29,13 @@ module read_scheduler
   output logic [BROADCAST_BITS-1:0] bc_data,
 
   output logic map_miss,
-  output logic port_miss
+  output logic port_miss,
+
+  // sweep events for the status of the output word
+  output logic sweep_begin,
+  output logic sweep_close,
+  output logic [PARTITIONS-1:0] sweep_enable,
+  output logic sweep_done
 );
 
   localparam logic [3:0] LAST_LOCAL = 4'(BANK_WORDS - 1);
@@ -339,5 +345,13 @@ module read_scheduler
   end
 
   assign map_miss = loaded_valid & (loaded_local == LAST_LOCAL) & !map_good;
+
+  // Sweep events
+  // sweep_valid and taken_valid together are high in the 15 cycles after a sweep start. A sweep is done, and makes
+  // a word, in the cycle after it issued slot 13 (start + 14).
+  assign sweep_begin = sweep_start;
+  assign sweep_close = sweep_valid | taken_valid;
+  assign sweep_enable = wait_enable;
+  assign sweep_done = sweep_valid & (sweep_local == LAST_LOCAL);
 
 endmodule

@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--patch", action="append", default=[], type=pathlib.Path)
     args = parser.parse_args()
 
-    # Copy the sources of record and apply the release patches to the copy
+    # Copy the sources of record and apply any patches given to the copy
     args.out.parent.mkdir(parents=True, exist_ok=True)
     work = pathlib.Path(tempfile.mkdtemp(prefix="derive.", dir=args.out.parent))
     for folder in ("rtl", "tb"):

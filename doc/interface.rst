@@ -808,21 +808,24 @@ in the first cycle of the answer to a transfer that the core side answered,
 so it is valid in the OKAY cycle of a read.
 
 A core reset (``rst_n`` low) ends a transfer in flight with the two-cycle
-ERROR unless its OKAY cycle began before ``rst_n`` fell. This holds in every
-phase of a read or a write: while the bridge takes the write data, while
-the transfer waits for the core side, and after the core side has done the
-access but before its answer has reached the bus. Such a transfer does not
-count as answered, so ``ahb_rdata`` keeps the value that it had before the
-transfer. ``ahb_readyout`` is high again, for the second ERROR cycle, by the
-second rising edge of ``hclk`` after ``rst_n`` falls, or by the third if
-``rst_n`` falls in the cycle in which the bridge takes the write data (the
-first cycle after the address phase of a write). A core reset therefore
-never stalls the bus. The reset clears every register that a write can
-reach, and the bridge never passes the write on once the core has left
-reset, so after the reset you read the reset values whether or not the
-core side had done the write. Note that ``rst_n`` reaches the bridge
-through the reset tree, so a fall within that delay before the edge that
-would begin the OKAY cycle can give either answer.
+ERROR. This holds in every phase of a read or a write: while the bridge
+takes the write data, while the transfer waits for the core side, and
+after the core side has done the access but before its answer has reached
+the bus. The fabric side sees the reset through a two-stage synchronizer
+on ``hclk``, so ``ahb_readyout`` is high again, for the second ERROR
+cycle, by the fifth rising edge of ``hclk`` after ``rst_n`` falls. A
+transfer whose address phase comes after ``rst_n`` falls, before the
+fabric side has seen the reset, ends the same way, by the later of that
+edge and the third rising edge after its address phase. Such a transfer
+does not count as answered, so ``ahb_rdata`` keeps the value that it had
+before the transfer. Only a transfer whose access the core side had
+finished before ``rst_n`` fell can end with its OKAY and read data
+instead, in a cycle that begins by the third rising edge of ``hclk`` after
+``rst_n`` falls. A core reset therefore never stalls the bus, however
+short it is and wherever it falls against ``hclk``. The reset clears every
+register that a write can reach, and the bridge never passes the write on
+once the core has left reset, so after the reset you read the reset values
+whether or not the core side had done the write.
 
 Accesses that meet
 ------------------
@@ -869,8 +872,8 @@ Resets
      - 2 ``clk`` cycles
      - the fourth rising edge of ``clk`` at which ``rst_n`` is high
      - every register on ``clk``, at the top and in the partitions, SRAM
-       slot records, counters, tables and ``RING_DELAY``, and the fabric
-       side's flag that the core is out of reset; not the SRAM contents
+       slot records, counters, tables and ``RING_DELAY``; not the SRAM
+       contents
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - the third rising edge of ``hclk`` at which ``hresetn`` is high
@@ -880,9 +883,10 @@ Both resets assert asynchronously. ``rst_n`` is released through a
 two-stage synchronizer and then through one registered stage in each
 region that it clears: the map writer, the read scheduler, the bridge's
 core side, the top's registers, the merge and each partition. Every region
-leaves reset on the same edge, so the core takes beats, and the bridge's
-core side takes a request, from the fourth rising edge of ``clk`` at which
-``rst_n`` is high. ``hresetn`` is released through a two-stage synchronizer
+leaves reset on the same edge, so the core takes beats from the fourth
+rising edge of ``clk`` at which ``rst_n`` is high. The bridge's core side
+takes requests from two edges later, once it has seen the request low.
+``hresetn`` is released through a two-stage synchronizer
 on ``hclk``. Before the edge given in the table a domain takes nothing: in
 a core reset ``out_valid`` is low and every calorimeter and muon beat is
 dropped, and in a fabric reset no address phase is taken.
@@ -893,23 +897,26 @@ soon as the reset arrives, and the release path keeps the core regions in
 reset for three more ``clk`` edges after ``rst_n`` rises (the fabric side
 for two ``hclk`` edges). Registers without a reset hold data that a
 cleared valid bit qualifies, or the partition number. The bridge's
-handshake needs no clock edge either, because the core reset clears the
-acknowledge and the fabric side's flag at once and the fabric reset clears
-the request. The block itself therefore needs no more than the pulse width
-of its cells. The minimum is set by the logic outside it that takes the
-same reset on the same clock, such as the bus master and the receiver of
-``out_data``, which must see the reset low at a rising edge with setup and
-hold met. 2 cycles give such an edge in any phase. A pulse that no edge
-sees clears ``ahb_readyout``, ``ahb_rdata`` and ``out_data`` here while the
-master and the receiver go on, so that a transfer in flight can end with
-OKAY and data 0.
+handshake needs no clock edge either. The core reset clears the
+acknowledge and the core side's flag that the core is up at once, and the
+core side sets the flag again only once it has seen the request low, so a
+transfer that the reset cut off holds the flag low until the fabric side
+has seen it through its synchronizer and ended the transfer. The fabric
+reset clears the request. The block itself therefore needs no more than
+the pulse width of its cells. The minimum is set by the logic outside it
+that takes the same reset on the same clock, such as the bus master and
+the receiver of ``out_data``, which must see the reset low at a rising
+edge with setup and hold met. 2 cycles give such an edge in any phase. A
+pulse that no edge sees clears ``ahb_readyout``, ``ahb_rdata`` and
+``out_data`` here while the master and the receiver go on, so that a
+transfer in flight can end with OKAY and data 0.
 
 A core reset alone ends any transfer in flight with ERROR, as described
 under AHB-Lite transfers, and the fabric side answers ERROR until it has
-seen that the core side is out of reset. An address phase up to the third
-rising edge of ``hclk`` after the edge from which the core takes requests
-can still get ERROR, and a later one is answered by the core side. A
-fabric reset alone drops the transfer in flight. A write in that
+seen that the core side is up again. An address phase up to the fourth
+rising edge of ``hclk`` after the edge from which the core takes beats can
+still get ERROR, and a later one is answered by the core side. A fabric
+reset alone drops the transfer in flight. A write in that
 transfer may still take effect on the core side. After either reset alone
 the next transfer is answered correctly: each side acts on the other
 side's handshake line only after it has seen that line low.

@@ -791,9 +791,14 @@ word behind its synchronizer. The core side's copy of the request and the
 fabric side's copy of the acknowledge reset to 1. A side therefore acts on
 the other's line only after it has seen that line low, which closes the
 case of a new request that completes on an old acknowledge. A third
-synchronizer carries "core out of reset" to ``hclk``. The core reset clears
-it asynchronously, so the fabric side answers ERROR from the moment the
-core reset asserts.
+synchronizer carries the core side's flag that the core is up to
+``hclk``, and only the fabric reset clears its stages, so no register on
+``hclk`` samples the core reset's asynchronous assertion but its first
+stage. The core reset clears the flag, and the core side sets it again
+only once it has seen the request low. A request that a core reset cut
+off therefore holds the flag low until the fabric side has seen it, ended
+that transfer with ERROR and dropped the request, however short the reset
+and wherever it falls against ``hclk``.
 
 Scan has four chains in each partition and five at the top (four on
 ``clk`` and one on ``hclk``). No chain mixes clocks, and no chain ends on

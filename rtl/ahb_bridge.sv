@@ -63,13 +63,15 @@ module ahb_bridge
     .data_out(acknowledge_seen)
   );
 
-  // Clear the flag by the core reset alone, so the fabric side answers ERROR
-  // from the moment the core reset asserts and a fabric reset alone leaves it set.
+  // The core side's up flag reaches the fabric side through two stages on
+  // hclk that the fabric reset alone clears, so only the first stage samples
+  // its asynchronous fall in a core reset. They reset to 1, so that a fabric
+  // reset alone leaves the core seen as up.
   sync_2ff #(
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_core_up_sync (
     .clk     (hclk),
-    .rst_n   (core_rst_n),
+    .rst_n   (fabric_rst_n),
     .data_in (core_up),
     .data_out(core_up_seen)
   );
@@ -147,7 +149,6 @@ module ahb_bridge
   } core_state_t;
 
   core_state_t core_state;
-  logic armed;
   logic take;
   logic [2:0] held_region;
   logic partition_access;
@@ -157,7 +158,7 @@ module ahb_bridge
 
   // Decode a partition access from the held address, so that cfg_valid
   // comes with the bus words.
-  assign take = (core_state == CORE_IDLE) & armed & request_seen;
+  assign take = (core_state == CORE_IDLE) & core_up & request_seen;
   assign held_region = held_address[9:7];
   assign partition_access = (held_region != TOP_REGION) & (held_region <= ALIAS_REGION) & (held_address[6:0] <= LAST_PARTITION_WORD);
   assign region = cfg_addr[9:7];
@@ -165,18 +166,21 @@ module ahb_bridge
   assign target_ready = cfg_ready[target];
   assign top_access = (core_state == CORE_DECODE) & (region == TOP_REGION);
 
+  // The core reset clears the up flag, and the core side sets it once it has
+  // seen the request low. A request that the reset cut off thus keeps the flag
+  // low until the fabric side has seen it low, ended that transfer and dropped
+  // the request, however short the reset, and only a request raised after
+  // that is taken.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_up <= 1'b0;
-      armed <= 1'b0;
       core_state <= CORE_IDLE;
       cfg_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      core_up <= 1'b1;
       cfg_valid <= 1'b0;
       if (!request_seen) begin
-        armed <= 1'b1;
+        core_up <= 1'b1;
       end
       case (core_state)
         CORE_IDLE: begin

@@ -94,6 +94,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1r
   echo "${prefix}tb/kasama_tb_reference.sv"
   echo "${prefix}tb/kasama_ahb_master.sv"
   echo "${prefix}tb/read_once_check.sv"
+  echo "${prefix}tb/crossing_split.sv"
   echo "${prefix}tb/kasama_tb.sv"
 } > "$out/files.f"
 

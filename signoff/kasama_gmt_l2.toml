@@ -114,9 +114,9 @@ to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 reason = "asynchronous assertion, release through the core reset's two stages"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_ahb_bridge.core_up", "u_reset_bridge.stage"]
-reason = "the core side's up flag reaches the fabric side through the core-up synchroniser, whose stages the bridge's core reset stage clears at once; at its release the flag is still 0"
+scheme = "synchroniser"
+from = ["u_ahb_bridge.core_up"]
+reason = "the core side's up flag, which the core reset clears at once and the core side sets only after it has seen the request low, reaches the fabric side through the core-up synchroniser, which the fabric reset alone clears, so only its first stage samples the flag's asynchronous fall"
 
 [[crossing]]
 scheme = "qualified"

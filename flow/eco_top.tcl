@@ -36,9 +36,9 @@ routed_timing_repair 0.05 0.03 $rules/rules.openrcx.sky130A.max.calibre $::route
 
 # Repair setup on sign-off's extraction
 # The router's own extraction reads the top's long data wires and double-width clock trunks more kindly than the
-# open extractor that sign-off runs, by 0.39 ns on the worst path of the derivative's first pass. With
-# SIGNOFF_PARASITICS set, the slow corner is extracted again by that extractor from a DEF of the layout, and setup
-# is repaired on it to the route stage's margin of 0.3 ns in up to three rounds.
+# open extractor that sign-off runs, by 0.39 ns on the worst path of the derivative's first pass. So the slow
+# corner is extracted again by that extractor from a DEF of the layout, and setup is repaired on it to the route
+# stage's margin of 0.3 ns in up to three rounds.
 proc signoff_setup_slack {} {
     write_def $::work/eco_signoff.def
     set ::env(EXTRACT_DEF) $::work/eco_signoff.def
@@ -68,7 +68,7 @@ proc signoff_setup_repair {label floor} {
     report_checks -path_delay max -scenes slow -group_path_count 3 -digits 3 > $::reports/eco_signoff_setup.txt
     return $rounds
 }
-if {[info exists ::env(SIGNOFF_PARASITICS)]} { signoff_setup_repair "after the timing repair" 0.3 }
+signoff_setup_repair "after the timing repair" 0.3
 
 # Slew and load once more, with 5% in hand, since sign-off's extraction reads up to 3% above the flow's
 # On the routed top one net, a buffer into 400 um of wire and six diodes, was at 1.48 ns here and at 1.53 ns in
@@ -223,39 +223,37 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # lengthen some paths: on the stepped outline they put three more buffers on the merge's reset chain and took its
 # recovery slack from +0.314 to -0.412 ns. Each pass repairs setup, then the antennas and limits that its
 # changes break, until a pass changes nothing.
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set changed [signoff_setup_repair "after the last repairs, pass $pass" 0.1]
-        lassign [route_counts "after the last setup repair, pass $pass"] markers antennas
-        for {set round 1} {$antennas && $round <= 3} {incr round} {
-            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
-            detailed_placement
-            check_placement -verbose
-            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
-            lassign [route_counts "after diodes of the last setup repair, pass $pass, round $round"] markers antennas
-            incr changed
-        }
-        if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
-            set before $rule_buffers
-            signoff_antenna_rounds "after the last setup repair, pass $pass"
-            incr changed [expr {$rule_buffers - $before}]
-        }
-        set misses [limit_misses]
-        puts "eco: last repairs, pass $pass: $misses pins over the slew or load limit, $antennas antenna nets"
-        if {$misses} {
-            global_route -start_incremental
-            repair_design -slew_margin 10 -cap_margin 10
-            detailed_placement
-            check_placement -verbose
-            global_route -end_incremental
-            detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
-            lassign [route_counts "after the last slew repair, pass $pass"] markers antennas
-            incr changed
-        }
-        if {!$changed && !$antennas} break
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed [signoff_setup_repair "after the last repairs, pass $pass" 0.1]
+    lassign [route_counts "after the last setup repair, pass $pass"] markers antennas
+    for {set round 1} {$antennas && $round <= 3} {incr round} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        detailed_placement
+        check_placement -verbose
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
+        lassign [route_counts "after diodes of the last setup repair, pass $pass, round $round"] markers antennas
+        incr changed
     }
-    puts "eco: setup worst slack on sign-off's extraction at the end: [signoff_setup_slack] ns"
+    if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
+        set before $rule_buffers
+        signoff_antenna_rounds "after the last setup repair, pass $pass"
+        incr changed [expr {$rule_buffers - $before}]
+    }
+    set misses [limit_misses]
+    puts "eco: last repairs, pass $pass: $misses pins over the slew or load limit, $antennas antenna nets"
+    if {$misses} {
+        global_route -start_incremental
+        repair_design -slew_margin 10 -cap_margin 10
+        detailed_placement
+        check_placement -verbose
+        global_route -end_incremental
+        detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
+        lassign [route_counts "after the last slew repair, pass $pass"] markers antennas
+        incr changed
+    }
+    if {!$changed && !$antennas} break
 }
+puts "eco: setup worst slack on sign-off's extraction at the end: [signoff_setup_slack] ns"
 
 # Count the antenna nets of sign-off's rule after the last repairs
 if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {

@@ -20,23 +20,15 @@ write_sdc $work/final.sdc
 puts "flow: saved $work/final"
 
 # Extract each corner with its own rules: maximum RC for slow, nominal for typical, minimum for fast
+# Every level's final DEF is extracted by the open extractor that sign-off runs, in a session of its own for each
+# corner, so that the parasitics that flat timing, the clock targets and the partition's timing views read are
+# sign-off's. The router's own extraction read the derivative's worst top path 0.39 ns more kindly.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-# The top's route still has shorts, which signoff/pending lists, so its extraction keeps the nets that touch
-set extract_options {}
-if {$base eq "kasama_gmt"} { set extract_options $::extract_faults }
-# With SIGNOFF_PARASITICS set, the top's final DEF is extracted by the open extractor that sign-off runs, since the
-# router's own extraction read the derivative's worst path 0.39 ns more kindly than sign-off did.
-set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] && $base eq "kasama_gmt"}]
 foreach {corner extreme} {slow max typical nom fast min} {
-    if {$signoff_parasitics} {
-        set ::env(EXTRACT_DEF) $work/final.def
-        set ::env(EXTRACT_RULES) $rules/rules.openrcx.sky130A.$extreme.calibre
-        set ::env(EXTRACT_SPEF) $work/final.$corner.spef
-        exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $work/final.$corner.extract.log 2>@1
-    } else {
-        extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$extreme.calibre {*}$extract_options
-        write_spef $work/final.$corner.spef
-    }
+    set ::env(EXTRACT_DEF) $work/final.def
+    set ::env(EXTRACT_RULES) $rules/rules.openrcx.sky130A.$extreme.calibre
+    set ::env(EXTRACT_SPEF) $work/final.$corner.spef
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $work/final.$corner.extract.log 2>@1
     puts "flow: wrote $work/final.$corner.spef"
 }
 

@@ -86,7 +86,8 @@ Top-level ports
      - 1
      -
      - north
-     - fabric clock, 50 MHz, asynchronous to ``clk``
+     - fabric clock, 50 MHz, asynchronous to ``clk``. It may stop between
+       transfers while ``clk`` runs on.
    * - ``hresetn``
      - in
      - 1
@@ -478,7 +479,10 @@ earlier, and an output word reports that value (see the output word).
   link that sends without a pause is never taken.
 * A port enabled while its bursts still end up to 2 cycles after those of
   the other ports moves cycle 0 of the following events as described above.
-* Of several writes before a switch, the last one is taken.
+* Of several writes before a switch, the last one is taken. The limit of
+  32 cycles counts from the write that made the register differ from the
+  value in use. A later write of another value does not restart it, and a
+  write of the value in use stops it.
 * A core reset sets ``PORT_ENABLE`` to 0xF and enables every port at once,
   so software writes it again with the rest of the configuration. A write
   in a transfer that a fabric reset drops may or may not take effect, as
@@ -650,8 +654,13 @@ numbers. The event's map is good if such a map exists, is complete in cycle
 cycles 4 to 19. Otherwise the event
 goes out with ``map_valid`` at 0, and ``MAP_MISSES`` counts it. A map is
 complete in cycle 5 only if ``RING_DELAY`` is at least 14 when its beats
-are consecutive. A slot keeps its map for 16 maps, so on a stream of maps
-every 16 or 17 cycles the largest useful ``RING_DELAY`` is about 250.
+are consecutive. A slot keeps its map for 16 maps. On a stream of maps
+every 16 cycles the next map in the slot starts 256 cycles after the
+paired one, so the paired map is good only if ``t >= -236``. Every map in
+the pairing window is then good with ``RING_DELAY`` up to 229, and only a
+map at the late edge (``t = -RING_DELAY``) up to 236. A larger value loses
+the map of every event. With maps every 17 cycles the bound is
+``t >= -252`` and the two values are 245 and 252.
 
 Timing of an event
 ------------------
@@ -793,14 +802,30 @@ An address phase is taken when ``ahb_sel``, ``ahb_ready`` and
 ``ahb_trans[1]`` are high at a rising edge of ``hclk``. IDLE and BUSY
 transfers get a zero-wait OKAY. A taken transfer is answered as follows.
 
-* ``ahb_size`` other than 2, ``ahb_addr[1:0]`` not 0, an unmapped address,
-  a read of the write alias, a write to ``ID``, or a core in reset: a
-  two-cycle ERROR (``ahb_readyout`` low with ``ahb_resp`` high, then both
-  high). No register changes.
+* ``ahb_size`` other than 2, ``ahb_addr[1:0]`` not 0, a read of the write
+  alias, a write to ``ID``, or a core in reset: a two-cycle ERROR at once
+  (``ahb_readyout`` low with ``ahb_resp`` high, then both high), and
+  ``ahb_rdata`` keeps its value. No register changes.
 * Otherwise the bridge passes the access to the core clock and holds
-  ``ahb_readyout`` low until it is done, then gives one cycle of OKAY with
-  the read data. A transfer takes about 4 ``hclk`` cycles plus 6 ``clk``
-  cycles.
+  ``ahb_readyout`` low until the core side answers. A register access then
+  gets one cycle of OKAY with the read data. An unmapped address (see the
+  register map) is answered by the core side too, with the two-cycle ERROR
+  in place of the OKAY, and ``ahb_rdata`` may change in its first ERROR
+  cycle. No register changes.
+
+The request and its acknowledge form a four-phase handshake, with a
+two-flip-flop synchronizer each way. The core side raises the acknowledge
+at most 6 ``clk`` cycles after the request rises and drops it at most 3
+``clk`` cycles after the request falls, and the fabric side acts on either
+change by the third rising edge of ``hclk`` after it. On an idle bus the
+answer therefore begins less than 3 ``hclk`` cycles plus 6 ``clk`` cycles
+after the address phase of a read, and one ``hclk`` cycle later for a
+write. That is at most 5 wait cycles for a read and 6 for a write with
+``hclk`` at 50 MHz or at 40 MHz. A transfer right behind another waits
+first for the handshake of the one before to return to 0, so its answer
+begins less than 5 ``hclk`` cycles plus 9 ``clk`` cycles after its address
+phase, which is at most 8 wait cycles at 50 MHz and at 40 MHz. A bus
+timeout must allow this longest wait.
 
 The write data is taken in the data phase. Transfers are done one at a
 time and in order. ``ahb_rdata`` is 0 after a fabric reset and changes only
@@ -833,10 +858,13 @@ Accesses that meet
 * A register write and an event that reads the register: thresholds,
   bonuses and both tables take effect for the events whose first beat on
   the partition port comes at least 2 cycles after the write ends on the
-  core side. An event already in the partition keeps the values sampled at
-  its first beat (tables are read once for each muon, in cycle ``a+1`` of
-  its beat ``a``). The bus cannot tell the core-side cycle, so to the bus
-  the order of a write and an event in flight is free.
+  core side. An event already in the partition keeps the ``ABS_THRESHOLD``,
+  ``REL_WEIGHT``, ``QUIET_THRESHOLD`` and ``BONUS`` values sampled at its
+  first beat. The tables are read for each muon from its own beat, in cycle
+  ``a+1`` of beat ``a``, so a table write that lands between two beats of a
+  burst reaches the later muons of that event only. The bus cannot tell the
+  core-side cycle, so to the bus the order of a write and an event in
+  flight is free.
 * The scheduler pairs with a copy of ``RING_DELAY`` that is registered
   beside it, so a new value pairs an event only if the register already
   holds it in the event's cycle 2, three cycles before the pairing in

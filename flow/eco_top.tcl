@@ -81,6 +81,28 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# Give a clock tree buffer the next drive strength, whose larger input gate carries the wire
+# The tree's cells are held against repairs, so a buffer cannot go in front of one; at the top a feed buffer's
+# clkbuf_2 met a via4 ratio of 6.01 against 6.00, which one size up halves.
+proc widen_clock_cell {inst} {
+    if {![regexp {^(sky130_fd_sc_hd__clkbuf_)(\d+)$} [[$inst getMaster] getName] -> prefix size]} { return 0 }
+    set sizes {1 2 2 4 4 8 8 16}
+    if {![dict exists $sizes $size]} { return 0 }
+    set master [[ord::get_db] findMaster $prefix[dict get $sizes $size]]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+
+    # Route the cell's nets again, since its pins moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [$inst getName] widened to [$master getName] for the antenna rule"
+    return 1
+}
+
 # Antennas that remain: metal bridges first, which add no cells, then diodes at the gates
 # A met5 wire of up to 700 um into a small gate breaks the side-area rule even with diodes beside it, so before
 # the third and fifth rounds such a gate or partition pin gets a buf_8 beside it, whose larger input carries the
@@ -104,6 +126,8 @@ for {set round 1} {$antennas && $round <= 6} {incr round} {
         foreach entry [lsort -unique $pins] {
             lassign $entry cell pin
             if {![llength [get_pins -quiet $cell/$pin]]} { error "eco: no pin $cell/$pin for the antenna buffer" }
+            set inst [$block findInst $cell]
+            if {[$inst isDoNotTouch] && [widen_clock_cell $inst]} continue
             # A port's net is held against repairs, and a diode cannot protect a delay cell's small gate at the end of
             # a long one, so the hold is lifted for the buffer alone
             set net [get_nets -of_objects [get_pins $cell/$pin]]
@@ -139,6 +163,11 @@ proc buffer_gate_pins {pins} {
         lassign $entry cell pin
         set load [get_pins -quiet $cell/$pin]
         if {![llength $load]} { error "eco: no pin $cell/$pin for the antenna buffer" }
+        set inst [$block findInst $cell]
+        if {[$inst isDoNotTouch] && [widen_clock_cell $inst]} {
+            incr rule_buffers
+            continue
+        }
 
         # Lift a port net's hold for the buffer alone
         set net [get_nets -of_objects $load]

@@ -913,9 +913,9 @@ region that it clears: the map writer, the read scheduler, the bridge's
 core side, the top's registers, the merge and each partition. Every region
 leaves reset on the same edge, so the core takes beats from the fourth
 rising edge of ``clk`` at which ``rst_n`` is high. The bridge's core side
-takes requests from two edges later, once it has seen the request low.
-``hresetn`` is released through a two-stage synchronizer
-on ``hclk``. Before the edge given in the table a domain takes nothing: in
+takes requests from three edges later, once it has seen the request low.
+``hresetn`` is released through a two-stage synchronizer on ``hclk``.
+Before the edge given in the table a domain takes nothing: in
 a core reset ``out_valid`` is low and every calorimeter and muon beat is
 dropped, and in a fabric reset no address phase is taken.
 

@@ -433,10 +433,11 @@ Word status
 -----------
 
 From release 1.3 bit 63 of places 0 to 6 of ``out_data`` carries the
-status of the word's sweep, as the interface page defines it. The change
-stands as a patch of the RTL of 1.2 (``eco/rtl.patch``) and was made in
-metal alone, from the spare cells of 1.2, so it is written to need few
-cells in few places.
+status of the word's sweep, as the interface page defines it. Release 1.3
+made the change in metal alone, from the spare cells of 1.2, so it is
+written to need few cells in few places. From release 1.5 it is part of
+the RTL of record and is synthesized and placed with the rest; the
+release note of 1.3 gives the ECO's mapping onto the spares.
 
 The scheduler gives five signals of its own state, each a register or a
 small cone of registers beside it: the sweep start, whether a sweep started
@@ -478,63 +479,6 @@ limits this to the first start after it. The output flip-flops run on the
 free clock and hold their value with a multiplexer, because the output
 register's gated clock cannot reach a spare cell without changing the
 clock tree.
-
-The synthesis of the patched RTL with the spare kinds alone gives 33
-flip-flops and 51 gates: 18 ``mux2``, 13 ``inv``, 9 ``nor2``, 7 ``nand2``,
-2 ``a21o`` and 2 ``o21a``. A group has one ``mux2`` but two flip-flops, so
-the mapping builds every other hold multiplexer from the group's ``a21o``
-and ``o21a`` and one inverter for each select net, folds an inverter into
-the ``nand2`` or ``nor2`` before it where that gives an ``a21o`` or
-``o21a`` with one input on the group's tie net, and lets an inverter take
-a group's ``xor2`` with its other input tied high. Each hold gate stands
-within 300 um of its flip-flop, the flip-flops of the merge stand in the
-south band, and the output flip-flops within 700 um of the output
-buffers. A spare drives its net through a buffer beside it once the net
-runs further than its kind allows at the slow corner (150 um for the
-``nor2`` and ``xor2``, 200 um for a flip-flop, 250 um for the ``nand2``,
-300 um for the other gates), and a routed cell takes new loads within
-300 um only. The cones of the scheduler's signals stay beside the
-scheduler's registers. The long nets of the small gates take the buffers
-beside them first, and then the nets into the merge's event registers
-take their repeaters, since the channel between partitions 1 and 2 holds
-only 12 spare buffers. The spares used in each region, against the spares
-of the region (the spares check on the routed ECO):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Flip-flops
-     - Gates
-     - Buffers
-     - What stands there
-   * - broadcast band
-     - 0 of 42
-     - 14 of 147
-     - 16 of 126
-     - the cones of the sweep start, port miss, closeness and done
-   * - channels
-     - none
-     - 2 of 21
-     - 7 of 18
-     - the sweep start's cone and the repeaters across the partition row
-   * - south band
-     - 33 of 46
-     - 46 of 161
-     - 65 of 138
-     - the event, start, word and output stages, their holds, repeaters
-       and one buffer of a routed net (below)
-
-Delay cells and diodes were not needed. In all 183 of the top's 1,591
-spares are used, and every region keeps at least a quarter of each kind.
-
-The router moves some neighbours of the nets that it routes again. One of
-them, a ``buf_2`` of 1.2 into 600 um of wire along the south band, came
-out 1 fF over its load limit in sign-off's extraction, which reads that
-net 8% above the stage's own. The stage gives every net that it finds
-over the slew or load limit, with 10% in hand on the slew, and every net
-that ``eco/limit_nets.txt`` lists, a spare buffer beside its driver, and
-that list names this net.
 
 Where a sweep starts 14 or 15 cycles after the one before, that start
 reloads the map's good bit before the partitions take it for the earlier
@@ -810,9 +754,7 @@ Two-lane derivative (release 1.4)
 
 Release 1.4 adds a derivative of the block with L = 2 isolation lanes in
 each partition, so an event carries at most eight muons. It is hardened in
-an outline of its own, beside the L = 5 design, which stays as released
-with the base layers of release 1.2 and the metal change of release 1.3.
-Every other section of this page holds for the derivative with L = 2,
+an outline of its own, beside the L = 5 design. Every other section of this page holds for the derivative with L = 2,
 except where this section says otherwise.
 
 Names
@@ -847,23 +789,13 @@ designs can stand in one library.
 Sources
 ~~~~~~~
 
-The derivative's RTL is the RTL of record with the release 1.3 patch
-applied to a copy, as the 1.3 ECO builds it. ``scripts/derive_sources.py``
-copies ``rtl/`` and ``tb/``, applies the patches of release 1.3 to the
-copy, sets ``LANES`` to 2 in the design's and the bench's packages and
-gives every module the suffix ``_l2``. The word status of release 1.3 is
-therefore ordinary logic in the derivative, synthesized and placed with the
-rest, not a mapping onto spare cells. The derivative's own settings stay
-out of ``eco/``, because the ECO build applies every patch there as a set,
-so the files in ``eco/`` remain the ECO's alone.
-
-The L = 5 design keeps building from the same checkout as before.
-``make signoff`` rebuilds the 1.2 levels to their final DEFs and the 1.3
-ECO to its final DEF and netlist, each checked by SHA-256. The layout
-scripts that both designs share (the partition's cell name in the top's
-floorplan, the band heights and the output pin range) take the
-derivative's values without changing those of L = 5, and the SHA-256 sums
-of the release run show it.
+The derivative's RTL is a copy of the RTL of record.
+``scripts/derive_sources.py`` copies ``rtl/`` and ``tb/``, sets ``LANES``
+to 2 in the design's and the bench's packages and gives every module the
+suffix ``_l2``. The layout scripts that both designs share (the
+partition's cell name in the top's floorplan, the band heights and the
+output pin range) take the derivative's values from the environment, and
+the L = 5 design keeps its own.
 
 Function
 ~~~~~~~~
@@ -919,7 +851,7 @@ The read-once check (``tb/read_once_check.sv``) is bound into every map
 SRAM. In each cycle it compares ``csb1`` and ``addr1`` with the sweeps
 that the model writes to each case's ``need.hex``, so the scheduler must
 read each needed word of the event's lanes once and no other. It runs at
-both L and on the 1.3 sources (``make bench-read-once``), and it fails on
+both L (``make bench-read-once``), and it fails on
 the need decoder's row-19 mutant. It cannot see a read-side or broadcast
 clock gate's enable held at 1, since such a register then loads data that
 nobody takes and no SRAM pin changes. Because it reaches into the design,

@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
-each level's last whole run; the command generates it. The verdict lines of the
+each level; the command generates it. The verdict lines of the
 release runs of 1.1, 1.2 and 1.3 are excerpts of their logs (``2026-12-25-release-1.1-signoff.txt``,
 ``2026-12-25-release-1.2-signoff.txt`` and ``2026-12-25-release-1.3-signoff.txt``). The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
@@ -304,5 +304,65 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - 0
      - as the rows above
      - global-route stage not run
+     - 0
+     - unchanged
+   * - `release 1.5, the core reset at the bridge <2026-12-26-bridge-crossing.rst>`_
+     - 8d27ea3
+     - both tops' RTL
+     - bench runs ``crossing``, ``ahb``, ``resets`` with the crossing model: FAIL on the old bridge (no answer after 400 cycles), PASS on the new one at L = 5 and 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `release 1.5, layouts on sign-off's extraction <2026-12-26-signoff-parasitics.rst>`_
+     - 3c83399
+     - kasama_gmt
+     - whole flow to GDS with every level's parasitics from the open extractor; clock targets and flat timing PASS; top's own hold buffers 2.214%
+     - +0.304 in the flow; flat +0.206
+     - 0
+     - +0.078; flat +0.078
+     - 51,146 tracks at the first global route
+     - 0
+     - 360,799
+   * - `release 1.5, layouts on sign-off's extraction <2026-12-26-signoff-parasitics.rst>`_
+     - 3c83399
+     - kasama_gmt_l2
+     - the same; clock targets and flat timing PASS
+     - +0.738 in the flow; flat +0.202
+     - 0
+     - +0.090; flat +0.090
+     - 19,527 tracks at the first global route
+     - 0
+     - 292,013
+   * - `release 1.5, scan chains by clock gate (trial) <2026-12-26-signoff-parasitics.rst>`_
+     - 3c83399 with trial changes
+     - both tops
+     - chains walked by clock gate, then with pairs kept only behind one gate: hold buffers 1,337 and 897 (L = 5), 802 (L = 2); the derivative's insertion 7.266 ns and skew across levels 0.875 ns; a clock feed's via4 antenna stopped the released top's ECO stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - dropped
+   * - `release 1.5, spares' strip points at L = 5 (trial) <2026-12-26-signoff-parasitics.rst>`_
+     - c895dac with trial changes
+     - kasama_gmt
+     - strip points close the spare distance but take insertion to 7.399 ns and skew across levels to 1.295 ns; with feed buffers every 600 um and levels within 0.1 ns, 7.200 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - dropped
+   * - `release 1.5, sign-off of the working build <2026-12-26-signoff-parasitics.rst>`_
+     - c895dac
+     - all four configurations
+     - whole runs: SIGNOFF PASS for iso_partition, iso_partition_l2 and kasama_gmt_l2; kasama_gmt 28 checks passed, ``lvs`` and ``levels`` failed on the partition's GDS, written again after the partition's run; ``signoff.csv`` written by partial runs with ``--record`` (bench, size, placement, routing, power, slack, exceptions, constrained, record) on the same layouts
+     - +0.306 (top), +0.641 (derivative top)
+     - 0
+     - +0.078, +0.090
+     - as above
      - 0
      - unchanged

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 of Kasama-GMT mends the
+Release 1.5 of Kasama-GMT is commit ``0d36bca``. It mends the
 bridge's reset crossing in both designs and signs flat timing and the
 clock targets off on the parasitics of the extractor that sign-off runs,
 with both tops laid out again. The released block (``kasama_gmt``, L = 5)
@@ -48,7 +48,7 @@ Contents
 Targets
 -------
 
-.. list-table:: Both designs, working build of the release commit (8 threads)
+.. list-table:: Both designs, release run of 0d36bca
    :header-rows: 1
 
    * - Figure
@@ -58,7 +58,7 @@ Targets
    * - Sign-off of the partition, the top
      - SIGNOFF PASS
      - PASS (29 checks); PASS (31 checks)
-     - PASS (28 checks); PASS (30 checks)
+     - PASS (29 checks); PASS (31 checks)
    * - Cells after synthesis, partition and top
      - about 104,000 in all; about 10,000 and 11,400 at L = 2
      - 22,915 and 20,351 (112,011 in all)
@@ -113,7 +113,7 @@ Targets
      - 19,527 (pending)
 
 Both tops keep their outlines (6.937 mm2 and 5.899 mm2) and pins. Every
-project check of both designs passes in the working build: floorplan,
+project check of both designs passes: floorplan,
 spares on the routed levels (the released top's spare distance listed as
 pending) and the fault run, the routed checks, equivalence of both
 netlists with the RTL, scan shift through the 21 chains, four-state
@@ -151,4 +151,17 @@ Open items
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff`` from a clean checkout of ``0d36bca``, with the lock
+beside it (8 threads, 94 min 50 s, exit status 0;
+``runs/2026-12-26-release-1.5-signoff.txt``):
+
+* It rebuilt every level of both designs to the working build's final
+  DEFs and netlists by SHA-256: 82415a41 and 51fbb2fc (netlist 1ec422d6)
+  at L = 5, 24ee1010 and 227dc52b (netlist 7296af8c) at L = 2. The
+  partitions' DEFs are those of 1.2 and 1.4.
+* SIGNOFF PASS for ``iso_partition`` (29 checks), ``kasama_gmt`` (31),
+  ``iso_partition_l2`` (29) and ``kasama_gmt_l2`` (31), with the locked
+  limits.
+* Every project check of both designs passed, the released top's spare
+  distance listed as pending, and it wrote the hand-offs ``build/handoff``
+  and ``build/handoff_l2`` (26 files each).

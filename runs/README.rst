@@ -5,8 +5,7 @@ Each row is a run that decided something. Slack is at the slow corner and
 hold at the fast corner, both in ns. Area is standard-cell area in um2.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level; the command generates it. The verdict lines of the
-release runs of 1.1, 1.2 and 1.3 are excerpts of their logs (``2026-12-25-release-1.1-signoff.txt``,
-``2026-12-25-release-1.2-signoff.txt`` and ``2026-12-25-release-1.3-signoff.txt``). The tap arrival
+release runs are excerpts of their logs (``*-release-*-signoff.txt``). The tap arrival
 report is a copy of the one that ``flow/cts_top.tcl`` writes, and the
 pictures come from ``scripts/layout_picture.py`` and ``scripts/clock_picture.py`` (``make pictures``; the layout pictures of 1.2 mark the spare groups, and ``top_small.png`` is the README's copy),
 and the pictures of the ECOs of releases 1.1 (``top_eco_1.1.png``) and 1.3 (``top_eco.png``) from ``scripts/eco_picture.py`` (``make pictures-eco``).
@@ -364,5 +363,15 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - 0
      - +0.078, +0.090
      - as above
+     - 0
+     - unchanged
+   * - `release 1.5, release run <2026-12-26-release-1.5-signoff.txt>`_
+     - 0d36bca, clean checkout
+     - all four configurations
+     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt, iso_partition_l2 and kasama_gmt_l2; every project check of both designs (the released top's spare distance pending); final DEFs and netlists of the working build by SHA-256; two hand-offs
+     - as the rows above
+     - 0
+     - as the rows above
+     - global-route stage not run
      - 0
      - unchanged

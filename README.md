@@ -25,10 +25,14 @@ the four partitions, and the merge in the south band
 
 Release 1.5 (`doc/release-1.5.rst`) lays both tops out again, with the
 bridge's reset crossing mended and every level's final parasitics from
-the extractor that sign-off runs. Figures come from the working build of the
-release commit (8 threads), where every level gave SIGNOFF PASS and every
-project check of both designs passed; the release run from a clean
-checkout is named in the release note.
+the extractor that sign-off runs. Release run: `make signoff` from a clean
+checkout of the release commit `0d36bca` (8 threads, 95 minutes, exit status
+0) rebuilt every level of both designs to the working build's final
+DEFs and netlists by SHA-256, gave SIGNOFF PASS for all four
+configurations with the locked limits, and every project check of both
+designs passed, with the released top's spare distance listed as pending
+(`runs/2026-12-26-release-1.5-signoff.txt`). The commits after `0d36bca`
+change documents only.
 
 | Target | Specification | Release 1.5 |
 |---|---|---|
@@ -72,7 +76,7 @@ partition 3, under a broadcast band of 363 um (`runs/pictures/top_l2_routed.png`
 
 | Target | Specification | Release 1.5 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (28 checks), `kasama_gmt_l2` PASS (30) |
+| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31) |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
 | Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,279 after synthesis |
 | Die area | at most 248,100 and 5,900,000 um2 | 570 x 435.2 um (248,064 um2); 2460 x 2397.94 um (5,898,932 um2, aspect 1.03) |
@@ -134,7 +138,7 @@ Open, the first three in `signoff/pending`:
 
 | Release | Commit | Note |
 |---|---|---|
-| 1.5, the bridge's reset crossing and sign-off parasitics, both tops laid out again | named after its release run | `doc/release-1.5.rst` |
+| 1.5, the bridge's reset crossing and sign-off parasitics, both tops laid out again | `0d36bca` | `doc/release-1.5.rst` |
 | 1.4, the two-lane derivative `kasama_gmt_l2` | `1d34102` | `doc/release-1.4.rst` |
 | 1.3, word status as a metal-only ECO of 1.2 | `cc9642f` | `doc/release-1.3.rst` |
 | 1.2, spare cells and the next base layers | `360b791` | `doc/release-1.2.rst` |

@@ -104,8 +104,8 @@ if {[info exists ::env(TEST_PINS_FREE)]} {
 }
 
 # Clock-domain crossings
-# The bridge's request, acknowledge and core-up flag cross through two-stage synchronizers, so the crossing is only
-# bounded, by the faster period.
+# The bridge's request, acknowledge and core reset flag cross through two-stage synchronizers, and the core reset
+# sets the flag, an hclk register, at once, so the crossing is only bounded, by the faster period.
 set_max_delay 8.889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 8.889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Asynchronous clocks have no hold relation across the synchronizers

@@ -84,3 +84,7 @@ set_max_delay 8.889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 # The tester's two shift clocks have no hold relation across the synchronizers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Through the test bypass rst_n also sets the bridge's core reset flag, an hclk register. The tester holds rst_n
+# static over its shifts and both shift clocks run at its 40 ns cycle, so that path is bounded by the cycle, with
+# the 20 ns input budget above counted in it, not by the crossing bound.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]

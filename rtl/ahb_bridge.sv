@@ -41,8 +41,10 @@ module ahb_bridge
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic reset_flag;
+  logic reset_flag_seen;
+  logic reset_flag_core;
   logic core_up;
-  logic core_up_seen;
 
   // A side ignores the other's line until it has seen it low, so the copies reset to 1.
   sync_2ff #(
@@ -63,17 +65,37 @@ module ahb_bridge
     .data_out(acknowledge_seen)
   );
 
-  // The core side's up flag reaches the fabric side through two stages on
-  // hclk that the fabric reset alone clears, so only the first stage samples
-  // its asynchronous fall in a core reset. They reset to 1, so that a fabric
-  // reset alone leaves the core seen as up.
+  // The core reset flag decides once, on the fabric side, which transfers a core reset ends. Every core reset
+  // sets it at once, whether hclk runs or not, and holds it while it lasts; only the fabric side clears it, on
+  // hclk, once it has seen the flag through its synchronizer and has the request low. While it sees the flag
+  // the fabric side raises no request and ends the one that it has raised with ERROR, and the core side takes
+  // no request until it has seen the flag cleared through its own synchronizer. A request that the fabric
+  // side ends for a core reset thus falls before the flag is cleared, and the core side can take only a
+  // request raised after that. A fabric reset leaves the flag as it is. The fabric side's copy has no reset, so
+  // that it follows the flag while the fabric side is in reset, when no request can be up: the flag is then
+  // cleared as soon as the core reset has ended, and a fabric reset alone changes nothing.
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_flag <= 1'b1;
+    end else if (reset_flag_seen && !request) begin
+      reset_flag <= 1'b0;
+    end
+  end
+
+  sync_2ff u_reset_flag_sync (
+    .clk     (hclk),
+    .rst_n   (1'b1),
+    .data_in (reset_flag),
+    .data_out(reset_flag_seen)
+  );
+
   sync_2ff #(
     .RESET_VALUE(1'b1)
-  ) u_core_up_sync (
-    .clk     (hclk),
-    .rst_n   (fabric_rst_n),
-    .data_in (core_up),
-    .data_out(core_up_seen)
+  ) u_reset_flag_core_sync (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .data_in (reset_flag),
+    .data_out(reset_flag_core)
   );
 
   // fabric side: address phase and early errors
@@ -91,7 +113,7 @@ module ahb_bridge
                       | (ahb_addr[1:0] != 2'd0)
                       | ((ahb_addr[11:9] == ALIAS_REGION) & !ahb_write)
                       | ((ahb_addr[11:2] == ID_WORD) & ahb_write)
-                      | !core_up_seen;
+                      | reset_flag_seen;
 
   // The state is {ahb_readyout, ahb_resp, data_phase}: 100 idle, 010 and
   // 110 the two error cycles, 001 the write data cycle, 000 waiting. A read
@@ -115,8 +137,8 @@ module ahb_bridge
       ahb_readyout <= 1'b1;
     end else if (data_phase) begin
       data_phase <= 1'b0;
-      request <= core_up_seen & !acknowledge_seen;
-    end else if (!core_up_seen) begin
+      request <= !reset_flag_seen & !acknowledge_seen;
+    end else if (reset_flag_seen) begin
       request <= 1'b0;
       ahb_resp <= 1'b1;
     end else if (request && acknowledge_seen) begin
@@ -166,11 +188,7 @@ module ahb_bridge
   assign target_ready = cfg_ready[target];
   assign top_access = (core_state == CORE_DECODE) & (region == TOP_REGION);
 
-  // The core reset clears the up flag, and the core side sets it once it has
-  // seen the request low. A request that the reset cut off thus keeps the flag
-  // low until the fabric side has seen it low, ended that transfer and dropped
-  // the request, however short the reset, and only a request raised after
-  // that is taken.
+  // The core reset clears the up flag, and the core side sets it once it has seen the core reset flag cleared.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_up <= 1'b0;
@@ -179,7 +197,7 @@ module ahb_bridge
       acknowledge <= 1'b0;
     end else begin
       cfg_valid <= 1'b0;
-      if (!request_seen) begin
+      if (!reset_flag_core) begin
         core_up <= 1'b1;
       end
       case (core_state)

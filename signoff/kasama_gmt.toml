@@ -115,8 +115,8 @@ reason = "asynchronous assertion, release through the core reset's two stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.core_up"]
-reason = "the core side's up flag, which the core reset clears at once and the core side sets only after it has seen the request low, reaches the fabric side through the core-up synchroniser, which the fabric reset alone clears, so only its first stage samples the flag's asynchronous fall"
+from = ["u_ahb_bridge.reset_flag"]
+reason = "the core reset flag, an hclk register that every core reset sets at once and only the fabric side clears, reaches the core side through the flag's synchroniser on clk; the fabric side reads it through a synchroniser of its own on hclk, so only the two first stages sample the flag's asynchronous set"
 
 [[crossing]]
 scheme = "qualified"

@@ -119,6 +119,12 @@ from = ["u_ahb_bridge.reset_flag"]
 reason = "the core reset flag, an hclk register that every core reset sets at once and only the fabric side clears, reaches the core side through the flag's synchroniser on clk; the fabric side reads it through a synchroniser of its own on hclk, so only the two first stages sample the flag's asynchronous set"
 
 [[crossing]]
+scheme = "other"
+from = ["u_reset_bridge.stage"]
+to = ["u_ahb_bridge.reset_flag"]
+reason = "the bridge's core reset stage sets the core reset flag, an hclk register, at once and at any moment against hclk, and releases it on clk; no other hclk register takes the core reset, and only the first stages of the flag's two synchronisers and the flag's own hold term read the flag, which the fabric side clears on hclk only while its synchroniser shows the flag set and its request is low; neither a synchroniser nor a reset chain, since the flag holds itself, so the project's bench run crossing covers it, letting each first stage take a change one edge late and the flag stay set one edge longer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.held_write", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_address"]
 reason = "held by the fabric side from the request until the acknowledge returns, and taken by the core side on the synchronised request"

@@ -29,6 +29,97 @@ proc route_counts {label} {
 # The fillers go, so that new cells find room, and come back at the end
 remove_fillers
 
+# Extraction of the slow corner by the open extractor that sign-off runs, from a DEF of the layout
+proc signoff_extraction {} {
+    write_def $::work/eco_signoff.def
+    set ::env(EXTRACT_DEF) $::work/eco_signoff.def
+    set ::env(EXTRACT_RULES) $::rules/rules.openrcx.sky130A.max.calibre
+    set ::env(EXTRACT_SPEF) $::work/eco_signoff.slow.spef
+    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $::work/eco_signoff.log 2>@1
+    read_spef -corner slow $::work/eco_signoff.slow.spef
+}
+
+# Skew across levels on sign-off's extraction
+# The tree step balances its regions on placement estimates. Routed, the derivative's south region of 1.6 (43 sinks,
+# fed over 958 um by a feed that gave up its double width in congestion) came some 0.3 ns later than that estimate,
+# behind two delay cells that had balanced it to a region estimated later, and set the skew across levels at 0.884 ns
+# against 0.8. So while the latest of the top's registers lies behind a region's delay cells and the skew across
+# levels reads more than 0.75 ns, the region's delay cell nearest its feed comes out, up to two times. The skew is
+# read at the slow corner, midway between the early and late derates (so the late arrival over 1.05), against the
+# earliest partition register: the earliest tap plus the partition's earliest register latency.
+proc clock_path_pads {pin} {
+    set pads {}
+    for {set step 0} {$step < 60} {incr step} {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {![llength $drivers]} break
+        set inst [get_property [lindex $drivers 0] full_name]
+        set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
+        if {[string match clock_pad_* $inst] && ![string match clock_pad_top* $inst] && ![string match clock_pad_tree* $inst]} {
+            lappend pads $inst
+        }
+        set inputs [get_pins -quiet $inst/A]
+        if {![llength $inputs]} { set inputs [get_pins -quiet $inst/CLK] }
+        if {![llength $inputs]} break
+        set pin $inputs
+    }
+    return $pads
+}
+proc level_skew {} {
+    set stream [open $::env(PARTITION_LATENCY)]
+    while {[gets $stream line] >= 0} {
+        lassign $line corner early late
+        if {$corner eq "slow"} { set partition_early $early }
+    }
+    close $stream
+    set tap 1e9
+    foreach pin [get_pins u_part*/clk] { set tap [expr {min($tap, [get_property $pin arrival_max_rise] / 1.05)}] }
+    set latest -1e9
+    set latest_pin ""
+    set registers [get_cells -filter "ref_name !~ sky130_fd_sc_hd__sdlclkp_* && ref_name != $::partition_cell && ref_name !~ sky130_sram_*" \
+        [all_registers -edge_triggered -clock clk]]
+    foreach pin [get_pins -of_objects $registers -filter "is_clock == 1"] {
+        set arrival [expr {[get_property $pin arrival_max_rise] / 1.05}]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    return [list [expr {$latest - $tap - $partition_early}] [get_full_name $latest_pin]]
+}
+for {set trim 1} {$trim <= 2} {incr trim} {
+    signoff_extraction
+    lassign [level_skew] skew pin
+    set pads [clock_path_pads [get_pins $pin]]
+    puts [format "eco: skew across levels on sign-off's extraction %.3f ns, latest register pin %s, %d delay cells on its path" \
+        $skew $pin [llength $pads]]
+    if {$skew <= 0.75 || ![llength $pads]} break
+    global_route -start_incremental
+    set inst [$block findInst [lindex $pads end]]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    # The tree's cells and nets are held against repairs, so the hold is lifted for the change and put back
+    set net_held [$in_net isDoNotTouch]
+    $in_net setDoNotTouch 0
+    $out_net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    foreach iterm [$out_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $in_net
+        $load setDoNotTouch $held
+    }
+    puts "eco: delay cell [$inst getName] taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch $net_held
+    if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+    global_route -end_incremental
+    detailed_route -or_seed 0 -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
+}
+
 # Timing and electrical limits on extracted wires, at the maximum RC of the slow corner
 # The slew and load repairs keep 10% in hand against the sign-off derates, and hold keeps 30 ps.
 # Each round routes its changes in detail and cures the antennas that its changes make.
@@ -40,12 +131,7 @@ routed_timing_repair 0.05 0.03 $rules/rules.openrcx.sky130A.max.calibre $::route
 # corner is extracted again by that extractor from a DEF of the layout, and setup is repaired on it to the route
 # stage's margin of 0.3 ns in up to three rounds.
 proc signoff_setup_slack {} {
-    write_def $::work/eco_signoff.def
-    set ::env(EXTRACT_DEF) $::work/eco_signoff.def
-    set ::env(EXTRACT_RULES) $::rules/rules.openrcx.sky130A.max.calibre
-    set ::env(EXTRACT_SPEF) $::work/eco_signoff.slow.spef
-    exec openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl > $::work/eco_signoff.log 2>@1
-    read_spef -corner slow $::work/eco_signoff.slow.spef
+    signoff_extraction
     with_output_to_variable text { report_worst_slack -max -digits 3 }
     if {![regexp {(-?[\d.]+)\s*$} [string trim $text] -> slack]} { error "eco: unread worst slack: $text" }
     return $slack
@@ -221,10 +307,16 @@ if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
 # slew of 2.6 ns. The repair keeps 10% in hand, since one SRAM data pin repaired with 5% read 1.507 ns in
 # sign-off. Its buffers can need diodes, and the diodes' load can break a limit again, so the two alternate until
 # both are clean.
+# Misses are counted on sign-off's extraction as well, where the released top of 1.6 first read an antenna
+# buffer's inverter at 211.9 fF against 209.7 that the router's extraction left under the limit; the repair then
+# runs on the router's extraction, with its 10% in hand.
 proc limit_misses {} {
+    signoff_setup_slack
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set misses [regexp -all {VIOLATED} $text]
     extract_parasitics -ext_model_file $::rules/rules.openrcx.sky130A.max.calibre {*}$::extract_for_repair
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-    return [regexp -all {VIOLATED} $text]
+    return [expr {$misses + [regexp -all {VIOLATED} $text]}]
 }
 for {set pass 1} {$pass <= 4} {incr pass} {
     set misses [limit_misses]
@@ -282,6 +374,52 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     if {!$changed && !$antennas} break
 }
+
+# Holes in the routing layers
+# The kit's technology LEF gives the router the smallest enclosed area of met1 and met2 alone, while sign-off's DRC
+# deck holds met3 to met5 to one too: the derivative of 1.6 first routed a hole of 0.151 um2 in met4, where a
+# net's jog met its own via pad. scripts/find_holes.py lists such holes and the nets around them from a DEF of
+# the layout. Those nets lose their wires and are routed again, with another seed each round, up to three rounds.
+proc routing_holes {} {
+    write_def $::work/eco_holes.def
+    set lefs {}
+    foreach lef $::env(MACRO_LEFS) { lappend lefs --lef $lef }
+    catch {exec python3 scripts/find_holes.py --def $::work/eco_holes.def {*}$lefs} text
+    set nets {}
+    foreach line [split $text \n] {
+        if {[regexp {^hole (\S+) (\S+) (\S+) (\S+) (.*)$} $line -> layer x y area names]} {
+            puts "eco: hole of $area um2 in $layer at $x $y, nets $names"
+            lappend nets {*}$names
+        } elseif {![string match "holes: *" $line]} {
+            error "eco: unread line of the hole check: $line"
+        }
+    }
+    return [lsort -unique $nets]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [routing_holes]
+    if {![llength $nets]} break
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { error "eco: no signal net $name around a hole" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -or_seed $round -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
+    lassign [route_counts "after the holes' round $round"] markers antennas
+    if {$antennas} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+        detailed_placement
+        check_placement -verbose
+        detailed_route -or_seed $round -output_drc $reports/eco_drc.rpt -verbose 1 {*}$::route_again
+        lassign [route_counts "after diodes of the holes' round $round"] markers antennas
+    }
+}
+set holes [llength [routing_holes]]
+puts "eco: $holes nets around holes in the routing layers"
+
 puts "eco: setup worst slack on sign-off's extraction at the end: [signoff_setup_slack] ns"
 
 # Count the antenna nets of sign-off's rule after the last repairs
@@ -295,6 +433,7 @@ if {[info exists ::env(ANTENNA_SIGNOFF_RULE)]} {
 set status [open $reports/eco_status.txt w]
 puts $status "violations $markers"
 puts $status "antennas $antennas"
+puts $status "holes $holes"
 close $status
 check_antennas -report_file $reports/eco_antenna.rpt
 

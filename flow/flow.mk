@@ -209,9 +209,10 @@ $(TOP)/layout/7_route.odb: $(TOP)/layout/6_cts.odb flow/route_top.tcl flow/anten
 eco-top: $(TOP)/layout/7_eco.odb
 
 $(TOP)/layout/7_eco.odb: $(TOP)/layout/7_route.odb flow/eco_top.tcl flow/antenna_check.tcl scripts/check_antennas.tcl \
-		flow/extract.tcl $(top_common)
-	$(top_env) $(call run_layout,flow/eco_top.tcl,$(@D)/7_eco.log)
-	@if grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt; then \
+		flow/extract.tcl scripts/find_holes.py $(PART)/layout/reports/clock_latency.txt $(top_common)
+	$(top_env) PARTITION_LATENCY=$(PART)/layout/reports/clock_latency.txt $(call run_layout,flow/eco_top.tcl,$(@D)/7_eco.log)
+	@if grep -qx "violations 0" $(@D)/reports/eco_status.txt && grep -qx "antennas 0" $(@D)/reports/eco_status.txt \
+		&& grep -qx "holes 0" $(@D)/reports/eco_status.txt; then \
 		echo "flow: the top routes clean"; \
 	elif grep -q "^flow\.$(TOP_CELL)\.route " signoff/pending; then echo "flow: the top's route has violations, as signoff/pending lists"; \
 	else rm -f $@; echo "flow: the top's route has violations"; exit 1; fi

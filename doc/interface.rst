@@ -87,7 +87,9 @@ Top-level ports
      -
      - north
      - fabric clock, 50 MHz, asynchronous to ``clk``. It may stop between
-       transfers while ``clk`` runs on.
+       transfers while ``clk`` runs on. After a core reset that falls while
+       it stands, a transfer whose address phase comes by its sixth rising
+       edge can end with ERROR (section "Resets").
    * - ``hresetn``
      - in
      - 1
@@ -836,21 +838,36 @@ A core reset (``rst_n`` low) ends a transfer in flight with the two-cycle
 ERROR. This holds in every phase of a read or a write: while the bridge
 takes the write data, while the transfer waits for the core side, and
 after the core side has done the access but before its answer has reached
-the bus. The fabric side sees the reset through a two-stage synchronizer
-on ``hclk``, so ``ahb_readyout`` is high again, for the second ERROR
-cycle, by the fifth rising edge of ``hclk`` after ``rst_n`` falls. A
-transfer whose address phase comes after ``rst_n`` falls, before the
-fabric side has seen the reset, ends the same way, by the later of that
-edge and the third rising edge after its address phase. Such a transfer
-does not count as answered, so ``ahb_rdata`` keeps the value that it had
-before the transfer. Only a transfer whose access the core side had
-finished before ``rst_n`` fell can end with its OKAY and read data
-instead, in a cycle that begins by the third rising edge of ``hclk`` after
-``rst_n`` falls. A core reset therefore never stalls the bus, however
-short it is and wherever it falls against ``hclk``. The reset clears every
-register that a write can reach, and the bridge never passes the write on
-once the core has left reset, so after the reset you read the reset values
-whether or not the core side had done the write.
+the bus. Every core reset sets a flag on the fabric side at once, whether
+``hclk`` runs or not, and the fabric side sees the flag through a
+two-stage synchronizer on ``hclk``. While it sees the flag it ends the
+transfer that it has passed on, and answers every new address phase with
+the two-cycle ERROR at once. So ``ahb_readyout`` is high again, for the
+second ERROR cycle, by the fifth rising edge of ``hclk`` after ``rst_n``
+falls, or, where ``hclk`` stood still when ``rst_n`` fell, by the fifth
+rising edge after it starts again. A transfer whose address phase comes
+after ``rst_n`` falls, before the fabric side has seen the flag, ends the
+same way, by the later of that edge and the third rising edge after its
+address phase. Such a transfer does not count as answered, so
+``ahb_rdata`` keeps the value that it had before the transfer. Only a
+transfer whose access the core side had finished before ``rst_n`` fell can
+end with its OKAY and read data instead, in a cycle that begins by the
+third rising edge of ``hclk`` after ``rst_n`` falls. A core reset
+therefore never stalls the bus, however short it is and wherever it falls
+against ``hclk``.
+
+The fabric side alone decides which transfers a core reset ends, and the
+core side takes no access that the fabric side ends with ERROR. The
+fabric side clears the flag once the core reset is over, once it has
+seen the flag and when it has no access passed on; the core side takes
+accesses only once it has seen the flag cleared through a synchronizer of
+its own, and the fabric side passes accesses on only once its own
+synchronizer shows the flag cleared. So a write answered ERROR after a
+core reset changes no register, a write answered OKAY has taken effect,
+and a read answered OKAY carries the value of the register that it reads.
+The reset clears every register that a write can reach, so a write whose
+access the core side had done before ``rst_n`` fell is undone by the
+reset whatever its answer.
 
 Accesses that meet
 ------------------
@@ -913,7 +930,8 @@ region that it clears: the map writer, the read scheduler, the bridge's
 core side, the top's registers, the merge and each partition. Every region
 leaves reset on the same edge, so the core takes beats from the fourth
 rising edge of ``clk`` at which ``rst_n`` is high. The bridge's core side
-takes requests from three edges later, once it has seen the request low.
+takes requests once the fabric side has cleared its core reset flag, as
+the last paragraphs of this section give.
 ``hresetn`` is released through a two-stage synchronizer on ``hclk``.
 Before the edge given in the table a domain takes nothing: in
 a core reset ``out_valid`` is low and every calorimeter and muon beat is
@@ -926,11 +944,10 @@ reset for three more ``clk`` edges after ``rst_n`` rises (the fabric side
 for two ``hclk`` edges). Registers without a reset hold data that a
 cleared valid bit qualifies, or the partition number. The bridge's
 handshake needs no clock edge either. The core reset clears the
-acknowledge and the core side's flag that the core is up at once, and the
-core side sets the flag again only once it has seen the request low, so a
-transfer that the reset cut off holds the flag low until the fabric side
-has seen it through its synchronizer and ended the transfer. The fabric
-reset clears the request. The block itself therefore needs no more than
+acknowledge and sets the core reset flag at once, and the flag stays set
+until the fabric side has seen it through its synchronizer, ended the
+transfer that the reset cut off and cleared it. The fabric reset clears
+the request. The block itself therefore needs no more than
 the pulse width of its cells. The minimum is set by the logic outside it
 that takes the same reset on the same clock, such as the bus master and
 the receiver of ``out_data``, which must see the reset low at a rising
@@ -940,11 +957,39 @@ pulse that no edge sees clears ``ahb_readyout``, ``ahb_rdata`` and
 transfer in flight can end with OKAY and data 0.
 
 A core reset alone ends any transfer in flight with ERROR, as described
-under AHB-Lite transfers, and the fabric side answers ERROR until it has
-seen that the core side is up again. An address phase up to the fourth
-rising edge of ``hclk`` after the edge from which the core takes beats can
-still get ERROR, and a later one is answered by the core side. A fabric
-reset alone drops the transfer in flight. A write in that
+under AHB-Lite transfers. The fabric side clears the core reset flag at
+the first rising edge of ``hclk`` at which three things hold: the core
+reset has ended (it ends at the edge of ``clk`` before the edge from which
+the core takes beats), the fabric side's synchronizer shows the flag, and
+the fabric side has no access passed on (it drops the one that the reset
+ended at the edge at which it begins the ERROR). An address phase up to
+the second rising edge of ``hclk`` after that edge gets ERROR, and a later
+one is passed on to the core side, which by then has seen the flag
+cleared and answers it as on an idle bus. Counted from the reset, an
+address phase can get ERROR up to the later of the third rising edge of
+``hclk`` at or after the edge from which the core takes beats and the
+sixth rising edge after ``rst_n`` falls (where ``hclk`` stood still when
+``rst_n`` fell, the sixth after it starts again). With ``hclk`` running at
+50 MHz and a reset of at least 2 ``clk`` cycles that is the fourth rising
+edge of ``hclk`` at or after the edge from which the core takes beats, at
+the latest. If ``hclk`` was stopped when a core reset fell, a transfer
+whose address phase comes by the sixth rising edge of ``hclk`` after it
+starts again can therefore end with ERROR, however long ago the reset
+ended, and one at the first edge always does. The bridge's core side
+takes requests from the fourth rising edge of ``clk`` after the clearing
+edge. The fabric side's copy of the flag follows the flag while the
+fabric side is itself in reset, so after both resets the same rule holds:
+ERROR up to the second rising edge of ``hclk`` after the clearing edge.
+
+Each edge in this section and under AHB-Lite transfers assumes that every
+synchronizer takes a change at the first rising edge of its clock after
+it. Where a change meets an edge, a synchronizer can take it one edge
+later, and the core reset flag can stay set one edge longer after the
+reset ends; each such delay moves the answer by one edge of the clock
+concerned, so the end of the window in which ERROR is possible after a
+core reset can come up to three ``hclk`` edges later.
+
+A fabric reset alone drops the transfer in flight. A write in that
 transfer may still take effect on the core side. After either reset alone
 the next transfer is answered correctly: each side acts on the other
 side's handshake line only after it has seen that line low.

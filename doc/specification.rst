@@ -734,15 +734,26 @@ data and status while the acknowledge is high, so each is taken as a held
 word behind its synchronizer. The core side's copy of the request and the
 fabric side's copy of the acknowledge reset to 1. A side therefore acts on
 the other's line only after it has seen that line low, which closes the
-case of a new request that completes on an old acknowledge. A third
-synchronizer carries the core side's flag that the core is up to
-``hclk``, and only the fabric reset clears its stages, so no register on
-``hclk`` samples the core reset's asynchronous assertion but its first
-stage. The core reset clears the flag, and the core side sets it again
-only once it has seen the request low. A request that a core reset cut
-off therefore holds the flag low until the fabric side has seen it, ended
-that transfer with ERROR and dropped the request, however short the reset
-and wherever it falls against ``hclk``.
+case of a new request that completes on an old acknowledge.
+
+Which transfers a core reset ends is decided once, on the fabric side, by
+the core reset flag. It is a register on ``hclk`` that the core reset sets
+at once, whether ``hclk`` runs or not, and holds while it lasts, and that
+only the fabric side clears. Two synchronizers carry it: one on ``hclk``
+for the fabric side, which has no reset, so that it follows the flag while
+the fabric side is in reset, and one on ``clk`` for the core side, which
+the core reset sets. While the fabric side sees the flag it passes no
+access on, ends the one that it has passed on with ERROR and drops its
+request. It clears the flag once the core reset is over and its request is
+low, and passes accesses on again only once its synchronizer shows the
+flag cleared. The core side takes a request only once its own
+synchronizer has shown the flag cleared. A request that the fabric side
+ended for a core reset therefore fell before the flag was cleared, and
+the core side can take only a request raised after that, however short
+the reset, wherever it falls against ``hclk``, and at whichever edge each
+synchronizer takes a change. No register on ``hclk`` but the flag itself
+is reached by the core reset, and only the synchronizers' first stages
+sample the flag.
 
 Scan has four chains in each partition and five at the top (four on
 ``clk`` and one on ``hclk``). No chain mixes clocks, and no chain ends on

@@ -375,3 +375,33 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
      - global-route stage not run
      - 0
      - unchanged
+   * - `release 1.6, one decision for a transfer that meets a core reset <2026-12-26-bridge-reset-flag.rst>`_
+     - a31e094
+     - both tops' RTL
+     - bench runs ``ahb`` and ``crossing``: FAIL on the 1.5 bridge (116 errors with the 1.5 model, 167 without), PASS on the new one at L = 5 and 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `release 1.6, first layouts <2026-12-26-bridge-reset-flag.rst>`_
+     - a31e094
+     - both tops
+     - whole flow to GDS; sign-off: ``crossings`` (the flag's set unlisted), ``electrical`` (211.9 fF on an inverter, released top), ``drc`` (m4.7 hole, derivative), derivative skew across levels 0.884 ns
+     - +0.323, +0.300 in the flow
+     - 0
+     - +0.083, +0.101 in the flow
+     - not run
+     - 1 (derivative)
+     - \-
+   * - `release 1.6, layouts with the ECO stage's new rounds <2026-12-26-bridge-reset-flag.rst>`_
+     - 2e5fc44
+     - both tops
+     - whole sign-off: 30 of 31 checks at each top, all but the figure record (renewed with ``--record``); partitions SIGNOFF PASS; every project check of both designs; derivative skew across levels 0.566 ns, insertion 6.405 ns
+     - +0.327, +0.348; flat +0.109, +0.202
+     - 0
+     - +0.058, +0.061; flat +0.045, +0.056
+     - 43,792 and 19,678 tracks at the first global route
+     - 0
+     - 320,617 and 247,280

@@ -29,19 +29,19 @@ iso_partition_l2,timed_endpoints,14186
 iso_partition_l2,wire_length_um,646383
 kasama_gmt,bench_cycles_per_event,16
 kasama_gmt,bench_latency_cycles,31
-kasama_gmt,cell_area_um2,320566
+kasama_gmt,cell_area_um2,320617
 kasama_gmt,core_area_um2,6.87843e+06
 kasama_gmt,die_area_um2,6.93656e+06
-kasama_gmt,excepted_endpoints,342
-kasama_gmt,exceptions,15
-kasama_gmt,hold_slack_ns,0.078104
-kasama_gmt,max_delays_ns,8.889
+kasama_gmt,excepted_endpoints,347
+kasama_gmt,exceptions,16
+kasama_gmt,hold_slack_ns,0.058343
+kasama_gmt,max_delays_ns,48.889
 kasama_gmt,period_ns,8.889
-kasama_gmt,power_mw,227.702
-kasama_gmt,setup_slack_ns,0.306422
-kasama_gmt,synth_cells,20335
-kasama_gmt,timed_endpoints,23611
-kasama_gmt,wire_length_um,5.81243e+06
+kasama_gmt,power_mw,227.779
+kasama_gmt,setup_slack_ns,0.326757
+kasama_gmt,synth_cells,19905
+kasama_gmt,timed_endpoints,23625
+kasama_gmt,wire_length_um,5.79197e+06
 kasama_gmt-eco,bench_cycles_per_event,16
 kasama_gmt-eco,bench_latency_cycles,31
 kasama_gmt-eco,cell_area_um2,332385
@@ -59,16 +59,16 @@ kasama_gmt-eco,timed_endpoints,23587
 kasama_gmt-eco,wire_length_um,5.80915e+06
 kasama_gmt_l2,bench_cycles_per_event,16
 kasama_gmt_l2,bench_latency_cycles,31
-kasama_gmt_l2,cell_area_um2,252326
+kasama_gmt_l2,cell_area_um2,247280
 kasama_gmt_l2,core_area_um2,5.84533e+06
 kasama_gmt_l2,die_area_um2,5.89893e+06
-kasama_gmt_l2,excepted_endpoints,342
-kasama_gmt_l2,exceptions,15
-kasama_gmt_l2,hold_slack_ns,0.089911
-kasama_gmt_l2,max_delays_ns,8.889
+kasama_gmt_l2,excepted_endpoints,347
+kasama_gmt_l2,exceptions,16
+kasama_gmt_l2,hold_slack_ns,0.060772
+kasama_gmt_l2,max_delays_ns,48.889
 kasama_gmt_l2,period_ns,8.889
-kasama_gmt_l2,power_mw,191.478
-kasama_gmt_l2,setup_slack_ns,0.641132
-kasama_gmt_l2,synth_cells,11279
-kasama_gmt_l2,timed_endpoints,23315
-kasama_gmt_l2,wire_length_um,5.08482e+06
+kasama_gmt_l2,power_mw,190.025
+kasama_gmt_l2,setup_slack_ns,0.347736
+kasama_gmt_l2,synth_cells,11192
+kasama_gmt_l2,timed_endpoints,23321
+kasama_gmt_l2,wire_length_um,5.05756e+06

@@ -16,48 +16,48 @@ signed off at 5.9 mm2.
 
 ![Routed top level](runs/pictures/top_small.png)
 
-The routed top level of release 1.5 by unit, with the spare cell groups
+The routed top level of release 1.6 by unit, with the spare cell groups
 marked: SRAMs in three rows at the north, the broadcast band below them,
 the four partitions, and the merge in the south band
 (`runs/pictures/top_routed.png` in full).
 
 ## Targets
 
-Release 1.5 (`doc/release-1.5.rst`) lays both tops out again, with the
-bridge's reset crossing mended and every level's final parasitics from
-the extractor that sign-off runs. Release run: `make signoff` from a clean
-checkout of the release commit `0d36bca` (8 threads, 95 minutes, exit status
-0) rebuilt every level of both designs to the working build's final
-DEFs and netlists by SHA-256, gave SIGNOFF PASS for all four
-configurations with the locked limits, and every project check of both
-designs passed, with the released top's spare distance listed as pending
-(`runs/2026-12-26-release-1.5-signoff.txt`). The commits after `0d36bca`
-change documents only.
+Release 1.6 (`doc/release-1.6.rst`) decides once, on the bridge's fabric
+side, which transfers a core reset ends, and lays both tops out again.
+The figures below come from the working build's layouts of the release
+commit: a whole sign-off of every level gave SIGNOFF PASS for both
+partitions, and every check of both tops passed but the figure record,
+which `--record` then renewed on the same layouts (`runs/signoff.csv`).
+The release run, `make signoff` from a clean checkout of the release
+commit, is named in the commits after it.
 
-| Target | Specification | Release 1.5 |
+| Target | Specification | Release 1.6 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition` PASS (29 checks), `kasama_gmt` PASS (31) |
+| Sign-off | SIGNOFF PASS | `iso_partition` PASS (29 checks), `kasama_gmt` 30 of 31 checks passed, all but the figure record, then renewed |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31 (bench runs `workload`, `ports`, `switch`) |
 | Word status | bit 63 of places 0 to 6, every word checked | checked on every word of every bench run, 5 runs of suspect cases |
-| Core reset at the bus | never stalls the bus, next transfer answered | the crossing model's run `crossing` passes (154 resets split); the bridge of 1.4 stalls under it |
-| Cells | about 104,000 | 22,915 a partition and 20,351 at the top after synthesis, 112,011 in all; spares apart |
-| Setup slack, slow corner | met | partition +0.207 ns, top +0.306 ns, flat across both levels +0.206 ns |
-| Hold slack | met | partition +0.098 ns, top +0.078 ns; flat +0.078 ns at ff and +0.326 ns at ss |
+| Core reset at the bus | never stalls the bus; a write answered ERROR never lands; every read answered OKAY carries its register | the bench's sweep of a write across a core reset with `hclk` stopped, at 40 and at 50 MHz passes in sign-off's bench and under the crossing model (4,087 changes taken late); the bridge of 1.5 fails it (116 and 167 errors) |
+| Cells | about 104,000 | 22,915 a partition and 19,905 at the top after synthesis, 111,454 in all; spares apart |
+| Setup slack, slow corner | met | partition +0.207 ns, top +0.327 ns, flat across both levels +0.109 ns (a scan port's budget in the functional mode; +0.206 ns inside a partition) |
+| Hold slack | met | partition +0.098 ns, top +0.058 ns; flat +0.045 ns at ff and +0.325 ns at ss |
 | Outline | at most 6.95 mm2, aspect 1 to 1.25 | 6.937 mm2, 1.15 |
 | Utilization | 60% partition, 55% top, channels at most 30 um | 59.5% and 53.9% placed; 29.84 um |
-| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.433 ns; 0.205 ns, 0.548 ns, 8 ps |
-| Hold buffers | under 2% of cell area | 0.651% of the design's cell area; 2.214% of the top's own (open), 0.184% of a partition's |
-| Spare cells | groups within 300 um of every logic cell | partition met (249 um); top 3 repair buffers beyond, up to 311.9 um (open) |
-| Static IR drop | 1% partition, 2% top | 0.080% and 0.485% |
+| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.533 ns; 0.205 ns, 0.564 ns, 11 ps |
+| Hold buffers | under 2% of cell area | 0.544% of the design's cell area; 1.750% of the top's own, 0.184% of a partition's |
+| Spare cells | groups within 300 um of every logic cell | partition met (249 um); top met (271 um) |
+| Static IR drop | 1% partition, 2% top | 0.080% and 0.484% |
 | Antennas, DRC, LVS, slew and load | clean | clean at both levels |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% of lines, every branch but the port gate's unreachable one (99.7%) |
 | Mutants caught | 85% of all, 70% of control | partition 90% and 95%; top 90% and 80% |
-| Top global route | no overflow | 51,146 tracks over capacity in the global-route stage (open) |
+| Top global route | no overflow | 43,792 tracks over capacity in the global-route stage (open) |
 
 Flat timing and the clock targets are measured on sign-off's extraction
 at both levels (`make flat-timing clock-targets`). The run record
 `runs/2026-12-26-signoff-parasitics.rst` sets them beside the router's
-extraction for the layouts of 1.4 and 1.5; no figure misses on either.
+extraction for the layouts of 1.4 and 1.5; the top's ECO stage now also
+judges slew and load and the skew across levels on sign-off's extraction
+(`runs/2026-12-26-bridge-reset-flag.rst`).
 
 ## Two-lane derivative
 
@@ -71,57 +71,64 @@ its outline is recorded in `runs/2026-12-26-derivative-closure.rst`.
 
 ![Routed derivative top](runs/pictures/top_l2_small.png)
 
-The routed derivative top: partitions 0 to 2 stand 190 um lower than
+The routed derivative top of release 1.6: partitions 0 to 2 stand 190 um lower than
 partition 3, under a broadcast band of 363 um (`runs/pictures/top_l2_routed.png`).
 
-| Target | Specification | Release 1.5 |
+| Target | Specification | Release 1.6 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31) |
+| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` 30 of 31 checks passed, all but the figure record, then renewed |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
-| Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,279 after synthesis |
+| Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,192 after synthesis |
 | Die area | at most 248,100 and 5,900,000 um2 | 570 x 435.2 um (248,064 um2); 2460 x 2397.94 um (5,898,932 um2, aspect 1.03) |
 | Utilization | 57% to 60% partition, 52% to 55% top | 59.3% and 52.8% placed |
-| Setup slack, slow corner | met | partition +0.202 ns, top +0.641 ns, flat +0.202 ns |
-| Hold slack | met | partition +0.104 ns, top +0.090 ns; flat +0.090 ns at ff and +0.306 ns at ss |
-| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.817 ns; 0.255 ns, 0.785 ns, 67 ps |
-| Hold buffers | under 2% of cell area | 0.547% in all, 1.690% of the top's, none in a partition |
-| Static IR drop | 1% partition, 2% top | 0.047% and 0.483% |
+| Setup slack, slow corner | met | partition +0.202 ns, top +0.348 ns, flat +0.202 ns |
+| Hold slack | met | partition +0.104 ns, top +0.061 ns; flat +0.056 ns at ff and +0.387 ns at ss |
+| Clock insertion and skew | 7.0 ns; 0.5 ns in a partition, 0.8 ns across levels, taps within 150 ps | 6.405 ns; 0.255 ns, 0.566 ns, 50 ps |
+| Hold buffers | under 2% of cell area | 0.182% in all, 0.569% of the top's, none in a partition |
+| Static IR drop | 1% partition, 2% top | 0.047% and 0.481% |
 | Antennas, DRC, LVS, slew and load | clean | clean at both levels |
 | Coverage | 90% of lines and branches | partition 99.6% and 99.4%, top 99.8% and 99.5% |
 | Mutants caught | 85% of all, 70% of control | partition 86.7% and 85%, top 86.7% and 80% |
-| Top global route | no overflow | 19,527 tracks over capacity (open; 17,195 in 1.4) |
+| Top global route | no overflow | 19,678 tracks over capacity (open; 19,527 in 1.5, 17,195 in 1.4) |
 
 ## Status
 
-Closed in release 1.5: the core reset's crossing into the bridge's fabric
-side, in both designs, with the crossing model and its run `crossing`
-(`runs/2026-12-26-bridge-crossing.rst`); the interface page's answer after
-a core reset, the integration notes' reset section and the sign-off
-crossing entry; every level's final parasitics, the partitions' timing
-views, flat timing and clock targets on sign-off's extraction
-(`runs/2026-12-26-signoff-parasitics.rst`); both tops laid out again and
-signed off; the interface page's ERRORs at once and from the core side,
-the longest wait of a transfer, the start of the port enable's limit, a
-stopped `hclk`, the largest useful `RING_DELAY` and tables against an
-event in flight.
+Closed in release 1.6: a transfer that meets a core reset is decided once,
+on the bridge's fabric side, in both designs (the core reset flag), so a
+write answered ERROR never lands and every read answered OKAY carries its
+register, with `hclk` stopped or running; the bench's sweep that fails the
+bridge of 1.5 and passes the new one in sign-off's bench and under the
+crossing model, which now lets every synchronizer of the bridge take a
+change one edge late (`runs/2026-12-26-bridge-reset-flag.rst`); the
+interface page's answer after a core reset, the integration notes' reset
+section and the sign-off crossing entries; both tops laid out again, the
+top's ECO stage judging load and the skew across levels on sign-off's
+extraction and routing away holes in met3 to met5; the released top's
+spare distance (now 271 um), the derivative's clock insertion and skew
+across levels (now 6.405 ns and 0.566 ns).
 
-Open, the first three in `signoff/pending`:
+Open, the first two in `signoff/pending`:
 
-- The released top's global-route stage overflows by 51,146 tracks and
-  the derivative's by 19,527; both route in detail with no violation.
+- The released top's global-route stage overflows by 43,792 tracks and
+  the derivative's by 19,678; both route in detail with no violation.
 - `ahb_trans[0]` is unconstrained in both tops, since the bridge does not
   read it.
-- Three repair buffers at the east end of the released top's south band
-  stand up to 311.9 um from a spare group, against 300 um. The spares
-  plan's strip points, which close this in the derivative, broke the
-  released top's clock insertion (7.399 ns) and were not kept.
-- The released top's own hold buffers are 2.214% of its cell area (0.651%
+- The core reset flag's asynchronous set is a crossing that sign-off takes
+  on its reason alone (scheme other), since the flag holds itself and so
+  is neither a synchronizer nor a reset chain; the project's crossing run
+  models it.
+- With `hclk` stopped during a core reset, the first transfer after it
+  starts again ends with ERROR, however long ago the reset ended; the
+  interface page says so.
+- The released top's own hold buffers are 1.750% of its cell area (0.544%
   of the design's), since the merge's output word feeds its half word
   alone, so the chain stitcher keeps each pair together across two clock
-  gates and 245 links need hold delay in shift. Two chain orders that
-  avoided it were tried and not kept (run record of the parasitics).
-- The derivative's clock insertion (6.817 ns) and skew across levels
-  (0.785 ns) are within 0.19 and 0.015 ns of their bounds.
+  gates and the links need hold delay in shift. Two chain orders that
+  avoided it were tried in 1.5 and not kept.
+- Flat hold at the fast corner is +0.045 ns (released) and +0.056 ns
+  (derivative), on muon input ports into the partitions' input registers;
+  flat setup of the released design is +0.109 ns on a scan output port's
+  functional budget.
 - One branch of the port gate is never reached, and cannot be. Coverage of
   the derivative misses the need decoder's tail branch, which L = 2 does
   not build.
@@ -138,6 +145,7 @@ Open, the first three in `signoff/pending`:
 
 | Release | Commit | Note |
 |---|---|---|
+| 1.6, one decision for a transfer that meets a core reset, both tops laid out again | named after its release run | `doc/release-1.6.rst` |
 | 1.5, the bridge's reset crossing and sign-off parasitics, both tops laid out again | `0d36bca` | `doc/release-1.5.rst` |
 | 1.4, the two-lane derivative `kasama_gmt_l2` | `1d34102` | `doc/release-1.4.rst` |
 | 1.3, word status as a metal-only ECO of 1.2 | `cc9642f` | `doc/release-1.3.rst` |

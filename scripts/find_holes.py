@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Holes in the routed metal of a level that the kit's rules forbid, and the nets whose wires enclose them
-
-The kit's technology LEF gives the router the smallest enclosed area of met1 and met2 alone, so it can leave a
-small hole in met3 to met5 where one net's wires and via pads close a loop; sign-off's DRC deck fails it (m3.7,
-m4.7, m5.7). This reads the level's DEF with the kit's LEF views, merges each routing layer and lists every hole
-under the deck's area with the nets whose shapes touch it, one line each:
-
-    hole LAYER X Y AREA NET [NET ...]
-
-with X, Y the hole's centre in um and AREA in um2. It exits with status 1 when it finds a hole.
-"""
+"""Holes in a level's routing layers"""
 
 import argparse
 import os
@@ -21,6 +11,9 @@ CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.re
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "sky130hd")
 
 # Drawing layer and smallest hole area (um2) of each routing layer, by the kit's DRC deck
+# The kit's technology LEF gives the router these areas for met1 and met2 alone, so one net's wires and via pads
+# can close a small loop in met3 to met5. Each hole is printed as "hole LAYER X Y AREA NET...", centre in um and
+# area in um2, and any hole makes the exit status 1.
 HOLE_RULES = {"met1": (68, 0.14), "met2": (69, 0.14), "met3": (70, 0.2), "met4": (71, 0.2), "met5": (72, 0.14)}
 
 

@@ -56,7 +56,10 @@ sample the flag, so the model covers that case. The run ``crossing`` puts
 a core reset of minimum length into every ``clk`` cycle of a partition
 read and write at four phases of ``hclk`` and then runs the sweep above;
 it fails if no change was taken late. Its timing checks allow one edge
-more per synchronizer on the way.
+more per synchronizer on the way. A first version of the model could hold
+a first stage late over several edges in a row, which the circuit cannot
+do, and so showed a write landing after the reset; it was mended to take
+the input at the edge after a late one before any run below.
 
 Before and after
 ----------------

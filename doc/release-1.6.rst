@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 of Kasama-GMT decides once,
+Release 1.6 of Kasama-GMT is commit ``d441613``. It decides once,
 on the fabric side of the AHB-Lite bridge, which transfers a core reset
 ends, in both designs, with both tops laid out again. The released block
 (``kasama_gmt``, L = 5) and the derivative (``kasama_gmt_l2``, L = 2) keep
@@ -52,7 +52,7 @@ Contents
 Targets
 -------
 
-.. list-table:: Both designs, working build of the release commit
+.. list-table:: Both designs, layouts of d441613 (release run)
    :header-rows: 1
 
    * - Figure
@@ -61,9 +61,8 @@ Targets
      - ``kasama_gmt_l2`` (L = 2)
    * - Sign-off of the partition, the top
      - SIGNOFF PASS
-     - PASS (29 checks); 30 of 31 checks passed, all but the figure
-       record, which ``--record`` renewed on the same layout
-     - PASS (29 checks); the same as at L = 5
+     - PASS (29 checks); PASS (31 checks)
+     - PASS (29 checks); PASS (31 checks)
    * - Cells after synthesis, partition and top
      - about 104,000 in all; about 10,000 and 11,400 at L = 2
      - 22,915 and 19,905 (111,454 in all)
@@ -124,7 +123,7 @@ Targets
 Both tops keep their outlines (6.937 mm2 and 5.899 mm2) and pins, and the
 partitions keep their layouts of 1.2 and 1.4 (DEFs 82415a41 and 24ee1010
 by SHA-256). The tops' final DEFs are ac83d354 and 1ce4d1c1. Every project
-check of both designs passed on the working build: floorplan, spares on
+check of both designs passed in the release run: floorplan, spares on
 the routed levels (the released top's spare distance now met, so its
 pending row is gone), the routed checks, equivalence of both netlists
 with the RTL, scan shift, four-state reset, clock targets, flat timing,
@@ -160,5 +159,20 @@ Open items
 Release run
 -----------
 
-``make signoff`` from a clean checkout of the release commit, with the
-lock beside it, is named in the commits after it.
+``make signoff`` from a clean checkout of ``d441613``, with the lock beside
+it (8 threads, 114 min 35 s, exit status 0;
+``runs/2026-12-26-release-1.6-signoff.txt``):
+
+* It rebuilt every level of both designs to the working build's final
+  DEFs and netlists by SHA-256: 82415a41 and ac83d354 (netlist c4c4bb6e)
+  at L = 5, 24ee1010 and 1ce4d1c1 (netlist 44b2bbda) at L = 2.
+* SIGNOFF PASS for ``iso_partition`` (29 checks), ``kasama_gmt`` (31),
+  ``iso_partition_l2`` (29) and ``kasama_gmt_l2`` (31), with the locked
+  limits.
+* Every project check of both designs passed, with nothing listed as
+  pending among the spares checks, and it wrote the hand-offs
+  ``build/handoff`` and ``build/handoff_l2``.
+
+Before it, the working build of the release commit gave SIGNOFF PASS for
+both partitions and passed 30 of each top's 31 checks, all but the figure
+record, which ``--record`` renewed on the same layouts.

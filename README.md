@@ -25,16 +25,18 @@ the four partitions, and the merge in the south band
 
 Release 1.6 (`doc/release-1.6.rst`) decides once, on the bridge's fabric
 side, which transfers a core reset ends, and lays both tops out again.
-The figures below come from the working build's layouts of the release
-commit: a whole sign-off of every level gave SIGNOFF PASS for both
-partitions, and every check of both tops passed but the figure record,
-which `--record` then renewed on the same layouts (`runs/signoff.csv`).
-The release run, `make signoff` from a clean checkout of the release
-commit, is named in the commits after it.
+Release run: `make signoff` from a clean checkout of the release commit
+`d441613` (8 threads, 115 minutes, exit status 0) rebuilt every level of
+both designs to the working build's final DEFs and netlists by SHA-256,
+gave SIGNOFF PASS for all four configurations with the locked limits, and
+every project check of both designs passed
+(`runs/2026-12-26-release-1.6-signoff.txt`). The figures below come from
+those layouts. The commits after `d441613` change documents and a
+script's comments only.
 
 | Target | Specification | Release 1.6 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition` PASS (29 checks), `kasama_gmt` 30 of 31 checks passed, all but the figure record, then renewed |
+| Sign-off | SIGNOFF PASS | `iso_partition` PASS (29 checks), `kasama_gmt` PASS (31) |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31 (bench runs `workload`, `ports`, `switch`) |
 | Word status | bit 63 of places 0 to 6, every word checked | checked on every word of every bench run, 5 runs of suspect cases |
 | Core reset at the bus | never stalls the bus; a write answered ERROR never lands; every read answered OKAY carries its register | the bench's sweep of a write across a core reset with `hclk` stopped, at 40 and at 50 MHz passes in sign-off's bench and under the crossing model (4,087 changes taken late); the bridge of 1.5 fails it (116 and 167 errors) |
@@ -76,7 +78,7 @@ partition 3, under a broadcast band of 363 um (`runs/pictures/top_l2_routed.png`
 
 | Target | Specification | Release 1.6 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` 30 of 31 checks passed, all but the figure record, then renewed |
+| Sign-off | SIGNOFF PASS | `iso_partition_l2` PASS (29 checks), `kasama_gmt_l2` PASS (31) |
 | Throughput and latency | one event per 16 cycles, at most 31 cycles | 16 and 31, at both levels' benches |
 | Cells | about 10,000 a partition and 11,400 at the top | 10,121 and 11,192 after synthesis |
 | Die area | at most 248,100 and 5,900,000 um2 | 570 x 435.2 um (248,064 um2); 2460 x 2397.94 um (5,898,932 um2, aspect 1.03) |
@@ -145,7 +147,7 @@ Open, the first two in `signoff/pending`:
 
 | Release | Commit | Note |
 |---|---|---|
-| 1.6, one decision for a transfer that meets a core reset, both tops laid out again | named after its release run | `doc/release-1.6.rst` |
+| 1.6, one decision for a transfer that meets a core reset, both tops laid out again | `d441613` | `doc/release-1.6.rst` |
 | 1.5, the bridge's reset crossing and sign-off parasitics, both tops laid out again | `0d36bca` | `doc/release-1.5.rst` |
 | 1.4, the two-lane derivative `kasama_gmt_l2` | `1d34102` | `doc/release-1.4.rst` |
 | 1.3, word status as a metal-only ECO of 1.2 | `cc9642f` | `doc/release-1.3.rst` |

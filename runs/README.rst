@@ -408,7 +408,7 @@ The two-lane derivative's pictures carry ``_l2`` in their names (``make l2-pictu
    * - `release 1.6, release run <2026-12-26-release-1.6-signoff.txt>`_
      - d441613, clean checkout
      - all four configurations
-     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt, iso_partition_l2 and kasama_gmt_l2; every project check of both designs; final DEFs and netlists of the working build by SHA-256; two hand-offs (26 files each)
+     - ``make signoff``: SIGNOFF PASS for iso_partition, kasama_gmt, iso_partition_l2 and kasama_gmt_l2; every project check of both designs; final DEFs and netlists of the working build by SHA-256; two hand-offs (27 files each)
      - as the rows above
      - 0
      - as the rows above

@@ -152,7 +152,12 @@ Open items
    port's budget in the functional mode.
 7. The crossing model and the read-once check reach into the design, so
    they run in the project's bench only (``make bench-read-once``).
-8. The mutant survivors of 1.3 and 1.4 stand as their notes list them,
+8. The flat-timing report gives, through each partition's pins, the first
+   path of its per-partition report, which is a reset path and not the
+   worst one; the integration notes take those figures from the path
+   reports. The check's verdict reads the worst slack of each session and
+   is not affected.
+9. The mutant survivors of 1.3 and 1.4 stand as their notes list them,
    without new tests. Coverage misses the port gate's unreachable branch,
    and at L = 2 the need decoder's tail branch.
 

@@ -140,6 +140,9 @@ Open, the first two in `signoff/pending`:
   check, both outside sign-off's bench.
 - The read-once check and the crossing model reach into the design, so
   they run in the project's bench only (`make bench-read-once`).
+- The flat-timing report's figure through each partition's pins is the
+  first path of its report, which is a reset path, not the worst one; the
+  integration notes take the worst paths from the path reports instead.
 - A suspect word's data is not predicted; the bench compares its status.
 - The SRAM timing rests on the kit's typical-only view, derated.
 
